@@ -182,12 +182,19 @@ def test_wrong_mode_in_p_field():
 
 
 def test_dropped_words_leave_macroblock_waiting():
-    commands = [m.start_word(0),
-                m.vector_word(0, 0, m.FORWARD, 0, 0, (0, 0)),
-                m.header_word(0, 0, 1, 1),
-                3 << 62,
-                m.vector_word(0, 0, m.FORWARD, 0, 0, (0, 0))]
-    result = m.run(p_field_writes(), commands)
+    reserved = (3 << 62) | (m.vector_word(0, 0, m.FORWARD, 0, 0, (20, 20))
+                            & ((1 << 62) - 1))
+    clean = [m.start_word(0), m.header_word(0, 0, 1, 1),
+             m.vector_word(0, 0, m.FORWARD, 0, 0, (0, 0))]
+    damaged = [m.start_word(0),
+               m.vector_word(0, 0, m.FORWARD, 0, 0, (8, 8)),
+               m.header_word(0, 0, 1, 1),
+               reserved,
+               m.vector_word(0, 0, m.FORWARD, 0, 0, (0, 0))]
+    clean_result = m.run(p_field_writes(), clean)
+    result = m.run(p_field_writes(), damaged)
     assert result.cmd_errors == 2
     assert result.macroblocks == 1
     assert not any(beat.error for beat in result.beats)
+    assert ([beat.data for beat in result.beats]
+            == [beat.data for beat in clean_result.beats])
