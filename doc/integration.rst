@@ -1,0 +1,191 @@
+Korat-MC integration notes
+==========================
+
+Korat-MC (``avs_fmc``) is a hard block of the decoder chip. It takes
+macroblock commands from the entropy decoder on its west edge, sends
+predictions to reconstruction on its east edge, reads the frame store through
+the memory fabric on its north edge and is programmed over AHB-Lite on its
+south edge. This page lists what the chip has to provide and what it gets.
+The behaviour at the ports is specified in *Korat-MC interface*, and the
+reasons for the figures below are in *Korat-MC specification*. This is a first
+cut, written before the block has been placed, so every physical figure here
+is planned rather than measured.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - scan shift
+     - source on the chip
+   * - ``clk``
+     - 118 MHz (8.47 ns)
+     - 25 MHz
+     - the chip's core clock. The command, prediction and AXI4 ports are
+       synchronous to it, so the entropy decoder, reconstruction and the
+       fabric port must run on it too.
+   * - ``hclk``
+     - 100 MHz (10.0 ns)
+     - 25 MHz
+     - the AHB fabric clock
+
+The block treats the two clocks as asynchronous and crosses between them
+only in its own register crossing. The chip's constraints must therefore not
+time paths between ``clk`` and ``hclk`` through the block, even where both
+come from one PLL. Neither clock is divided or generated inside the block. If
+the chip derives either clock by division, it must deliver the divided clock
+itself at the port, because the block's timing model has no generated clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - assertion
+     - release
+   * - ``rst_n``
+     - asynchronous, active low
+     - any time, since the block synchronises the release to ``clk`` itself
+   * - ``hresetn``
+     - asynchronous, active low
+     - synchronous to ``hclk``, as AHB-Lite requires
+
+Each reset may be asserted alone, and the block defines what a reset of one
+domain does (*Korat-MC interface*, Resets). Two consequences matter for the
+chip.
+
+- ``rst_n`` is also the reset of the AXI4 read port. The memory fabric must
+  reset its port to the block with ``rst_n`` and drop the reads in flight.
+  After a core reset the block reuses its read IDs from 0, so a late beat of
+  an old read could otherwise be taken as data for a new one. A beat that
+  does arrive for no outstanding read is dropped and counted in
+  ``STRAY_BEATS``, but that is a safeguard, not a substitute for the rule.
+- While ``rst_n`` is asserted, the AHB slave answers every access at once
+  with ERROR. Software that resets the core must wait for the release before
+  it writes descriptors again.
+
+``hresetn`` is used directly in the ``hclk`` domain. It must not be passed
+through an extra synchroniser on the chip, because the first transfer after
+its release is served.
+
+AHB-Lite
+--------
+
+The block is an AHB-Lite slave with a 4 KB region (``ahb_haddr[11:0]``).
+The chip's address decoder drives ``ahb_hsel``, and ``ahb_hready`` is the
+bus's ready from the multiplexor. Only whole-word accesses are accepted, and
+any other size gets an ERROR response. ``ahb_hburst`` and ``ahb_hprot`` are
+not used and may be tied.
+
+A write is answered in its data phase with no wait state unless the block's
+eight-entry write FIFO is full. A read always has wait states, because it is
+answered from the ``clk`` domain. ``ahb_irq`` is a level, synchronous to
+``hclk``, and goes to the interrupt controller. The register map is in
+*Korat-MC interface*, Registers.
+
+AXI4 read master
+----------------
+
+The block only reads, so the fabric ties off the write channels of this port.
+Every read is one 16-byte burst of two beats, and up to eight reads are
+outstanding, each with its own ID. The fabric may return beats of different
+IDs in any order and interleaved. The channel details are in *Korat-MC
+interface*, AXI4 read master. The sustained throughput assumes that the fabric
+answers within about 20 ``clk`` cycles and can deliver one beat a cycle.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``cmd_*``, ``clk``, ``rst_n``
+   * - east
+     - ``pred_*``
+   * - north
+     - ``m_axi_*``, in the gap between the two northern data macros
+   * - south
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``
+
+The block uses Metal1 to TopMetal1. Signals route on Metal2 to TopMetal1 and
+their pins sit on the block edge on those layers. TopMetal2 belongs to the
+chip, and it is the only layer on which the chip may route over the block.
+The LEF abstract gives every pin's layer and position.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``. The macros' ``VDDARRAY``
+is joined to ``VDD`` inside the block. The block's power pins are its
+TopMetal1 straps, which run north to south over the whole block.
+
+The chip must run TopMetal2 straps of both nets east to west across the whole
+block and connect them to the block's TopMetal1 straps at every crossing. The
+planned pitch is 100 um for each net. That figure is what the block's IR-drop
+run assumes for its feed points, and it will be confirmed or changed by that
+run.
+
+The static drop limit is 3% of the supply on each rail. This is the block's
+own share, counted from those feed points down to the cells and macros. The
+drop in the chip's grid from the pads to the feed points comes on top of it,
+so the chip has to budget its own part in addition to the block's 3%.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - use
+   * - ``scan_mode``
+     - 1
+     - test mode. It bypasses the core's reset synchroniser, so the tester
+       controls every flop's reset from ``rst_n``.
+   * - ``scan_en``
+     - 1
+     - shift enable, also the scan enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+
+The timed modes are ``func`` (``scan_mode`` and ``scan_en`` 0) and ``shift``
+(both 1, both resets held inactive, both clocks at 25 MHz). The chain lengths
+will be known after the scan stitch. The BIST pins of the SRAM macros are
+tied inactive in the block, so the chip cannot run the macros' own BIST, and
+the block has no other test access to the memories.
+
+Hand-off views
+--------------
+
+Every view is delivered twice, for the frozen block on the installed kit and
+for the ECO block on the updated kit. None of them has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the full layout
+   * - LEF abstract
+     - outline, pins with layers, obstructions on Metal1 to TopMetal1
+   * - Liberty timing model
+     - one per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V
+       -40 C) and mode (``func``, ``shift``)
+   * - netlist
+     - Verilog of the routed block, scan chains included
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``, with its port
+       budgets
