@@ -48,7 +48,7 @@ or one sample row at a time without waiting for the whole partition.
      - once per picture, in the background
    * - vector unit
      - ``fmc_vector``
-     - reads the list entries, derives the symmetric backward vector, issues
+     - reads the list entries, derives the symmetric backward vector, sends
        one job per reference
      - backward vector within 6 cycles
    * - fetch planner
@@ -100,13 +100,13 @@ The command is two words, the header and one vector word. ``fmc_cmd_in``
 checks both and sends one partition to the vector unit. The vector unit reads
 forward entry ``i`` and backward entry ``i`` of the stream's current lists and
 multiplies the forward vector by the entry's stored scale, so the backward
-vector is ready 6 cycles after the partition was accepted. It then issues two
+vector is ready 6 cycles after the partition was accepted. It then sends two
 jobs, forward first.
 
 For the forward job the luma vector splits into an integer part of (1, -1) and
 phases (2, 1). The luma window is 20 by 20 samples starting at (159, 77), so
 each row spans byte columns 159 to 178, which are the four units 19 to 22.
-The planner issues 20 rows of 4 lookups, then the chroma window of 9 pairs by
+The planner makes 20 rows of 4 lookups, then the chroma window of 9 pairs by
 9 rows at byte column 160, which is 3 units a row, so 27 lookups. That is 107
 lookups for the job, one a cycle.
 
