@@ -13,7 +13,9 @@ its rows are added here.
 A fault is rated high when it gives a wrong prediction, loses data or hangs
 the block in normal use, and medium when it misses a limit or would force a
 late change. The last column says whether the covering test or run exists
-yet. Whether it passes is recorded with the runs, not here.
+yet. Whether it passes is recorded with the runs, not here. The model checks
+named below are self-checks of the Python reference model, and they do not
+cover the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,9 @@ yet. Whether it passes is recorded with the runs, not here.
        passes repeat counts with each row, and the shifter repeats the edge
        sample per lane.
      - ``+test=edges`` at every edge and corner, 1 to 64 pixels outside, luma
-       and chroma, and ``+test=workload``
-     - to come
+       and chroma, and ``+test=workload``. The reference model's own check
+       ``test_edge_samples_repeat``.
+     - bench runs to come, model check exists
    * - R3
      - The two beats of a burst arrive while the read stage reads the same way
        in two consecutive cycles. A one-beat skid register overflows, so a
@@ -150,8 +153,9 @@ yet. Whether it passes is recorded with the runs, not here.
      - One committed set per stream with a full flag. A picture start waits
        until the set is full, and a further commit stays pending until that
        start has released the set.
-     - ``+test=order``
-     - to come
+     - ``+test=order``. The reference model's own check
+       ``test_commit_waits_for_picture_start``.
+     - bench run to come, model check exists
    * - R11
      - Resetting one domain could make the other side of the register
        crossing pop stale FIFO entries, because the cleared pointer could
@@ -180,5 +184,8 @@ yet. Whether it passes is recorded with the runs, not here.
        predicted from a valid reference with a zero vector (with flat
        samples if the stream has no lists yet), and the macroblock is
        flagged in ``pred_error`` and counted in ``CMD_ERRORS``.
-     - ``+test=errors``
-     - to come
+     - ``+test=errors``. The reference model's own checks
+       ``test_bad_reference_is_substituted``,
+       ``test_missing_partitions_end_at_header`` and
+       ``test_stream_without_picture_is_flat``.
+     - bench run to come, model checks exist
