@@ -18,7 +18,7 @@ enable is clocked through ``fmc_clock_gate``.
    * - module
      - owns
    * - ``avs_fmc``
-     - the top: port wiring, reset synchroniser, hit and vector latency
+     - the top: port wiring, reset synchroniser, hit latency
        assertions
    * - ``fmc_ahb_regs``
      - AHB-Lite slave on ``hclk``, write FIFO push, read request, IRQ output
@@ -54,7 +54,7 @@ enable is clocked through ``fmc_clock_gate``.
      - ``LANES`` lanes of horizontal and vertical filters, row buffer
    * - ``fmc_avg``
      - the averager store (``fmc_sram_64x64``), averaging, output FIFO,
-       ``pred_*`` ports, issue credit for the read stage
+       ``pred_*`` ports, read credit for the read stage
    * - wrappers
      - ``fmc_sram_512x64``, ``fmc_sram_256x48``, ``fmc_sram_64x64``,
        ``fmc_clock_gate``, ``fmc_sync``, ``fmc_reset_sync``
@@ -255,7 +255,7 @@ word, registered beside the macro (E2), the way select is registered near the
 shifter (E3, ``rd_valid``, ``rd_data[63:0]``), and ``fmc_align`` registers the
 aligned samples at the filter input (E4). There is no stall from E1 to E4.
 ``pix_credit`` comes from ``fmc_avg``: it is 1 only while the output FIFO has
-room for every beat that words already issued can still produce. Each word
+room for every beat that words already sent to E1 can still produce. Each word
 gives at most one beat.
 
 The probe registers its address, reads the tags, compares and allocates, and
