@@ -1,0 +1,908 @@
+// Self-checking top-level testbench of avs_fmc
+module avs_fmc_tb;
+
+    localparam int MAX_WORDS    = 65536;
+    localparam int BEATS_PER_MB = 48;
+    localparam int STALL_LIMIT  = 30000;
+    localparam int CYCLE_LIMIT  = 3000000;
+
+    localparam logic [11:0] REG_ID          = 12'h000;
+    localparam logic [11:0] REG_STATUS      = 12'h004;
+    localparam logic [11:0] REG_IRQ_ENABLE  = 12'h008;
+    localparam logic [11:0] REG_COMMIT      = 12'h010;
+    localparam logic [11:0] REG_CMD_ERRORS  = 12'h014;
+    localparam logic [11:0] REG_STRAY_BEATS = 12'h018;
+    localparam logic [11:0] REG_AXI_ERRORS  = 12'h01C;
+    localparam logic [31:0] ID_VALUE        = 32'h4B4D_0100;
+
+    localparam logic [1:0] TIMING_FIXED  = 2'd0;
+    localparam logic [1:0] TIMING_STRESS = 2'd1;
+
+    // Commands and resets change 1 ns after an edge, as the AHB master does,
+    // because Verilator would let a change at the edge into the same edge.
+    localparam realtime DRIVE_DELAY = 1.0;
+
+    // clocks and resets
+    real  period_ns;
+    logic clk     = 1'b0;
+    logic hclk    = 1'b0;
+    logic rst_n   = 1'b0;
+    logic hresetn = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 8.47;
+        end
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // hclk starts 3.1 ns late so that its edges drift against clk
+    initial begin
+        #3.1;
+        forever #5.0 hclk = ~hclk;
+    end
+
+    // design ports
+    logic        cmd_valid = 1'b0;
+    logic        cmd_ready;
+    logic [63:0] cmd_data  = '0;
+
+    logic        pred_valid;
+    logic        pred_ready = 1'b0;
+    logic [63:0] pred_data;
+    logic        pred_last;
+    logic        pred_stream;
+    logic        pred_error;
+
+    logic        m_axi_arvalid;
+    logic        m_axi_arready;
+    logic [31:0] m_axi_araddr;
+    logic [2:0]  m_axi_arid;
+    logic [7:0]  m_axi_arlen;
+    logic [2:0]  m_axi_arsize;
+    logic [1:0]  m_axi_arburst;
+    logic [3:0]  m_axi_arcache;
+    logic [2:0]  m_axi_arprot;
+    logic        m_axi_rvalid;
+    logic        m_axi_rready;
+    logic [63:0] m_axi_rdata;
+    logic [2:0]  m_axi_rid;
+    logic [1:0]  m_axi_rresp;
+    logic        m_axi_rlast;
+
+    logic        ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0]  ahb_htrans;
+    logic        ahb_hwrite;
+    logic [2:0]  ahb_hsize;
+    logic [2:0]  ahb_hburst;
+    logic [3:0]  ahb_hprot;
+    logic [31:0] ahb_hwdata;
+    logic        ahb_hready;
+    logic        ahb_hreadyout;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_hresp;
+    logic        ahb_irq;
+
+    logic [7:0]  scan_out;
+
+    // single slave on the bus, so HREADY is its own HREADYOUT
+    assign ahb_hready = ahb_hreadyout;
+
+    avs_fmc dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .cmd_valid     (cmd_valid),
+        .cmd_ready     (cmd_ready),
+        .cmd_data      (cmd_data),
+        .pred_valid    (pred_valid),
+        .pred_ready    (pred_ready),
+        .pred_data     (pred_data),
+        .pred_last     (pred_last),
+        .pred_stream   (pred_stream),
+        .pred_error    (pred_error),
+        .m_axi_arvalid (m_axi_arvalid),
+        .m_axi_arready (m_axi_arready),
+        .m_axi_araddr  (m_axi_araddr),
+        .m_axi_arid    (m_axi_arid),
+        .m_axi_arlen   (m_axi_arlen),
+        .m_axi_arsize  (m_axi_arsize),
+        .m_axi_arburst (m_axi_arburst),
+        .m_axi_arcache (m_axi_arcache),
+        .m_axi_arprot  (m_axi_arprot),
+        .m_axi_rvalid  (m_axi_rvalid),
+        .m_axi_rready  (m_axi_rready),
+        .m_axi_rdata   (m_axi_rdata),
+        .m_axi_rid     (m_axi_rid),
+        .m_axi_rresp   (m_axi_rresp),
+        .m_axi_rlast   (m_axi_rlast),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hburst    (ahb_hburst),
+        .ahb_hprot     (ahb_hprot),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hresp     (ahb_hresp),
+        .ahb_irq       (ahb_irq),
+        .scan_en       (1'b0),
+        .scan_mode     (1'b0),
+        .scan_in       (8'h00),
+        .scan_out      (scan_out)
+    );
+
+    // frame store
+    logic [1:0]  memory_timing  = TIMING_FIXED;
+    int          memory_latency = 20;
+    logic [31:0] memory_seed    = 32'd0;
+    logic        stray_enable   = 1'b0;
+    int          outstanding;
+    int          stray_sent;
+    int          reads_done;
+
+    fmc_tb_axi_mem u_memory (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .timing       (memory_timing),
+        .latency      (memory_latency),
+        .seed         (memory_seed),
+        .stray_enable (stray_enable),
+        .arvalid      (m_axi_arvalid),
+        .arready      (m_axi_arready),
+        .araddr       (m_axi_araddr),
+        .arid         (m_axi_arid),
+        .arlen        (m_axi_arlen),
+        .arsize       (m_axi_arsize),
+        .arburst      (m_axi_arburst),
+        .arcache      (m_axi_arcache),
+        .arprot       (m_axi_arprot),
+        .rvalid       (m_axi_rvalid),
+        .rready       (m_axi_rready),
+        .rdata        (m_axi_rdata),
+        .rid          (m_axi_rid),
+        .rresp        (m_axi_rresp),
+        .rlast        (m_axi_rlast),
+        .outstanding  (outstanding),
+        .stray_sent   (stray_sent),
+        .reads_done   (reads_done),
+        .failed       (memory_failed)
+    );
+
+    // register port master
+    int ahb_transfers;
+
+    fmc_tb_ahb_master u_ahb (
+        .hclk      (hclk),
+        .hresetn   (hresetn),
+        .hsel      (ahb_hsel),
+        .haddr     (ahb_haddr),
+        .htrans    (ahb_htrans),
+        .hwrite    (ahb_hwrite),
+        .hsize     (ahb_hsize),
+        .hburst    (ahb_hburst),
+        .hprot     (ahb_hprot),
+        .hwdata    (ahb_hwdata),
+        .hready    (ahb_hready),
+        .hrdata    (ahb_hrdata),
+        .hresp     (ahb_hresp),
+        .transfers (ahb_transfers),
+        .failed    (ahb_failed)
+    );
+
+    // run state
+    string  test_name;
+    int     seed;
+    longint cycle = 0;
+    longint last_progress = 0;
+    logic   outputs_checked = 1'b0;
+    logic   random_ready = 1'b0;
+    logic [31:0] random_state = 32'h2545_F491;
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    function automatic logic [31:0] next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    // $finish lets the current time step run on, so later checks report nothing
+    // and BENCH PASS needs every failed flag clear.
+    logic failed = 1'b0;
+    logic memory_failed;
+    logic ahb_failed;
+
+    task automatic fail(input string message);
+        if (!failed) begin
+            $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, message, cycle, $time);
+        end
+        failed = 1'b1;
+        $finish;
+    endtask
+
+    // case files
+    // Bit 67 (44, 64) marks a word that the file did not fill.
+    logic [44:0] ahb_words [0:MAX_WORDS];
+    logic [64:0] cmd_words [0:MAX_WORDS];
+    logic [67:0] exp_words [0:MAX_WORDS];
+    int          ahb_count;
+    int          cmd_count;
+    int          exp_count;
+    int          mb_count;
+    string       case_name;
+
+    task automatic load_case(input string name);
+        string directory;
+        directory = {"tests/cases/", name, "/"};
+        case_name = name;
+
+        for (int i = 0; i <= MAX_WORDS; i++) begin
+            ahb_words[i] = {1'b1, 44'h0};
+            cmd_words[i] = {1'b1, 64'h0};
+            exp_words[i] = {1'b1, 67'h0};
+        end
+        $readmemh({directory, "ahb.hex"}, ahb_words);
+        $readmemh({directory, "cmd.hex"}, cmd_words);
+        $readmemh({directory, "exp.hex"}, exp_words);
+
+        if (ahb_words[0][44] || cmd_words[0][64] || exp_words[0][67]) begin
+            fail($sformatf("case %s: a file of %s is missing or empty", name, directory));
+            return;
+        end
+        if (ahb_words[0] > 45'(MAX_WORDS) || cmd_words[0] > 65'(MAX_WORDS) || exp_words[0] > 68'(MAX_WORDS)) begin
+            fail($sformatf("case %s: a count exceeds the bench's %0d words", name, MAX_WORDS));
+            return;
+        end
+        ahb_count = int'(ahb_words[0]);
+        cmd_count = int'(cmd_words[0]);
+        exp_count = int'(exp_words[0]);
+        check_filled(name, "ahb.hex", ahb_count, ahb_words[ahb_count][44], ahb_count < MAX_WORDS && !ahb_words[ahb_count + 1][44]);
+        check_filled(name, "cmd.hex", cmd_count, cmd_words[cmd_count][64], cmd_count < MAX_WORDS && !cmd_words[cmd_count + 1][64]);
+        check_filled(name, "exp.hex", exp_count, exp_words[exp_count][67], exp_count < MAX_WORDS && !exp_words[exp_count + 1][67]);
+        if (cmd_count == 0 || exp_count == 0 || exp_count % BEATS_PER_MB != 0) begin
+            fail($sformatf("case %s: %0d commands and %0d beats", name, cmd_count, exp_count));
+            return;
+        end
+        mb_count = exp_count / BEATS_PER_MB;
+        analyse_commands();
+        $display("case %s: %0d register writes, %0d commands, %0d macroblocks",
+                 name, ahb_count, cmd_count, mb_count);
+    endtask
+
+    task automatic check_filled(input string name, input string file, input int count, input logic short_file,
+                                input logic long_file);
+        if (short_file || long_file) begin
+            fail($sformatf("case %s: %s does not hold the %0d words of its first line", name, file, count));
+        end
+    endtask
+
+    // Macroblocks of the command stream, and the pairs of identical ones that
+    // follow each other (the second copy of a pair hits every line).
+    int   mb_first_word [0:MAX_WORDS];
+    int   mb_word_count [0:MAX_WORDS];
+    logic mb_second_copy [0:MAX_WORDS];
+    int   pair_count;
+    int   error_mb_count;
+
+    task automatic analyse_commands();
+        int headers;
+        headers = 0;
+        for (int i = 1; i <= cmd_count; i++) begin
+            if (cmd_words[i][63:62] == 2'b01) begin
+                mb_first_word[headers] = i;
+                mb_word_count[headers] = 1;
+                headers++;
+            end else if (cmd_words[i][63:62] == 2'b10 && headers > 0 && mb_first_word[headers - 1] + mb_word_count[headers - 1] == i) begin
+                mb_word_count[headers - 1]++;
+            end
+        end
+        if (headers != mb_count) begin
+            fail($sformatf("case %s: %0d headers but %0d macroblocks of beats", case_name, headers, mb_count));
+        end
+
+        pair_count = 0;
+        for (int m = 0; m < mb_count; m++) begin
+            mb_second_copy[m] = 1'b0;
+            if (m > 0 && !mb_second_copy[m - 1] && mb_word_count[m] == mb_word_count[m - 1]) begin
+                logic same;
+                same = 1'b1;
+                for (int k = 0; k < mb_word_count[m]; k++) begin
+                    if (cmd_words[mb_first_word[m] + k] != cmd_words[mb_first_word[m - 1] + k]) begin
+                        same = 1'b0;
+                    end
+                end
+                mb_second_copy[m] = same;
+                pair_count += int'(same);
+            end
+        end
+
+        error_mb_count = 0;
+        for (int m = 0; m < mb_count; m++) begin
+            error_mb_count += int'(exp_words[1 + m * BEATS_PER_MB][65]);
+        end
+    endtask
+
+    // prediction checker
+    int     beat_index = 0;
+    int     beat_limit = 0;
+    logic   beat_check = 1'b0;
+    logic   mb_stream;
+    logic   mb_error;
+    longint last_beat_cycle [0:MAX_WORDS];
+    longint first_command_cycle = -1;
+    logic   pred_waiting = 1'b0;
+    logic [66:0] pred_held;
+
+    always @(posedge clk) begin
+        if (rst_n && outputs_checked) begin
+            if (pred_waiting && (!pred_valid || {pred_stream, pred_error, pred_last, pred_data} != pred_held)) begin
+                fail("pred_valid dropped or the beat changed before pred_ready");
+            end
+            pred_waiting <= pred_valid && !pred_ready;
+            pred_held    <= {pred_stream, pred_error, pred_last, pred_data};
+
+            if (pred_valid && pred_ready) begin
+                check_beat();
+            end
+        end else begin
+            pred_waiting <= 1'b0;
+        end
+    end
+
+    task automatic check_beat();
+        logic [66:0] expected;
+        logic [66:0] received;
+        int          mb;
+        int          beat;
+
+        if (!beat_check || beat_index >= beat_limit) begin
+            fail($sformatf("beat beyond the %0d expected of case %s (data %h last %b)",
+                           beat_limit, case_name, pred_data, pred_last));
+        end
+        mb       = beat_index / BEATS_PER_MB;
+        beat     = beat_index % BEATS_PER_MB;
+        expected = exp_words[1 + beat_index][66:0];
+        received = {pred_stream, pred_error, pred_last, pred_data};
+
+        if (beat == 0) begin
+            mb_stream = pred_stream;
+            mb_error  = pred_error;
+        end else if (pred_stream != mb_stream || pred_error != mb_error) begin
+            fail($sformatf("macroblock %0d beat %0d: pred_stream %b pred_error %b changed within the macroblock",
+                           mb, beat, pred_stream, pred_error));
+        end
+
+        if (received != expected) begin
+            fail($sformatf("case %s beat %0d (macroblock %0d, beat %0d): got stream %b error %b last %b data %h, expected stream %b error %b last %b data %h",
+                           case_name, beat_index, mb, beat, pred_stream, pred_error, pred_last, pred_data,
+                           expected[66], expected[65], expected[64], expected[63:0]));
+        end
+
+        if (pred_last) begin
+            last_beat_cycle[mb] = cycle;
+        end
+        beat_index++;
+        last_progress = cycle;
+    endtask
+
+    task automatic start_beat_check(input int limit);
+        beat_index = 0;
+        beat_limit = limit;
+        beat_check = 1'b1;
+    endtask
+
+    // Random back-pressure comes in single cycles and in stalls of up to 40 cycles.
+    int stall_left = 0;
+
+    always_ff @(posedge clk) begin
+        if (!random_ready) begin
+            pred_ready <= 1'b1;
+        end else if (stall_left > 0) begin
+            pred_ready <= 1'b0;
+            stall_left <= stall_left - 1;
+        end else if (next_random() % 32 == 0) begin
+            pred_ready <= 1'b0;
+            stall_left <= int'(next_random() % 40);
+        end else begin
+            pred_ready <= next_random() % 4 != 0;
+        end
+    end
+
+    // output checks
+    int core_reset_cycles = 0;
+
+    always @(posedge clk) begin
+        if (outputs_checked) begin
+            if ($isunknown({cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready})) begin
+                fail($sformatf("unknown output: cmd_ready %b pred_valid %b arvalid %b rready %b",
+                               cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready));
+            end
+            if (pred_valid && $isunknown({pred_data, pred_last, pred_stream, pred_error})) begin
+                fail("unknown pred_data or sideband under pred_valid");
+            end
+            if (m_axi_arvalid && $isunknown({m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst})) begin
+                fail("unknown AR fields under arvalid");
+            end
+        end
+
+        if (!rst_n) begin
+            core_reset_cycles <= core_reset_cycles + 1;
+            if (core_reset_cycles >= 2 && (cmd_ready || pred_valid || m_axi_arvalid || m_axi_rready)) begin
+                fail($sformatf("rst_n asserted but cmd_ready %b pred_valid %b arvalid %b rready %b",
+                               cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready));
+            end
+        end else begin
+            core_reset_cycles <= 0;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (outputs_checked && $isunknown({ahb_hreadyout, ahb_irq})) begin
+            fail($sformatf("unknown output: hreadyout %b irq %b", ahb_hreadyout, ahb_irq));
+        end
+        if (outputs_checked && ahb_hreadyout && $isunknown(ahb_hresp)) begin
+            fail("unknown hresp");
+        end
+    end
+
+    // watchdog
+    int last_ahb_transfers = 0;
+
+    always @(posedge clk) begin
+        if (cmd_valid && cmd_ready) begin
+            last_progress <= cycle;
+        end
+        if (ahb_transfers != last_ahb_transfers) begin
+            last_ahb_transfers <= ahb_transfers;
+            last_progress      <= cycle;
+        end
+        if (cycle - last_progress > STALL_LIMIT) begin
+            fail($sformatf("no beat, command or AHB transfer for %0d cycles (beat %0d of %0d, %0d reads outstanding)",
+                           STALL_LIMIT, beat_index, beat_limit, outstanding));
+        end
+        if (cycle > CYCLE_LIMIT) begin
+            fail($sformatf("run longer than %0d cycles", CYCLE_LIMIT));
+        end
+    end
+
+    // command driver
+    logic command_abort = 1'b0;
+    logic command_done  = 1'b1;
+    logic random_gaps   = 1'b0;
+
+    task automatic drive_commands(input int first);
+        command_done = 1'b0;
+        for (int i = first; i <= cmd_count && !command_abort; i++) begin
+            #DRIVE_DELAY;
+            cmd_valid = 1'b1;
+            cmd_data  = cmd_words[i][63:0];
+            do begin
+                @(posedge clk);
+            end while (!cmd_ready && !command_abort);
+            if (cmd_ready && first_command_cycle < 0) begin
+                first_command_cycle = cycle;
+            end
+            if (random_gaps && next_random() % 4 == 0) begin
+                #DRIVE_DELAY;
+                cmd_valid = 1'b0;
+                repeat (1 + next_random() % 6) @(posedge clk);
+            end
+        end
+        #DRIVE_DELAY;
+        cmd_valid    = 1'b0;
+        command_done = 1'b1;
+    endtask
+
+    // register writer
+    logic writer_done   = 1'b1;
+    logic core_in_reset = 1'b0;
+
+    task automatic write_registers(input int first);
+        logic response;
+        int   wait_states;
+        writer_done = 1'b0;
+        @(posedge hclk);
+        for (int i = first; i <= ahb_count; i++) begin
+            u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
+            if (response) begin
+                if (core_in_reset) begin
+                    break;
+                end
+                fail($sformatf("register write %0d (%h = %h) got ERROR", i, ahb_words[i][43:32], ahb_words[i][31:0]));
+            end
+        end
+        writer_done = 1'b1;
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        logic response;
+        int   wait_states;
+        @(posedge hclk);
+        u_ahb.read_word(address, data, response, wait_states);
+        if (response) begin
+            fail($sformatf("read of %h got ERROR", address));
+        end
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        logic response;
+        int   wait_states;
+        @(posedge hclk);
+        u_ahb.write_word(address, data, response, wait_states);
+        if (response) begin
+            fail($sformatf("write of %h to %h got ERROR", data, address));
+        end
+    endtask
+
+    // resets
+    task automatic initial_reset();
+        rst_n   = 1'b0;
+        hresetn = 1'b0;
+        repeat (4) @(posedge clk);
+        outputs_checked = 1'b1;
+        repeat (6) @(posedge clk);
+        @(posedge hclk);
+        #DRIVE_DELAY;
+        hresetn = 1'b1;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        repeat (8) @(posedge clk);
+    endtask
+
+    // one whole case
+    task automatic run_case(input string name);
+        load_case(name);
+        start_beat_check(exp_count);
+        fork
+            write_registers(1);
+            drive_commands(1);
+        join_none
+        wait_case_end();
+    endtask
+
+    task automatic wait_case_end();
+        wait (beat_index == beat_limit);
+        repeat (200) @(posedge clk);
+        wait (command_done && writer_done);
+        $display("case %s: %0d beats checked, %0d reads", case_name, beat_index, reads_done);
+    endtask
+
+    task automatic check_id();
+        logic [31:0] data;
+        read_register(REG_ID, data);
+        if (data != ID_VALUE) begin
+            fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+        end
+    endtask
+
+    // figures
+    task automatic report_workload();
+        longint span;
+        span = last_beat_cycle[mb_count - 1] - first_command_cycle;
+        $display("FIGURE mb_cycles %0d", (span + mb_count - 1) / mb_count);
+    endtask
+
+    task automatic report_hit();
+        longint longest;
+        if (pair_count == 0) begin
+            fail($sformatf("case %s has no pair of identical macroblocks", case_name));
+        end
+        longest = 0;
+        for (int m = 1; m < mb_count; m++) begin
+            if (mb_second_copy[m] && last_beat_cycle[m] - last_beat_cycle[m - 1] > longest) begin
+                longest = last_beat_cycle[m] - last_beat_cycle[m - 1];
+            end
+        end
+        $display("pairs of identical macroblocks: %0d", pair_count);
+        $display("FIGURE hit_mb_cycles %0d", longest);
+    endtask
+
+    // CMD_ERRORS lies between the macroblocks marked in error (each has at least
+    // one failed check of its own) and one per word plus four missing partitions
+    // per macroblock.
+    task automatic check_command_errors();
+        logic [31:0] count;
+        read_register(REG_CMD_ERRORS, count);
+        $display("CMD_ERRORS %0d, macroblocks with pred_error %0d", count, error_mb_count);
+        if (error_mb_count == 0) begin
+            fail("case errors has no macroblock with pred_error");
+        end
+        if (int'(count) < error_mb_count || int'(count) > cmd_count + 4 * mb_count) begin
+            fail($sformatf("CMD_ERRORS %0d outside %0d to %0d", count, error_mb_count, cmd_count + 4 * mb_count));
+        end
+    endtask
+
+    task automatic check_counter(input logic [11:0] address, input string name, input int expected);
+        logic [31:0] count;
+        read_register(address, count);
+        $display("%s %0d, expected %0d", name, count, expected);
+        if (count != 32'(expected)) begin
+            fail($sformatf("%s reads %0d, expected %0d", name, count, expected));
+        end
+    endtask
+
+    // core reset in mid-traffic
+    task automatic run_core_reset();
+        logic [31:0] data;
+        logic        response;
+        int          wait_states;
+        longint      deadline;
+
+        // traffic with long reads so that eight are outstanding
+        memory_latency = 60;
+        load_case("workload");
+        start_beat_check(exp_count);
+        fork
+            write_registers(1);
+            drive_commands(1);
+        join_none
+        deadline = cycle + 200000;
+        while (!(beat_index >= BEATS_PER_MB && outstanding == 8)) begin
+            @(posedge clk);
+            if (cycle > deadline) begin
+                fail($sformatf("eight reads never outstanding after the first macroblock (%0d beats)", beat_index));
+            end
+        end
+        $display("core reset after %0d beats with %0d reads outstanding", beat_index, outstanding);
+
+        // assert rst_n alone
+        command_abort = 1'b1;
+        core_in_reset = 1'b1;
+        #(period_ns / 3.0);
+        rst_n = 1'b0;
+        wait (command_done);
+        command_abort = 1'b0;
+        wait (writer_done);
+        repeat (10) @(posedge hclk);
+
+        // every access answered at once with ERROR
+        @(posedge hclk);
+        u_ahb.read_word(REG_ID, data, response, wait_states);
+        if (!response || wait_states > 1) begin
+            fail($sformatf("read during core reset: hresp %b after %0d wait states, expected ERROR at once",
+                           response, wait_states));
+        end
+        u_ahb.write_word(REG_IRQ_ENABLE, 32'h0000_000F, response, wait_states);
+        if (!response || wait_states > 1) begin
+            fail($sformatf("write during core reset: hresp %b after %0d wait states, expected ERROR at once",
+                           response, wait_states));
+        end
+        repeat (40) @(posedge clk);
+        if (outstanding != 0) begin
+            fail("the memory kept reads over the core reset");
+        end
+
+        // release with a command and an access waiting
+        memory_latency = 20;
+        load_case("alias");
+        start_beat_check(exp_count);
+        first_command_cycle = -1;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        fork
+            drive_commands(1);
+        join_none
+        check_release_access();
+        @(posedge hclk);
+        fork
+            write_registers(1);
+        join_none
+        wait_case_end();
+    endtask
+
+    // The AHB side sees rst_n through a synchroniser, so an access in the first
+    // cycles after the release may still get ERROR. It is retried for eight
+    // cycles, and a transfer with OKAY must be served correctly.
+    task automatic check_release_access();
+        logic [31:0] data;
+        logic        response;
+        int          wait_states;
+        int          tries;
+        tries = 0;
+        forever begin
+            u_ahb.read_word(REG_ID, data, response, wait_states);
+            if (!response) begin
+                break;
+            end
+            tries++;
+            if (tries > 8) begin
+                fail("AHB reads still get ERROR eight cycles after rst_n is released");
+            end
+        end
+        if (data != ID_VALUE) begin
+            fail($sformatf("ID reads %h after the core reset, expected %h", data, ID_VALUE));
+        end
+        $display("first read after the core reset: %0d ERROR responses before OKAY", tries);
+    endtask
+
+    // AHB reset with register writes in the FIFO
+    string ahb_reset_case = "order";
+
+    task automatic run_ahb_reset();
+        logic [31:0] data;
+        logic        response;
+        int          wait_states;
+        int          pending_commit;
+        int          held_writes;
+        logic [31:0] irq_enable;
+        logic        done;
+
+        load_case(ahb_reset_case);
+        start_beat_check(exp_count);
+        fork
+            drive_commands(1);
+        join_none
+
+        done       = 1'b0;
+        irq_enable = 32'h0;
+        writer_done = 1'b0;
+        @(posedge hclk);
+        for (int i = 1; i <= ahb_count; i++) begin
+            u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
+            if (response) begin
+                fail($sformatf("register write %0d got ERROR", i));
+            end
+            if (ahb_words[i][43:32] == REG_IRQ_ENABLE) begin
+                irq_enable = ahb_words[i][31:0];
+            end
+            if (done || ahb_words[i][43:32] != REG_COMMIT) begin
+                continue;
+            end
+
+            u_ahb.read_word(REG_STATUS, data, response, wait_states);
+            if (response || !data[2]) begin
+                continue;
+            end
+
+            // writes behind the pending commit, up to the next commit
+            pending_commit = i;
+            held_writes    = 0;
+            while (held_writes < 4 && i < ahb_count && ahb_words[i + 1][43:32] != REG_COMMIT) begin
+                i++;
+                held_writes++;
+                u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
+                if (response) begin
+                    fail($sformatf("register write %0d got ERROR", i));
+                end
+            end
+            u_ahb.read_word(REG_STATUS, data, response, wait_states);
+            if (held_writes == 0 || response || !data[2] || data[3]) begin
+                continue;
+            end
+            $display("hresetn with commit %0d pending and %0d writes in the FIFO (STATUS %h)",
+                     pending_commit, held_writes, data);
+
+            // hresetn alone, released synchronously, then a write at once
+            #DRIVE_DELAY;
+            hresetn = 1'b0;
+            repeat (4) @(posedge hclk);
+            #DRIVE_DELAY;
+            hresetn = 1'b1;
+            u_ahb.write_word(REG_IRQ_ENABLE, 32'h0000_000A, response, wait_states);
+            if (response) begin
+                fail("write in the first cycle after hresetn got ERROR");
+            end
+            irq_enable = 32'h0000_000A;
+
+            u_ahb.read_word(REG_STATUS, data, response, wait_states);
+            if (response) begin
+                fail("STATUS read after hresetn got ERROR");
+            end
+            if (!data[ahb_words[pending_commit][0]]) begin
+                fail($sformatf("STATUS %h after hresetn: the committed set of stream %0d is lost",
+                               data, ahb_words[pending_commit][0]));
+            end
+
+            // the held writes are lost, so they are written again
+            i    = pending_commit;
+            done = 1'b1;
+        end
+        writer_done = 1'b1;
+        if (!done) begin
+            fail($sformatf("case %s never had a pending commit with writes in the FIFO", ahb_reset_case));
+        end
+
+        wait_case_end();
+        data = 32'h4;
+
+        // the first write after hresetn, read back once the FIFO has drained
+        for (int polls = 0; data[2] || !data[3]; polls++) begin
+            if (polls > 1000) begin
+                fail($sformatf("STATUS %h: the write FIFO never drained", data));
+            end
+            read_register(REG_STATUS, data);
+        end
+        read_register(REG_IRQ_ENABLE, data);
+        if (data != irq_enable) begin
+            fail($sformatf("IRQ_ENABLE reads %h, expected %h written after hresetn", data, irq_enable));
+        end
+    endtask
+
+    // main sequence
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 0;
+        end
+        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+        memory_seed  = 32'(seed) * 32'h0101_0101 + 32'h1;
+        $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+        // a seed puts the plain cases under stress timing
+        if (test_name == "stress" || seed != 0) begin
+            memory_timing = TIMING_STRESS;
+            random_ready  = 1'b1;
+            random_gaps   = 1'b1;
+        end
+        if (test_name == "sets") begin
+            memory_timing  = TIMING_FIXED;
+            memory_latency = 3;
+        end
+
+        initial_reset();
+        check_id();
+
+        case (test_name)
+            "workload": begin
+                run_case("workload");
+                report_workload();
+            end
+            "hit": begin
+                run_case("hit");
+                report_hit();
+            end
+            "stress", "edges", "alias", "order", "sets": begin
+                run_case(test_name);
+            end
+            "errors": begin
+                run_case("errors");
+                check_command_errors();
+            end
+            "core_reset": begin
+                run_core_reset();
+            end
+            "ahb_reset": begin
+                run_ahb_reset();
+            end
+            "stray": begin
+                stray_enable = 1'b1;
+                fork
+                    begin
+                        wait (stray_sent >= 12);
+                        stray_enable = 1'b0;
+                    end
+                join_none
+                run_case("alias");
+                stray_enable = 1'b0;
+                if (stray_sent == 0) begin
+                    fail("no stray beat was injected");
+                end
+                check_counter(REG_STRAY_BEATS, "STRAY_BEATS", stray_sent);
+                check_counter(REG_AXI_ERRORS, "AXI_ERRORS", 0);
+            end
+            default: begin
+                fail("unknown test");
+            end
+        endcase
+
+        if (!failed && !memory_failed && !ahb_failed) begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
