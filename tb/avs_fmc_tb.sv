@@ -274,8 +274,9 @@ module avs_fmc_tb;
         end
         mb_count = exp_count / BEATS_PER_MB;
         analyse_commands();
-        $display("case %s: %0d register writes, %0d commands, %0d macroblocks",
-                 name, ahb_count, cmd_count, mb_count);
+        derive_registers();
+        $display("case %s: %0d register writes, %0d commands, %0d macroblocks, %0d failed command checks",
+                 name, ahb_count, cmd_count, mb_count, expected_cmd_errors);
     endtask
 
     task automatic check_filled(input string name, input string file, input int count, input logic short_file,
@@ -291,7 +292,6 @@ module avs_fmc_tb;
     int   mb_word_count [0:MAX_WORDS];
     logic mb_second_copy [0:MAX_WORDS];
     int   pair_count;
-    int   error_mb_count;
 
     task automatic analyse_commands();
         int headers;
@@ -325,10 +325,167 @@ module avs_fmc_tb;
             end
         end
 
-        error_mb_count = 0;
-        for (int m = 0; m < mb_count; m++) begin
-            error_mb_count += int'(exp_words[1 + m * BEATS_PER_MB][65]);
+    endtask
+
+    // Register outcome of a whole case, worked out from the interface page:
+    // descriptor sets taken in commit order by each stream's picture starts,
+    // and the command checks counted once for each failing word and missing
+    // partition.
+    int          expected_cmd_errors;
+    int          commits [2];
+    int          starts [2];
+    logic [31:0] staging_value [0:63];
+    logic        staging_written [0:63];
+
+    function automatic int partitions_of(input logic [1:0] part_type);
+        return part_type == 2'd0 ? 1 : part_type == 2'd3 ? 4 : 2;
+    endfunction
+
+    task automatic derive_registers();
+        logic [31:0] pic_field;
+        logic [31:0] pic_size;
+        logic [7:0]  ref_distance [8];
+        logic [21:0] set_queue [2][0:255];
+        int          list_fw [2];
+        int          list_bw [2];
+        logic        field_b [2];
+        int          width_mb [2];
+        int          height_mb [2];
+        logic        waiting;
+        logic        mb_stream;
+        int          mb_expected;
+        int          mb_received;
+        int          errors;
+
+        pic_field = '0;
+        pic_size  = '0;
+        for (int i = 0; i < 8; i++) begin
+            ref_distance[i] = '0;
         end
+        for (int i = 0; i < 64; i++) begin
+            staging_written[i] = 1'b0;
+        end
+        for (int stream = 0; stream < 2; stream++) begin
+            commits[stream]   = 0;
+            starts[stream]    = 0;
+            list_fw[stream]   = 0;
+            list_bw[stream]   = 0;
+            field_b[stream]   = 1'b0;
+            width_mb[stream]  = 0;
+            height_mb[stream] = 0;
+        end
+
+        // descriptor sets in commit order, as {B field, fw length, bw length, width, height}
+        for (int i = 1; i <= ahb_count; i++) begin
+            logic [11:0] address;
+            logic [31:0] data;
+            address = ahb_words[i][43:32];
+            data    = ahb_words[i][31:0];
+            if (address >= 12'h040 && address < 12'h100) begin
+                staging_value[address[7:2]]   = data;
+                staging_written[address[7:2]] = 1'b1;
+            end
+            if (address == 12'h040) begin
+                pic_field = data;
+            end else if (address == 12'h044) begin
+                pic_size = data;
+            end else if (address >= 12'h080 && address < 12'h100 && address[3:0] == 4'h8) begin
+                ref_distance[address[6:4]] = data[7:0];
+            end else if (address == REG_COMMIT) begin
+                int forward;
+                int backward;
+                forward  = 0;
+                backward = 0;
+                for (int slot = 0; slot < 8; slot++) begin
+                    logic [7:0] f;
+                    logic [7:0] b;
+                    f = pic_field[7:0] - ref_distance[slot];
+                    b = ref_distance[slot] - pic_field[7:0];
+                    if (pic_field[16 + slot] && f >= 1 && f <= 127) begin
+                        forward++;
+                    end
+                    if (pic_field[16 + slot] && pic_field[9] && b >= 1 && b <= 127) begin
+                        backward++;
+                    end
+                end
+                set_queue[data[0]][commits[data[0]] % 256] = {pic_field[9], 4'(forward), 4'(backward),
+                                                             pic_size[22:16], pic_size[29:24]};
+                commits[data[0]]++;
+            end
+        end
+
+        // command checks
+        errors  = 0;
+        waiting = 1'b0;
+        mb_stream   = 1'b0;
+        mb_expected = 0;
+        mb_received = 0;
+        for (int i = 1; i <= cmd_count; i++) begin
+            logic [63:0] word;
+            logic        stream;
+            word   = cmd_words[i][63:0];
+            stream = word[61];
+            case (word[63:62])
+                2'b00: begin
+                    if (waiting) begin
+                        errors += mb_expected - mb_received;
+                        waiting = 1'b0;
+                    end
+                    if (starts[stream] < commits[stream]) begin
+                        logic [21:0] set;
+                        set = set_queue[stream][starts[stream] % 256];
+                        field_b[stream]   = set[21];
+                        list_fw[stream]   = int'(set[20:17]);
+                        list_bw[stream]   = int'(set[16:13]);
+                        width_mb[stream]  = int'(set[12:6]);
+                        height_mb[stream] = int'(set[5:0]);
+                    end
+                    starts[stream]++;
+                end
+                2'b01: begin
+                    if (waiting) begin
+                        errors += mb_expected - mb_received;
+                    end
+                    if (int'(word[58:52]) >= width_mb[stream] || int'(word[51:46]) >= height_mb[stream]) begin
+                        errors++;
+                    end
+                    waiting     = 1'b1;
+                    mb_stream   = stream;
+                    mb_expected = partitions_of(word[60:59]);
+                    mb_received = 0;
+                end
+                2'b10: begin
+                    if (!waiting) begin
+                        errors++;
+                    end else begin
+                        logic ok;
+                        int   fw_ref;
+                        int   bw_ref;
+                        fw_ref = int'(word[56:54]);
+                        bw_ref = int'(word[53:51]);
+                        ok = int'(word[60:59]) == mb_received && stream == mb_stream;
+                        if (!field_b[mb_stream] && word[58:57] != 2'd0) begin
+                            ok = 1'b0;
+                        end
+                        case (word[58:57])
+                            2'd0:    ok = ok && fw_ref < list_fw[mb_stream];
+                            2'd1:    ok = ok && bw_ref < list_bw[mb_stream];
+                            2'd2:    ok = ok && fw_ref < list_fw[mb_stream] && fw_ref < list_bw[mb_stream];
+                            default: ok = ok && fw_ref < list_fw[mb_stream] && bw_ref < list_bw[mb_stream];
+                        endcase
+                        errors += int'(!ok);
+                        mb_received++;
+                        if (mb_received == mb_expected) begin
+                            waiting = 1'b0;
+                        end
+                    end
+                end
+                default: begin
+                    errors++;
+                end
+            endcase
+        end
+        expected_cmd_errors = errors;
     endtask
 
     // prediction checker
@@ -607,18 +764,82 @@ module avs_fmc_tb;
         $display("FIGURE hit_mb_cycles %0d", longest);
     endtask
 
-    // CMD_ERRORS lies between the macroblocks marked in error (each has at least
-    // one failed check of its own) and one per word plus four missing partitions
-    // per macroblock.
-    task automatic check_command_errors();
-        logic [31:0] count;
-        read_register(REG_CMD_ERRORS, count);
-        $display("CMD_ERRORS %0d, macroblocks with pred_error %0d", count, error_mb_count);
-        if (error_mb_count == 0) begin
-            fail("case errors has no macroblock with pred_error");
+    // Registers after a case. Counters and IRQ_STATUS are left out after a core
+    // reset, because the interface page does not list them among what rst_n resets.
+    localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+
+    function automatic logic [31:0] staging_mask(input logic [5:0] index);
+        if (index == 6'h10) begin
+            return 32'h00FF_03FF;
+        end else if (index == 6'h11) begin
+            return 32'h3F7F_0FFF;
+        end else if (index >= 6'h20 && index[1:0] != 2'd3) begin
+            return index[1:0] == 2'd2 ? 32'h0000_01FF : 32'h000F_FFFF;
         end
-        if (int'(count) < error_mb_count || int'(count) > cmd_count + 4 * mb_count) begin
-            fail($sformatf("CMD_ERRORS %0d outside %0d to %0d", count, error_mb_count, cmd_count + 4 * mb_count));
+        return 32'h0;
+    endfunction
+
+    task automatic check_registers(input logic counters_kept);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [3:0]  irq_status;
+
+        expected = 32'h8;
+        for (int stream = 0; stream < 2; stream++) begin
+            expected[stream]     = commits[stream] > starts[stream];
+            expected[4 + stream] = starts[stream] > 0;
+            if (commits[stream] - starts[stream] >= 2) begin
+                expected[2] = 1'b1;
+            end
+        end
+        read_register(REG_STATUS, data);
+        if (data[5:0] != expected[5:0] && !(expected[2] && data[5:0] == (expected[5:0] & 6'b110111))) begin
+            fail($sformatf("STATUS %h at the end, expected %h", data, expected));
+        end
+
+        for (int index = 16; index < 64; index++) begin
+            logic [31:0] mask;
+            mask = staging_mask(6'(index));
+            if (staging_written[index] && mask != 0) begin
+                read_register(12'(4 * index), data);
+                if ((data & mask) != (staging_value[index] & mask)) begin
+                    fail($sformatf("staging register %h reads %h, written %h", 12'(4 * index), data,
+                                   staging_value[index]));
+                end
+            end
+        end
+
+        if (!counters_kept) begin
+            return;
+        end
+        check_counter(REG_CMD_ERRORS, "CMD_ERRORS", expected_cmd_errors);
+        check_counter(REG_STRAY_BEATS, "STRAY_BEATS", stray_sent);
+        check_counter(REG_AXI_ERRORS, "AXI_ERRORS", 0);
+
+        irq_status = {starts[0] + starts[1] > 0, 1'b0, stray_sent > 0, expected_cmd_errors > 0};
+        read_register(REG_IRQ_STATUS, data);
+        if (data[3:0] != irq_status) begin
+            fail($sformatf("IRQ_STATUS %h, expected %h", data, irq_status));
+        end
+
+        // interrupt output follows IRQ_STATUS and IRQ_ENABLE
+        write_register(REG_IRQ_ENABLE, 32'hF);
+        read_register(REG_IRQ_ENABLE, data);
+        if (data[3:0] != 4'hF) begin
+            fail($sformatf("IRQ_ENABLE reads %h after writing f", data));
+        end
+        repeat (8) @(posedge hclk);
+        if (ahb_irq != (irq_status != 0)) begin
+            fail($sformatf("ahb_irq %b with IRQ_STATUS %h enabled", ahb_irq, irq_status));
+        end
+        write_register(REG_IRQ_STATUS, 32'hF);
+        read_register(REG_IRQ_STATUS, data);
+        if (data[3:0] != 4'h0) begin
+            fail($sformatf("IRQ_STATUS %h after writing ones to clear", data));
+        end
+        repeat (8) @(posedge hclk);
+        if (ahb_irq) begin
+            fail("ahb_irq stays 1 after IRQ_STATUS is cleared");
         end
     endtask
 
@@ -860,23 +1081,24 @@ module avs_fmc_tb;
             "workload": begin
                 run_case("workload");
                 report_workload();
+                check_registers(1'b1);
             end
             "hit": begin
                 run_case("hit");
                 report_hit();
+                check_registers(1'b1);
             end
-            "stress", "edges", "alias", "order", "sets": begin
+            "stress", "edges", "alias", "errors", "order", "sets": begin
                 run_case(test_name);
-            end
-            "errors": begin
-                run_case("errors");
-                check_command_errors();
+                check_registers(1'b1);
             end
             "core_reset": begin
                 run_core_reset();
+                check_registers(1'b0);
             end
             "ahb_reset": begin
                 run_ahb_reset();
+                check_registers(1'b1);
             end
             "stray": begin
                 stray_enable = 1'b1;
@@ -891,8 +1113,7 @@ module avs_fmc_tb;
                 if (stray_sent == 0) begin
                     fail("no stray beat was injected");
                 end
-                check_counter(REG_STRAY_BEATS, "STRAY_BEATS", stray_sent);
-                check_counter(REG_AXI_ERRORS, "AXI_ERRORS", 0);
+                check_registers(1'b1);
             end
             default: begin
                 fail("unknown test");
