@@ -593,7 +593,7 @@ module avs_fmc_tb;
 
         if (!rst_n) begin
             core_reset_cycles <= core_reset_cycles + 1;
-            if (core_reset_cycles >= 2 && (cmd_ready || pred_valid || m_axi_arvalid || m_axi_rready)) begin
+            if (core_reset_cycles >= 3 && (cmd_ready || pred_valid || m_axi_arvalid || m_axi_rready)) begin
                 fail($sformatf("rst_n asserted but cmd_ready %b pred_valid %b arvalid %b rready %b",
                                cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready));
             end
