@@ -1,0 +1,213 @@
+// Interpolator: LANES lanes filter one step of a window row at a time. Each
+// step's horizontal results shift into the row buffer column of that output
+// position, which holds the four earlier rows that the vertical taps need.
+// The lane outputs of a row are merged over its steps and leave as beats of
+// eight samples as soon as a beat is complete.
+module fmc_interp #(
+    parameter int LANES = 8
+) (
+    input  logic                     clk,
+    input  logic                     rst_n,
+    input  logic                     scan_en,
+
+    input  logic                     step_valid,
+    input  logic [(LANES+4)*8-1:0]   step_samples,
+    input  logic [1:0]               step_index,
+    input  logic                     step_chroma,
+    input  logic                     step_wide,
+    input  logic [2:0]               step_fx,
+    input  logic [2:0]               step_fy,
+    input  logic                     step_emit,
+    input  logic                     step_end,
+    input  logic [1:0]               step_pass,
+    input  logic                     step_last,
+    input  logic                     step_error,
+    input  logic                     step_stream,
+
+    output logic                     beat_valid,
+    output logic [63:0]              beat_data,
+    output logic [1:0]               beat_pass,
+    output logic                     beat_end,
+    output logic                     beat_last,
+    output logic                     beat_error,
+    output logic                     beat_stream
+);
+
+    localparam int STEPS = (16 + LANES - 1) / LANES;
+
+    typedef struct packed {
+        logic [1:0] index;
+        logic       wide;
+        logic       emit;
+        logic       last_row;
+        logic [1:0] pass;
+        logic       last;
+        logic       error;
+        logic       stream;
+    } control_t;
+
+    // Control beside the lanes
+    control_t step_control, h1_control, h2_control, v1_control, v2_control;
+    logic     h1_valid, h2_valid, v1_valid, v2_valid;
+
+    assign step_control.index    = step_index;
+    assign step_control.wide     = step_wide;
+    assign step_control.emit     = step_emit;
+    assign step_control.last_row = step_end;
+    assign step_control.pass     = step_pass;
+    assign step_control.last     = step_last;
+    assign step_control.error    = step_error;
+    assign step_control.stream   = step_stream;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            h1_valid <= 1'b0;
+            h2_valid <= 1'b0;
+            v1_valid <= 1'b0;
+            v2_valid <= 1'b0;
+        end else begin
+            h1_valid <= step_valid;
+            h2_valid <= h1_valid;
+            v1_valid <= h2_valid;
+            v2_valid <= v1_valid;
+        end
+    end
+
+    // Vertical phase and plane for the V1 stage of the lanes
+    logic [2:0] h1_fy, h2_fy;
+    logic       h1_chroma, h2_chroma;
+
+    always_ff @(posedge clk) begin
+        h1_fy      <= step_fy;
+        h2_fy      <= h1_fy;
+        h1_chroma  <= step_chroma;
+        h2_chroma  <= h1_chroma;
+        h1_control <= step_control;
+        h2_control <= h1_control;
+        v1_control <= h2_control;
+        v2_control <= v1_control;
+    end
+
+    // Lanes
+    logic signed [16:0] lane_h    [LANES];
+    logic signed [16:0] lane_rows [LANES][4];
+    logic [7:0]         lane_sample [LANES];
+    logic signed [16:0] row_buffer [16][4];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        always_comb begin
+            for (int age = 0; age < 4; age++) begin
+                lane_rows[lane][age] = 17'sd0;
+            end
+            for (int step = 0; step < STEPS; step++) begin
+                if (step * LANES + lane < 16 && h2_control.index == step[1:0]) begin
+                    for (int age = 0; age < 4; age++) begin
+                        lane_rows[lane][age] = row_buffer[(step * LANES + lane) % 16][age];
+                    end
+                end
+            end
+        end
+
+        fmc_interp_lane u_lane (
+            .clk      (clk),
+            .taps     (step_samples[lane*8 +: 40]),
+            .h_phase  (step_fx),
+            .h_chroma (step_chroma),
+            .h_value  (lane_h[lane]),
+            .v_phase  (h2_fy),
+            .v_chroma (h2_chroma),
+            .row_0    (lane_rows[lane][0]),
+            .row_1    (lane_rows[lane][1]),
+            .row_2    (lane_rows[lane][2]),
+            .row_3    (lane_rows[lane][3]),
+            .sample   (lane_sample[lane])
+        );
+    end
+
+    // Row buffer, one column per output position
+    for (genvar column = 0; column < 16; column++) begin : g_column
+        logic               column_gclk;
+        logic signed [16:0] ages [4];
+
+        fmc_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (h2_valid && h2_control.index == 2'(column / LANES)),
+            .scan_en (scan_en),
+            .gclk    (column_gclk)
+        );
+
+        always_ff @(posedge column_gclk) begin
+            ages[0] <= lane_h[column % LANES];
+            ages[1] <= ages[0];
+            ages[2] <= ages[1];
+            ages[3] <= ages[2];
+        end
+
+        for (genvar age = 0; age < 4; age++) begin : g_age
+            assign row_buffer[column][age] = ages[age];
+        end
+    end
+
+    // Merge the step into the row
+    logic [15:0][7:0] row_samples;
+    logic [15:0][7:0] merged;
+
+    for (genvar column = 0; column < 16; column++) begin : g_merge
+        assign merged[column] = (v2_control.index == 2'(column / LANES))
+                              ? lane_sample[column % LANES]
+                              : row_samples[column];
+    end
+
+    logic row_gclk;
+
+    fmc_clock_gate u_row_gate (
+        .clk     (clk),
+        .enable  (v2_valid),
+        .scan_en (scan_en),
+        .gclk    (row_gclk)
+    );
+
+    always_ff @(posedge row_gclk) begin
+        row_samples <= merged;
+    end
+
+    // Beat out when its eighth sample is done
+    logic        first_done, second_done, beat_next;
+    logic [63:0] beat_data_next;
+
+    assign first_done  = v2_control.index == 2'(7 / LANES);
+    assign second_done = v2_control.wide && v2_control.index == 2'(15 / LANES);
+    assign beat_next   = v2_valid && v2_control.emit && (first_done || second_done);
+
+    for (genvar position = 0; position < 8; position++) begin : g_beat
+        assign beat_data_next[position*8 +: 8] = second_done ? merged[position + 8]
+                                                              : merged[position];
+    end
+
+    logic beat_gclk;
+
+    fmc_clock_gate u_beat_gate (
+        .clk     (clk),
+        .enable  (beat_next),
+        .scan_en (scan_en),
+        .gclk    (beat_gclk)
+    );
+
+    always_ff @(posedge beat_gclk) begin
+        beat_data   <= beat_data_next;
+        beat_pass   <= v2_control.pass;
+        beat_end    <= v2_control.last_row && (v2_control.wide ? second_done : first_done);
+        beat_last   <= v2_control.last;
+        beat_error  <= v2_control.error;
+        beat_stream <= v2_control.stream;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= beat_next;
+        end
+    end
+
+endmodule

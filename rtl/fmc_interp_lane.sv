@@ -1,0 +1,157 @@
+// One interpolator lane: the horizontal pass (H1, H2) and the vertical pass
+// (V1, V2) of one output sample. Both passes share one shift-add form, with
+// taps x0..x4 and phase 3 taken as phase 1 on mirrored taps:
+//   128*x2 + 32*(x3-x2) + 8*(x3-x4) + 2*(x3-x1) + (x4-x0)     phase 1
+//   128*x2 + 64*(x3-x2) + 16*(x3-x4) + 16*(x2-x1)             phase 2
+//   128*x3 + 16*f*(x4-x3)                                      chroma
+// Chroma is thus carried at 16 times its bilinear weights on both axes, so
+// that luma and chroma share the final (v + 8192) >> 14.
+module fmc_interp_lane (
+    input  logic               clk,
+
+    input  logic [39:0]        taps,
+    input  logic [2:0]         h_phase,
+    input  logic               h_chroma,
+    output logic signed [16:0] h_value,
+
+    input  logic [2:0]         v_phase,
+    input  logic               v_chroma,
+    input  logic signed [16:0] row_0,
+    input  logic signed [16:0] row_1,
+    input  logic signed [16:0] row_2,
+    input  logic signed [16:0] row_3,
+    output logic [7:0]         sample
+);
+
+    // Horizontal taps; chroma uses bytes 0 and 2 as x3 and x4
+    logic [7:0] t0, t1, t2, t3, t4;
+    logic       h_mirror, h_one, h_two;
+
+    assign t0 = taps[7:0];
+    assign t1 = taps[15:8];
+    assign t2 = taps[23:16];
+    assign t3 = taps[31:24];
+    assign t4 = taps[39:32];
+
+    assign h_mirror = !h_chroma && h_phase[1:0] == 2'd3;
+    assign h_one    = !h_chroma && h_phase[0];
+    assign h_two    = !h_chroma && h_phase[1:0] == 2'd2;
+
+    logic signed [8:0] hx0, hx1, hx2, hx3, hx4;
+
+    assign hx0 = $signed({1'b0, h_mirror ? t4 : t0});
+    assign hx1 = $signed({1'b0, h_mirror ? t3 : t1});
+    assign hx2 = $signed({1'b0, t2});
+    assign hx3 = $signed({1'b0, h_chroma ? t0 : h_mirror ? t1 : t3});
+    assign hx4 = $signed({1'b0, h_chroma ? t2 : h_mirror ? t0 : t4});
+
+    // H1 differences and two partial sums
+    logic signed [9:0]  hd, he, hg, hh;
+    logic signed [15:0] h_near_next, h_far_next;
+
+    assign hd = 10'(hx3) - 10'(hx2);
+    assign he = h_chroma ? 10'(hx4) - 10'(hx3) : 10'(hx3) - 10'(hx4);
+    assign hg = (h_two ? 10'(hx2) : 10'(hx3)) - 10'(hx1);
+    assign hh = 10'(hx4) - 10'(hx0);
+
+    always_comb begin
+        h_near_next = 16'sd0;
+        h_far_next  = 16'sd0;
+        if (h_one) begin
+            h_near_next = (16'(hd) <<< 5) + (16'(he) <<< 3);
+            h_far_next  = (16'(hg) <<< 1) + 16'(hh);
+        end else if (h_two) begin
+            h_near_next = (16'(hd) <<< 6) + (16'(he) <<< 4);
+            h_far_next  = 16'(hg) <<< 4;
+        end else if (h_chroma) begin
+            h_near_next = h_phase[0] ? 16'(he) <<< 4 : 16'sd0;
+            h_far_next  = (h_phase[1] ? 16'(he) <<< 5 : 16'sd0)
+                        + (h_phase[2] ? 16'(he) <<< 6 : 16'sd0);
+        end
+    end
+
+    logic [7:0]         h_base;
+    logic signed [15:0] h_near, h_far;
+
+    always_ff @(posedge clk) begin
+        h_base <= h_chroma ? t0 : t2;
+        h_near <= h_near_next;
+        h_far  <= h_far_next;
+    end
+
+    // H2 result
+    always_ff @(posedge clk) begin
+        h_value <= $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
+    end
+
+    // Vertical taps, oldest row first
+    logic               v_mirror, v_one, v_two;
+    logic signed [16:0] vx0, vx1, vx2, vx3, vx4;
+
+    assign v_mirror = !v_chroma && v_phase[1:0] == 2'd3;
+    assign v_one    = !v_chroma && v_phase[0];
+    assign v_two    = !v_chroma && v_phase[1:0] == 2'd2;
+
+    assign vx0 = v_mirror ? h_value : row_3;
+    assign vx1 = v_mirror ? row_0 : row_2;
+    assign vx2 = row_1;
+    assign vx3 = v_mirror ? row_2 : row_0;
+    assign vx4 = v_mirror ? row_3 : h_value;
+
+    // V1 differences and two partial sums
+    logic signed [17:0] vd, ve, vg, vh;
+    logic signed [23:0] v_near_next, v_far_next;
+
+    assign vd = 18'(vx3) - 18'(vx2);
+    assign ve = v_chroma ? 18'(vx4) - 18'(vx3) : 18'(vx3) - 18'(vx4);
+    assign vg = (v_two ? 18'(vx2) : 18'(vx3)) - 18'(vx1);
+    assign vh = 18'(vx4) - 18'(vx0);
+
+    always_comb begin
+        v_near_next = 24'sd0;
+        v_far_next  = 24'sd0;
+        if (v_one) begin
+            v_near_next = (24'(vd) <<< 5) + (24'(ve) <<< 3);
+            v_far_next  = (24'(vg) <<< 1) + 24'(vh);
+        end else if (v_two) begin
+            v_near_next = (24'(vd) <<< 6) + (24'(ve) <<< 4);
+            v_far_next  = 24'(vg) <<< 4;
+        end else if (v_chroma) begin
+            v_near_next = v_phase[0] ? 24'(ve) <<< 4 : 24'sd0;
+            v_far_next  = (v_phase[1] ? 24'(ve) <<< 5 : 24'sd0)
+                        + (v_phase[2] ? 24'(ve) <<< 6 : 24'sd0);
+        end
+    end
+
+    logic signed [16:0] v_base;
+    logic signed [23:0] v_near, v_far;
+
+    always_ff @(posedge clk) begin
+        v_base <= v_chroma ? vx3 : vx2;
+        v_near <= v_near_next;
+        v_far  <= v_far_next;
+    end
+
+    // V2 sum, rounding and clip
+    logic signed [23:0] v_sum;
+    logic signed [9:0]  v_scaled;
+    logic [7:0]         sample_next;
+
+    assign v_sum    = (24'(v_base) <<< 7) + v_near + v_far + 24'sd8192;
+    assign v_scaled = 10'(v_sum >>> 14);
+
+    always_comb begin
+        if (v_scaled[9]) begin
+            sample_next = 8'd0;
+        end else if (v_scaled[8]) begin
+            sample_next = 8'd255;
+        end else begin
+            sample_next = v_scaled[7:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sample <= sample_next;
+    end
+
+endmodule
