@@ -1,0 +1,414 @@
+Physical flow
+=============
+
+The block is built by the team's own stages under make, each a short
+OpenROAD Tcl script or a Python script on OpenDB, and each stage saves a
+database in ``build/avs_fmc/``. The kit's LEF and Liberty are read from
+``$PDK_ROOT/ihp-sg13g2/libs.ref`` and the platform's layer RC from
+``$FLOW_HOME/platforms/ihp-sg13g2``. Nothing of either is copied into the
+repository. The thread count is pinned (``NUM_THREADS``, 8 unless make is
+told otherwise), so that a run repeats exactly.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - database
+     - what it does
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - Yosys with ``read_slang`` of the files in ``design.json``, flat, mapped
+       at the slow corner
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/scan.py``, ``flow/floorplan.py``
+     - ``2_floorplan.odb``
+     - netlist read and checked against the SDC, ABC's buffers removed, scan
+       swap, outline, tracks, macros, keep-outs and pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - power grid, every supply pin checked
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/scan.py``
+     - ``4_place.odb``
+     - global placement, scan stitching, electrical repair, detailed
+       placement, timing at the slow corner
+   * - ``cts_trial``
+     - ``flow/cts_trial.tcl``
+     - ``5_cts_trial.odb``
+     - clock-tree trial with the SRAM branch, offset and hold figures
+   * - ``floorcheck``
+     - ``flow/check_floorplan.py``
+     - (reads 2 and 4)
+     - the placed design held to the floorplan and scan plan
+   * - ``early``
+     - ``signoff run --early``
+     - (reads 4)
+     - the SDC held to the specification's limits
+
+A stage fails, and make stops, on an SDC object query that matches nothing,
+on an unconstrained endpoint or unclocked register (``check_timing`` after
+the SDC is read, at the floorplan and again after stitching), on an
+overlapping or misplaced macro, and on a supply pin that is not on the grid.
+Every stage appends its run time to ``reports/runtime.txt``.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - value
+     - reason
+   * - synth
+     - ABC script
+     - ``strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -c``
+     - maps for delay. ABC's own buffering is left out, since it would be
+       removed at the floorplan anyway
+   * - synth
+     - cells not used
+     - ``buf_1``, ``dlygate4sd*``, ``lgcp_1``, ``slgcp_1``, ``sighold``,
+       ``dfrbp_2``
+     - drive-1 buffers and delay cells are only for hold repair later, and
+       clock gates come from the RTL alone
+   * - synth
+     - register names
+     - ``rename -wire`` on every flop
+     - equivalence and the scan scripts find registers by their RTL names
+   * - floorplan
+     - ``CORE_UTILISATION``, ``CORE_ASPECT``
+     - 0.56, 1.5
+     - the specification's starting utilisation and outline
+   * - floorplan
+     - ``MACRO_HALO``
+     - 20 um
+     - keep-out around every macro, made by cutting the rows
+   * - floorplan
+     - tracks
+     - 0.48 um in x and 0.42 um in y on Metal1 to Metal5
+     - the platform's own tracks miss the cells' grid
+   * - place
+     - ``PLACE_DENSITY``
+     - 0.64
+     - about 0.1 above the density that the cells need after repair
+   * - place, cts
+     - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``
+     - Metal2, TopMetal1
+     - TopMetal2 belongs to the chip
+   * - cts
+     - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``, ``CTS_BUF_DISTANCE``
+     - 8, 60 um, 100 um
+     - IHP's fanout limit of 8 binds the leaves and the root
+
+Placement judges timing with both the slow and the fast Liberty loaded, setup
+at slow and hold at fast, with the SDC's 5% derates and uncertainty.
+
+Constraints
+-----------
+
+There is one SDC for each mode. ``constraints/func.sdc`` is read by the flow,
+``constraints/shift.sdc`` only by sign-off. Both are ordered by clock and
+then by interface. Port budgets count from the mean clock arrival at the
+registers, through ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``, so
+after the clock tree the flow sets ``::clock_tree_built`` to 1 and reads the
+SDC again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - uncertainty (setup, hold)
+     - case analysis
+   * - ``func``
+     - ``clk``
+     - 8.47 ns
+     - 0.2541 ns, 0.05 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``func``
+     - ``hclk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+     -
+   * - ``shift``
+     - ``clk``, ``hclk``
+     - 40.0 ns
+     - 1.2 ns, 0.05 ns
+     - ``scan_en`` 1, ``scan_mode`` 1, ``rst_n`` 1, ``hresetn`` 1
+
+.. list-table:: Port budgets (input and output, -min 0)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``cmd_*``, ``pred_*``
+     - ``clk``
+     - 3.4 ns
+     - 3.4 ns
+   * - ``m_axi_*``
+     - ``clk``
+     - 4.6 ns
+     - 4.6 ns
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 5.0 ns
+     - 5.0 ns (``ahb_*``)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.4 ns
+     - 10.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 5.0 ns
+     - 10.0 ns
+
+Every input is driven by ``sg13g2_buf_4`` and every output has 10 fF. The
+functional ports keep their budgets in ``shift`` because their registers
+still toggle there, and every output needs a check in every mode. The scan
+ports carry no data in ``func``, where ``scan_en`` is 0, and have budgets
+there only so that no endpoint is unconstrained.
+
+The exceptions are few, and each has its reason in the SDC.
+
+- ``rst_n`` is asserted asynchronously and released through the core reset
+  synchroniser. It gets an input delay of 0 on ``clk`` only as a launch, a
+  ``set_max_delay -ignore_clock_latency`` of 4.0 ns and a
+  ``set_false_path -hold``.
+- ``clk`` and ``hclk`` are asynchronous. Each direction has a
+  ``set_max_delay -ignore_clock_latency`` of 8.0 ns, which is under both
+  periods, so every bit of a Gray pointer lands within one receiving cycle,
+  and a ``set_false_path -hold``. There are no clock groups and no false
+  paths beyond these.
+- ``hresetn`` is released synchronously by the AHB system and is timed as an
+  AHB input.
+- 5% derates, early and late, on cells and nets.
+
+Floorplan
+---------
+
+The floorplan follows the data flow of a cache hit. Each data way delivers 64
+bits that are registered beside the macro (E2), selected near the shifter
+(E3) and aligned at the filter input (E4), so the four data macros sit flush
+in the corners with their pin edges toward the centre, and their buses cross
+open rows to the middle. No channel runs between two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - found by
+     - place
+     - orientation
+   * - data way 0 and 1 (512x64)
+     - master, way index from the instance path
+     - north-west and north-east corners, flush
+     - R0, pins face south
+   * - data way 2 and 3 (512x64)
+     - master, way index from the instance path
+     - south-west and south-east corners, flush
+     - MX, pins face north
+   * - tag 0 (256x48)
+     - master, tag index
+     - west edge, lower edge on the row at the core's middle
+     - MX, pins face north
+   * - tag 1 (256x48)
+     - master, tag index
+     - west edge, back to back under tag 0
+     - R0, pins face south
+   * - list table (64x64)
+     - master, path of ``fmc_vector``
+     - west edge, 110 um above data way 2
+     - MX, pins face north toward the vector unit
+   * - averager store (64x64)
+     - master, path of ``fmc_avg``
+     - east edge, centred on the core's middle
+     - MX, pins face north
+
+The list table stands above the read registers of way 2 and under the tags,
+so the command input and vector unit sit in the 140 um between its pins and
+tag 1. The averager store stands at the east edge under ``pred_*``, away from
+the buses of ways 1 and 3, which leave their macros' full width toward the
+centre.
+
+The outline comes from the scan netlist. The cell area is taken after the
+scan swap and with ABC's buffers removed, and
+
+``core area = (cell area + macro area) / 0.56``
+
+``width = sqrt(1.5 x core area)``, ``height = width / 1.5``
+
+with the width rounded up to the 0.48 um site and the height to the 3.78 um
+row. The macros take 843,088 um2 (four 512x64 of 784.48 x 191.34 um, two
+256x48 of 596.48 x 118.78 um and two 64x64 of 784.48 x 64.36 um). For the
+planned 620,000 um2 of cells that gives 2.61 mm2, about 1980 x 1320 um, and
+two data macros then leave a gap of about 410 um between them in the north
+and in the south. The floorplan stage prints the figures of each run, and the
+die adds a margin of 11.34 um (three rows) on each side for the pins.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut under every macro and 20 um around it, so no cell is placed in
+that ring. A gap between two macros, or between a macro and the core edge,
+that is narrower than 80 um gets a hard placement blockage, since the placer
+would fill it with logic that no route can reach. In this floorplan only
+slivers under a row height remain to be blocked, because every macro is
+flush with an edge or with another macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pitch
+     - where
+   * - ``cmd_*``, ``clk``, ``rst_n``
+     - west
+     - Metal3
+     - 1.68 um
+     - between the list table and tag 1, ``clk`` and ``rst_n`` in the middle
+   * - ``pred_*``
+     - east
+     - Metal3
+     - 1.68 um
+     - from the top of the averager store upward
+   * - ``m_axi_*``
+     - north
+     - Metal4
+     - 1.92 um
+     - centred in the gap between data ways 0 and 1
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``
+     - south
+     - Metal4
+     - 1.92 um
+     - centred in the gap between data ways 2 and 3
+
+A pin may face a keep-out, since its wire runs across it, but never a macro.
+Every pin lies below TopMetal2.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps over the cells
+     - 2.2 um
+     - 37.8 um
+   * - Metal5
+     - horizontal straps across each SRAM, over its Metal4 supply pins
+     - 2.2 um
+     - 15.12 um
+   * - TopMetal1
+     - vertical straps and the block's supply pins
+     - 5.0 um
+     - 75.6 um
+
+Metal5 runs parallel to the rails, so the rails reach TopMetal1 through via
+stacks at every TopMetal1 strap, and the Metal5 straps tie the TopMetal1
+straps together. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run
+upright on Metal4, and ``VDDARRAY!`` joins ``VDD``. The SRAM pitch puts at
+least two strap pairs over the 64-row macros. The chip's TopMetal2 straps
+land on the TopMetal1 pins, and nothing of the block is on TopMetal2. The
+stage fails unless every supply pin has its net and ``check_power_grid``
+passes on ``VDD`` and ``VSS``.
+
+Scan
+----
+
+Every flop is swapped for its scan twin before the floorplan, because the
+outline counts scan flops and ``scan_replace`` crashes once the grid is
+built. ``flow/scan.py`` does it on OpenDB: ``sg13g2_dfrbp_1`` becomes
+``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1`` (and the
+drive-2 cells alike). The new cell keeps the name and the ``D``, ``CLK``,
+``RESET_B``, ``Q`` and ``Q_N`` nets, its ``SCE`` goes to ``scan_en``, and its
+``SCD`` stays open until stitching.
+
+After global placement the same script stitches the chains by location. Each
+flop's clock is traced back through clock gates and buffers to ``clk`` or
+``hclk``. The ``clk`` flops are cut into seven vertical strips of equal count
+and the ``hclk`` flops form one, and each chain climbs the west half of its
+strip and comes down the east half, so that it starts and ends near the scan
+pins on the south edge. Chain ``i`` starts at ``scan_in[i]`` and ends at
+``scan_out[i]``, whose tie cell from the RTL is removed. No chain ends on a
+synchroniser stage (the ``sync_q`` registers of ``fmc_sync`` and
+``fmc_reset_sync``), since the crossing check would then see a second load
+on it.
+
+Clock plan
+----------
+
+The register tree is built by the tree builder with clusters of at most 8
+sinks within 60 um and a buffer every 100 um from the root, because IHP's
+fanout limit of 8 binds the tree too. The SRAMs' clock pins are taken off the
+clock net before the tree, so that the tree builder does not balance them
+against the flops, and they hang on a branch of their own after it: one
+``sg13g2_buf_16`` at the ``clk`` pin, followed by a small tree that the tree
+builder balances over the eight macros alone. The tree builder accepts one
+run in a session, so the register tree (``5_1_cts_registers.odb``) and the
+branch are built in two sessions.
+
+The branch is shallower than the register tree, so the macros are clocked
+early. The offset covers most of the large input hold of the SRAMs (1.05 ns
+on ``A_DIN`` and ``A_BM`` at slow, 0.42 ns at fast) and gives the same margin
+to the read path, whose inputs have slack to spare. The trial measures, at
+both corners, the offset that each macro gets (mean register latency less the
+macro's latency) and the hold-cell area that the remaining hold needs after
+``repair_timing -hold``, and writes them to ``reports/5_cts_trial.txt``. The
+choice between this offset and a falling-edge launch of the macro input
+registers is made from those figures.
+
+Floorplan check
+---------------
+
+``make floorcheck`` reads the floorplan and the placed database and fails
+unless
+
+- utilisation at the floorplan is 56% within 1 point,
+- every macro is fixed, inside the core, on the manufacturing grid, apart
+  from the others, in its planned place and orientation, and no cell lies in
+  its keep-out,
+- every pin is on its planned edge (``m_axi_*`` within the north gap) on a
+  layer at or below TopMetal1,
+- ``MAX_ROUTING_LAYER`` is at or below TopMetal1,
+- every flop is a scan flop, and, once stitched, there are exactly 8 chains,
+  0 to 6 on ``clk`` and 7 on ``hclk``, that hold every scan flop and end on
+  no synchroniser stage.
+
+``make floorcheck-fault`` moves data way 0 by 40 um south in a copy of the
+placed database under ``build/flow/fault/`` and passes only if the check
+fails on it with the macro named. We ran it once, and the check failed as
+expected on the moved macro and on the cells that then lay in its keep-out.
+
+What was run
+------------
+
+So far the stages have run end to end, from synthesis to the clock-tree
+trial, only on a trial netlist with the block's ports, its eight macros and
+about 34,000 cells, because the RTL was not yet complete. The first run on
+the RTL will give the cell count, the outline and the timing figures that the
+README and the run records carry. Routing, extraction, the shift mode's
+hold repair and the power grid's drop are not part of these stages yet.

@@ -1,0 +1,120 @@
+# Physical flow of avs_fmc on IHP SG13G2, through placement and the clock-tree trial
+FLOW_TOP ?= avs_fmc
+DESIGN_JSON ?= design.json
+BUILD ?= build
+NUM_THREADS ?= 8
+PYTHON ?= python3
+FLOW_RESULTS ?= $(BUILD)/$(FLOW_TOP)
+FLOW_REPORTS ?= $(FLOW_RESULTS)/reports
+FLOW_LOGS ?= $(FLOW_RESULTS)/logs
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Synthesis
+CLOCK_PERIOD ?= 8.47
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# Floorplan
+CORE_UTILISATION ?= 0.56
+CORE_ASPECT ?= 1.5
+CORE_MARGIN ?= 10.0
+MACRO_HALO ?= 20.0
+
+# Scan
+SCAN_CHAINS_CLK ?= 7
+SCAN_CHAINS_HCLK ?= 1
+
+# Routing layers, also read by placement and timing
+MIN_ROUTING_LAYER ?= Metal2
+MAX_ROUTING_LAYER ?= TopMetal1
+
+# Placement
+PLACE_DENSITY ?= 0.64
+
+# Clock tree trial
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 100
+
+export FLOW_TOP FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_MACROS NUM_THREADS PYTHON
+export KIT_REF PLATFORM_DIR CLOCK_PERIOD CORE_UTILISATION CORE_ASPECT CORE_MARGIN MACRO_HALO
+export SCAN_CHAINS_CLK SCAN_CHAINS_HCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+export FLOW_SDC = constraints/func.sdc
+
+OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
+STAGE = mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS) && start=$$(date +%s) &&
+PYTHON_STAGE = $(SHELL) -c 'openroad -no_init -exit -threads $(NUM_THREADS) -python "$$0" >"$$1" 2>&1 || { tail -20 "$$1"; exit 1; }'
+STAGE_END = && echo "$@: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_REPORTS)/runtime.txt
+
+.PHONY: synth floorplan pdn place cts_trial floorcheck floorcheck-fault early flow-clean
+
+synth: $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+pdn: $(FLOW_RESULTS)/3_pdn.odb
+place: $(FLOW_RESULTS)/4_place.odb
+cts_trial: $(FLOW_RESULTS)/5_cts_trial.odb
+
+$(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
+	$(STAGE) RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl $(STAGE_END)
+	@sed -n '/Chip area/p;/cells$$/p' $(FLOW_REPORTS)/synth_stat.txt | head -2
+	@sed -n '/Chip area/p;/cells$$/p' $(FLOW_REPORTS)/synth_logic.txt | head -2 | sed 's/^/without buffers, ties and macros: /'
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/scan.py flow/floorplan.py $(FLOW_SDC)
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/2_1_synth.log flow/floorplan.tcl \
+	&& SCAN_STEP=swap SCAN_IN=$(FLOW_RESULTS)/2_1_synth.odb SCAN_OUT=$(FLOW_RESULTS)/2_2_scan.odb \
+		$(PYTHON_STAGE) flow/scan.py $(FLOW_LOGS)/2_2_scan.log \
+	&& FLOORPLAN_IN=$(FLOW_RESULTS)/2_2_scan.odb FLOORPLAN_OUT=$@ \
+		$(PYTHON_STAGE) flow/floorplan.py $(FLOW_LOGS)/2_3_floorplan.log $(STAGE_END)
+	@grep -E "^floorplan: (core|cells)" $(FLOW_LOGS)/2_3_floorplan.log
+
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/3_pdn.log flow/pdn.tcl $(STAGE_END)
+
+$(FLOW_RESULTS)/4_1_global.odb: $(FLOW_RESULTS)/3_pdn.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
+	$(STAGE) PLACE_STEP=global $(OPENROAD) -log $(FLOW_LOGS)/4_1_global.log flow/place.tcl $(STAGE_END)
+
+$(FLOW_RESULTS)/4_2_scan.odb: $(FLOW_RESULTS)/4_1_global.odb flow/scan.py
+	$(STAGE) SCAN_STEP=stitch SCAN_IN=$< SCAN_OUT=$@ $(PYTHON_STAGE) flow/scan.py $(FLOW_LOGS)/4_2_scan.log $(STAGE_END)
+
+$(FLOW_RESULTS)/4_place.odb: $(FLOW_RESULTS)/4_2_scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
+	$(STAGE) PLACE_STEP=detail $(OPENROAD) -log $(FLOW_LOGS)/4_3_detail.log flow/place.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/4_place_summary.txt
+
+$(FLOW_RESULTS)/5_1_cts_registers.odb: $(FLOW_RESULTS)/4_place.odb flow/common.tcl flow/cts_trial.tcl $(FLOW_SDC)
+	$(STAGE) CTS_STEP=registers $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_registers.log flow/cts_trial.tcl $(STAGE_END)
+
+$(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
+	$(STAGE) CTS_STEP=sram $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_sram.log flow/cts_trial.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/5_cts_trial.txt | grep -v "u_macro"
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit -python flow/check_floorplan.py
+
+floorcheck: $(FLOW_RESULTS)/4_place.odb
+	CHECK_PLACE_ODB=$< $(CHECK_FLOORPLAN)
+
+# The check must fail on a placed database with data way 0 moved 40 um south
+FAULT_DIR = $(BUILD)/flow/fault
+floorcheck-fault: $(FLOW_RESULTS)/4_place.odb
+	mkdir -p $(FAULT_DIR)
+	printf '%s\n' 'import os' 'from openroad import Design, Tech' 'tech = Tech()' 'design = Design(tech)' \
+		'design.readDb(os.environ["FAULT_IN"])' 'block = design.getBlock()' \
+		'way = next(i for i in block.getInsts() if i.getMaster().getName().endswith("512x64_c2_bm_bist"))' \
+		'x, y = way.getLocation()' 'way.setPlacementStatus("PLACED")' \
+		'way.setLocation(x, y - 40 * block.getDbUnitsPerMicron())' 'way.setPlacementStatus("FIRM")' \
+		'design.writeDb(os.environ["FAULT_OUT"])' >$(FAULT_DIR)/move_macro.py
+	FAULT_IN=$< FAULT_OUT=$(FAULT_DIR)/4_place.odb \
+		openroad -no_init -exit -python $(FAULT_DIR)/move_macro.py >$(FAULT_DIR)/move_macro.log 2>&1
+	! CHECK_PLACE_ODB=$(FAULT_DIR)/4_place.odb $(CHECK_FLOORPLAN) >$(FAULT_DIR)/floorcheck.log 2>&1
+	grep -E "^FAIL .*not flush" $(FAULT_DIR)/floorcheck.log
+
+# The SDC held to the specification's limits on the placed design
+EARLY_OUT ?= $(BUILD)/flow/early
+early: $(FLOW_RESULTS)/4_place.odb
+	signoff run signoff/avs_fmc.toml --early $< --out $(EARLY_OUT)
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS)
