@@ -79,6 +79,10 @@ Settings by stage
      - drive-1 buffers and delay cells are only for hold repair later, and
        clock gates come from the RTL alone
    * - synth
+     - ``SYNTH_PARAMETERS``
+     - empty (``LANES=6``, say)
+     - top parameters, so that a trial of the lane count needs no RTL edit
+   * - synth
      - register names
      - ``rename -wire`` on every flop
      - equivalence and the scan scripts find registers by their RTL names

@@ -15,7 +15,12 @@ foreach macro $::env(FLOW_MACROS) {
     lappend macro_lib_args -liberty $lib
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top $::env(FLOW_TOP) {*}$::env(RTL_FILES)
+# Top parameters such as LANES=6
+set parameters {}
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}] {
+    lappend parameters -G $parameter
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $::env(FLOW_TOP) {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(FLOW_TOP)
 
 # Generic synthesis, flat
