@@ -79,3 +79,12 @@ set_input_delay {*}$ahb_clock -min 0.0 $ahb_inputs
 set_input_delay {*}$ahb_clock -max 5.0 $ahb_inputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -max 5.0 $ahb_outputs
+
+# Crossings
+# The timer still times the D pins while the chains shift, and clk and hclk
+# stay asynchronous here too. So the crossings keep the bound of the
+# functional mode and no hold check.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -191,8 +191,9 @@ The exceptions are few, and each has its reason in the SDC.
 - ``clk`` and ``hclk`` are asynchronous. Each direction has a
   ``set_max_delay -ignore_clock_latency`` of 8.0 ns, which is under both
   periods, so every bit of a Gray pointer lands within one receiving cycle,
-  and a ``set_false_path -hold``. There are no clock groups and no false
-  paths beyond these.
+  and a ``set_false_path -hold``. ``shift`` keeps the same bounds, because
+  the timer still times the D pins there. There are no clock groups and no
+  false paths beyond these.
 - ``hresetn`` is released synchronously by the AHB system and is timed as an
   AHB input.
 - 5% derates, early and late, on cells and nets.
