@@ -411,6 +411,12 @@ expected on the moved macro and on the cells that then lay in its keep-out.
 What was run
 ------------
 
+Each stage check was seen to fail once on a bad input built by hand under
+``build/flow/``: an SDC with a misspelt port name and one without the
+``pred_*`` output delays stopped the floorplan, a grid without the SRAM
+straps stopped the power grid stage (``check_power_grid`` on ``VSS``), and a
+placed database with tag 1 moved onto tag 0 stopped the placement stage.
+
 So far the stages have run end to end, from synthesis to the clock-tree
 trial, only on a trial netlist with the block's ports, its eight macros and
 about 34,000 cells, because the RTL was not yet complete. The first run on
