@@ -41,7 +41,7 @@ sim-all: $(BUILD)/sim/Vavs_fmc_tb
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module avs_fmc $(SIM_MODELS) $(RTL)
 
--include flow/flow.mk
+include flow/flow.mk
 
 # Sign-off groups that CI runs, and the early constraint check on the placed design
 ci:
@@ -49,3 +49,23 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/sim
+
+# Four-state reset check of the synthesised netlist in Icarus
+CELLS_V := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+xcheck: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -DFUNCTIONAL -o $(BUILD)/xcheck/xcheck.vvp -s xcheck_tb tb/xcheck_tb.v $(BUILD)/avs_fmc/1_synth.v \
+		$(CELLS_V) $(SRAM_V)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+		$(SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		>$(BUILD)/xcheck/build.log 2>&1 || { tail -20 $(BUILD)/xcheck/build.log; exit 1; }
+	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log | tail -12
+	tail -1 $(BUILD)/xcheck/run.log | grep -qx "XCHECK PASS"
+
+# Murphi models of the reference cache (outside CI; needs the rumur package)
+MURPHI := $(wildcard model/murphi/*.m)
+model: $(MURPHI:model/murphi/%.m=$(BUILD)/murphi/%.log)
+$(BUILD)/murphi/%.log: model/murphi/%.m
+	mkdir -p $(BUILD)/murphi
+	rumur --threads 4 --output $(BUILD)/murphi/$*.c $<
+	gcc -O2 -mcx16 -o $(BUILD)/murphi/$* $(BUILD)/murphi/$*.c -lpthread
+	timeout 600 $(BUILD)/murphi/$* >$@ 2>&1; status=$$?; tail -8 $@; [ $$status -eq 0 ] && grep -q "No error found" $@
