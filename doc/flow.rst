@@ -231,7 +231,7 @@ open rows to the middle. No channel runs between two macros.
      - west edge, back to back under tag 0
      - R0, pins face south
    * - list table (64x64)
-     - master, path of ``fmc_vector``
+     - master, the 64x64 outside ``fmc_avg``
      - west edge, 110 um above data way 2
      - MX, pins face north toward the vector unit
    * - averager store (64x64)

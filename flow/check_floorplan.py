@@ -95,8 +95,8 @@ def check_macros(block):
     data = sorted(by_master.get(DATA, []), key=index_of)
     tags = sorted(by_master.get(TAG, []), key=index_of)
     small = by_master.get(SMALL, [])
-    lists = [inst for inst in small if re.search(r"vector|list", inst.getName())]
-    averagers = [inst for inst in small if re.search(r"avg", inst.getName())]
+    lists = [inst for inst in small if not re.search(r"avg|aver", inst.getName())]
+    averagers = [inst for inst in small if re.search(r"avg|aver", inst.getName())]
     if [index_of(inst) for inst in data] != [0, 1, 2, 3] or [index_of(inst) for inst in tags] != [0, 1] \
             or len(lists) != 1 or len(averagers) != 1:
         fail("the eight macros are not found by master and path")

@@ -42,8 +42,8 @@ def find_macros(block):
     data = sorted(by_master.get(DATA, []), key=index_of)
     tags = sorted(by_master.get(TAG, []), key=index_of)
     small = by_master.get(SMALL, [])
-    list_table = [inst for inst in small if re.search(r"vector|list", inst.getName())]
-    averager = [inst for inst in small if re.search(r"avg", inst.getName())]
+    list_table = [inst for inst in small if not re.search(r"avg|aver", inst.getName())]
+    averager = [inst for inst in small if re.search(r"avg|aver", inst.getName())]
 
     if [index_of(inst) for inst in data] != [0, 1, 2, 3]:
         fail(f"expected data ways 0 to 3, found {[inst.getName() for inst in data]}")
