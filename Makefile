@@ -35,7 +35,7 @@ sim: $(BUILD)/sim/Vavs_fmc_tb
 
 sim-all: $(BUILD)/sim/Vavs_fmc_tb
 	@fail=0; for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-		args=$${run//%/ }; last=$$($(BUILD)/sim/Vavs_fmc_tb $$args +period_ns=8.47 2>&1 | tail -1); \
+		args=$${run//%/ }; last=$$($(BUILD)/sim/Vavs_fmc_tb $$args +period_ns=8.47 2>&1 | grep -v "^- " | grep -v "^\s*$$" | tail -1); \
 		echo "$$args: $$last"; [ "$$last" = "BENCH PASS" ] || fail=1; done; exit $$fail
 
 lint:
