@@ -14,6 +14,7 @@ SIM_MODELS := -DFUNCTIONAL $(SRAM_V)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 TEST ?= workload
+SEED ?= 1
 
 .PHONY: all cases sim sim-all lint model unit ci early floorcheck xcheck signoff clean
 
@@ -26,7 +27,7 @@ cases:
 # Top-level bench on the RTL (Verilator)
 $(BUILD)/sim/Vavs_fmc_tb: $(RTL) $(BENCH) tb/models/sg13g2_slgcp_1.sv
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique \
 		--top-module avs_fmc_tb -Mdir $(BUILD)/sim -o Vavs_fmc_tb $(SIM_MODELS) $(RTL) $(BENCH) >$(BUILD)/sim/build.log 2>&1 \
 		|| { tail -30 $(BUILD)/sim/build.log; exit 1; }
 
@@ -35,7 +36,7 @@ sim: $(BUILD)/sim/Vavs_fmc_tb
 
 sim-all: $(BUILD)/sim/Vavs_fmc_tb
 	@fail=0; for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-		args=$${run//%/ }; last=$$($(BUILD)/sim/Vavs_fmc_tb $$args +period_ns=8.47 2>&1 | grep -v "^- " | grep -v "^\s*$$" | tail -1); \
+		args=$${run//%/ }; last=$$($(BUILD)/sim/Vavs_fmc_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 $$args +period_ns=8.47 2>&1 | grep -v "^- " | grep -v "^\s*$$" | tail -1); \
 		echo "$$args: $$last"; [ "$$last" = "BENCH PASS" ] || fail=1; done; exit $$fail
 
 lint:

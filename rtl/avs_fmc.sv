@@ -67,6 +67,12 @@ module avs_fmc #(
         .rst_sync_n (core_rst_n)
     );
 
+    // Every clock gate is held open while the core is in reset, so that a
+    // gated register bank sees clock edges during reset like any other.
+    logic gate_open;
+
+    assign gate_open = scan_en | ~core_rst_n;
+
     // Scan chains are stitched after placement; until then the outputs are tied.
     assign scan_out = 8'd0;
 
@@ -151,7 +157,7 @@ module avs_fmc #(
     fmc_desc_regs u_desc_regs (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_open),
         .wr_empty        (wr_empty),
         .wr_data         (wr_word_c),
         .wr_pop          (wr_pop),
@@ -203,7 +209,7 @@ module avs_fmc #(
     fmc_cmd_in u_cmd_in (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (gate_open),
         .cmd_valid     (cmd_valid),
         .cmd_ready     (cmd_ready),
         .cmd_data      (cmd_data),
@@ -246,7 +252,7 @@ module avs_fmc #(
     fmc_list_build u_list_build (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (gate_open),
         .start_req     (start_req),
         .start_stream  (start_stream),
         .start_done    (start_done),
@@ -296,7 +302,7 @@ module avs_fmc #(
     fmc_vector u_vector (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_open),
         .part_valid      (part_valid),
         .part_ready      (part_ready),
         .part_stream     (part_stream),
@@ -371,7 +377,7 @@ module avs_fmc #(
     ) u_fetch_plan (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_open),
         .job_valid       (job_valid),
         .job_ready       (job_ready),
         .job_stream      (job_stream),
@@ -450,7 +456,7 @@ module avs_fmc #(
     fmc_cache_probe u_cache_probe (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (gate_open),
         .lk_valid      (lk_valid),
         .lk_ready      (lk_ready),
         .lk_addr       (lk_addr),
@@ -486,7 +492,7 @@ module avs_fmc #(
     fmc_cache_miss u_cache_miss (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_open),
         .miss_valid      (miss_valid),
         .miss_ready      (miss_ready),
         .miss_addr       (miss_addr),
@@ -529,7 +535,7 @@ module avs_fmc #(
     fmc_cache_read u_cache_read (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (gate_open),
         .q_valid       (q_valid),
         .q_set         (q_set),
         .q_way         (q_way),
@@ -572,7 +578,7 @@ module avs_fmc #(
     ) u_align (
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
+        .scan_en        (gate_open),
         .pd_valid       (pd_valid),
         .pd_ready       (pd_ready),
         .pd_chroma      (pd_chroma),
@@ -621,7 +627,7 @@ module avs_fmc #(
     ) u_interp (
         .clk          (clk),
         .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
+        .scan_en      (gate_open),
         .step_valid   (step_valid),
         .step_samples (step_samples),
         .step_index   (step_index),
@@ -648,7 +654,7 @@ module avs_fmc #(
     fmc_avg u_avg (
         .clk         (clk),
         .rst_n       (core_rst_n),
-        .scan_en     (scan_en),
+        .scan_en     (gate_open),
         .beat_valid  (beat_valid),
         .beat_data   (beat_data),
         .beat_pass   (beat_pass),
@@ -672,6 +678,6 @@ module avs_fmc #(
     // Hit latency: the data macro registers the lookup address (E1), and the
     // word reaches the filter input register (E4) three cycles later, so a
     // hit takes four cycles.
-    hit_latency : assert property (@(posedge clk) disable iff (!core_rst_n) filt_valid == $past(rd_issue, 3));
+    hit_latency : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) filt_valid == $past(rd_issue, 3));
 
 endmodule

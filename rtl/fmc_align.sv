@@ -307,9 +307,9 @@ module fmc_align #(
 
     // Hazards that the planner's slot counts rule out
     always_ff @(posedge clk) begin
-        assert (!rd_valid || plane_valid)
+        assert (!rst_n || !rd_valid || plane_valid)
             else $error("fmc_align: word without a plane descriptor");
-        assert (!(row_done && cut_active) || cut_index == cut_steps)
+        assert (!rst_n || !(row_done && cut_active) || cut_index == cut_steps)
             else $error("fmc_align: row complete before the previous row's steps");
     end
 

@@ -206,7 +206,7 @@ module fmc_avg (
     end
 
     always_ff @(posedge clk) begin
-        assert (!(fifo_push && fifo_count == 5'(DEPTH)) || fifo_pop)
+        assert (!rst_n || !(fifo_push && fifo_count == 5'(DEPTH)) || fifo_pop)
             else $error("fmc_avg: output FIFO overflow");
     end
 

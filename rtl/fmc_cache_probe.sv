@@ -75,13 +75,14 @@ module fmc_cache_probe #(
     logic        dec_wait;
     logic [2:0]  dec_id;
     logic        dec_write;
-    logic [47:0] dec_wdata;
+    logic [1:0]  dec_mask;
+    logic [47:0] dec_wdata [2];
 
     // Last tag write
     logic        last_valid;
     logic [7:0]  last_set;
-    logic        last_macro;
-    logic [47:0] last_wdata;
+    logic [1:0]  last_mask;
+    logic [47:0] last_wdata [2];
 
     // Lookup queue
     logic [7:0]  queue_set [QUEUE_DEPTH];
@@ -106,7 +107,6 @@ module fmc_cache_probe #(
     logic        inv_requested;
     logic [7:0]  inv_set;
     logic        inv_active;
-    logic [1:0]  pointer;
 
     // Lookup acceptance
     logic        lk_fire;
@@ -136,11 +136,13 @@ module fmc_cache_probe #(
     logic [1:0]  pointer_way;
     logic        victim_found;
     logic [1:0]  victim;
+    logic [1:0]  pointer;
     logic        queue_room;
     logic        complete;
     logic        replay;
     logic        allocate;
-    logic [47:0] alloc_wdata;
+    logic [47:0] alloc_wdata [2];
+    logic [1:0]  alloc_mask;
     logic [7:0]  line_low;
 
     assign head_tag = fifo_tag[fifo_head];
@@ -154,11 +156,11 @@ module fmc_cache_probe #(
     always_comb begin
         for (int t = 0; t < 2; t++) begin
             view[t] = tagdata[t];
-            if (last_valid && last_set == head_set && last_macro == 1'(t)) begin
-                view[t] = last_wdata;
+            if (last_valid && last_set == head_set && last_mask[t]) begin
+                view[t] = last_wdata[t];
             end
-            if (dec_valid && dec_write && dec_set == head_set && dec_way[1] == 1'(t)) begin
-                view[t] = dec_wdata;
+            if (dec_valid && dec_write && dec_set == head_set && dec_mask[t]) begin
+                view[t] = dec_wdata[t];
             end
         end
     end
@@ -216,7 +218,12 @@ module fmc_cache_probe #(
         end
     end
 
-    // Victim: first invalid way, else the first free way from the pointer
+    // Victim: first invalid way, else the first free way from the set's own
+    // pointer. The pointer sits in the spare bits 21:20 of way 0's field, so
+    // each set replaces its ways in allocation order and a line just filled
+    // is the last one of its set to go.
+    assign pointer = view[0][21:20];
+
     always_comb begin
         invalid_found = 1'b0;
         invalid_way = 2'd0;
@@ -247,9 +254,15 @@ module fmc_cache_probe #(
     assign complete = tagdata_valid && queue_room && (head_flat || hit || (victim_found && miss_ready));
     assign replay = tagdata_valid && !complete;
 
+    // An allocation writes the victim's macro with the new tag, and macro 0
+    // also with the set's next pointer.
     always_comb begin
-        alloc_wdata = view[victim[1]];
-        alloc_wdata[24 * victim[0] +: 24] = {1'b1, 3'b000, head_tag};
+        alloc_wdata[0] = view[0];
+        alloc_wdata[1] = view[1];
+        alloc_wdata[victim[1]][24 * victim[0] +: 24] = {1'b1, 3'b000, head_tag};
+        alloc_wdata[0][21:20] = victim + 2'd1;
+        alloc_mask = 2'b01;
+        alloc_mask[victim[1]] = 1'b1;
     end
 
     // Miss hand-off
@@ -265,7 +278,7 @@ module fmc_cache_probe #(
     logic [1:0]  tag_enable;
     logic [1:0]  tag_write;
     logic [7:0]  tag_addr;
-    logic [47:0] tag_wdata;
+    logic [47:0] tag_wdata [2];
 
     assign read_index = fifo_head + fifo_read[1:0];
     assign tag_read = (fifo_read < fifo_count) && !(dec_valid && dec_write) && !inv_active;
@@ -274,15 +287,17 @@ module fmc_cache_probe #(
         tag_enable = 2'b00;
         tag_write = 2'b00;
         tag_addr = fifo_set[read_index];
-        tag_wdata = dec_wdata;
+        tag_wdata[0] = dec_wdata[0];
+        tag_wdata[1] = dec_wdata[1];
         if (inv_active) begin
             tag_enable = 2'b11;
             tag_write = 2'b11;
             tag_addr = inv_set;
-            tag_wdata = 48'd0;
+            tag_wdata[0] = 48'd0;
+            tag_wdata[1] = 48'd0;
         end else if (dec_valid && dec_write) begin
-            tag_enable[dec_way[1]] = 1'b1;
-            tag_write[dec_way[1]] = 1'b1;
+            tag_enable = dec_mask;
+            tag_write = dec_mask;
             tag_addr = dec_set;
         end else if (tag_read) begin
             tag_enable = 2'b11;
@@ -295,7 +310,7 @@ module fmc_cache_probe #(
             .enable (tag_enable[t]),
             .write  (tag_write[t]),
             .addr   (tag_addr),
-            .wdata  (tag_wdata),
+            .wdata  (tag_wdata[t]),
             .rdata  (tag_dout[t])
         );
     end
@@ -394,7 +409,9 @@ module fmc_cache_probe #(
         dec_wait <= hit ? hit_wait : 1'b1;
         dec_id <= hit ? hit_id : miss_id;
         dec_write <= allocate;
-        dec_wdata <= alloc_wdata;
+        dec_mask <= alloc_mask;
+        dec_wdata[0] <= alloc_wdata[0];
+        dec_wdata[1] <= alloc_wdata[1];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -419,17 +436,9 @@ module fmc_cache_probe #(
 
     always_ff @(posedge last_clk) begin
         last_set <= dec_set;
-        last_macro <= dec_way[1];
-        last_wdata <= dec_wdata;
-    end
-
-    // Victim pointer
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pointer <= 2'd0;
-        end else if (allocate && !invalid_found) begin
-            pointer <= victim + 2'd1;
-        end
+        last_mask <= dec_mask;
+        last_wdata[0] <= dec_wdata[0];
+        last_wdata[1] <= dec_wdata[1];
     end
 
     // Lookup queue entries

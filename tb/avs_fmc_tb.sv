@@ -26,8 +26,8 @@ module avs_fmc_tb;
     real  period_ns;
     logic clk     = 1'b0;
     logic hclk    = 1'b0;
-    logic rst_n   = 1'b0;
-    logic hresetn = 1'b0;
+    logic rst_n   = 1'b1;
+    logic hresetn = 1'b1;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -702,6 +702,9 @@ module avs_fmc_tb;
 
     // resets
     task automatic initial_reset();
+        // Both resets start high and fall, so that every asynchronous reset
+        // sees its edge, as a power-on reset gives it.
+        #1;
         rst_n   = 1'b0;
         hresetn = 1'b0;
         repeat (4) @(posedge clk);
