@@ -16,7 +16,7 @@ BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desig
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all cases sim sim-all lint model unit ci early floorcheck xcheck signoff clean
+.PHONY: all cases sim sim-all lint model ci xcheck xcheck-fault clean
 
 all: place
 
@@ -52,7 +52,7 @@ clean:
 	rm -rf $(BUILD)/sim
 
 # Four-state reset check of the synthesised netlist in Icarus
-CELLS_V := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELLS_V := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 xcheck: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 	mkdir -p $(BUILD)/xcheck
 	iverilog -g2012 -DFUNCTIONAL -o $(BUILD)/xcheck/xcheck.vvp -s xcheck_tb tb/xcheck_tb.v $(BUILD)/avs_fmc/1_synth.v \
@@ -60,7 +60,7 @@ xcheck: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 		$(SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 		>$(BUILD)/xcheck/build.log 2>&1 || { tail -20 $(BUILD)/xcheck/build.log; exit 1; }
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log | tail -12
-	tail -1 $(BUILD)/xcheck/run.log | grep -qx "XCHECK PASS"
+	grep -qx "XCHECK PASS" $(BUILD)/xcheck/run.log
 
 # Murphi models of the reference cache (outside CI; needs the rumur package)
 MURPHI := $(wildcard model/murphi/*.m)
@@ -70,3 +70,15 @@ $(BUILD)/murphi/%.log: model/murphi/%.m
 	rumur --threads 4 --output $(BUILD)/murphi/$*.c $<
 	gcc -O2 -mcx16 -o $(BUILD)/murphi/$* $(BUILD)/murphi/$*.c -lpthread
 	timeout 600 $(BUILD)/murphi/$* >$@ 2>&1; status=$$?; tail -8 $@; [ $$status -eq 0 ] && grep -q "No error found" $@
+
+# The same check on a copy of the netlist whose pred_valid register has lost
+# its reset and holds its own value; it must report the unknown output.
+xcheck-fault: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
+	mkdir -p $(BUILD)/xcheck
+	perl -0pe 's/(u_avg\.pred_valid\S*\s*\(\s*\.CLK\(clk\),\s*\.D\()[^)]*(\),\s*\.Q\(pred_valid\),\s*\.RESET_B\()core_rst_n\)/$${1}pred_valid$${2}1'"'"'b1)/s' $< >$(BUILD)/xcheck/fault.v
+	! cmp -s $< $(BUILD)/xcheck/fault.v
+	iverilog -g2012 -DFUNCTIONAL -o $(BUILD)/xcheck/fault.vvp -s xcheck_tb tb/xcheck_tb.v $(BUILD)/xcheck/fault.v \
+		$(CELLS_V) $(SRAM_V)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+		$(SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v >$(BUILD)/xcheck/fault.log 2>&1
+	vvp -n $(BUILD)/xcheck/fault.vvp | tee $(BUILD)/xcheck/fault_run.log | grep XCHECK | tail -3
+	grep -q "XCHECK FAIL" $(BUILD)/xcheck/fault_run.log

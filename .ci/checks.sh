@@ -45,9 +45,10 @@ signoff_early() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q model
-step xcheck make xcheck
 step signoff signoff_groups
 step flow make place
+step xcheck make xcheck
+step xcheck-fault make xcheck-fault
 step floorplan make floorcheck
 step early signoff_early
 
