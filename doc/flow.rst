@@ -417,9 +417,9 @@ Each stage check was seen to fail once on a bad input built by hand under
 straps stopped the power grid stage (``check_power_grid`` on ``VSS``), and a
 placed database with tag 1 moved onto tag 0 stopped the placement stage.
 
-So far the stages have run end to end, from synthesis to the clock-tree
-trial, only on a trial netlist with the block's ports, its eight macros and
-about 34,000 cells, because the RTL was not yet complete. The first run on
-the RTL will give the cell count, the outline and the timing figures that the
-README and the run records carry. Routing, extraction, the shift mode's
-hold repair and the power grid's drop are not part of these stages yet.
+The stages first ran end to end on a trial netlist with the block's ports,
+its eight macros and about 34,000 cells, before the RTL was complete. They
+have since run through placement and the register tree of the clock-tree
+trial on the RTL at ``LANES`` 6. The run record in ``runs/`` will carry its
+figures. Routing, extraction, hold repair in the shift mode and the power
+grid's drop are not part of these stages yet.
