@@ -16,7 +16,7 @@ BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desig
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all cases sim sim-all lint model ci xcheck xcheck-fault clean
+.PHONY: all cases sim sim-all lint model ci xcheck xcheck-fault picture clean
 
 all: place
 
@@ -82,3 +82,10 @@ xcheck-fault: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 		$(SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v >$(BUILD)/xcheck/fault.log 2>&1
 	vvp -n $(BUILD)/xcheck/fault.vvp | tee $(BUILD)/xcheck/fault_run.log | grep XCHECK | tail -3
 	grep -q "XCHECK FAIL" $(BUILD)/xcheck/fault_run.log
+
+# Layout picture of the placed design for the README
+PICTURE_DB ?= $(BUILD)/avs_fmc/4_place.odb
+picture: $(PICTURE_DB) flow/picture.py
+	mkdir -p $(BUILD)/picture
+	DB=$(PICTURE_DB) DEF=$(BUILD)/picture/layout.def openroad -no_init -exit flow/write_def.tcl >$(BUILD)/picture/def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/layout.def runs/layout.png
