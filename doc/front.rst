@@ -86,10 +86,11 @@ List builder
 
 A picture start of stream ``s`` runs this sequence:
 
-1. wait for ``set_full[s]``,
+1. wait for ``set_full[s]``, and register the distance and list of every
+   slot in the cycle that sees it,
 2. rank the valid references of each list, one slot a cycle,
 3. write every listed slot into the idle bank of ``s`` at its rank, a
-   forward entry with a backward partner after a division,
+   forward entry with a backward partner after a division and a multiply,
 4. wait for ``pipe_idle``,
 5. raise ``inv_req`` until ``inv_done``,
 6. swap ``cur_bank[s]``, load the current registers of ``s`` and pulse
@@ -97,16 +98,23 @@ A picture start of stream ``s`` runs this sequence:
 7. pulse ``start_done``.
 
 For each slot ``i`` the builder computes ``f = (cur - d) mod 256`` with one
-subtractor. The slot is forward when ``f`` is 1 to 127, and backward (B
-fields only) when ``f`` is 129 to 255, because then ``b = 256 - f`` is 127
-down to 1. The 7-bit distance of the slot is ``f`` or ``b``. The rank of slot
-``i`` is the number of slots ``k`` of the same list with a smaller distance,
-or the same distance and ``k < i``. This gives increasing distance with ties
-to the lower slot, as the interface page orders them.
+subtractor. The slot is forward when ``f`` is 1 to 127, and backward (B fields
+only) when ``f`` is 129 to 255, because then ``b = 256 - f`` is 127 down to 1.
+The 7-bit distance of the slot is ``f`` or ``b``. The distances and list bits
+of all eight slots are registered once, so the ranking, the partner search and
+the divider start from registers rather than from the stream multiplexer in
+front of 392 bits of the committed sets. The set cannot change before the
+builder releases it. The rank of slot ``i`` is the number of slots ``k`` of
+the same list with a smaller distance, or the same distance and ``k < i``.
+This gives increasing distance with ties to the lower slot, as the interface
+page orders them.
 
 The forward entry of rank ``r`` has a partner when some backward slot has
 rank ``r``. For such an entry the divider computes ``recip = floor(512 / f)``
 and the entry's scale is ``b * recip`` with ``b`` the partner's distance. The
+partner's distance is registered when the division starts, and the product
+is registered in the cycle after the divider is done, so the 7 by 10
+multiply has a cycle of its own and the entry register only selects it. The
 product is at most 127 * 512 = 65024 and fits the 16-bit scale field. All
 other entries have scale 0. The entry written is ``{luma_base, chroma_base,
 parity, distance, scale}`` at address ``{s, ~cur_bank[s], list, rank}``.
@@ -123,17 +131,18 @@ Cycle count
 With ``L`` listed slots and ``P`` forward entries that have a partner, the
 build takes
 
-``cycles = 1 + 8 + 8 + L + 11 * P + 1``
+``cycles = 1 + 8 + 8 + L + 12 * P + 1``
 
 from the cycle in which ``set_full[s]`` rises to ``inv_req``, when
 ``pipe_idle`` is already high and the list table port is free: one cycle to
 see the set, 8 rank cycles, one decision cycle per slot, one write cycle per
-listed slot, 11 cycles per division and one cycle to see ``pipe_idle``. Each
-write can be delayed by a vector unit read. A B field with 4 forward and 4
-backward references is the worst case, with 70 cycles. The hand-worked
-picture of the unit bench (7 listed, 3 divisions) takes 58 cycles, which the
-bench checks. If the set is already committed when ``start_req`` rises, one
-more cycle is added. Invalidation, swap and ``start_done`` follow.
+listed slot, 12 cycles per division (11 for the divider and one for the
+product register) and one cycle to see ``pipe_idle``. Each write can be
+delayed by a vector unit read. A B field with 4 forward and 4 backward
+references is the worst case, with 74 cycles. The hand-worked picture of the
+unit bench (7 listed, 3 divisions) takes 61 cycles, which the bench checks.
+If the set is already committed when ``start_req`` rises, one more cycle is
+added. Invalidation, swap and ``start_done`` follow.
 
 .. list-table:: Current registers, one bank per stream
    :header-rows: 1
@@ -185,23 +194,27 @@ Counted in clock edges after the edge that accepts the partition (edge 0):
        same for ``mvy``, and the offset term ``off(c, fw) * scale``
    * - 4
      - E4
-     - products summed with the offset term and the rounding constant 256
+     - products summed with the offset term and the rounding constant 256,
+       ``off(c, bw)`` registered
    * - 5
      - E5
-     - arithmetic shift by 9, negate, subtract ``off(c, bw)`` from ``by``,
-       saturate to 12 bits
+     - arithmetic shift by 9, negate, subtract the registered ``off(c, bw)``
+       from ``by``, saturate to 12 bits
    * - 6
      - E6
      - backward job queued
 
 Writing ``ay * scale`` as ``mvy * scale + off * scale`` keeps the adder out of
 the multiplier input, so each stage is a 12 by 8 multiply or a three-input
-30-bit add. The first read is the forward entry, or the backward entry for a
-backward partition. A pair reads backward entry ``fw_ref`` (symmetric) or
-``bw_ref`` (bidirectional) second. A flat partition reads nothing and gives
-one job with ``job_flat``. Its ``job_luma_base`` and ``job_chroma_base`` are
-not defined. An assertion in ``fmc_vector`` checks that the backward job of
-every pair is queued within 6 cycles of its acceptance.
+30-bit add. ``off(c, bw)`` is registered at E4 because, taken straight from
+the stream's parity multiplexer, it put that multiplexer in front of the
+23-bit negate and saturation of E5. The first read is the forward entry, or
+the backward entry for a backward partition. A pair reads backward entry
+``fw_ref`` (symmetric) or ``bw_ref`` (bidirectional) second. A flat partition
+reads nothing and gives one job with ``job_flat``. Its ``job_luma_base`` and
+``job_chroma_base`` are not defined. An assertion in ``fmc_vector`` checks
+that the backward job of every pair is queued within 6 cycles of its
+acceptance.
 
 The single-port list table gives the vector unit priority. ``lt_wr_ready`` is
 the inverse of the registered read enable, so the builder writes in every
@@ -311,6 +324,36 @@ was when the commit was written, until ``set_release`` frees the set. An
 interrupt event in the same cycle as a write clearing it is kept.
 ``irq_level`` is registered and reaches ``ahb_irq`` through a two-stage
 synchroniser.
+
+The three counters (``CMD_ERRORS``, ``STRAY_BEATS``, ``AXI_ERRORS``) take
+their increments (``cmd_error_inc``, ``stray_pulse``, ``axi_error_pulse``)
+into a register beside them, so a counter moves one cycle after its event and
+its clock gate is enabled straight from that register. Synthesis builds
+adders as ripple chains, and a 32-bit one from another unit's register did not
+fit the cycle. So each counter is split in two 16-bit halves. The lower half
+adds the increment. The upper half keeps its value plus one and an all-ones
+flag in registers, and a carry out of the lower half selects the value plus
+one, or all ones for the whole counter when the flag is set. A read always
+sees a whole count, because both halves change at the same edge.
+
+.. list-table:: Counter registers, each of the three
+   :header-rows: 1
+
+   * - register
+     - width
+     - contents
+   * - ``low_q``
+     - 16
+     - count bits 15:0
+   * - ``high_q``
+     - 16
+     - count bits 31:16
+   * - ``high_plus_q``
+     - 16
+     - ``high_q + 1``
+   * - ``high_full_q``
+     - 1
+     - ``high_q`` is all ones
 
 A read request is served once the FIFO is empty as seen by the core, or at
 once while a commit is pending. The core waits one cycle after it sees the
@@ -539,7 +582,7 @@ Verification
 ``tb/unit/fmc_front_tb.sv`` drives all seven modules together with the core
 reset synchroniser, a job sink with random back-pressure, ``pipe_idle`` in
 random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
-``UNIT PASS`` after 701 checks:
+``UNIT PASS`` after 736 checks:
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +593,7 @@ random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
      - ``floor(512 / f)`` for every ``f`` from 1 to 127, 11 cycles each
    * - lists
      - every entry of the example above, a P field of stream 1, a B field
-       with only backward references, build time of 58 cycles
+       with only backward references, build time of 61 cycles
    * - jobs and vectors
      - all five modes, 8x8 partition offsets, the two symmetric examples
        above, saturation
@@ -562,6 +605,12 @@ random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
    * - registers
      - ID, STATUS, read back, halfword and unaligned ERROR, W1C and
        ``ahb_irq``, counters
+   * - counter halves
+     - a carry of 3 into the upper half of ``CMD_ERRORS`` during the command
+       checks, two successive carries and a carry to the top value in
+       ``STRAY_BEATS`` and ``AXI_ERRORS``, saturation of all three. The
+       bench presets the counter registers with ``force`` for these, since
+       counting to them would take too long
    * - commit and start
      - a start waits for its commit, a commit waits behind a full set and
        holds later writes, reads during a pending commit, a full FIFO with
@@ -574,11 +623,14 @@ random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
        first command after it
 
 Mutants of the RTL (rounding constant, vector latency, pending commit, rank
-tie order, substitution mode, missing-partition count) each made the bench
-fail. Two mutants survive: the divider's sign taken from bit 7 instead of
-bit 8 of the difference, which gives the same result for every input, and
-dropping the wait for the other side's clear after an own reset, which the
-four-cycle stretch covers at the nominal clock ratio of 118 and 100 MHz.
+tie order, substitution mode, missing-partition count, and for the counters
+and the registered stages a lost upper-half carry, a value plus one that never
+moves, an all-ones flag that never sets, saturation that wraps, the scale or
+the backward offset left out) each made the bench fail. Two mutants survive:
+the divider's sign taken from bit 7 instead of bit 8 of the difference, which
+gives the same result for every input, and dropping the wait for the other
+side's clear after an own reset, which the four-cycle stretch covers at the
+nominal clock ratio of 118 and 100 MHz.
 
 The bench runs on Verilator only. No Icarus four-state run and no gate-level
 simulation of these modules has been made yet.

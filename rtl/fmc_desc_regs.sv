@@ -288,60 +288,68 @@ module fmc_desc_regs (
         end
     end
 
-    // Saturating counters
-    logic [31:0] cmd_errors;
-    logic [31:0] stray_beats;
-    logic [31:0] axi_errors;
-    logic [32:0] cmd_errors_sum;
-    logic cmd_errors_clk;
-    logic stray_beats_clk;
-    logic axi_errors_clk;
+    // Counter events, registered beside the counters
+    logic [2:0] count_step [3];
 
-    assign cmd_errors_sum = {1'b0, cmd_errors} + {30'd0, cmd_error_inc};
-
-    fmc_clock_gate u_cmd_errors_gate (
-        .clk     (clk),
-        .enable  (cmd_error_inc != 3'd0),
-        .scan_en (scan_en),
-        .gclk    (cmd_errors_clk)
-    );
-
-    always_ff @(posedge cmd_errors_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmd_errors <= 32'd0;
+            for (int index = 0; index < 3; index++) begin
+                count_step[index] <= 3'd0;
+            end
         end else begin
-            cmd_errors <= cmd_errors_sum[32] ? 32'hFFFF_FFFF : cmd_errors_sum[31:0];
+            count_step[0] <= cmd_error_inc;
+            count_step[1] <= {2'd0, stray_pulse};
+            count_step[2] <= {2'd0, axi_error_pulse};
         end
     end
 
-    fmc_clock_gate u_stray_beats_gate (
-        .clk     (clk),
-        .enable  (stray_pulse && stray_beats != 32'hFFFF_FFFF),
-        .scan_en (scan_en),
-        .gclk    (stray_beats_clk)
-    );
+    // Saturating counters: CMD_ERRORS, STRAY_BEATS, AXI_ERRORS. Synthesis
+    // builds adders as ripple chains, and a 32-bit chain does not fit the
+    // cycle. So only the lower half adds, and the upper half keeps its value
+    // plus one and an all-ones flag ready in registers, which a carry out of
+    // the lower half selects.
+    logic [31:0] counter [3];
 
-    always_ff @(posedge stray_beats_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stray_beats <= 32'd0;
-        end else begin
-            stray_beats <= stray_beats + 32'd1;
+    for (genvar index = 0; index < 3; index++) begin : g_counter
+        logic count_clk;
+        logic [16:0] low_sum;
+        logic carry;
+        logic saturate;
+        logic [15:0] low_q;
+        logic [15:0] high_q;
+        logic [15:0] high_plus_q;
+        logic high_full_q;
+
+        assign low_sum = {1'b0, low_q} + {14'd0, count_step[index]};
+        assign carry = low_sum[16];
+        assign saturate = carry & high_full_q;
+
+        fmc_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (count_step[index] != 3'd0),
+            .scan_en (scan_en),
+            .gclk    (count_clk)
+        );
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                low_q <= 16'd0;
+                high_q <= 16'd0;
+                high_plus_q <= 16'd1;
+                high_full_q <= 1'b0;
+            end else if (saturate) begin
+                low_q <= 16'hFFFF;
+            end else begin
+                low_q <= low_sum[15:0];
+                if (carry) begin
+                    high_q <= high_plus_q;
+                    high_plus_q <= high_plus_q + 16'd1;
+                    high_full_q <= &high_plus_q;
+                end
+            end
         end
-    end
 
-    fmc_clock_gate u_axi_errors_gate (
-        .clk     (clk),
-        .enable  (axi_error_pulse && axi_errors != 32'hFFFF_FFFF),
-        .scan_en (scan_en),
-        .gclk    (axi_errors_clk)
-    );
-
-    always_ff @(posedge axi_errors_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            axi_errors <= 32'd0;
-        end else begin
-            axi_errors <= axi_errors + 32'd1;
-        end
+        assign counter[index] = {high_q, low_q};
     end
 
     // Read mux
@@ -359,9 +367,9 @@ module fmc_desc_regs (
             INDEX_STATUS:      read_value = {26'd0, cur_started, wr_empty, pending, set_full};
             INDEX_IRQ_ENABLE:  read_value = {28'd0, irq_enable};
             INDEX_IRQ_STATUS:  read_value = {28'd0, irq_status};
-            INDEX_CMD_ERRORS:  read_value = cmd_errors;
-            INDEX_STRAY_BEATS: read_value = stray_beats;
-            INDEX_AXI_ERRORS:  read_value = axi_errors;
+            INDEX_CMD_ERRORS:  read_value = counter[0];
+            INDEX_STRAY_BEATS: read_value = counter[1];
+            INDEX_AXI_ERRORS:  read_value = counter[2];
             INDEX_PIC_FIELD:   read_value = {8'd0, stage_valid, 6'd0, stage_type, stage_parity, stage_cur};
             INDEX_PIC_SIZE:    read_value = {2'd0, stage_height_mb, 1'b0, stage_width_mb, 4'd0, stage_stride};
             default: begin

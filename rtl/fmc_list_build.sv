@@ -1,10 +1,11 @@
 // List builder. At a picture start it waits for the stream's committed set,
-// ranks the valid references of each list by field distance (one slot a
-// cycle), then writes every listed slot into the idle bank of the list table
-// at its rank. A forward entry with a backward entry of the same index waits
-// for the serial divider and carries scale = b * floor(512 / f). Once the
-// pipeline is idle and the cache invalidated, the bank and the current
-// picture parameters of the stream are switched and the set is released.
+// registers the field distance and list of every slot, ranks the valid
+// references of each list by distance (one slot a cycle), then writes every
+// listed slot into the idle bank of the list table at its rank. A forward
+// entry with a backward entry of the same index waits for the serial divider
+// and a registered product, scale = b * floor(512 / f). Once the pipeline is
+// idle and the cache invalidated, the bank and the current picture parameters
+// of the stream are switched and the set is released.
 module fmc_list_build (
     input  logic         clk,
     input  logic         rst_n,
@@ -48,6 +49,7 @@ module fmc_list_build (
         STATE_RANK,
         STATE_SLOT,
         STATE_DIVIDE,
+        STATE_SCALE,
         STATE_WRITE,
         STATE_WAIT_IDLE,
         STATE_INVALIDATE,
@@ -82,9 +84,58 @@ module fmc_list_build (
 
     // Distances and list membership. Since b = -f mod 256, a reference with
     // f from 129 to 255 has b from 127 down to 1.
+    logic [6:0] slot_distance [8];
+    logic [7:0] slot_forward;
+    logic [7:0] slot_backward;
+
+    always_comb begin
+        for (int index = 0; index < 8; index++) begin
+            logic [7:0] forward_distance;
+            logic [6:0] backward_distance;
+            forward_distance = pic_cur - refs[49 * index + 40 +: 8];
+            backward_distance = 7'd0 - forward_distance[6:0];
+            slot_forward[index] = pic_valid[index] & ~forward_distance[7] & (forward_distance != 8'd0);
+            slot_backward[index] = pic_valid[index] & pic_type & forward_distance[7]
+                                 & (forward_distance != 8'd128);
+            slot_distance[index] = slot_forward[index] ? forward_distance[6:0] : backward_distance;
+        end
+    end
+
+    // They are registered in the cycle that sees the set, so the ranking and
+    // the divider start from registers and not from the stream multiplexer.
+    // The set cannot change until this builder releases it.
+    logic measure;
+    logic measure_clk;
     logic [6:0] distance [8];
     logic [7:0] in_forward;
     logic [7:0] in_backward;
+
+    assign measure = (state == STATE_WAIT_SET) & set_full[stream];
+
+    fmc_clock_gate u_measure_gate (
+        .clk     (clk),
+        .enable  (measure),
+        .scan_en (scan_en),
+        .gclk    (measure_clk)
+    );
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 8; index++) begin
+                distance[index] <= 7'd0;
+            end
+            in_forward <= 8'd0;
+            in_backward <= 8'd0;
+        end else begin
+            for (int index = 0; index < 8; index++) begin
+                distance[index] <= slot_distance[index];
+            end
+            in_forward <= slot_forward;
+            in_backward <= slot_backward;
+        end
+    end
+
+    // List lengths
     logic [3:0] fw_len;
     logic [3:0] bw_len;
 
@@ -92,14 +143,6 @@ module fmc_list_build (
         fw_len = 4'd0;
         bw_len = 4'd0;
         for (int index = 0; index < 8; index++) begin
-            logic [7:0] forward_distance;
-            logic [6:0] backward_distance;
-            forward_distance = pic_cur - refs[49 * index + 40 +: 8];
-            backward_distance = 7'd0 - forward_distance[6:0];
-            in_forward[index] = pic_valid[index] & ~forward_distance[7] & (forward_distance != 8'd0);
-            in_backward[index] = pic_valid[index] & pic_type & forward_distance[7]
-                               & (forward_distance != 8'd128);
-            distance[index] = in_forward[index] ? forward_distance[6:0] : backward_distance;
             fw_len = fw_len + {3'd0, in_forward[index]};
             bw_len = bw_len + {3'd0, in_backward[index]};
         end
@@ -150,9 +193,18 @@ module fmc_list_build (
     logic divide_start;
     logic divide_done;
     logic [9:0] reciprocal;
-    logic [15:0] scale;
+    logic [6:0] partner_q;
+    logic [15:0] scale_q;
 
     assign divide_start = (state == STATE_SLOT) & in_forward[slot] & partner_found;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partner_q <= 7'd0;
+        end else if (divide_start) begin
+            partner_q <= partner_distance;
+        end
+    end
 
     fmc_div_serial #(.DIVIDEND_WIDTH(10), .DIVISOR_WIDTH(7)) u_divider (
         .clk      (clk),
@@ -165,8 +217,16 @@ module fmc_list_build (
         .quotient (reciprocal)
     );
 
+    // The product register loads in every cycle and is read in STATE_SCALE,
+    // the cycle after the divider is done, so the multiply has a whole cycle.
     // The scale never exceeds 127 * 512 = 65024, so 16 bits hold it.
-    assign scale = 16'(partner_distance * reciprocal);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scale_q <= 16'd0;
+        end else begin
+            scale_q <= 16'(partner_q * reciprocal);
+        end
+    end
 
     // List table write register
     logic entry_load;
@@ -179,7 +239,7 @@ module fmc_list_build (
     assign slot_chroma = refs[49 * slot + 20 +: 20];
     assign slot_parity = refs[49 * slot + 48];
     assign entry_load = ((state == STATE_SLOT) & (in_forward[slot] | in_backward[slot]) & ~divide_start)
-                      | ((state == STATE_DIVIDE) & divide_done);
+                      | (state == STATE_SCALE);
 
     fmc_clock_gate u_entry_gate (
         .clk     (clk),
@@ -195,7 +255,7 @@ module fmc_list_build (
         end else begin
             lt_wr_addr <= {stream, ~cur_bank[stream], in_backward[slot], rank[slot]};
             lt_wr_data <= {slot_luma, slot_chroma, slot_parity, distance[slot],
-                           (state == STATE_DIVIDE) ? scale : 16'd0};
+                           (state == STATE_SCALE) ? scale_q : 16'd0};
         end
     end
 
@@ -241,8 +301,11 @@ module fmc_list_build (
                 end
                 STATE_DIVIDE: begin
                     if (divide_done) begin
-                        state <= STATE_WRITE;
+                        state <= STATE_SCALE;
                     end
+                end
+                STATE_SCALE: begin
+                    state <= STATE_WRITE;
                 end
                 STATE_WRITE: begin
                     if (lt_wr_ready) begin

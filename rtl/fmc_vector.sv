@@ -248,7 +248,8 @@ module fmc_vector (
     endfunction
 
     // The entry register holds the forward entry in stage 2 and the backward
-    // entry in stage 4, so this one offset serves E3 and E5.
+    // entry from stage 3, so this one offset serves E3 and, registered at E4,
+    // E5.
     assign entry_offset = parity_offset(current_parity, entry_parity);
 
     // E3: partial products. The y product is (mvy + off) * scale, with the
@@ -275,17 +276,21 @@ module fmc_vector (
         end
     end
 
-    // E4: sums with the rounding constant
+    // E4: sums with the rounding constant, and off(c, bw) registered so that
+    // E5 starts from a register instead of the stream's parity multiplexer
     logic signed [29:0] sum_x;
     logic signed [29:0] sum_y;
+    logic signed [2:0] backward_offset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_x <= 30'sd0;
             sum_y <= 30'sd0;
+            backward_offset <= 3'sd0;
         end else begin
             sum_x <= 30'(product_x_low) + (30'(product_x_high) <<< 8) + 30'sd256;
             sum_y <= 30'(product_y_low) + (30'(product_y_high) <<< 8) + 30'(offset_term) + 30'sd256;
+            backward_offset <= entry_offset;
         end
     end
 
@@ -306,7 +311,7 @@ module fmc_vector (
     endfunction
 
     assign negated_x = -(23'(sum_x >>> 9));
-    assign negated_y = -(23'(sum_y >>> 9)) - 23'(entry_offset);
+    assign negated_y = -(23'(sum_y >>> 9)) - 23'(backward_offset);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

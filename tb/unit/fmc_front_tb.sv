@@ -661,6 +661,71 @@ module fmc_front_tb;
         end
     endtask
 
+    // Counter preset for the carry and saturation cases. It sets the split
+    // counter's registers as counting up to the value would have left them.
+    task automatic preset_counter(input int index, input logic [31:0] preset);
+        logic [15:0] high_plus;
+        logic high_full;
+        high_plus = preset[31:16] + 16'd1;
+        high_full = &preset[31:16];
+        @(negedge clk);
+        case (index)
+            0: begin
+                force u_desc_regs.g_counter[0].low_q = preset[15:0];
+                force u_desc_regs.g_counter[0].high_q = preset[31:16];
+                force u_desc_regs.g_counter[0].high_plus_q = high_plus;
+                force u_desc_regs.g_counter[0].high_full_q = high_full;
+                @(negedge clk);
+                release u_desc_regs.g_counter[0].low_q;
+                release u_desc_regs.g_counter[0].high_q;
+                release u_desc_regs.g_counter[0].high_plus_q;
+                release u_desc_regs.g_counter[0].high_full_q;
+            end
+            1: begin
+                force u_desc_regs.g_counter[1].low_q = preset[15:0];
+                force u_desc_regs.g_counter[1].high_q = preset[31:16];
+                force u_desc_regs.g_counter[1].high_plus_q = high_plus;
+                force u_desc_regs.g_counter[1].high_full_q = high_full;
+                @(negedge clk);
+                release u_desc_regs.g_counter[1].low_q;
+                release u_desc_regs.g_counter[1].high_q;
+                release u_desc_regs.g_counter[1].high_plus_q;
+                release u_desc_regs.g_counter[1].high_full_q;
+            end
+            default: begin
+                force u_desc_regs.g_counter[2].low_q = preset[15:0];
+                force u_desc_regs.g_counter[2].high_q = preset[31:16];
+                force u_desc_regs.g_counter[2].high_plus_q = high_plus;
+                force u_desc_regs.g_counter[2].high_full_q = high_full;
+                @(negedge clk);
+                release u_desc_regs.g_counter[2].low_q;
+                release u_desc_regs.g_counter[2].high_q;
+                release u_desc_regs.g_counter[2].high_plus_q;
+                release u_desc_regs.g_counter[2].high_full_q;
+            end
+        endcase
+    endtask
+
+    // Lower halves alone, so the upper halves keep what counting left in
+    // them
+    task automatic preset_lower(input logic [15:0] stray_low, input logic [15:0] axi_low);
+        @(negedge clk);
+        force u_desc_regs.g_counter[1].low_q = stray_low;
+        force u_desc_regs.g_counter[2].low_q = axi_low;
+        @(negedge clk);
+        release u_desc_regs.g_counter[1].low_q;
+        release u_desc_regs.g_counter[2].low_q;
+    endtask
+
+    task automatic pulse_counters(input int cycles);
+        @(negedge clk);
+        stray_pulse = 1'b1;
+        axi_error_pulse = 1'b1;
+        repeat (cycles) @(negedge clk);
+        stray_pulse = 1'b0;
+        axi_error_pulse = 1'b0;
+    endtask
+
     // Main sequence
     logic [31:0] value;
     bit error;
@@ -669,6 +734,7 @@ module fmc_front_tb;
     int start_cycle;
     int inv_cycle;
     int expected_errors;
+    logic [31:0] error_base;
 
     // Picture A of stream 0, the hand-worked B field
     int a_d      [8] = '{7, 9, 12, 11, 3, 13, 9, 10};
@@ -760,7 +826,7 @@ module fmc_front_tb;
         @(posedge inv_req);
         inv_cycle = cycle;
         $display("list build, 7 entries with 3 divisions: %0d cycles", inv_cycle - start_cycle);
-        check(inv_cycle - start_cycle == 18 + 7 + 11 * 3,
+        check(inv_cycle - start_cycle == 18 + 7 + 12 * 3,
               $sformatf("build took %0d cycles", inv_cycle - start_cycle));
         wait_started(0, 0, ok);
         check(ok, "picture A never started");
@@ -812,6 +878,9 @@ module fmc_front_tb;
 
         // Checks and error substitution
         $display("test: command checks");
+        ahb_expect(CMD_ERRORS, 32'd0, "CMD_ERRORS before checks");
+        error_base = 32'h0000_FFF7;
+        preset_counter(0, error_base);
         send(word_header(0, 1, 0, 0));
         send(word_vector(0, 0, 0, 0, 0, 5, 5, 0, 0));
         send(word_vector(0, 0, 0, 1, 0, 9, 9, 0, 0));
@@ -847,7 +916,7 @@ module fmc_front_tb;
         expect_job(make_job(0, a_luma(1), a_chroma(1), 56, 40, 0, 0, 0, 0, 0, 0, 1, 1), "MB8 p3 missing");
         expect_job(make_job(0, a_luma(6), a_chroma(6), 64, 32, 1, 1, 2, 2, 0, 0, 0, 1), "MB9 after MB8");
         expected_errors = 10;
-        ahb_expect(CMD_ERRORS, 32'(expected_errors), "CMD_ERRORS after checks");
+        ahb_expect(CMD_ERRORS, error_base + 32'(expected_errors), "CMD_ERRORS after checks");
         ahb_expect(IRQ_STATUS, 32'h0000_0001, "cmd_error interrupt");
         ahb_write(IRQ_STATUS, 32'h0000_0001);
 
@@ -856,7 +925,7 @@ module fmc_front_tb;
         send(word_vector(1, 0, 0, 0, 0, 3, 3, 0, 0));
         expect_job(make_job(1, 0, 0, 0, 0, 1, 1, 0, 0, 0, 1, 1, 1), "stream 1 flat");
         expected_errors += 2;
-        ahb_expect(CMD_ERRORS, 32'(expected_errors), "CMD_ERRORS after flat");
+        ahb_expect(CMD_ERRORS, error_base + 32'(expected_errors), "CMD_ERRORS after flat");
 
         // Counters and their interrupts
         @(negedge clk);
@@ -871,6 +940,27 @@ module fmc_front_tb;
         ahb_expect(AXI_ERRORS, 32'd2, "AXI_ERRORS");
         ahb_expect(IRQ_STATUS, 32'h0000_0007, "counter interrupts");
         ahb_write(IRQ_STATUS, 32'h0000_000F);
+
+        // Carry into the upper half, and saturation
+        preset_counter(1, 32'h0000_FFFF);
+        preset_counter(2, 32'h0001_FFFE);
+        pulse_counters(2);
+        ahb_expect(STRAY_BEATS, 32'h0001_0001, "STRAY_BEATS carry");
+        ahb_expect(AXI_ERRORS, 32'h0002_0000, "AXI_ERRORS carry");
+        preset_lower(16'hFFFF, 16'hFFFF);
+        pulse_counters(1);
+        ahb_expect(STRAY_BEATS, 32'h0002_0000, "STRAY_BEATS second carry");
+        ahb_expect(AXI_ERRORS, 32'h0003_0000, "AXI_ERRORS second carry");
+        preset_counter(1, 32'hFFFE_FFFE);
+        preset_counter(2, 32'hFFFE_FFFF);
+        pulse_counters(2);
+        ahb_expect(STRAY_BEATS, 32'hFFFF_0000, "STRAY_BEATS carry to the top");
+        ahb_expect(AXI_ERRORS, 32'hFFFF_0001, "AXI_ERRORS carry to the top");
+        preset_lower(16'hFFFE, 16'hFFFF);
+        pulse_counters(3);
+        ahb_expect(STRAY_BEATS, 32'hFFFF_FFFF, "STRAY_BEATS saturated");
+        ahb_expect(AXI_ERRORS, 32'hFFFF_FFFF, "AXI_ERRORS saturated");
+        ahb_write(IRQ_STATUS, 32'h0000_0006);
 
         // Stream 1, P field: forward list only, mode checks
         $display("test: picture of stream 1, P field");
@@ -945,7 +1035,7 @@ module fmc_front_tb;
         send(word_vector(0, 0, 1, 0, 1, 0, 0, -1, -2));
         expect_job(make_job(0, 32'h50101, 32'h60101, 80, 32, 1, 1, -1, -2, 0, 0, 0, 1), "picture B backward");
         expected_errors += 1;
-        ahb_expect(CMD_ERRORS, 32'(expected_errors), "CMD_ERRORS before resets");
+        ahb_expect(CMD_ERRORS, error_base + 32'(expected_errors), "CMD_ERRORS before resets");
 
         // hresetn alone with words in the FIFO, behind a pending commit
         $display("test: hresetn alone");
@@ -973,7 +1063,7 @@ module fmc_front_tb;
         ahb_expect(ref_luma(0), 32'h0007_0000, "write lost in hresetn");
         ahb_expect(ref_luma(1), 32'h0005_0101, "write lost in hresetn");
         ahb_expect(PIC_FIELD, 32'h0001_033C, "write lost in hresetn");
-        ahb_expect(CMD_ERRORS, 32'(expected_errors), "CMD_ERRORS kept over hresetn");
+        ahb_expect(CMD_ERRORS, error_base + 32'(expected_errors), "CMD_ERRORS kept over hresetn");
         check(cur_started == 2'b11, "lists lost in hresetn");
 
         // A one-cycle hresetn pulse while a read is waiting
@@ -992,6 +1082,13 @@ module fmc_front_tb;
         join
         ahb_write(IRQ_ENABLE, 32'h0000_0009);
         ahb_expect(IRQ_ENABLE, 32'h0000_0009, "access after a short hresetn");
+
+        // CMD_ERRORS saturation, by two dropped words
+        preset_counter(0, 32'hFFFF_FFFE);
+        send(word_vector(0, 0, 0, 0, 0, 1, 1, 0, 0));
+        send(word_vector(0, 0, 0, 0, 0, 1, 1, 0, 0));
+        expect_no_job("dropped words at saturation");
+        ahb_expect(CMD_ERRORS, 32'hFFFF_FFFF, "CMD_ERRORS saturated");
 
         // rst_n alone, in mid-traffic
         $display("test: rst_n alone");
