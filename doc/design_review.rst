@@ -12,8 +12,7 @@ its rows are added here.
 
 A fault is rated high when it gives a wrong prediction, loses data or hangs
 the block in normal use, and medium when it misses a limit or would force a
-late change. The last column says whether the covering test or run exists
-yet. Whether it passes is recorded with the runs, not here. The model checks
+late change. The last column says whether the covering test or run exists. Whether it passes is recorded with the runs, not here. The model checks
 named below are self-checks of the Python reference model, and they do not
 cover the RTL.
 
@@ -41,7 +40,7 @@ cover the RTL.
        block changes without bubbles.
      - ``+test=hit`` with all 16 luma phases at all 8 word alignments and
        ``FIGURE hit_mb_cycles``, and the reference model's phase cases
-     - to come
+     - exists
    * - R2
      - A vector pointing outside the field (the first macroblock of a row
        with ``mvx`` = -9, a vector 64 pixels out, or any fractional phase at
@@ -55,7 +54,7 @@ cover the RTL.
      - ``+test=edges`` at every edge and corner, 1 to 64 pixels outside, luma
        and chroma, and ``+test=workload``. The reference model's own check
        ``test_edge_samples_repeat``.
-     - bench runs to come, model check exists
+     - exists
    * - R3
      - The two beats of a burst arrive while the read stage reads the same way
        in two consecutive cycles. A one-beat skid register overflows, so a
@@ -67,7 +66,7 @@ cover the RTL.
        beats are written.
      - Murphi model ``probe_pipeline`` with the buffer and the stall, and
        ``+test=stress`` with back-to-back beats into a way being read
-     - to come
+     - exists
    * - R4
      - ``hresetn`` alone cleared the write FIFO's write pointer while the core
        kept an older read pointer, so the core popped stale descriptor words.
@@ -82,7 +81,7 @@ cover the RTL.
      - ``+test=ahb_reset`` with words in the FIFO, ``+test=core_reset`` in
        mid-traffic with AHB accesses during the reset, each with an access
        in the first cycle after the release
-     - to come
+     - exists
    * - R5
      - A core reset with eight misses in flight. After the release the first
        miss reuses ARID 0, the old beats of ID 0 arrive first and fill the
@@ -96,7 +95,7 @@ cover the RTL.
        power-up.
      - ``+test=core_reset`` with eight misses out, ``+test=stray`` with an
        injected beat, and Murphi model ``miss_protocol`` with stray beats
-     - to come
+     - exists
    * - R6
      - ``hresetn`` is released synchronously, and the master's first NONSEQ
        can come at the next edge. A two-flop resynchroniser held the slave in
@@ -107,7 +106,7 @@ cover the RTL.
        core takes a synchronised copy.
      - ``+test=ahb_reset`` with a write in the first cycle after the release,
        read back
-     - to come
+     - exists
    * - R7
      - The macro input hold is 1.05 ns on ``A_DIN`` and ``A_BM`` at slow
        (0.42 ns at fast), more than the plan had assumed. About 570 live
@@ -122,7 +121,7 @@ cover the RTL.
        offset and falling-edge launch before RTL freeze.
      - the clock-tree trial's run record with the offset at both corners, and
        the hold cell area of every clock-tree run and of the ECO run
-     - to come
+     - exists
    * - R8
      - Counted from the probe's registered address, a hit reaches the filter
        after 8 cycles, against the limit of 4.
@@ -131,9 +130,11 @@ cover the RTL.
        4 cycles. Reading the tags and all four ways at once would hold every
        data macro on each access and leave fills no cycle. The 8-cycle figure
        with an empty queue is stated as well.
-     - RTL assertions of hit and vector latency in ``avs_fmc``, and
+     - RTL assertions of the hit latency in ``avs_fmc``, of the vector
+       latency in ``fmc_vector`` and of the probe-to-queue timing in
+       ``fmc_cache_probe``, and
        ``+test=hit``, which measures both hit figures
-     - to come
+     - exists
    * - R9
      - A 256x48 gives 24 bits a way, but a 16-byte line on a 32-bit address
        needs 28 bits, and a hashed index did not stand for any address bits.
@@ -144,7 +145,7 @@ cover the RTL.
        which is invertible, so the tag holds bits 31:12 and a valid bit.
      - ``+test=alias`` with line addresses that differ only above bit 23,
        and only in the folded bits
-     - to come
+     - exists
    * - R10
      - A descriptor commit and a picture start of the same stream had no
        defined order, so a field could be predicted from the set meant for
@@ -155,7 +156,7 @@ cover the RTL.
        start has released the set.
      - ``+test=order``. The reference model's own check
        ``test_commit_waits_for_picture_start``.
-     - bench run to come, model check exists
+     - exists
    * - R11
      - Resetting one domain could make the other side of the register
        crossing pop stale FIFO entries, because the cleared pointer could
@@ -165,7 +166,7 @@ cover the RTL.
        blocks the crossing and then clears its own half. The pointer
        synchronisers are two stages longer than that level.
      - ``+test=ahb_reset`` and ``+test=core_reset``
-     - to come
+     - exists
    * - R12
      - Two probes of one set in consecutive cycles. The second read the tag
        word before the first had written it, wrote the old tag back over the
@@ -174,7 +175,7 @@ cover the RTL.
      - The probe bypasses its pending tag word to a following probe of the
        same set. The bypass is part of the pipeline model.
      - Murphi model ``probe_pipeline`` and ``+test=sets``
-     - to come
+     - exists
    * - R13
      - A command that failed its check had no defined outcome, and dropping
        its macroblock would put reconstruction out of step for the rest of
@@ -188,4 +189,4 @@ cover the RTL.
        ``test_bad_reference_is_substituted``,
        ``test_missing_partitions_end_at_header`` and
        ``test_stream_without_picture_is_flat``.
-     - bench run to come, model checks exist
+     - exists

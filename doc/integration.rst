@@ -65,6 +65,11 @@ chip.
   an old read could otherwise be taken as data for a new one. A beat that
   does arrive for no outstanding read is dropped and counted in
   ``STRAY_BEATS``, but that is a safeguard, not a substitute for the rule.
+  A beat that is already on the wire when the reset is asserted must arrive
+  before the block can reuse its ID: after the release the block clears its
+  tags for 256 cycles and sends no read in that time, so the fabric has 256
+  ``clk`` cycles to deliver or drop such a beat. The cache's message model
+  shows that a beat arriving later than that could be taken for a new read.
 - While ``rst_n`` is asserted, the AHB slave answers every access at once
   with ERROR. Software that resets the core must wait for the release before
   it writes descriptors again.
