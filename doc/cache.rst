@@ -33,6 +33,8 @@ over the sets, and the tag is the part above the index.
      - ``addr[31:12]``
    * - tag field of a way
      - ``{valid, 3'b000, tag[19:0]}``, 24 bits
+   * - replacement pointer of a set
+     - bits 21:20 of way 0's field in tag macro 0
    * - tag macro ``t`` (``fmc_sram_256x48``, address = set)
      - way ``2t`` in bits 23:0, way ``2t+1`` in bits 47:24
    * - data macro ``w`` (``fmc_sram_512x64``)
@@ -44,8 +46,10 @@ Two units that differ only above bit 23, or only in the folded bits, have
 different tags and never hit on each other.
 
 Both tag macros are read for every lookup. An allocation writes the whole
-48-bit word of one macro, built from the probe's own read of the set, so the
-byte mask stays tied.
+48-bit word of the victim's macro with the new tag, and macro 0 with the
+set's next pointer, both in one cycle when the victim is in macro 1. Each
+word is built from the probe's own read of the set, so the byte mask stays
+tied. Invalidation clears the pointers with the tags.
 
 Lookup pipeline
 ---------------
@@ -69,11 +73,14 @@ both 1 in the cycle before). With an empty cache pipeline, a present line and
      - both tag macros read the set
    * - ``t+2``
      - tag data
-     - both ``A_DOUT`` registered as they are
+     - both ``A_DOUT`` registered as they are, beside the lookup's own FIFO
+       entry (the probe register) and the ways in use in its set, gathered
+       during the read
    * - ``t+3``
      - decision
      - compare, bypass, victim choice and miss hand-off done in the cycle
-       before; the decision register holds way, wait, miss ID and tag word
+       before; the decision register holds way, wait, miss ID and tag
+       words, and the miss unit's hand-off register holds an allocation
    * - ``t+4``
      - queue
      - tag macro written (on a miss), lookup queue entry written
@@ -102,8 +109,10 @@ reads no macro, and E3 gives 64'h8080_8080_8080_8080 for it.
 Probe
 -----
 
-The compare stage works on the head of the lookup FIFO. It takes the tag
-word of each macro from, in this order of priority:
+The compare stage works on the probe register, which takes the FIFO entry
+of the tag read at the edge that registers its tag data. That entry is
+always the FIFO head in the compare cycle. The tag word of each macro comes
+from, in this order of priority:
 
 1. the decision register, if it writes the same set and macro at this edge;
 2. the last-write register, which holds the tag write of the previous edge;
@@ -111,17 +120,58 @@ word of each macro from, in this order of priority:
 
 These two writes are the only ones that can land between a probe's tag read
 and its compare, so the probe always sees the tags that every earlier probe
-wrote. This is the same-set bypass.
+wrote. This is the same-set bypass. ``dec_mask`` and ``last_mask`` give
+the macros that each write covers, and the bypass takes a write only for
+those macros. Both set compares are made during the tag read. The probe
+that is in the compare at that time is the one that the decision register
+will hold, and the decision register of that time becomes the last write.
+The tag compare is made
+against each of the three sources, and the bypass selects among the
+results.
 
 A probe hits when a valid way holds its tag. If a miss register is still
 filling that way, the lookup waits on that miss register (its ``fill_done``
 in the same cycle counts as already done). On a miss the probe takes the
-first invalid way, or else the first way, counted from a rotating pointer,
-that no queued lookup, no miss in flight and no lookup in the decision
-register uses. The pointer then moves to the way after the one taken. The
-probe hands the allocation to the miss unit in the compare cycle
-(``miss_valid`` with ``miss_ready``), and the decision register writes the
-new tag word at the next edge.
+first invalid way, or else the first way, counted from the set's own
+pointer, that no queued lookup, no miss in flight and no lookup in the
+decision register uses. The allocation writes the pointer of the set as the
+way after the one taken, so each set replaces its ways in allocation order
+and a line just filled is the last of its set to go. The probe hands the
+allocation to the miss unit in the compare cycle (``miss_valid`` with
+``miss_ready``), and the decision register writes the new tag words at the
+next edge.
+
+The ways in use are gathered one cycle early, while the tag macros read.
+The set is known then, and the compare only has to fold in what changes at
+the edge between the two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gathered during the tag read
+     - folded in at the compare
+   * - queue entries of the set other than the head
+     - as gathered
+   * - the queue head, if of the set
+     - dropped if it was popped at the edge (``q_pop`` is registered)
+   * - the decision register, if of the set
+     - as gathered, since the queue took it at the edge
+   * - which miss registers are taken in the set
+     - only those still taken, with their way, so a register freed by
+       ``fill_done`` at the edge drops out
+   * - whether the probe in the compare has the same set
+     - the decision register's way, which also covers the miss that it has
+       just handed off
+
+The same gathered registers give the hit's wait. The result equals what
+the tables give in the compare cycle, and an assertion checks that on every
+compare. For example, take two lookups of one line, accepted one cycle
+apart into an empty cache. During the second one's tag read the first one is
+in the compare, so ``dec_same`` is set. In the second one's compare the
+decision register holds the first one's allocation. The bypass shows the new
+line, so the second lookup hits and waits on the first one's miss register,
+which it takes from the decision register since the miss unit has only just
+registered the hand-off.
 
 A probe cannot complete when:
 
@@ -133,7 +183,9 @@ A probe cannot complete when:
 It then replays: its tag data is dropped, the FIFO read pointer goes back to
 it, and it reads the tags again. The lookups behind it read again too. A
 replay has no other effect, and each attempt takes three cycles. A hit is
-never stalled by the ways of its set being in use.
+never stalled by the ways of its set being in use. The read pointer is kept
+as an entry index with a count of the entries not yet read, so a replay only
+reloads it with the head.
 
 The tag macros are single-ported. When the decision register writes a tag
 word, no tag read is issued in that cycle, and the FIFO head keeps its place.
@@ -153,6 +205,14 @@ it holds two (``fill_full``), in which case the read waits a cycle. Otherwise
 both go. The chosen accesses reach the macros at the next edge: the popped
 address and the granted beat's ``{set, beat}`` and data.
 
+The probe keeps a copy of the queue head in its own registers, and the
+``q_*`` ports come from that copy. At every edge the copy is loaded from the
+entry that becomes the head: the same entry, or the one behind it after a
+pop, or the decision register when it is pushed into that slot, with the
+wait cleared by a ``fill_done`` of its miss register. The arbitration and the
+data macro enables therefore start at flip-flops and not at the 32-entry
+queue.
+
 A beat grant of the second beat of a line raises ``fill_done`` with
 ``fill_id`` in that cycle. At the edge where the beat is written, the miss
 register is freed and every queued lookup waiting on it stops waiting, so a
@@ -162,12 +222,23 @@ earliest.
 Miss unit
 ---------
 
-Each of the eight miss registers owns the ARID equal to its index.
-``miss_ready`` is 1 while a register is free, and ``miss_id`` is the lowest
-free index. ARs leave in allocation order through an eight-entry queue of
-IDs into the AR output registers: ``araddr = {line address, 4'h0}``,
-``arlen`` 1, ``arsize`` 3, ``arburst`` INCR, ``arcache`` 4'b0011, ``arprot``
-0.
+Each of the eight miss registers owns the ARID equal to its index. The
+probe's hand-off is registered in the miss unit first (the hand-off
+register, also kept one-hot), and its miss register is written at the next
+edge. A miss register counts as taken from the edge that loads the hand-off
+register. ``miss_ready`` is 1 while a register is not taken, ``miss_id`` is
+the lowest such index, and ``miss_busy``, ``miss_busy_set`` and
+``miss_busy_way`` show every taken register, with the hand-off register's
+set and way for the one that it holds. So the probe sees the miss registers
+exactly as if the allocation had been written at the first edge.
+
+ARs leave in allocation order through an eight-entry queue of IDs into the
+AR output registers: ``araddr = {line address, 4'h0}``, ``arlen`` 1,
+``arsize`` 3, ``arburst`` INCR, ``arcache`` 4'b0011, ``arprot`` 0. A
+hand-off that finds the queue empty and the AR registers free goes straight
+into the AR registers, so the AR is valid from the second edge after the
+compare, the same as a queued one whose register was written at the first
+edge.
 
 Beats are registered at the R port. In the next cycle the port register
 either moves into the beat buffer (two entries), or is dropped as a stray
@@ -218,6 +289,10 @@ Where requests meet
    * - ``fill_done`` in the cycle of the compare, or while the lookup is in
        the decision register
      - the lookup is queued without a wait
+   * - allocations in consecutive compares
+     - the miss register in the hand-off register counts as taken, so the
+       second allocation gets another one, and the ARs leave in allocation
+       order
    * - beat for an ID whose register has not sent its AR, or is free
      - dropped and counted as stray
    * - ``inv_req`` with lookups in flight
@@ -256,7 +331,8 @@ AXI ports are those of Korat-MC units and Korat-MC interface.
    * - ``miss_valid``, ``miss_ready``
      - out, in
      - 1, 1
-     - allocation hand-off, in the compare cycle
+     - allocation hand-off, in the compare cycle, registered by the miss
+       unit
    * - ``miss_addr``, ``miss_way``, ``miss_set``
      - out
      - 28, 2, 8
@@ -268,8 +344,8 @@ AXI ports are those of Korat-MC units and Korat-MC interface.
    * - ``miss_busy``, ``miss_busy_set``, ``miss_busy_way``
      - in
      - 8, 64, 16
-     - busy bit, set (``[8m+7:8m]``) and way (``[2m+1:2m]``) of each miss
-       register
+     - taken bit (busy, or held by the hand-off register), set
+       (``[8m+7:8m]``) and way (``[2m+1:2m]``) of each miss register
    * - ``fill_done``, ``fill_id``
      - in
      - 1, 3
@@ -376,8 +452,12 @@ go with them.
      - no fill writes a way that a queued lookup reads, unless that lookup
        waits on the same miss register
    * - probe
-     - the victim is never in use, tag data belongs to the FIFO head, and the
-       queue never overflows
+     - the victim is never in use, tag data belongs to the FIFO head, the
+       probe register holds the FIFO head, the queue head registers hold the
+       head entry, and the queue never overflows
+   * - probe
+     - the gathered ways in use, the hit's wait and the bypass selects equal
+       what the tables give in the compare cycle
    * - read
      - a head that does not wait, with ``pix_credit`` at 1, is popped unless
        a full beat buffer takes its macro, and ``rd_valid`` follows
@@ -389,8 +469,8 @@ go with them.
        eight reads are outstanding, and a counter of ARs less completed
        lines stays at or under 8
    * - miss
-     - the second beat of a burst carries ``rlast``, and a fill belongs to a
-       busy register
+     - the second beat of a burst carries ``rlast``, a fill belongs to a
+       busy register, and the hand-off register names a free register
 
 Models
 ------
@@ -398,8 +478,12 @@ Models
 The miss protocol and the probe pipeline were model-checked in Murphi before
 the RTL, at 2 sets, 2 ways, 3 miss registers (so 3 IDs), a queue of 3 and a
 beat buffer of 2. Reference cache models gives the commands, the sizes, the
-run times and what each model leaves out. The results that shaped
-the design are these.
+run times and what each model leaves out. Both models take the victim among
+the ways not in use as a free choice, which covers the per-set pointer and
+any other policy. The pipeline model also holds the miss unit's hand-off
+register with its direct path to the AR registers, and the ways in use
+gathered during the tag read, which it checks against the direct result in
+every compare. The results that shaped the design are these.
 
 * Without the same-set bypass, two lookups of one line accepted in
   consecutive cycles into an empty cache both miss. The second chooses the
@@ -441,7 +525,16 @@ A run gives about 11,300 lookups and 4,200 ARs. The bench failed, as it
 should, on three broken copies of the RTL: without the bypass (the first
 case fails its victim assertion), and with a line present after its first
 beat (data errors). A read stage that ignores ``fill_full`` still passes,
-because the rule only keeps fills moving and no data depends on it.
+because the rule only keeps fills moving and no data depends on it. The
+assertions on the gathered ways in use fail on copies that keep a popped
+queue head, that leave out the entry pushed at the edge, or that leave the
+decision register out of the hit's wait, and a copy whose bypass takes the
+last write without its set compare fails the victim assertion. The queue
+head copy fails its assertion when it misses the wake-up of the head or a
+push into the slot behind a popped head. A copy
+without the miss registers' term in the ways in use passes, because a busy
+miss register's way is always also held by the lookup that waits on it, in
+the decision register or the queue.
 
 Bench outputs change 1 ns after the clock edge. Verilator evaluates the
 gated clocks after the bench's own edge-time assignments, so a register
@@ -453,8 +546,7 @@ Trial synthesis
 Each module was synthesised alone with yosys (``read_slang
 --ignore-assertions``, ``synth -flatten``, ``dfflibmap`` and ``abc`` at
 8.47 ns on the slow library). These are generic mapping figures without
-timing repair, scan or placement. No static timing analysis has been run on
-the cache yet.
+timing repair, scan or placement.
 
 .. list-table::
    :header-rows: 1
@@ -466,20 +558,66 @@ the cache yet.
      - macros
      - cell area (um2, without macros)
    * - ``fmc_cache_probe``
-     - 4,215
-     - 926
+     - 4,769
+     - 1,076
      - 39
      - 2 tag
-     - about 80,400
+     - about 92,400
    * - ``fmc_cache_miss``
-     - 1,217
-     - 627
-     - 12
+     - 1,443
+     - 677
+     - 13
      - none
-     - about 39,400
+     - about 43,500
    * - ``fmc_cache_read``
      - 536
      - 333
      - 5
      - 4 data
-     - about 20,800
+     - about 20,400
+
+Timing at placement
+-------------------
+
+The block was taken through placement (``make place``) and timed at the
+slow corner with placement parasitics and ideal clocks. When the compare
+used the FIFO head through its pointer, gathered the ways in use over the
+queue and the misses itself and handed the miss straight to the miss
+registers, it ended in the decision register, the FIFO pointers and the
+miss unit's AR queue and busy bits, and it failed at the decision register.
+The read stage's arbitration then also started at the queue's 32-entry
+head mux. The table gives the worst slack of each group of endpoints in
+that run and in the run of the present RTL. The other units changed between
+the two runs too, so only the size of the change means much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - before (ns)
+     - now (ns)
+   * - decision register tag words (``dec_wdata``)
+     - -0.352
+     - +0.953
+   * - FIFO read pointer (``fifo_read``, now ``fifo_next_read``)
+     - -0.180
+     - +1.760
+   * - ``fifo_count``, ``tagdata_valid``
+     - -0.221
+     - +1.716
+   * - miss unit AR queue and busy bits
+     - +0.033
+     - +1.123
+   * - data macro enables (``A_MEN``)
+     - +0.612
+     - +1.853
+   * - E2 data registers, from ``A_DOUT``
+     - +0.352
+     - +0.523
+
+The worst logic path left in the probe runs from the bypass selects through
+the pointer bits and the victim to the new tag words. The AR queue is now
+bounded by ``m_axi_arready``, which arrives 4.6 ns into the cycle. The E2
+registers take the macro output alone, and the planned early clock of the
+macros adds to their margin. It takes the same amount from the macro
+inputs, where the enables have the least slack at +1.853 ns.

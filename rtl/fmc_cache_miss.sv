@@ -1,9 +1,10 @@
-// Miss registers and AXI4 read master of the reference cache. Each of the
-// eight miss registers owns one ARID and sends its AR in allocation order.
-// Returning beats are registered at the port, matched to their register by
-// RID and wait in a two-beat buffer for the data macro of their way. A line is
-// done once its second beat has been written, and a beat that no issued
-// register waits for is dropped and counted.
+// Miss registers and AXI4 read master of the reference cache. The probe's
+// hand-off is registered first and takes its miss register at the next edge.
+// Each of the eight miss registers owns one ARID and sends its AR in
+// allocation order. Returning beats are registered at the port, matched to
+// their register by RID and wait in a two-beat buffer for the data macro of
+// their way. A line is done once its second beat has been written, and a beat
+// that no issued register waits for is dropped and counted.
 module fmc_cache_miss (
     input  logic        clk,
     input  logic        rst_n,
@@ -51,22 +52,63 @@ module fmc_cache_miss (
     output logic        axi_error_pulse
 );
 
+    // Hand-off register. Its miss register counts as taken from the edge
+    // that loads it, so the probe sees the same busy registers as if the
+    // allocation had landed there. The register is also kept one-hot, which
+    // keeps a decoder out of miss_ready and the busy outputs.
+    logic        request_valid;
+    logic [2:0]  request_id;
+    logic [7:0]  request_hot;
+    logic [27:0] request_addr;
+    logic [7:0]  request_set;
+    logic [1:0]  request_way;
+    logic        request_clk;
+    logic        accept;
+
+    assign accept = miss_valid && miss_ready;
+
+    fmc_clock_gate u_request_gate (
+        .clk     (clk),
+        .enable  (miss_valid),
+        .scan_en (scan_en),
+        .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        request_id <= miss_id;
+        request_addr <= miss_addr;
+        request_set <= miss_set;
+        request_way <= miss_way;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            request_hot <= 8'd0;
+        end else begin
+            request_valid <= accept;
+            request_hot <= accept ? (8'd1 << miss_id) : 8'd0;
+        end
+    end
+
     // Miss registers
     logic [7:0]  busy;
     logic [7:0]  issued;
     logic [7:0]  next_beat;
+    logic [7:0]  taken;
     logic [27:0] line_addr [8];
     logic [7:0]  line_set [8];
     logic [1:0]  line_way [8];
     logic        alloc;
 
-    assign alloc = miss_valid && miss_ready;
-    assign miss_ready = (busy != 8'hff);
+    assign alloc = request_valid;
+    assign taken = busy | request_hot;
+    assign miss_ready = (taken != 8'hff);
 
     always_comb begin
         miss_id = 3'd0;
         for (int m = 7; m >= 0; m--) begin
-            if (!busy[m]) begin
+            if (!taken[m]) begin
                 miss_id = 3'(m);
             end
         end
@@ -77,7 +119,7 @@ module fmc_cache_miss (
 
         fmc_clock_gate u_gate (
             .clk     (clk),
-            .enable  (alloc && miss_id == 3'(m)),
+            .enable  (request_hot[m]),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );
@@ -87,34 +129,45 @@ module fmc_cache_miss (
         logic [1:0]  way_q;
 
         always_ff @(posedge entry_clk) begin
-            addr_q <= miss_addr;
-            set_q <= miss_set;
-            way_q <= miss_way;
+            addr_q <= request_addr;
+            set_q <= request_set;
+            way_q <= request_way;
         end
 
         assign line_addr[m] = addr_q;
         assign line_set[m] = set_q;
         assign line_way[m] = way_q;
-        assign miss_busy_set[8 * m +: 8] = line_set[m];
-        assign miss_busy_way[2 * m +: 2] = line_way[m];
+        assign miss_busy_set[8 * m +: 8] = request_hot[m] ? request_set : line_set[m];
+        assign miss_busy_way[2 * m +: 2] = request_hot[m] ? request_way : line_way[m];
     end
 
-    assign miss_busy = busy;
+    assign miss_busy = taken;
 
-    // AR order queue
+    // AR order queue. A request that finds the queue empty and the AR
+    // register free goes straight to the AR register, so the hand-off
+    // register adds no cycle to the AR. The AR register picks its source by
+    // the queue count alone, to keep arready off its data inputs.
     logic [2:0] ar_queue [8];
     logic [2:0] ar_head;
     logic [2:0] ar_tail;
     logic [3:0] ar_count;
+    logic       ar_free;
+    logic       ar_direct;
+    logic       ar_push;
+    logic       ar_pop;
     logic       ar_load;
     logic       ar_fire;
 
     assign ar_fire = m_axi_arvalid && m_axi_arready;
-    assign ar_load = (ar_count != 4'd0) && (!m_axi_arvalid || m_axi_arready);
+    assign ar_free = !m_axi_arvalid || m_axi_arready;
+    assign ar_direct = alloc && (ar_count == 4'd0) && ar_free;
+    assign ar_push = alloc && !ar_direct;
+    assign ar_pop = (ar_count != 4'd0) && ar_free;
+    assign ar_load = ar_pop || ar_direct;
 
     always_ff @(posedge clk) begin
-        if (alloc) begin
-            ar_queue[ar_tail] <= miss_id;
+        if (ar_push) begin
+            ar_queue[ar_tail] <= request_id;
         end
     end
 
@@ -124,13 +177,13 @@ module fmc_cache_miss (
             ar_tail <= 3'd0;
             ar_count <= 4'd0;
         end else begin
-            if (alloc) begin
+            if (ar_push) begin
                 ar_tail <= ar_tail + 3'd1;
             end
-            if (ar_load) begin
+            if (ar_pop) begin
                 ar_head <= ar_head + 3'd1;
             end
-            ar_count <= ar_count + 4'(alloc) - 4'(ar_load);
+            ar_count <= ar_count + 4'(ar_push) - 4'(ar_pop);
         end
     end
 
@@ -149,6 +202,9 @@ module fmc_cache_miss (
         if (!rst_n) begin
             ar_line <= 28'd0;
             m_axi_arid <= 3'd0;
+        end else if (ar_count == 4'd0) begin
+            ar_line <= request_addr;
+            m_axi_arid <= request_id;
         end else begin
             ar_line <= line_addr[ar_queue[ar_head]];
             m_axi_arid <= ar_queue[ar_head];
@@ -297,7 +353,7 @@ module fmc_cache_miss (
             next_beat <= 8'd0;
         end else begin
             for (int m = 0; m < 8; m++) begin
-                if (alloc && miss_id == 3'(m)) begin
+                if (request_hot[m]) begin
                     busy[m] <= 1'b1;
                     issued[m] <= 1'b0;
                     next_beat[m] <= 1'b0;
@@ -332,6 +388,7 @@ module fmc_cache_miss (
             port_held: assert (!(beat_accept && port_valid && !leave));
             burst_last: assert (!push || port_last == next_beat[port_id]);
             fill_owned: assert (!fill_grant || busy[fill_id]);
+            request_free: assert (!request_valid || (!busy[request_id] && request_hot == (8'd1 << request_id)));
         end
     end
 

@@ -66,7 +66,6 @@ type
 var
   tags: array [set_t] of array [way_t] of tag_t;
   data: array [set_t] of array [way_t] of array [beat_t] of line_t;
-  pointer: way_t;
   incoming: lookup_t;
   misses: array [id_t] of miss_t;
   queue: array [0..QDEPTH-1] of entry_t;
@@ -157,7 +156,6 @@ end;
 procedure reset_block();
 begin
   clear_tags();
-  pointer := 0;
   undefine incoming;
   incoming.valid := false;
   for m: id_t do
@@ -211,14 +209,16 @@ begin
   return false;
 end;
 
-function way_available(s: set_t): boolean;
+-- A miss takes the first invalid way. With every way valid it may take any
+-- way that is not in use, which covers every pointer policy.
+function victim_allowed(s: set_t; v: way_t): boolean;
 begin
   for w: way_t do
-    if !tags[s][w].valid | !way_used(s, w) then
-      return true;
+    if !tags[s][w].valid then
+      return w = v;
     end;
   end;
-  return false;
+  return !way_used(s, v);
 end;
 
 function miss_free(): boolean;
@@ -232,18 +232,19 @@ begin
 end;
 
 -- A miss stalls while every way of its set is in use or no miss register
--- is free, so the rule is disabled then.
+-- is free, so the rule is disabled then. A hit takes victim 0 only.
 
+ruleset victim: way_t do
 rule "probe"
   incoming.valid & qcount < QDEPTH &
-  (probe_hit(incoming.line) | (way_available(set_of(incoming.line)) & miss_free()))
+  ((probe_hit(incoming.line) & victim = 0) |
+   (!probe_hit(incoming.line) & victim_allowed(set_of(incoming.line), victim) & miss_free()))
 ==>
 var
   s: set_t;
   way: way_t;
   found: boolean;
   m: id_t;
-  candidate: way_t;
   entry: entry_t;
 begin
   s := set_of(incoming.line);
@@ -267,23 +268,7 @@ begin
       end;
     end;
   else
-    found := false;
-    for w: way_t do
-      if !found & !tags[s][w].valid then
-        found := true;
-        way := w;
-      end;
-    end;
-    if !found then
-      for k := 0 to WAYS - 1 do
-        candidate := (pointer + k) % WAYS;
-        if !found & !way_used(s, candidate) then
-          found := true;
-          way := candidate;
-        end;
-      end;
-      pointer := (way + 1) % WAYS;
-    end;
+    way := victim;
     assert !way_used(s, way) "victim in use";
 
     found := false;
@@ -311,6 +296,7 @@ begin
   qcount := qcount + 1;
   undefine incoming;
   incoming.valid := false;
+end;
 end;
 
 -- AR request, any order

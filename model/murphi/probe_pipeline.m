@@ -44,9 +44,17 @@ type
     word: word_t;
   end;
 
+  -- tag data with the probe's ways in use, gathered during the tag read
   tagdata_t: record
     valid: boolean;
     word: word_t;
+    rest: array [way_t] of boolean;
+    head: array [way_t] of boolean;
+    pushed: array [way_t] of boolean;
+    miss_match: array [id_t] of boolean;
+    dec_same: boolean;
+    last_same: boolean;
+    popped: boolean;
   end;
 
   decision_t: record
@@ -79,6 +87,15 @@ type
   address_t: record
     valid: boolean;
     id: id_t;
+  end;
+
+  -- miss hand-off register
+  request_t: record
+    valid: boolean;
+    id: id_t;
+    line: line_t;
+    set: set_t;
+    way: way_t;
   end;
 
   fabric_t: record
@@ -136,7 +153,6 @@ type
     decision: decision_t;
     lastwrite: lastwrite_t;
     tags: array [set_t] of word_t;
-    pointer: way_t;
     inv_req: boolean;
     inv_active: boolean;
     inv_set: set_t;
@@ -144,6 +160,7 @@ type
     queue: array [0..QDEPTH-1] of entry_t;
     qcount: 0..QDEPTH;
     -- miss unit and fabric
+    request: request_t;
     misses: array [id_t] of miss_t;
     arq: array [0..MISSES-1] of id_t;
     arcount: 0..MISSES;
@@ -174,6 +191,41 @@ begin
   return 0;
 end;
 
+-- The compare's view of the head's tag word, through the bypass
+function view_of(): word_t;
+var
+  view: word_t;
+begin
+  view := st.tagdata.word;
+  if BYPASS then
+    if st.lastwrite.valid & st.tagdata.last_same then
+      view := st.lastwrite.word;
+    end;
+    if st.decision.valid & st.decision.write & st.tagdata.dec_same then
+      view := st.decision.word;
+    end;
+  end;
+  return view;
+end;
+
+-- The victim comes from the choice of the cycle only when the head misses
+-- and every way of its view is valid. Every other cycle takes choice 0.
+function victim_open(): boolean;
+var
+  view: word_t;
+begin
+  if !st.tagdata.valid then
+    return false;
+  end;
+  view := view_of();
+  for w: way_t do
+    if !view[w].valid | view[w].line = st.fifo[0].line then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 startstate
 begin
   undefine st;
@@ -188,7 +240,7 @@ begin
       st.tags[s][w].valid := false;
     end;
   end;
-  st.pointer := 0;
+  st.request.valid := false;
   st.inv_req := false;
   st.inv_active := false;
   st.qcount := 0;
@@ -212,11 +264,14 @@ end;
 
 -- Inputs of one cycle: a lookup line (or none, or an invalidation request),
 -- the ID of a returning beat (or none), and pix_credit. The run is bounded
--- by its number of lookups and has at most one invalidation.
+-- by its number of lookups and has at most one invalidation. The victim
+-- among ways in use is the first free way from choice, which stands for the
+-- set's own pointer, so every free way is tried.
 
-ruleset lookup: 0..LINES+1; beat: 0..MISSES; credit: boolean do
+ruleset lookup: 0..LINES+1; beat: 0..MISSES; credit: boolean; choice: way_t do
 rule "cycle"
   !st.finished &
+  (choice = 0 | victim_open()) &
   (lookup = NONE |
    (lookup = INVALIDATE & !st.inv_req & !st.inv_used) |
    (lookup < LINES & st.seq_in < LOOKUPS & !st.inv_req & st.fcount < FIFODEPTH &
@@ -232,10 +287,13 @@ var
   hit: boolean;
   hit_way: way_t;
   used: array [way_t] of boolean;
+  direct_view: word_t;
+  direct_used: array [way_t] of boolean;
+  direct_wait: boolean;
+  read_set: set_t;
   found: boolean;
   victim: way_t;
   candidate: way_t;
-  by_pointer: boolean;
   miss_ready: boolean;
   free_id: id_t;
   complete: boolean;
@@ -255,8 +313,27 @@ var
   drained: boolean;
   decision: decision_t;
   entry: entry_t;
+  gathered: tagdata_t;
+  taken: array [id_t] of boolean;
+  taken_set: array [id_t] of set_t;
+  taken_way: array [id_t] of way_t;
 begin
   o := st;
+
+  -- Comb: a miss register is taken from the edge that loads the hand-off
+  -- register, with the hand-off's set and way
+  for m: id_t do
+    taken[m] := o.misses[m].busy;
+    if o.misses[m].busy then
+      taken_set[m] := o.misses[m].set;
+      taken_way[m] := o.misses[m].way;
+    end;
+  end;
+  if o.request.valid then
+    taken[o.request.id] := true;
+    taken_set[o.request.id] := o.request.set;
+    taken_way[o.request.id] := o.request.way;
+  end;
 
   -- Comb: fill done
   fill_done := o.fill.valid & o.fill.beat = 1;
@@ -272,15 +349,17 @@ begin
     line := o.fifo[0].line;
     s := set_of(line);
 
-    view := o.tagdata.word;
+    view := view_of();
+    direct_view := o.tagdata.word;
     if BYPASS then
       if o.lastwrite.valid & o.lastwrite.set = s then
-        view := o.lastwrite.word;
+        direct_view := o.lastwrite.word;
       end;
       if o.decision.valid & o.decision.write & o.decision.set = s then
-        view := o.decision.word;
+        direct_view := o.decision.word;
       end;
     end;
+    assert view = direct_view "bypass select differs from the set compare";
 
     hit := false;
     for w: way_t do
@@ -290,33 +369,46 @@ begin
       end;
     end;
 
+    -- ways in use from the gathered tables, with the last edge folded in
     for w: way_t do
-      used[w] := false;
-      for i := 0 to QDEPTH - 1 do
-        if i < o.qcount & o.queue[i].set = s & o.queue[i].way = w then
-          used[w] := true;
-        end;
-      end;
+      used[w] := o.tagdata.rest[w] | (o.tagdata.head[w] & !o.tagdata.popped) | o.tagdata.pushed[w];
       for m: id_t do
-        if o.misses[m].busy & o.misses[m].set = s & o.misses[m].way = w then
+        if o.tagdata.miss_match[m] & taken[m] & taken_way[m] = w then
           used[w] := true;
         end;
       end;
-      if o.decision.valid & o.decision.set = s & o.decision.way = w then
+      if o.decision.valid & o.tagdata.dec_same & o.decision.way = w then
         used[w] := true;
       end;
     end;
 
+    for w: way_t do
+      direct_used[w] := false;
+      for i := 0 to QDEPTH - 1 do
+        if i < o.qcount & o.queue[i].set = s & o.queue[i].way = w then
+          direct_used[w] := true;
+        end;
+      end;
+      for m: id_t do
+        if taken[m] & taken_set[m] = s & taken_way[m] = w then
+          direct_used[w] := true;
+        end;
+      end;
+      if o.decision.valid & o.decision.set = s & o.decision.way = w then
+        direct_used[w] := true;
+      end;
+      assert used[w] = direct_used[w] "gathered ways in use differ";
+    end;
+
     miss_ready := false;
     for m: id_t do
-      if !miss_ready & !o.misses[m].busy then
+      if !miss_ready & !taken[m] then
         miss_ready := true;
         free_id := m;
       end;
     end;
 
     found := false;
-    by_pointer := false;
     if !hit then
       for w: way_t do
         if !found & !view[w].valid then
@@ -325,10 +417,9 @@ begin
         end;
       end;
       for k := 0 to WAYS - 1 do
-        candidate := (o.pointer + k) % WAYS;
+        candidate := (choice + k) % WAYS;
         if !found & !used[candidate] then
           found := true;
-          by_pointer := true;
           victim := candidate;
         end;
       end;
@@ -355,12 +446,24 @@ begin
         decision.write := false;
         wait := false;
         for m: id_t do
-          if o.misses[m].busy & o.misses[m].set = s & o.misses[m].way = hit_way &
-             !(fill_done & o.fill.id = m) then
-            wait := true;
+          if o.tagdata.miss_match[m] & taken[m] & taken_way[m] = hit_way then
+            if !(fill_done & o.fill.id = m) then
+              wait := true;
+            end;
             wait_id := m;
           end;
         end;
+        if o.decision.valid & o.decision.write & o.tagdata.dec_same & o.decision.way = hit_way then
+          wait := true;
+          wait_id := o.decision.id;
+        end;
+        direct_wait := false;
+        for m: id_t do
+          if taken[m] & taken_set[m] = s & taken_way[m] = hit_way & !(fill_done & o.fill.id = m) then
+            direct_wait := true;
+          end;
+        end;
+        assert wait = direct_wait "gathered wait differs";
         decision.wait := wait;
         if wait then
           decision.id := wait_id;
@@ -399,7 +502,7 @@ begin
   tag_read := o.rp < o.fcount & !(o.decision.valid & o.decision.write) & !o.inv_active;
 
   drained := o.fcount = 0 & !o.tagdata.valid & !o.decision.valid & o.qcount = 0 &
-             !o.read.valid;
+             !o.read.valid & !o.request.valid;
   for m: id_t do
     if o.misses[m].busy then
       drained := false;
@@ -546,19 +649,34 @@ begin
     undefine st.ar;
     st.ar.valid := false;
   end;
-  if allocate then
-    assert !o.misses[free_id].busy "miss register taken twice";
-    st.misses[free_id].busy := true;
-    st.misses[free_id].issued := false;
-    st.misses[free_id].beat := 0;
-    st.misses[free_id].line := line;
-    st.misses[free_id].set := s;
-    st.misses[free_id].way := victim;
-    st.arq[st.arcount] := free_id;
-    st.arcount := st.arcount + 1;
-    if by_pointer then
-      st.pointer := (victim + 1) % WAYS;
+
+  -- Edge: the hand-off register takes its miss register, and its AR goes
+  -- straight to the AR register when the AR queue is empty
+  if o.request.valid then
+    assert !o.misses[o.request.id].busy "miss register taken twice";
+    st.misses[o.request.id].busy := true;
+    st.misses[o.request.id].issued := false;
+    st.misses[o.request.id].beat := 0;
+    st.misses[o.request.id].line := o.request.line;
+    st.misses[o.request.id].set := o.request.set;
+    st.misses[o.request.id].way := o.request.way;
+    if o.arcount = 0 then
+      st.ar.valid := true;
+      st.ar.id := o.request.id;
+    else
+      st.arq[st.arcount] := o.request.id;
+      st.arcount := st.arcount + 1;
     end;
+  end;
+  undefine st.request;
+  st.request.valid := false;
+  if allocate then
+    assert !taken[free_id] "miss register taken twice";
+    st.request.valid := true;
+    st.request.id := free_id;
+    st.request.line := line;
+    st.request.set := s;
+    st.request.way := victim;
     undefine st.data[s][victim];
   end;
 
@@ -630,8 +748,26 @@ begin
   st.tagdata.valid := false;
   if !replay & o.read.valid then
     assert o.read.index = capture_index "tag data for no lookup";
-    st.tagdata.valid := true;
-    st.tagdata.word := o.read.word;
+    read_set := set_of(o.fifo[o.read.index].line);
+    gathered.valid := true;
+    gathered.word := o.read.word;
+    for w: way_t do
+      gathered.rest[w] := false;
+      for i := 1 to QDEPTH - 1 do
+        if i < o.qcount & o.queue[i].set = read_set & o.queue[i].way = w then
+          gathered.rest[w] := true;
+        end;
+      end;
+      gathered.head[w] := o.qcount > 0 & o.queue[0].set = read_set & o.queue[0].way = w;
+      gathered.pushed[w] := o.decision.valid & o.decision.set = read_set & o.decision.way = w;
+    end;
+    for m: id_t do
+      gathered.miss_match[m] := taken[m] & taken_set[m] = read_set;
+    end;
+    gathered.dec_same := complete & s = read_set;
+    gathered.last_same := o.decision.valid & o.decision.write & o.decision.set = read_set;
+    gathered.popped := pop;
+    st.tagdata := gathered;
   end;
 
   undefine st.read;
@@ -679,6 +815,9 @@ invariant "miss owns its way"
     tag_holds(st.misses[m].set, st.misses[m].way, st.misses[m].line)
   end;
 
+invariant "hand-off owns its way"
+  !st.request.valid | tag_holds(st.request.set, st.request.way, st.request.line);
+
 invariant "waiting lookup has its miss"
   forall i: 0..QDEPTH-1 do
     i >= st.qcount | !st.queue[i].wait |
@@ -701,7 +840,7 @@ invariant "present lookup has its tag"
 function drained(): boolean;
 begin
   if st.fcount != 0 | st.qcount != 0 | st.bcount != 0 | st.port.valid | st.fill.valid |
-     st.decision.valid | st.e1.valid | st.inv_req | st.seq_out != LOOKUPS then
+     st.decision.valid | st.request.valid | st.e1.valid | st.inv_req | st.seq_out != LOOKUPS then
     return false;
   end;
   for m: id_t do
