@@ -314,14 +314,20 @@ module fmc_cache_probe #(
     assign replay = tagdata_valid && !complete;
 
     // An allocation writes the victim's macro with the new tag, and macro 0
-    // also with the set's next pointer.
+    // also with the set's next pointer. The way is decoded by a case, not by
+    // a variable index into the word array: the synthesis front end read the
+    // indexed form differently from the simulator.
     always_comb begin
         alloc_wdata[0] = view[0];
         alloc_wdata[1] = view[1];
-        alloc_wdata[victim[1]][24 * victim[0] +: 24] = {1'b1, 3'b000, probe_tag};
+        case (victim)
+            2'd0: alloc_wdata[0][23:0] = {1'b1, 3'b000, probe_tag};
+            2'd1: alloc_wdata[0][47:24] = {1'b1, 3'b000, probe_tag};
+            2'd2: alloc_wdata[1][23:0] = {1'b1, 3'b000, probe_tag};
+            default: alloc_wdata[1][47:24] = {1'b1, 3'b000, probe_tag};
+        endcase
         alloc_wdata[0][21:20] = victim + 2'd1;
-        alloc_mask = 2'b01;
-        alloc_mask[victim[1]] = 1'b1;
+        alloc_mask = {victim[1], 1'b1};
     end
 
     // Miss hand-off
