@@ -31,7 +31,7 @@ verdict() {
 }
 
 signoff_groups() {
-    signoff run signoff/avs_fmc.toml --only lock,design,bench,mutants --out build/signoff/ci >build/ci/signoff.log 2>&1
+    signoff run signoff/avs_fmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci >build/ci/signoff.log 2>&1
     grep -vE '^\s*$' build/ci/signoff.log | tail -40
     verdict build/ci/signoff.log
 }
