@@ -59,6 +59,41 @@ with a zero vector at an aligned position without clamping (2 words a row
 for 8-wide blocks, 3 for 16-wide ones), and every lookup has ``lk_flat``.
 Its samples are all 128, which every kernel keeps.
 
+Planner stages
+~~~~~~~~~~~~~~
+
+The planner holds one job and passes each of its planes through three
+registers before the lookups leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - holds
+   * - job register
+     - the job, until its chroma plane has entered G
+   * - G
+     - the window's first and last column clamped into the plane, the columns
+       left of the picture, its first row and that row clamped
+   * - M
+     - the plane descriptor, worked out from the clamped columns, and the
+       address of the first row from one multiply
+   * - issue
+     - the current row and word address, the row and slot counters
+
+Each register reloads in the cycle in which it hands its plane on, so
+while jobs are waiting the lookups run without a gap between planes or
+jobs. The issue stage walks the rows with no multiplier. It adds ``stride`` to the row address
+where the next clamped row starts a new row pair, and it decides this when
+a row starts, one row ahead of the add, so that the clamp and the add never
+share a cycle. For example, a window that starts at row -3 reads row 0 four
+times and then rows 1, 2 and 3, and the stride is added only between rows 1
+and 2. The add is 12 bits wide, and its carry selects the upper 16 address
+bits plus one from a register. That register follows the row address a
+cycle late, which is early enough because a new row pair starts at most on
+every second row, and it is loaded with the first row's value when a plane
+starts. An assertion checks that it is ready whenever the low add carries.
+
 Padding rows
 ~~~~~~~~~~~~
 
@@ -137,7 +172,10 @@ Each word is written into the window row register (20 bytes) at the clock
 edge after E3. This is the E4 register, and ``filt_valid`` marks every word
 written to it, exactly 3 cycles after the word's E1. Rows alternate between
 two window registers, so a finished row can be cut into steps while the
-next one is filled.
+next one is filled. The source position ``p`` of every column depends on
+the descriptor alone, so it is worked out from the head of the descriptor
+queue and registered (5 bits a column) as the plane is taken. The E4 write
+is then only a compare of ``p >> 3`` with the word slot and a byte select.
 
 Steps and beats
 ---------------
@@ -253,10 +291,31 @@ arithmetic. The chroma form is 16 times the bilinear weights, with ``a`` and
 Each stage has at most two adder levels. The row buffer holds, for each of
 the 16 output columns, the ``H`` of the four rows before the current one,
 17 bits each (1088 flip-flops, one clock gate per column). The vertical
-taps are these four values and the current ``H``, oldest first, and the
-column shifts when its lane passes H2. Chroma uses only the newest buffered
-row. The first four luma rows and the first chroma row of a plane only fill
-the buffer.
+taps are these four values and the current ``H``, oldest first. Chroma uses
+only the newest buffered row. The first four luma rows and the first chroma
+row of a plane only fill the buffer.
+
+Each lane keeps its own columns of the buffer (column ``s * LANES + l`` for
+step ``s`` of lane ``l``) in the order of its steps. When a step passes H2,
+its column, the first one, takes the new ``H`` and moves behind the other
+columns that the row uses, which move forward by one. The column of the
+step at V1 is therefore always in front, and V1 reads it without a select.
+At 6 lanes, for example, lane 0 holds columns 0, 6 and 12. A 16-wide row
+turns all three, and an 8-wide row of two steps turns columns 0 and 6 only.
+Lane 4 has no column 16, so it leaves its columns 4 and 10 alone in step 2.
+Since a row turns every column that it uses exactly once, each row starts
+with the column of step 0 in front. The price is that every column of a row
+is clocked at every step of that row. At 6 lanes a 16-wide row clocks 16
+columns a step instead of 6.
+
+The other selects of V1 come from registers of the lane itself. Each lane
+decodes the vertical phase at H2 into its own select registers, with one
+copy of the mirror select for each tap mux, so no select drives more than
+17 mux inputs. One phase register and one step index for all lanes fanned
+out to several hundred mux inputs through buffer chains, which took 1.7 to
+3.4 ns of the V1 cycle after placement. The copies are identical across lanes, so they
+carry the ``keep`` attribute, without which synthesis merges them back into
+one register.
 
 Averager and output
 -------------------
@@ -362,6 +421,9 @@ checks ``filt_valid`` against E1 on every cycle. Its jobs cover:
 
 - every luma phase pair at every word alignment, and every chroma phase
   pair, on 16x16 blocks,
+- row addresses that carry out of their low 12 bits, with the plane bases
+  of stream 0 at ``0xF00`` in those bits and stream 1 at a stride of 1011
+  units, which carries several times within a plane,
 - every corner and edge with vectors from 1 to 64 samples outside, for all
   four block sizes,
 - flat jobs of every size with no picture behind them,
@@ -400,7 +462,9 @@ was seen to fail once on a bad input: a vertical mirror removed (beat
 mismatch), the credit margin cut to 8 (output FIFO overflow assertion),
 ``filt_valid`` delayed (latency check), the edge clamp removed (beat
 mismatch), row padding removed (the assertion that a row's steps finish in
-time) and one model beat changed (model comparison).
+time), one model beat changed (model comparison), the carry into the high
+row address bits dropped (beat mismatch) and the register of the high bits
+plus one held after its load (the assertion that it is ready for a carry).
 
 Synthesis
 ---------
@@ -417,29 +481,56 @@ block store macro counts as one cell.
      - LANES 8
      - LANES 12
    * - ``fmc_fetch_plan``, generic / mapped
-     - 2606 / 2524
-     - 2640 / 2545
-     - 2640 / 2545
+     - 2929 / 2788
+     - 2982 / 2841
+     - 2982 / 2841
    * - ``fmc_align``
-     - 3665 / 2841
-     - 3582 / 2952
-     - 3435 / 2997
+     - 3745 / 2982
+     - 3612 / 3114
+     - 3486 / 3109
    * - ``fmc_interp`` with its lanes
-     - 15598 / 13601
-     - 19413 / 16880
-     - 27292 / 24448
+     - 13832 / 12817
+     - 18050 / 16734
+     - 25888 / 23836
    * - ``fmc_avg``
      - 5653 / 4413
      - 5653 / 4413
      - 5653 / 4413
    * - total mapped
-     - 23379
-     - 26790
-     - 34403
+     - 23000
+     - 27102
+     - 34199
 
-One lane is 1905 mapped cells, 121 of them flip-flops. Timing was not
-closed here. A static timing run on the unplaced, unbuffered netlist shows
-a lane's adder paths at about 6 ns at the slow corner, while the reported
-violations are high-fanout selects (the step index into the row buffer
-reads, and the plane flag into the lanes) that the flow buffers. These
-figures are estimates until the block's own synthesis and placement runs.
+One lane is 1844 mapped cells, 131 of them flip-flops.
+
+The block's own flow was run through placement with 6 lanes, and the
+slow-corner timing was taken with parasitics estimated from the placement.
+The tightest paths of these modules are listed below. They come from one
+run with the other units as they stood at the time. The same path moved by
+up to 0.35 ns between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ns)
+   * - V1, mirror select to ``v_far``
+     - +0.34
+   * - H1, ``step_chroma`` to ``h_near``
+     - +0.66
+   * - source byte of a window column, from the queue head
+     - +0.85
+   * - word address of the issue stage, increment
+     - +0.90
+   * - first row address, multiply
+     - +1.03
+   * - first row address into the issue stage
+     - +1.21
+   * - window clamp in G
+     - +1.62
+
+V1 is limited by its arithmetic. Synthesis maps the difference and the
+partial sum as ripple chains, which take about 6.4 ns of the cycle at the
+slow corner, and the selects only about 0.8 ns. More margin there would
+take a third vertical stage (about 95 flip-flops a lane and one more cycle
+to the output FIFO) or a tighter delay target for the mapping of adders.

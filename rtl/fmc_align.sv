@@ -69,6 +69,20 @@ module fmc_align #(
         logic       stream;
     } plane_t;
 
+    typedef struct packed {
+        logic       chroma;
+        logic       wide;
+        logic       tall;
+        logic [2:0] slots;
+        logic [2:0] first_slots;
+        logic [2:0] fx;
+        logic [2:0] fy;
+        logic [1:0] pass;
+        logic       last;
+        logic       error;
+        logic       stream;
+    } shape_t;
+
     // Descriptor FIFO
     plane_t     queue [DEPTH];
     logic [1:0] queue_head, queue_tail;
@@ -126,7 +140,7 @@ module fmc_align #(
     end
 
     // Plane being assembled
-    plane_t     plane;
+    shape_t     plane;
     logic       plane_valid;
     logic [1:0] word_slot;
     logic [4:0] row;
@@ -152,7 +166,17 @@ module fmc_align #(
     );
 
     always_ff @(posedge plane_gclk) begin
-        plane <= queue[queue_head];
+        plane.chroma      <= queue[queue_head].chroma;
+        plane.wide        <= queue[queue_head].wide;
+        plane.tall        <= queue[queue_head].tall;
+        plane.slots       <= queue[queue_head].slots;
+        plane.first_slots <= queue[queue_head].first_slots;
+        plane.fx          <= queue[queue_head].fx;
+        plane.fy          <= queue[queue_head].fy;
+        plane.pass        <= queue[queue_head].pass;
+        plane.last        <= queue[queue_head].last;
+        plane.error       <= queue[queue_head].error;
+        plane.stream      <= queue[queue_head].stream;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -185,15 +209,25 @@ module fmc_align #(
     logic [7:0] window [2][20];
 
     for (genvar position = 0; position < 20; position++) begin : g_window
-        logic [4:0] unit, relative, source;
+        logic [4:0] unit, relative, source_next, source;
         logic [5:0] distance;
 
-        assign unit     = plane.chroma ? 5'(position / 2) : 5'(position);
-        assign distance = {1'b0, unit} - {1'b0, plane.left};
-        assign relative = distance[5] ? 5'd0
-                        : (distance[4:0] > plane.span) ? plane.span : distance[4:0];
-        assign source   = {2'd0, plane.offset}
-                        + (plane.chroma ? {relative[3:0], 1'(position % 2)} : relative);
+        // The source byte of the column depends on the plane alone, so it is
+        // worked out from the queue head and registered as the plane loads.
+        // Worked out from the plane register, it sat in the E4 cycle ahead
+        // of the byte select and made the longest path of the placed block.
+        assign unit        = queue[queue_head].chroma ? 5'(position / 2) : 5'(position);
+        assign distance    = {1'b0, unit} - {1'b0, queue[queue_head].left};
+        assign relative    = distance[5] ? 5'd0
+                           : (distance[4:0] > queue[queue_head].span) ? queue[queue_head].span
+                                                                      : distance[4:0];
+        assign source_next = {2'd0, queue[queue_head].offset}
+                           + (queue[queue_head].chroma ? {relative[3:0], 1'(position % 2)}
+                                                       : relative);
+
+        always_ff @(posedge plane_gclk) begin
+            source <= source_next;
+        end
 
         for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
             always_ff @(posedge clk) begin

@@ -1,10 +1,10 @@
 // Fetch planner. Each job gives a luma plane and then a chroma plane; for each
-// plane the window geometry is worked out from the vector (G), the first row
-// address is multiplied out (M) and the plane descriptor is pushed to
-// fmc_align, then the issue stage walks the window rows top to bottom with
-// rows clamped into the field, one lookup a cycle. A row shorter than the
-// filter steps it needs is padded with flat lookups, so that the pixel path
-// gets at least one word slot for every step.
+// plane the window is placed from the vector and clamped into the field (G),
+// the descriptor is derived from the clamped columns while the first row
+// address is multiplied out (M) and pushed to fmc_align, then the issue stage
+// walks the window rows top to bottom, one lookup a cycle. A row shorter than
+// the filter steps it needs is padded with flat lookups, so that the pixel
+// path gets at least one word slot for every step.
 module fmc_fetch_plan #(
     parameter int LANES = 8
 ) (
@@ -78,15 +78,28 @@ module fmc_fetch_plan #(
     } plane_t;
 
     typedef struct packed {
+        logic        chroma;
+        logic        wide;
+        logic        tall;
+        logic [4:0]  left;
+        logic [12:0] column_first;
+        logic [12:0] column_last;
+        logic [2:0]  fx;
+        logic [2:0]  fy;
+        logic [1:0]  pass;
+        logic        last;
+        logic        error;
+        logic        stream;
+    } window_t;
+
+    typedef struct packed {
         logic               flat;
         logic [19:0]        base;
         logic [11:0]        stride;
-        logic [9:0]         unit;
         logic signed [13:0] y_start;
         logic [9:0]         y_first;
         logic [9:0]         y_max;
         logic [4:0]         rows;
-        logic [2:0]         words;
     } walk_t;
 
     function automatic logic [12:0] clamp(input logic signed [13:0] value,
@@ -164,11 +177,7 @@ module fmc_fetch_plan #(
     logic [2:0]         phase_x, phase_y;
     logic signed [13:0] x_start, x_end, x_max, y_start, y_max;
     logic [4:0]         units, rows;
-    logic [12:0]        column_first, column_last, byte_first;
-    logic [4:0]         span, left;
-    logic [5:0]         byte_last;
-    logic [2:0]         words, steps, slots;
-    logic [2:0]         previous_steps;
+    logic [4:0]         left;
 
     assign chroma = job_plane;
 
@@ -204,21 +213,13 @@ module fmc_fetch_plan #(
         end
     end
 
-    assign x_end        = x_start + 14'($signed({1'b0, units})) - 14'sd1;
-    assign column_first = clamp(x_start, x_max);
-    assign column_last  = clamp(x_end, x_max);
-    assign span         = 5'(column_last - column_first);
-    assign left         = !x_start[13] ? 5'd0
-                        : (-x_start > 14'($signed({1'b0, units}))) ? units : 5'(-x_start);
-    assign byte_first   = chroma ? {column_first[11:0], 1'b0} : column_first;
-    assign byte_last    = {3'd0, byte_first[2:0]} + (chroma ? {span, 1'b1} : {1'b0, span});
-    assign words        = 3'(byte_last >> 3) + 3'd1;
-    assign steps        = job_w16_q ? 3'(STEPS_WIDE) : 3'(STEPS_SHORT);
-    assign slots        = (words > steps) ? words : steps;
+    assign x_end = x_start + 14'($signed({1'b0, units})) - 14'sd1;
+    assign left  = !x_start[13] ? 5'd0
+                 : (-x_start > 14'($signed({1'b0, units}))) ? units : 5'(-x_start);
 
-    plane_t geometry_plane;
-    walk_t  geometry_walk;
-    logic   geometry_valid, product_load;
+    window_t geometry_window;
+    walk_t   geometry_walk;
+    logic    geometry_valid, product_load;
 
     assign geometry_load = job_held && (!geometry_valid || product_load);
 
@@ -232,37 +233,50 @@ module fmc_fetch_plan #(
     );
 
     always_ff @(posedge geometry_gclk) begin
-        geometry_plane.chroma      <= chroma;
-        geometry_plane.wide        <= job_w16_q;
-        geometry_plane.tall        <= job_h16_q;
-        geometry_plane.offset      <= byte_first[2:0];
-        geometry_plane.left        <= left;
-        geometry_plane.span        <= span;
-        geometry_plane.slots       <= slots;
-        geometry_plane.first_slots <= (previous_steps > slots) ? previous_steps : slots;
-        geometry_plane.fx          <= phase_x;
-        geometry_plane.fy          <= phase_y;
-        geometry_plane.pass        <= job_pass_q;
-        geometry_plane.last        <= job_last_q;
-        geometry_plane.error       <= job_error_q;
-        geometry_plane.stream      <= job_stream_q;
+        geometry_window.chroma       <= chroma;
+        geometry_window.wide         <= job_w16_q;
+        geometry_window.tall         <= job_h16_q;
+        geometry_window.left         <= left;
+        geometry_window.column_first <= clamp(x_start, x_max);
+        geometry_window.column_last  <= clamp(x_end, x_max);
+        geometry_window.fx           <= phase_x;
+        geometry_window.fy           <= phase_y;
+        geometry_window.pass         <= job_pass_q;
+        geometry_window.last         <= job_last_q;
+        geometry_window.error        <= job_error_q;
+        geometry_window.stream       <= job_stream_q;
 
         geometry_walk.flat    <= job_flat_q;
         geometry_walk.base    <= job_flat_q ? 20'd0 : (chroma ? job_chroma_base_q : job_luma_base_q);
         geometry_walk.stride  <= job_flat_q ? 12'd0 : job_stride_q;
-        geometry_walk.unit    <= byte_first[12:3];
         geometry_walk.y_start <= y_start;
         geometry_walk.y_first <= 10'(clamp(y_start, y_max));
         geometry_walk.y_max   <= 10'(y_max);
         geometry_walk.rows    <= rows;
-        geometry_walk.words   <= words;
     end
+
+    // Words and slots of the clamped rows
+    logic [4:0]  span;
+    logic [12:0] byte_first;
+    logic [5:0]  byte_last;
+    logic [2:0]  words, steps, slots, first_slots;
+    logic [2:0]  previous_steps;
+
+    assign span        = 5'(geometry_window.column_last - geometry_window.column_first);
+    assign byte_first  = geometry_window.chroma ? {geometry_window.column_first[11:0], 1'b0}
+                                                : geometry_window.column_first;
+    assign byte_last   = {3'd0, byte_first[2:0]}
+                       + (geometry_window.chroma ? {span, 1'b1} : {1'b0, span});
+    assign words       = 3'(byte_last >> 3) + 3'd1;
+    assign steps       = geometry_window.wide ? 3'(STEPS_WIDE) : 3'(STEPS_SHORT);
+    assign slots       = (words > steps) ? words : steps;
+    assign first_slots = (previous_steps > slots) ? previous_steps : slots;
 
     // The first row of a plane also covers the steps of the plane before
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             previous_steps <= 3'd0;
-        end else if (geometry_load) begin
+        end else if (product_load) begin
             previous_steps <= steps;
         end
     end
@@ -278,6 +292,7 @@ module fmc_fetch_plan #(
     logic [2:0]  product_words;
     logic [20:0] row_product;
     logic [27:0] unit_address;
+    logic [27:12] unit_high_next;
     logic        issue_free;
 
     assign product_load = geometry_valid && (!product_valid || product_move);
@@ -294,16 +309,32 @@ module fmc_fetch_plan #(
     );
 
     always_ff @(posedge product_gclk) begin
-        product_plane   <= geometry_plane;
+        product_plane.chroma      <= geometry_window.chroma;
+        product_plane.wide        <= geometry_window.wide;
+        product_plane.tall        <= geometry_window.tall;
+        product_plane.offset      <= byte_first[2:0];
+        product_plane.left        <= geometry_window.left;
+        product_plane.span        <= span;
+        product_plane.slots       <= slots;
+        product_plane.first_slots <= first_slots;
+        product_plane.fx          <= geometry_window.fx;
+        product_plane.fy          <= geometry_window.fy;
+        product_plane.pass        <= geometry_window.pass;
+        product_plane.last        <= geometry_window.last;
+        product_plane.error       <= geometry_window.error;
+        product_plane.stream      <= geometry_window.stream;
+
         product_flat    <= geometry_walk.flat;
         product_stride  <= geometry_walk.stride;
         product_y_start <= geometry_walk.y_start;
         product_y_first <= geometry_walk.y_first;
         product_y_max   <= geometry_walk.y_max;
         product_rows    <= geometry_walk.rows;
-        product_words   <= geometry_walk.words;
-        row_product   <= geometry_walk.y_first[9:1] * geometry_walk.stride;
-        unit_address  <= {geometry_walk.base, 8'd0} + 28'(geometry_walk.unit);
+        product_words   <= words;
+        row_product     <= geometry_walk.y_first[9:1] * geometry_walk.stride;
+        unit_address    <= {geometry_walk.base, 8'd0} + 28'(byte_first[12:3]);
+        unit_high_next  <= 16'(({geometry_walk.base, 8'd0} + 28'(byte_first[12:3])
+                                + 28'h1000) >> 12);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -346,15 +377,17 @@ module fmc_fetch_plan #(
     assign pd_stream      = product_plane.stream;
 
     // Issue
-    logic               issue_valid, issue_flat;
+    logic               issue_valid, issue_flat, issue_word;
     logic [4:0]         issue_row, issue_rows;
     logic [1:0]         issue_slot;
     logic [2:0]         issue_words, issue_slots, issue_first_slots, row_slots;
     logic signed [13:0] issue_y;
-    logic [9:0]         issue_y_clamped, issue_y_max, next_y_clamped;
+    logic [9:0]         issue_y_max, next_y_clamped, after_next_clamped, after_first_clamped;
     logic [11:0]        issue_stride;
     logic [27:0]        issue_row_address, issue_address, next_row_address;
-    logic               issue, slot_last, plane_last, pair_step;
+    logic [12:0]        row_low;
+    logic [27:12]       issue_high_next;
+    logic               issue, slot_last, plane_last, issue_pair, next_pair, first_pair;
 
     assign issue      = issue_valid && (!lk_valid || lk_ready);
     assign row_slots  = (issue_row == 5'd0) ? issue_first_slots : issue_slots;
@@ -362,9 +395,22 @@ module fmc_fetch_plan #(
     assign plane_last = slot_last && issue_row == issue_rows - 5'd1;
     assign issue_free = !issue_valid || (issue && plane_last);
 
-    assign next_y_clamped   = 10'(clamp(issue_y + 14'sd1, 14'($signed({1'b0, issue_y_max}))));
-    assign pair_step        = next_y_clamped != issue_y_clamped && !next_y_clamped[0];
-    assign next_row_address = issue_row_address + (pair_step ? 28'(issue_stride) : 28'd0);
+    // The stride is added where the next row starts a new row pair of the
+    // field. That is decided a row ahead into issue_pair, so that the clamp
+    // stays out of the cycle of the add. The add itself is 12 bits wide, and
+    // its carry picks the high part plus one from a register, because
+    // synthesis turned an increment beside the add into one ripple chain
+    // with it.
+    assign next_y_clamped      = 10'(clamp(issue_y + 14'sd1, 14'($signed({1'b0, issue_y_max}))));
+    assign after_next_clamped  = 10'(clamp(issue_y + 14'sd2, 14'($signed({1'b0, issue_y_max}))));
+    assign next_pair           = after_next_clamped != next_y_clamped && !after_next_clamped[0];
+    assign after_first_clamped = 10'(clamp(product_y_start + 14'sd1,
+                                           14'($signed({1'b0, product_y_max}))));
+    assign first_pair          = after_first_clamped != product_y_first && !after_first_clamped[0];
+    assign row_low             = {1'b0, issue_row_address[11:0]}
+                               + (issue_pair ? {1'b0, issue_stride} : 13'd0);
+    assign next_row_address    = {row_low[12] ? issue_high_next : issue_row_address[27:12],
+                                  row_low[11:0]};
 
     logic issue_gclk;
 
@@ -385,7 +431,8 @@ module fmc_fetch_plan #(
             issue_stride      <= product_stride;
             issue_y_max       <= product_y_max;
             issue_y           <= product_y_start;
-            issue_y_clamped   <= product_y_first;
+            issue_word        <= product_y_first[0];
+            issue_pair        <= first_pair;
             issue_row_address <= unit_address + 28'(row_product);
             issue_address     <= unit_address + 28'(row_product);
             issue_row         <= 5'd0;
@@ -397,9 +444,22 @@ module fmc_fetch_plan #(
             issue_slot        <= 2'd0;
             issue_row         <= issue_row + 5'd1;
             issue_y           <= issue_y + 14'sd1;
-            issue_y_clamped   <= next_y_clamped;
+            issue_word        <= next_y_clamped[0];
+            issue_pair        <= next_pair;
             issue_row_address <= next_row_address;
             issue_address     <= next_row_address;
+        end
+    end
+
+    // The high part plus one follows the row address a cycle late, and on
+    // the clock itself, so that stalls do not hold it back. That is early
+    // enough because a new row pair starts at most every second row.
+    always_ff @(posedge clk) begin
+        if (product_move) begin
+            issue_high_next <= 16'(({unit_high_next, unit_address[11:0]}
+                                    + 28'(row_product)) >> 12);
+        end else begin
+            issue_high_next <= issue_row_address[27:12] + 16'd1;
         end
     end
 
@@ -425,7 +485,7 @@ module fmc_fetch_plan #(
 
     always_ff @(posedge lookup_gclk) begin
         lk_addr <= issue_address;
-        lk_word <= issue_y_clamped[0];
+        lk_word <= issue_word;
         lk_flat <= issue_flat || {1'b0, issue_slot} >= issue_words;
     end
 
@@ -437,6 +497,12 @@ module fmc_fetch_plan #(
         end else if (lk_ready) begin
             lk_valid <= 1'b0;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        assert (!rst_n || !(issue && slot_last && !product_move && row_low[12])
+                || issue_high_next == issue_row_address[27:12] + 16'd1)
+            else $error("fmc_fetch_plan: high address bits not ready for a carry");
     end
 
     assign plan_idle = !job_held && !geometry_valid && !product_valid && !issue_valid && !lk_valid;

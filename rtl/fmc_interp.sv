@@ -33,7 +33,7 @@ module fmc_interp #(
     output logic                     beat_stream
 );
 
-    localparam int STEPS = (16 + LANES - 1) / LANES;
+    localparam int STEPS_SHORT = (8 + LANES - 1) / LANES;
 
     typedef struct packed {
         logic [1:0] index;
@@ -73,15 +73,13 @@ module fmc_interp #(
         end
     end
 
-    // Vertical phase and plane for the V1 stage of the lanes
-    logic [2:0] h1_fy, h2_fy;
-    logic       h1_chroma, h2_chroma;
+    // Vertical phase and plane, taken by the lanes at H2
+    logic [2:0] h1_fy;
+    logic       h1_chroma;
 
     always_ff @(posedge clk) begin
         h1_fy      <= step_fy;
-        h2_fy      <= h1_fy;
         h1_chroma  <= step_chroma;
-        h2_chroma  <= h1_chroma;
         h1_control <= step_control;
         h2_control <= h1_control;
         v1_control <= h2_control;
@@ -89,33 +87,19 @@ module fmc_interp #(
     end
 
     // Lanes
-    logic signed [16:0] lane_h    [LANES];
-    logic signed [16:0] lane_rows [LANES][4];
+    logic signed [16:0] lane_h      [LANES];
+    logic signed [16:0] lane_rows   [LANES][4];
     logic [7:0]         lane_sample [LANES];
-    logic signed [16:0] row_buffer [16][4];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        always_comb begin
-            for (int age = 0; age < 4; age++) begin
-                lane_rows[lane][age] = 17'sd0;
-            end
-            for (int step = 0; step < STEPS; step++) begin
-                if (step * LANES + lane < 16 && h2_control.index == step[1:0]) begin
-                    for (int age = 0; age < 4; age++) begin
-                        lane_rows[lane][age] = row_buffer[(step * LANES + lane) % 16][age];
-                    end
-                end
-            end
-        end
-
         fmc_interp_lane u_lane (
             .clk      (clk),
             .taps     (step_samples[lane*8 +: 40]),
             .h_phase  (step_fx),
             .h_chroma (step_chroma),
             .h_value  (lane_h[lane]),
-            .v_phase  (h2_fy),
-            .v_chroma (h2_chroma),
+            .v_phase  (h1_fy),
+            .v_chroma (h1_chroma),
             .row_0    (lane_rows[lane][0]),
             .row_1    (lane_rows[lane][1]),
             .row_2    (lane_rows[lane][2]),
@@ -124,27 +108,50 @@ module fmc_interp #(
         );
     end
 
-    // Row buffer, one column per output position
-    for (genvar column = 0; column < 16; column++) begin : g_column
-        logic               column_gclk;
-        logic signed [16:0] ages [4];
+    // Row buffer. The columns of a lane are kept in the order of its steps,
+    // and every step that passes H2 moves its own column, with the new H
+    // shifted in, behind the others of that row. The first column is thus
+    // always the one of the step at V1, which reads it without a select.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_columns
+        localparam int COLUMNS = (16 - lane + LANES - 1) / LANES;
 
-        fmc_clock_gate u_gate (
-            .clk     (clk),
-            .enable  (h2_valid && h2_control.index == 2'(column / LANES)),
-            .scan_en (scan_en),
-            .gclk    (column_gclk)
-        );
+        logic signed [16:0] columns [COLUMNS][4];
+        logic [1:0]         turn;
+        logic               moves;
 
-        always_ff @(posedge column_gclk) begin
-            ages[0] <= lane_h[column % LANES];
-            ages[1] <= ages[0];
-            ages[2] <= ages[1];
-            ages[3] <= ages[2];
+        assign turn  = (h2_control.wide || COLUMNS < STEPS_SHORT) ? 2'(COLUMNS) : 2'(STEPS_SHORT);
+        assign moves = h2_valid && h2_control.index < 2'(COLUMNS);
+
+        for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+            logic               column_gclk;
+            logic signed [16:0] ages [4];
+
+            fmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (moves && 2'(column) < turn),
+                .scan_en (scan_en),
+                .gclk    (column_gclk)
+            );
+
+            if (column + 1 < COLUMNS) begin : g_pass
+                always_ff @(posedge column_gclk) begin
+                    if (2'(column + 1) == turn) begin
+                        ages <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                    end else begin
+                        ages <= columns[column + 1];
+                    end
+                end
+            end else begin : g_last
+                always_ff @(posedge column_gclk) begin
+                    ages <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                end
+            end
+
+            assign columns[column] = ages;
         end
 
         for (genvar age = 0; age < 4; age++) begin : g_age
-            assign row_buffer[column][age] = ages[age];
+            assign lane_rows[lane][age] = columns[0][age];
         end
     end
 

@@ -5,7 +5,9 @@
 //   128*x2 + 64*(x3-x2) + 16*(x3-x4) + 16*(x2-x1)             phase 2
 //   128*x3 + 16*f*(x4-x3)                                      chroma
 // Chroma is thus carried at 16 times its bilinear weights on both axes, so
-// that luma and chroma share the final (v + 8192) >> 14.
+// that luma and chroma share the final (v + 8192) >> 14. The vertical phase
+// comes one cycle ahead of the V1 taps and is decoded into local registers
+// at H2, so that V1 holds only the tap muxes and the adders.
 module fmc_interp_lane (
     input  logic               clk,
 
@@ -84,26 +86,42 @@ module fmc_interp_lane (
         h_value <= $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
     end
 
-    // Vertical taps, oldest row first
-    logic               v_mirror, v_one, v_two;
-    logic signed [16:0] vx0, vx1, vx2, vx3, vx4;
+    // Vertical selects beside the H2 register. The mirror select has one
+    // copy for each tap mux, and every copy is kept apart from the identical
+    // ones of the other lanes, so that each drives at most 17 mux inputs.
+    logic       v_mirror, v_mirror_0, v_mirror_1, v_mirror_3, v_mirror_4;
+    logic       v_one, v_two, v_bilinear;
+    logic [2:0] v_weight;
 
     assign v_mirror = !v_chroma && v_phase[1:0] == 2'd3;
-    assign v_one    = !v_chroma && v_phase[0];
-    assign v_two    = !v_chroma && v_phase[1:0] == 2'd2;
 
-    assign vx0 = v_mirror ? h_value : row_3;
-    assign vx1 = v_mirror ? row_0 : row_2;
+    (* keep *)
+    always_ff @(posedge clk) begin
+        v_mirror_0 <= v_mirror;
+        v_mirror_1 <= v_mirror;
+        v_mirror_3 <= v_mirror;
+        v_mirror_4 <= v_mirror;
+        v_one      <= !v_chroma && v_phase[0];
+        v_two      <= !v_chroma && v_phase[1:0] == 2'd2;
+        v_bilinear <= v_chroma;
+        v_weight   <= v_phase;
+    end
+
+    // Vertical taps, oldest row first
+    logic signed [16:0] vx0, vx1, vx2, vx3, vx4;
+
+    assign vx0 = v_mirror_0 ? h_value : row_3;
+    assign vx1 = v_mirror_1 ? row_0 : row_2;
     assign vx2 = row_1;
-    assign vx3 = v_mirror ? row_2 : row_0;
-    assign vx4 = v_mirror ? row_3 : h_value;
+    assign vx3 = v_mirror_3 ? row_2 : row_0;
+    assign vx4 = v_mirror_4 ? row_3 : h_value;
 
     // V1 differences and two partial sums
     logic signed [17:0] vd, ve, vg, vh;
     logic signed [23:0] v_near_next, v_far_next;
 
     assign vd = 18'(vx3) - 18'(vx2);
-    assign ve = v_chroma ? 18'(vx4) - 18'(vx3) : 18'(vx3) - 18'(vx4);
+    assign ve = v_bilinear ? 18'(vx4) - 18'(vx3) : 18'(vx3) - 18'(vx4);
     assign vg = (v_two ? 18'(vx2) : 18'(vx3)) - 18'(vx1);
     assign vh = 18'(vx4) - 18'(vx0);
 
@@ -116,10 +134,10 @@ module fmc_interp_lane (
         end else if (v_two) begin
             v_near_next = (24'(vd) <<< 6) + (24'(ve) <<< 4);
             v_far_next  = 24'(vg) <<< 4;
-        end else if (v_chroma) begin
-            v_near_next = v_phase[0] ? 24'(ve) <<< 4 : 24'sd0;
-            v_far_next  = (v_phase[1] ? 24'(ve) <<< 5 : 24'sd0)
-                        + (v_phase[2] ? 24'(ve) <<< 6 : 24'sd0);
+        end else if (v_bilinear) begin
+            v_near_next = v_weight[0] ? 24'(ve) <<< 4 : 24'sd0;
+            v_far_next  = (v_weight[1] ? 24'(ve) <<< 5 : 24'sd0)
+                        + (v_weight[2] ? 24'(ve) <<< 6 : 24'sd0);
         end
     end
 
@@ -127,7 +145,7 @@ module fmc_interp_lane (
     logic signed [23:0] v_near, v_far;
 
     always_ff @(posedge clk) begin
-        v_base <= v_chroma ? vx3 : vx2;
+        v_base <= v_bilinear ? vx3 : vx2;
         v_near <= v_near_next;
         v_far  <= v_far_next;
     end

@@ -206,11 +206,13 @@ module fmc_pixel_tb;
     // Stimulus
     job_t picture [2];
 
+    // The bases of stream 0 sit at 0xF00 in the low 12 address bits, and
+    // stream 1 has a wide stride, so that row addresses carry out of bit 11
     initial begin
-        picture[0] = '{stream: 0, luma_base: 32'h00123, chroma_base: 32'h00457, stride: 13,
+        picture[0] = '{stream: 0, luma_base: 32'h0012F, chroma_base: 32'h0045F, stride: 13,
                        width_mb: 6, height_mb: 4, x0: 0, y0: 0, w16: 1, h16: 1, mvx: 0,
                        mvy: 0, pass: 0, flat: 0, error: 0, last: 1};
-        picture[1] = '{stream: 1, luma_base: 32'hA0010, chroma_base: 32'hA0333, stride: 11,
+        picture[1] = '{stream: 1, luma_base: 32'hA0010, chroma_base: 32'hA0333, stride: 1011,
                        width_mb: 5, height_mb: 3, x0: 0, y0: 0, w16: 1, h16: 1, mvx: 0,
                        mvy: 0, pass: 0, flat: 0, error: 0, last: 1};
     end
