@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that reached a stage of the flow or decided something.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derate and the
+specification's uncertainty, from placement parasitics with ideal clocks
+unless the stage says otherwise; hold is at the fast corner. Area is the
+standard-cell area after the stage, without macros. Routing has not run yet,
+so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - place-1
+     - ee2cf3f
+     - placement
+     - -2.955
+     - -196.5
+     - -0.256
+     - not run
+     - not run
+     - 62,933, 1,107,310
+     - *Placement of the first RTL*
+   * - cts-trial
+     - ee2cf3f
+     - clock-tree trial with hold repair
+     - -3.310 (propagated clocks)
+     - 
+     - +0.041 slow, 0.000 fast
+     - not run
+     - not run
+     - hold cells 1.30% of 1,260,400
+     - *Clock-tree trial for the SRAM input hold*
+   * - place-2
+     - fd0f028
+     - placement
+     - -2.520
+     - -144.1
+     - -0.253
+     - not run
+     - not run
+     - 63,539, 1,117,409
+     - *Placement of the first RTL*
+   * - place-3
+     - ea28379
+     - placement
+     - -1.684
+     - -80.4
+     - -0.264
+     - not run
+     - not run
+     - 62,755, 1,116,838
+     - *Placement of the first RTL*
+   * - place-4
+     - d8b2a92
+     - placement
+     - +0.341
+     - 0.0
+     - -0.254
+     - not run
+     - not run
+     - 63,014, 1,119,403
+     - *Placement of the first RTL*
+
+The bench and check runs that decided something have records of their own:
+*Hit throughput of the first integration*, *Random power-up state* and *Probe
+read differently by Yosys and Verilator*.

@@ -9,30 +9,69 @@ eighth-sample), averages bidirectional predictions and sends eight samples a
 beat to reconstruction. One instance serves two 1080i streams. It is built on
 IHP SG13G2 at 118 MHz with eight SRAM macros.
 
+![Placed design: macros dark grey, standard cells coloured by unit](runs/layout.png)
+
+The picture is the placed database of run place-4 (commit d8b2a92). Flip-flops
+are coloured by unit: cache orange, interpolator teal, shifter light green,
+fetch planner yellow, averager blue-violet, vector unit pink, list builder
+brown, command input blue, descriptor registers purple, AHB side red-brown.
+Combinational and repair cells, which flat synthesis names by number, are
+grey.
+
 The specification is in `doc/` (start at `doc/index.rst`); the ports,
 registers and formats are in the interface page.
 
 ## Targets and measured results
 
-Figures name the commit and the run that made them. Nothing is signed off yet.
+Nothing is signed off yet: the design has been taken through placement and a
+clock-tree trial, not through routing. Figures name the commit and the run.
 
 | target | required | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, OCV 5% | 8.47 ns | not run on the full design yet | | open |
+| core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | setup WNS +0.341 ns, TNS 0 after placement, ideal clocks | d8b2a92, place-4 | placed only, not signed off |
+| hold, fast and slow corners | >= 0 | -0.254 ns at fast after placement, ideal clocks; 0.000 ns after the trial's hold repair | d8b2a92, place-4; ee2cf3f, cts-trial | open: no routed tree yet |
+| AHB clock, scan shift | 10 ns, 40 ns | in the SDC of each mode; constraints pass `signoff --early` | d8b2a92, CI early check | timed at placement only in `func` |
+| uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival | d8b2a92, CI early check (sdc 21 of 21) | open until the routed run |
+| sustained throughput | at most 280 cycles a macroblock | 251 | d8b2a92, `+test=workload` | met in simulation |
+| bidirectional hit throughput | at most 230 cycles | 229 | d8b2a92, `+test=hit` | met in simulation, one cycle to spare |
+| hit latency, vector latency | at most 4 and 6 cycles | 4 and 6, held by RTL assertions in every run | d8b2a92, bench | met in simulation |
+| size | about 31,000 cells | 49,098 cells without buffers, ties and macros, 856,430 um2 (`LANES` 6, the smallest allowed) | d8b2a92, place-4 synthesis | over the estimate, see below |
+| outline | 1.5:1, 56% starting utilisation | core 2263.68 x 1512.00 um, 55.91% | d8b2a92, place-4 floorplan | not frozen yet |
+| layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1 in the flow settings | d8b2a92, floorplan check | not routed yet |
+| hold cells | under 8% of cell area (plan: 3% frozen) | 1.30% after the trial's repair | ee2cf3f, cts-trial | trial only |
+| static IR drop | 3% per rail | not run | | open |
+| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage pass; mutants 22 of 30 caught (26 needed) and 14 of 20 in control | 55a29bc, mutant run | open |
+| kit update (ECO) | passes with the same limits | not started | | open |
+
+The cell count is well over the plan's estimate of 31,000 at the smallest
+lane count the plan allows, so the die is 3.42 mm2 of core instead of about
+2.6 mm2. The largest units are the interpolator (about 16,000 cells at six
+lanes), the shifter, the cache probe with its 32-entry lookup queue, the
+averager with its output FIFO and the descriptor sets. The workload and hit
+figures are from the Verilator bench with the plan's memory model (20 cycles
+to the first beat), not from silicon.
 
 ## Building
 
 The project needs the tools installed on its machine: OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 kit
-in `$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow platform files in
+read_slang, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3 with pytest, the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`, the OpenROAD flow platform files in
 `$FLOW_HOME/platforms/ihp-sg13g2`, and the `signoff` command, which is the
-project's sign-off. `rumur` (Debian package) runs the Murphi models.
+project's sign-off. The Debian package `rumur` runs the Murphi models.
+
+The test command, which CI runs through `.ci/run`, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off groups on the RTL, flow through placement, early constraint check, floorplan check, four-state reset simulation |
+| `make ci` | model tests; `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement; the four-state reset check on the netlist and its fault case; the floorplan and scan check; `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one run of the top-level bench in Verilator |
-| `make sim-all` | every run of the bench |
+| `make sim-all SEED=2` | every run of the bench, from a random power-up state |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/avs_fmc/` |
+| `make cts_trial` | the clock-tree trial on the placed database |
 | `make model` | the Murphi models of the cache (outside CI) |
+| `make picture` | `runs/layout.png` from the placed database |
+
+`build/` may be a link to a cache folder; every result is rebuilt from the
+committed files.
