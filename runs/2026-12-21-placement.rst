@@ -9,7 +9,7 @@ starting utilisation and 1.5:1 came to 2240 x 1497 um of core, against about
 at the bottom of its range: at 8 lanes the interpolator alone grows by about
 4,400 cells.
 
-Run place-1 (commit ee2cf3f, ``make place``, 8 threads) reached::
+Run place-1 (commit c130825 with the cache unit as committed in ee2cf3f, ``make place``, 8 threads) reached::
 
     placed: setup WNS -2.955 ns, TNS -196.5 ns at slow; hold WNS -0.256 ns at fast (ideal clocks)
 
@@ -61,7 +61,7 @@ random starts, with the figures unchanged at 251 and 229 cycles.
      - setup TNS (ns)
      - failing endpoints
    * - place-1
-     - ee2cf3f
+     - c130825 (cache of ee2cf3f)
      - -2.955
      - -196.5
      - 317

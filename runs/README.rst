@@ -22,7 +22,7 @@ so overflow and DRC counts are not available.
      - cells, area (um2)
      - record
    * - place-1
-     - ee2cf3f
+     - c130825 (cache of ee2cf3f)
      - placement
      - -2.955
      - -196.5
@@ -32,7 +32,7 @@ so overflow and DRC counts are not available.
      - 62,933, 1,107,310
      - *Placement of the first RTL*
    * - cts-trial
-     - ee2cf3f
+     - c130825 (cache of ee2cf3f)
      - clock-tree trial with hold repair
      - -3.310 (propagated clocks)
      - 

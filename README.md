@@ -29,7 +29,7 @@ clock-tree trial, not through routing. Figures name the commit and the run.
 | target | required | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | setup WNS +0.341 ns, TNS 0 after placement, ideal clocks | d8b2a92, place-4 | placed only, not signed off |
-| hold, fast and slow corners | >= 0 | -0.254 ns at fast after placement, ideal clocks; 0.000 ns after the trial's hold repair | d8b2a92, place-4; ee2cf3f, cts-trial | open: no routed tree yet |
+| hold, fast and slow corners | >= 0 | -0.254 ns at fast after placement, ideal clocks; 0.000 ns after the trial's hold repair | d8b2a92, place-4; c130825, cts-trial | open: no routed tree yet |
 | AHB clock, scan shift | 10 ns, 40 ns | in the SDC of each mode; constraints pass `signoff --early` | d8b2a92, CI early check | timed at placement only in `func` |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival | d8b2a92, CI early check (sdc 21 of 21) | open until the routed run |
 | sustained throughput | at most 280 cycles a macroblock | 251 | d8b2a92, `+test=workload` | met in simulation |
@@ -38,7 +38,7 @@ clock-tree trial, not through routing. Figures name the commit and the run.
 | size | about 31,000 cells | 49,098 cells without buffers, ties and macros, 856,430 um2 (`LANES` 6, the smallest allowed) | d8b2a92, place-4 synthesis | over the estimate, see below |
 | outline | 1.5:1, 56% starting utilisation | core 2263.68 x 1512.00 um, 55.91% | d8b2a92, place-4 floorplan | not frozen yet |
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1 in the flow settings | d8b2a92, floorplan check | not routed yet |
-| hold cells | under 8% of cell area (plan: 3% frozen) | 1.30% after the trial's repair | ee2cf3f, cts-trial | trial only |
+| hold cells | under 8% of cell area (plan: 3% frozen) | 1.30% after the trial's repair | c130825, cts-trial | trial only |
 | static IR drop | 3% per rail | not run | | open |
 | sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage pass; mutants 22 of 30 caught (26 needed) and 14 of 20 in control | 55a29bc, mutant run | open |
 | kit update (ECO) | passes with the same limits | not started | | open |
