@@ -9,7 +9,8 @@ If the branch could not hold an offset at both corners, the macro input
 registers would move to falling-edge launch before RTL freeze. This trial
 decides between the two.
 
-Run: the placed database of commit fd0f028 (RTL with ``LANES`` 6, placed WNS
+Run: the placed database of run place-1 (commit c130825 with the cache unit of
+ee2cf3f, ``LANES`` 6, placed WNS
 -2.955 ns), ``flow/cts_trial.tcl`` in two steps with 4 threads. The register
 tree is built with the SRAM clock pins parked on a net of their own
 (clusters of 8, buffer distance 100 um), then the SRAM branch is built from a
