@@ -15,6 +15,9 @@ STRIDE = 240
 LUMA_WIDTH = WIDTH_MB * 16
 LUMA_HEIGHT = HEIGHT_MB * 16
 
+# A standard-definition field, whose width_mb has bit 4 clear unlike 120
+SD_SIZE = (45, 18, 90)
+
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 
 
@@ -42,12 +45,14 @@ class Case:
 
     # Register writes
 
-    def commit(self, stream, cur, field_type, references):
+    def commit(self, stream, cur, field_type, references,
+               size=(WIDTH_MB, HEIGHT_MB, STRIDE)):
         valid = 0
         for ref in references:
             valid |= 1 << ref.slot
         field = cur | ((cur & 1) << 8) | (field_type << 9) | (valid << 16)
-        size = STRIDE | (WIDTH_MB << 16) | (HEIGHT_MB << 24)
+        width_mb, height_mb, stride = size
+        size = stride | (width_mb << 16) | (height_mb << 24)
         self.writes.append((m.REG_PIC_FIELD, field))
         self.writes.append((m.REG_PIC_SIZE, size))
         for ref in references:
@@ -339,12 +344,16 @@ def stress_vector(rng):
 
 # Picture edges
 
-EDGE_POSITIONS = [
-    (0, 0, -1, -1), (WIDTH_MB - 1, 0, 1, -1),
-    (0, HEIGHT_MB - 1, -1, 1), (WIDTH_MB - 1, HEIGHT_MB - 1, 1, 1),
-    (WIDTH_MB // 2, 0, 0, -1), (WIDTH_MB // 2, HEIGHT_MB - 1, 0, 1),
-    (0, HEIGHT_MB // 2, -1, 0), (WIDTH_MB - 1, HEIGHT_MB // 2, 1, 0),
-]
+def edge_positions(width_mb, height_mb):
+    """Macroblock and outward direction at every corner and edge."""
+    return [
+        (0, 0, -1, -1), (width_mb - 1, 0, 1, -1),
+        (0, height_mb - 1, -1, 1), (width_mb - 1, height_mb - 1, 1, 1),
+        (width_mb // 2, 0, 0, -1), (width_mb // 2, height_mb - 1, 0, 1),
+        (0, height_mb // 2, -1, 0), (width_mb - 1, height_mb // 2, 1, 0),
+    ]
+
+
 EDGE_DISTANCES = [1, 2, 3, 4, 5, 7, 8, 12, 16, 24, 33, 48, 63, 64]
 
 
@@ -359,11 +368,12 @@ def outside_component(rng, start, size, limit, direction, distance):
     return 4 * integer + rng.randrange(4)
 
 
-def edge_vector(rng, distances, mb_x, mb_y, px, py, width, height, dx, dy):
+def edge_vector(rng, distances, mb_x, mb_y, px, py, width, height, dx, dy,
+                plane=(LUMA_WIDTH, LUMA_HEIGHT)):
     distance = next(distances)
-    mvx = outside_component(rng, 16 * mb_x + px, width, LUMA_WIDTH, dx,
+    mvx = outside_component(rng, 16 * mb_x + px, width, plane[0], dx,
                             distance)
-    mvy = outside_component(rng, 16 * mb_y + py, height, LUMA_HEIGHT, dy,
+    mvy = outside_component(rng, 16 * mb_y + py, height, plane[1], dy,
                             distance)
     return (mvx, mvy)
 
@@ -373,7 +383,10 @@ def edges():
                 "that put the block 1 to 64 pixels outside, with random "
                 "fractional phases, in every partition type for luma and "
                 "chroma. Stream 0 is a P field, stream 1 a B field with "
-                "bidirectional and symmetric partitions.")
+                "bidirectional and symmetric partitions. Stream 0 then "
+                "starts a 720 x 288 field (width_mb 45, height_mb 18, "
+                "stride 90) and reads past its corners and edges the same "
+                "way.")
     rng = random.Random(4)
     case.commit(0, 30, m.FIELD_P, [Reference(0, *field_planes(0), 29),
                                    Reference(1, *field_planes(1), 28)])
@@ -383,7 +396,7 @@ def edges():
     case.start(1)
     distances = itertools.cycle(EDGE_DISTANCES)
 
-    for mb_x, mb_y, dx, dy in EDGE_POSITIONS:
+    for mb_x, mb_y, dx, dy in edge_positions(WIDTH_MB, HEIGHT_MB):
         for part_type in range(4):
             width, height, positions = offsets(part_type)
             partitions = []
@@ -403,6 +416,23 @@ def edges():
                                     width, height, dx, dy)
                 partitions.append((mode, 0, 0, fw_mv, bw_mv))
             case.macroblock(1, part_type, mb_x, mb_y, partitions)
+
+    # standard-definition field
+    width_mb, height_mb, _ = SD_SIZE
+    plane = (16 * width_mb, 16 * height_mb)
+    case.commit(0, 32, m.FIELD_P, [Reference(0, *field_planes(4), 31),
+                                   Reference(1, *field_planes(5), 30)],
+                SD_SIZE)
+    case.start(0)
+    for mb_x, mb_y, dx, dy in edge_positions(width_mb, height_mb):
+        for part_type in range(4):
+            width, height, positions = offsets(part_type)
+            partitions = []
+            for number, (px, py) in enumerate(positions):
+                vector = edge_vector(rng, distances, mb_x, mb_y, px, py,
+                                     width, height, dx, dy, plane)
+                partitions.append((m.FORWARD, number % 2, 0, vector, (0, 0)))
+            case.macroblock(0, part_type, mb_x, mb_y, partitions)
     return case
 
 
@@ -691,7 +721,8 @@ Every case directory holds ``ahb.hex`` (register writes), ``cmd.hex``
 the Test vectors section of the Korat-MC interface page. The first line of
 each file is the word count, in hexadecimal and padded to the word width like
 the words. Every picture is a 1920 x 544 luma field (``width_mb`` 120,
-``height_mb`` 34, ``stride`` 240) with planes at distinct 4 KB aligned bases.
+``height_mb`` 34, ``stride`` 240), except the last picture of ``edges``, with
+planes at distinct 4 KB aligned bases.
 The register writes of every set end with its ``COMMIT``, and the commits come
 in the order of the picture starts that use them.
 

@@ -5,6 +5,7 @@ module avs_fmc_tb;
     localparam int BEATS_PER_MB = 48;
     localparam int STALL_LIMIT  = 30000;
     localparam int CYCLE_LIMIT  = 3000000;
+    localparam int STRAY_BEATS  = 400;
 
     localparam logic [11:0] REG_ID          = 12'h000;
     localparam logic [11:0] REG_STATUS      = 12'h004;
@@ -17,6 +18,7 @@ module avs_fmc_tb;
 
     localparam logic [1:0] TIMING_FIXED  = 2'd0;
     localparam logic [1:0] TIMING_STRESS = 2'd1;
+    localparam logic [1:0] TIMING_HELD   = 2'd2;
 
     // Commands and resets change 1 ns after an edge, as the AHB master does,
     // because Verilator would let a change at the edge into the same edge.
@@ -855,6 +857,52 @@ module avs_fmc_tb;
         end
     endtask
 
+    // Accesses that are not a whole aligned word get ERROR and change nothing
+    localparam logic [11:0] REG_PIC_FIELD = 12'h040;
+
+    task automatic check_bad_accesses();
+        logic [11:0] targets [2];
+        logic [31:0] masks [2];
+        int          count;
+
+        targets = '{REG_IRQ_ENABLE, REG_PIC_FIELD};
+        masks   = '{32'h0000_000F, 32'h00FF_03FF};
+        count   = 0;
+        foreach (targets[t]) begin
+            for (int form = 0; form < 10; form++) begin
+                logic [2:0]  size;
+                logic [1:0]  low;
+                logic [31:0] kept;
+                logic [31:0] now;
+                logic [31:0] data;
+                logic        response;
+                int          wait_states;
+
+                // hsize 0, 1 and 3 to 7 at the word address, then hsize 2 off it
+                size = form < 7 ? (form < 2 ? 3'(form) : 3'(form + 1)) : 3'd2;
+                low  = form < 7 ? 2'd0 : 2'(form - 6);
+                read_register(targets[t], kept);
+
+                @(posedge hclk);
+                u_ahb.transfer(1'b1, targets[t] | 12'(low), ~kept, size, data, response, wait_states);
+                if (!response) begin
+                    fail($sformatf("write of hsize %0d to %h got OKAY, expected ERROR", size, targets[t] | 12'(low)));
+                end
+                u_ahb.transfer(1'b0, targets[t] | 12'(low), 32'h0, size, data, response, wait_states);
+                if (!response) begin
+                    fail($sformatf("read of hsize %0d from %h got OKAY, expected ERROR", size, targets[t] | 12'(low)));
+                end
+
+                read_register(targets[t], now);
+                if ((now & masks[t]) != (kept & masks[t])) begin
+                    fail($sformatf("register %h reads %h after a refused write, %h before it", targets[t], now, kept));
+                end
+                count += 2;
+            end
+        end
+        $display("%0d accesses of a wrong size or alignment refused", count);
+    endtask
+
     // core reset in mid-traffic
     task automatic run_core_reset();
         logic [31:0] data;
@@ -1076,6 +1124,9 @@ module avs_fmc_tb;
             memory_timing  = TIMING_FIXED;
             memory_latency = 3;
         end
+        if (test_name == "stray" && seed == 0) begin
+            memory_timing = TIMING_HELD;
+        end
 
         initial_reset();
         check_id();
@@ -1091,8 +1142,13 @@ module avs_fmc_tb;
                 report_hit();
                 check_registers(1'b1);
             end
-            "stress", "edges", "alias", "errors", "order", "sets": begin
+            "stress", "edges", "alias", "order", "sets": begin
                 run_case(test_name);
+                check_registers(1'b1);
+            end
+            "errors": begin
+                run_case(test_name);
+                check_bad_accesses();
                 check_registers(1'b1);
             end
             "core_reset": begin
@@ -1107,7 +1163,7 @@ module avs_fmc_tb;
                 stray_enable = 1'b1;
                 fork
                     begin
-                        wait (stray_sent >= 12);
+                        wait (stray_sent >= STRAY_BEATS);
                         stray_enable = 1'b0;
                     end
                 join_none

@@ -33,6 +33,7 @@ module fmc_tb_axi_mem (
 
     localparam logic [1:0] TIMING_FIXED  = 2'd0;
     localparam logic [1:0] TIMING_STRESS = 2'd1;
+    localparam logic [1:0] TIMING_HELD   = 2'd2;
 
     // per-ID read state
     logic        busy        [8];
@@ -51,6 +52,8 @@ module fmc_tb_axi_mem (
     logic        stray_on_bus;
     logic        ar_waiting;
     logic [54:0] ar_held;
+    logic        ar_fired;
+    int          hold_left;
 
     function automatic logic [7:0] store_byte(input logic [31:0] address);
         logic [31:0] h;
@@ -101,6 +104,8 @@ module fmc_tb_axi_mem (
             rlast        <= 1'b0;
             stray_on_bus <= 1'b0;
             ar_waiting   <= 1'b0;
+            ar_fired     <= 1'b0;
+            hold_left    <= 0;
             outstanding  <= 0;
             stray_sent   <= 0;
             reads_done   <= 0;
@@ -128,6 +133,7 @@ module fmc_tb_axi_mem (
             end
             ar_waiting <= arvalid && !arready;
             ar_held    <= {araddr, arid, arlen, arsize, arburst, arcache, arprot};
+            ar_fired   <= arvalid && arready;
 
             if (arvalid && arready) begin
                 if (arlen != 8'd1 || arsize != 3'd3 || arburst != 2'd1) begin
@@ -193,14 +199,18 @@ module fmc_tb_axi_mem (
                     end
                 end
 
-                if (stray_enable && next_random() % 64 == 0) begin
-                    // Stray beats use an ID idle for 16 cycles and block AR meanwhile,
-                    // so no read can be started on that ID under the beat.
+                // Stray beats use an ID idle for 16 cycles and block AR meanwhile,
+                // so no read can be started on that ID under the beat. Some are
+                // sent right after an AR handshake with the next AR waiting,
+                // while the block holds misses whose reads are not yet sent.
+                if (stray_enable && (next_random() % 64 == 0 || (ar_fired && arvalid && next_random() % 2 == 0))) begin
                     int idle_ids [8];
                     int idle_count;
                     idle_count = 0;
+                    // busy as well, since idle_since of a read that ends at this
+                    // edge still holds its old value
                     for (int i = 0; i < 8; i++) begin
-                        if (!new_busy[i] && cycle - idle_since[i] > 16 && !(arvalid && arid == 3'(i))) begin
+                        if (!busy[i] && !new_busy[i] && cycle - idle_since[i] > 16 && !(arvalid && arid == 3'(i))) begin
                             idle_ids[idle_count] = i;
                             idle_count++;
                         end
@@ -238,6 +248,12 @@ module fmc_tb_axi_mem (
                 arready <= 1'b0;
             end else if (timing == TIMING_STRESS) begin
                 arready <= next_random() % 8 < 5;
+            end else if (timing == TIMING_HELD && hold_left > 0) begin
+                arready   <= 1'b0;
+                hold_left <= hold_left - 1;
+            end else if (timing == TIMING_HELD && next_random() % 64 == 0) begin
+                arready   <= 1'b0;
+                hold_left <= 24 + int'(next_random() % 64);
             end else begin
                 arready <= 1'b1;
             end
