@@ -651,7 +651,11 @@ def sets():
                 "partitions read the same coordinates from different "
                 "references, and partitions clamped into a corner read one "
                 "line row after row, so lookups of one set follow each other "
-                "within 1 to 3 cycles.")
+                "within 1 to 3 cycles. Then four references fill the sets of "
+                "one window in turn, the first reads it again and a fifth "
+                "reads it two rows lower, so that its misses find the "
+                "pointer of their set at a way that the queue head may be "
+                "about to read.")
     rng = random.Random(7)
     references = []
     for slot in range(6):
@@ -688,6 +692,25 @@ def sets():
                 partitions.append((m.BIDIRECTIONAL, index % 3,
                                    (index + 1) % 3, far, far))
             case.macroblock(0, 3, mb_x, mb_y, partitions)
+
+    # Four references fill the sets of one window in turn, the first is read
+    # again, and a fifth reads the window two rows lower. In each set the
+    # pointer then names the way of the first, and the fifth misses 28
+    # lookups after the last read of that line, close to how far the probe
+    # runs ahead of a queue head that the bench's stalls hold.
+    for _ in range(24):
+        mb_x = rng.randrange(2, WIDTH_MB - 2)
+        mb_y = rng.randrange(2, HEIGHT_MB - 2)
+        window = (4 * (2 + 8 * rng.randint(-3, 3)), 8 * rng.randint(-8, 8))
+        vectors = [(window[0] - 4 * px, window[1] - 4 * py)
+                   for px, py in offsets(3)[2]]
+        lower = (vectors[2][0], vectors[2][1] + 8)
+        far = (rng.randint(-300, 300), rng.randint(-300, 300))
+        case.macroblock(0, 3, mb_x, mb_y, [
+            (m.BIDIRECTIONAL, 0, 0, vectors[0], vectors[0]),
+            (m.BIDIRECTIONAL, 1, 1, vectors[1], vectors[1]),
+            (m.BIDIRECTIONAL, 0, 2, vectors[2], lower),
+            (m.BIDIRECTIONAL, 2, 1, far, far)])
     return case
 
 

@@ -562,8 +562,26 @@ module avs_fmc_tb;
     // Random back-pressure comes in single cycles and in stalls of up to 40 cycles.
     int stall_left = 0;
 
+    // Long stalls hold pred_ready low for 64 cycles after runs of 40 to 167
+    // cycles. The head of the lookup queue then waits while the probe fills
+    // the queue behind it and the fills of its misses land.
+    logic long_stalls = 1'b0;
+    int   run_left    = 0;
+
     always_ff @(posedge clk) begin
-        if (!random_ready) begin
+        if (long_stalls) begin
+            if (stall_left > 0) begin
+                pred_ready <= 1'b0;
+                stall_left <= stall_left - 1;
+            end else if (run_left > 0) begin
+                pred_ready <= 1'b1;
+                run_left   <= run_left - 1;
+            end else begin
+                pred_ready <= 1'b0;
+                stall_left <= 63;
+                run_left   <= 40 + int'(next_random() % 128);
+            end
+        end else if (!random_ready) begin
             pred_ready <= 1'b1;
         end else if (stall_left > 0) begin
             pred_ready <= 1'b0;
@@ -1123,6 +1141,7 @@ module avs_fmc_tb;
         if (test_name == "sets") begin
             memory_timing  = TIMING_FIXED;
             memory_latency = 3;
+            long_stalls    = 1'b1;
         end
         if (test_name == "stray" && seed == 0) begin
             memory_timing = TIMING_HELD;
