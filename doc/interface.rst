@@ -131,7 +131,10 @@ Every read is one unit: ``araddr`` 16-byte aligned, ``arlen`` 1 (two beats),
 ``rresp`` other than OKAY is used as data and counted in ``AXI_ERRORS``.
 
 A beat whose ``rid`` names no outstanding read is accepted, dropped and counted
-in ``STRAY_BEATS``. This happens when the core is reset with reads in flight:
+in ``STRAY_BEATS``. A read counts as outstanding until its second beat has
+left the beat buffer, so a beat that arrives with the ID of a read whose last
+beat is still buffered is taken as data of that read; a correct fabric never
+sends one, and the check is meant for beats left over from a core reset. This happens when the core is reset with reads in flight:
 the AXI interface's reset is ``rst_n``, so the memory fabric must reset its
 port with ``rst_n`` and drop reads in flight. While ``rst_n`` is asserted,
 ``arvalid`` and ``rready`` are 0.
