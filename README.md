@@ -40,8 +40,12 @@ clock-tree trial, not through routing. Figures name the commit and the run.
 | layers | Metal1 to TopMetal1 | signals Metal2 to TopMetal1 in the flow settings | d8b2a92, floorplan check | not routed yet |
 | hold cells | under 8% of cell area (plan: 3% frozen) | 1.30% after the trial's repair | c130825, cts-trial | trial only |
 | static IR drop | 3% per rail | not run | | open |
-| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage pass; mutants 22 of 30 caught (26 needed) and 14 of 20 in control | 55a29bc, mutant run | open |
+| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 26 of 30 and 14 of 20, both exactly at the bar); the early check passes; the layout checks have not run | 0c5dc3f, CI checks | open: no layout to judge yet |
 | kit update (ECO) | passes with the same limits | not started | | open |
+
+Mutant survivors that no test reaches yet, with the reasons, are in
+`tb/README.rst`; the catch of one of them rests on a single occurrence in the
+sets run. The hit figure has one cycle of margin.
 
 The cell count is well over the plan's estimate of 31,000 at the smallest
 lane count the plan allows, so the die is 3.42 mm2 of core instead of about
