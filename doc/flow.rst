@@ -42,6 +42,16 @@ Stages
      - ``flow/cts_trial.tcl``
      - ``5_cts_trial.odb``
      - clock-tree trial with the SRAM branch, offset and hold figures
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+     - register tree and SRAM branch, setup and hold repair at both corners,
+       detailed placement
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``6_groute.odb``
+     - global routing on Metal2 to TopMetal1, timing on global-route
+       parasitics
    * - ``floorcheck``
      - ``flow/check_floorplan.py``
      - (reads 2 and 4)
@@ -110,6 +120,15 @@ Settings by stage
      - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``, ``CTS_BUF_DISTANCE``
      - 8, 60 um, 100 um
      - IHP's fanout limit of 8 binds the leaves and the root
+   * - cts
+     - ``CTS_HOLD_MARGIN``
+     - 0.05 ns
+     - on top of the SDC's 50 ps of hold uncertainty
+   * - groute
+     - layer adjustment
+     - 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 to TopMetal1
+     - keeps Metal2 free for pin access, so that detailed routing is not
+       slowed by a crowded Metal2
 
 Placement judges timing with both the slow and the fast Liberty loaded, setup
 at slow and hold at fast, with the SDC's 5% derates and uncertainty.
@@ -386,6 +405,41 @@ macro's latency) and the hold-cell area that the remaining hold needs after
 choice between this offset and a falling-edge launch of the macro input
 registers is made from those figures.
 
+Clock tree and global routing
+-----------------------------
+
+``make cts`` builds the tree in two sessions, because the tree builder
+accepts one run a session. The first parks the SRAM clock pins on
+``clk_sram`` and builds the register tree (``5_1_cts_tree.odb``). The second
+drives ``clk_sram`` from its own ``sg13g2_buf_16`` at the ``clk`` pin and
+builds the small branch over the eight macros, as in the trial. It then sets
+``::clock_tree_built`` and reads the SDC again, so that the port budgets count
+from the mean register arrival, and repairs in this order:
+
+#. setup with both corners loaded,
+#. hold at both corners at once, with ``CTS_HOLD_MARGIN``,
+#. setup once more without buffer removal, because the hold cells load the
+   drivers of some setup paths and buffer removal would take them out again,
+#. detailed placement and mirroring.
+
+``reports/5_cts_summary.txt`` holds setup at slow and hold at both corners
+after each step, the hold cells as a share of the cell area after hold
+repair, and the register latency, skew and SRAM offset at each corner. The
+skew there is the spread of the register arrivals that
+``::clock_arrival::measure`` gives, which is the figure the port budgets
+use. ``report_clock_skew`` in ``5_cts_clock.rpt`` reads higher, because it
+also counts the early SRAM branch.
+
+``make groute`` routes the clock-tree database globally on Metal2 to
+TopMetal1 with the layer adjustments above and prints the tool's final
+congestion table, one row a layer. The stage keeps a result with overflow
+(``-allow_congestion``), so that the congestion can be looked at, but detailed
+routing must never start from such a database. Antennas are left to the
+routing stage, because ``check_antennas`` alone had not finished after
+twice the time of the global route itself. Timing is then
+reported on global-route parasitics without repair, and the route guides are
+written beside the database (``6_groute.guide``).
+
 Floorplan check
 ---------------
 
@@ -421,5 +475,7 @@ The stages first ran end to end on a trial netlist with the block's ports,
 its eight macros and about 34,000 cells, before the RTL was complete. They
 have since run through placement and the register tree of the clock-tree
 trial on the RTL at ``LANES`` 6. The run record in ``runs/`` will carry its
-figures. Routing, extraction, hold repair in the shift mode and the power
-grid's drop are not part of these stages yet.
+figures. The clock tree with repair and the global route have run once on
+the RTL of place-4, and their record is in ``runs/``. Detailed routing,
+extraction, hold repair in the shift mode and the power grid's drop are not
+part of these stages yet.

@@ -1,4 +1,4 @@
-# Physical flow of avs_fmc on IHP SG13G2, through placement and the clock-tree trial
+# Physical flow of avs_fmc on IHP SG13G2, through global routing
 FLOW_TOP ?= avs_fmc
 DESIGN_JSON ?= design.json
 BUILD ?= build
@@ -90,6 +90,26 @@ $(FLOW_RESULTS)/5_1_cts_registers.odb: $(FLOW_RESULTS)/4_place.odb flow/common.t
 $(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
 	$(STAGE) CTS_STEP=sram $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_sram.log flow/cts_trial.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/5_cts_trial.txt | grep -v "u_macro"
+
+# Clock tree with timing repair, and global routing
+CTS_HOLD_MARGIN ?= 0.05
+export CTS_HOLD_MARGIN
+
+.PHONY: cts groute
+cts: $(FLOW_RESULTS)/5_cts.odb
+groute: $(FLOW_RESULTS)/6_groute.odb
+
+$(FLOW_RESULTS)/5_1_cts_tree.odb: $(FLOW_RESULTS)/4_place.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
+	$(STAGE) CTS_STEP=tree $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_tree.log flow/cts.tcl $(STAGE_END)
+
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_1_cts_tree.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
+	$(STAGE) CTS_STEP=repair $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_repair.log flow/cts.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/5_cts_summary.txt
+
+$(FLOW_RESULTS)/6_groute.odb: $(FLOW_RESULTS)/5_cts.odb flow/common.tcl flow/groute.tcl $(FLOW_SDC)
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_groute.log flow/groute.tcl $(STAGE_END)
+	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/6_groute.log
+	@cat $(FLOW_REPORTS)/6_groute_summary.txt
 
 # Floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit -python flow/check_floorplan.py

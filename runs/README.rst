@@ -71,6 +71,16 @@ so overflow and DRC counts are not available.
      - not run
      - 63,014, 1,119,403
      - *Placement of the first RTL*
+   * - groute-1
+     - b55de9b (RTL of d8b2a92)
+     - clock tree with repair, global route
+     - -0.824 (global route, propagated clocks; -0.478 after the tree)
+     - -84.9 (-0.8 after the tree)
+     - -0.161 fast, -0.199 slow (+0.031 and +0.161 after the tree)
+     - 0
+     - not run
+     - 69,840, 1,333,949, hold cells 3.97%
+     - *Clock tree and global route of place-4*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
