@@ -89,7 +89,10 @@ set_output_delay {*}$ahb_clock -max 5.0 [get_ports {scan_out[7]}]
 # synchroniser. Its input delay of 0 only gives the bound a launch, and the
 # bound and not the clock period then keeps its wire to the synchroniser
 # short. Hold does not apply to an asynchronous assert.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+# The launch is the clock edge itself and not the mean arrival at the
+# registers: the bound ignores clock latency at the capture, so a launch that
+# moved with the tree would eat the bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

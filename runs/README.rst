@@ -5,8 +5,8 @@ One row for each run that reached a stage of the flow or decided something.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derate and the
 specification's uncertainty, from placement parasitics with ideal clocks
 unless the stage says otherwise; hold is at the fast corner. Area is the
-standard-cell area after the stage, without macros. Routing has not run yet,
-so overflow and DRC counts are not available.
+standard-cell area after the stage, without macros. Global routing has run
+once; detailed routing has not, so there are no DRC counts yet.
 
 .. list-table::
    :header-rows: 1
