@@ -75,6 +75,7 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/avs_fmc/` |
 | `make cts_trial` | the clock-tree trial on the placed database |
+| `make cts groute` | the clock tree with setup and hold repair, then global routing |
 | `make model` | the Murphi models of the cache (outside CI) |
 | `make picture` | `runs/layout.png` from the placed database |
 
