@@ -31,8 +31,8 @@ commit and the run; the runs are listed in `runs/README.rst`.
 |---|---|---|---|---|
 | core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | +0.341 ns after placement (ideal clocks); -0.478 ns after the tree and repair; -0.824 ns, TNS -84.9 ns on global-route parasitics | d8b2a92, place-4, cts and groute | open: the tree's 0.98 ns of skew between gated and free branches |
 | hold, fast and slow corners | >= 0 | +0.161 ns at slow and +0.031 ns at fast after the tree and repair; -0.199 and -0.161 ns on global-route parasitics | d8b2a92, cts and groute of build/route | open: not routed |
-| AHB clock, scan shift | 10 ns, 40 ns | in the SDC of each mode; constraints pass `signoff --early` | d8b2a92, CI early check | timed at placement only in `func` |
-| uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival | d8b2a92, CI early check (sdc 21 of 21) | open until the routed run |
+| AHB clock, scan shift | 10 ns, 40 ns | in the SDC of each mode; constraints pass `signoff --early` | 8c382d8, CI early check | timed at placement only in `func` |
+| uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival | 8c382d8, CI early check (sdc 21 of 21) | open until the routed run |
 | sustained throughput | at most 280 cycles a macroblock | 251 | d8b2a92, `+test=workload` | met in simulation |
 | bidirectional hit throughput | at most 230 cycles | 229 | d8b2a92, `+test=hit` | met in simulation, one cycle to spare |
 | hit latency, vector latency | at most 4 and 6 cycles | 4 and 6, held by RTL assertions in every run | d8b2a92, bench | met in simulation |
@@ -41,7 +41,7 @@ commit and the run; the runs are listed in `runs/README.rst`.
 | layers, congestion | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1 with no overflow on any layer (Metal2 57%, Metal3 51%) | d8b2a92, groute | detailed routing not run |
 | hold cells | under 8% of cell area (plan: 3% frozen, 6% after the kit update) | 3.97% after the tree's repair, all of them delay cells that the kit update bans | d8b2a92, cts | over the plan's 3%, from the tree's skew |
 | static IR drop | 3% per rail | not run | | open |
-| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 26 of 30 and 14 of 20, both exactly at the bar); the early check passes; the layout checks have not run | 0c5dc3f, CI checks | open: no layout to judge yet |
+| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 26 of 30 and 14 of 20, both exactly at the bar); the early check passes; the layout checks have not run | 8c382d8, CI checks | open: no layout to judge yet |
 | kit update (ECO) | passes with the same limits | not started | | open |
 
 Mutant survivors that no test reaches yet, with the reasons, are in
