@@ -289,4 +289,5 @@ def main():
     print("floorplan check: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
