@@ -43,6 +43,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module avs_fmc $(SIM_MODELS) $(RTL)
 
 include flow/flow.mk
+include flow/views.mk
 
 # Sign-off groups that CI runs, and the early constraint check on the placed design
 ci:
@@ -82,6 +83,39 @@ xcheck-fault: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 		$(SRAM_V)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v >$(BUILD)/xcheck/fault.log 2>&1
 	vvp -n $(BUILD)/xcheck/fault.vvp | tee $(BUILD)/xcheck/fault_run.log | grep XCHECK | tail -3
 	grep -q "XCHECK FAIL" $(BUILD)/xcheck/fault_run.log
+
+# Scan shift of the final netlist: every chain is flushed with a pattern
+# longer than itself (Verilator, cell models written from the Liberty)
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_REPORT ?= $(FLOW_LOGS)/4_2_scan.log
+SCAN_DB ?= $(FLOW_RESULTS)/4_place.odb
+SCAN_DIR = $(BUILD)/scan
+SCAN_FAULT_CHAIN ?= 3
+SCAN_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: scan-netlist scanflush scanflush-fault
+scan-netlist: $(SCAN_DB) tb/scan/write_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	SCAN_DB=$< SCAN_NETLIST_OUT=$(SCAN_DIR)/$(basename $(notdir $<)).v \
+		openroad -no_init -exit tb/scan/write_netlist.tcl >$(SCAN_DIR)/write_netlist.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+	@echo "netlist of $< in $(SCAN_DIR)/$(basename $(notdir $<)).v"
+
+scanflush: $(SCAN_NETLIST)
+	tb/scan/scan_flush.sh $< $(SCAN_DIR)/flush $(SCAN_REPORT)
+
+# The flush must fail on a copy in which one flop of chain SCAN_FAULT_CHAIN
+# shifts from two places upstream, and must name that chain alone.
+scanflush-fault: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)/fault
+	$(PYTHON) tb/scan/scan_chains.py --netlist $< --liberty $(SCAN_LIBERTY) --report "$(SCAN_REPORT)" \
+		--bench-file $(SCAN_DIR)/fault/good_chains.txt --listing $(SCAN_DIR)/fault/good_listing.txt >$(SCAN_DIR)/fault/good_trace.log
+	$(PYTHON) tb/scan/break_chain.py --netlist $< --listing $(SCAN_DIR)/fault/good_listing.txt \
+		--chain $(SCAN_FAULT_CHAIN) --out $(SCAN_DIR)/fault/netlist.v
+	! tb/scan/scan_flush.sh $(SCAN_DIR)/fault/netlist.v $(SCAN_DIR)/fault $(SCAN_REPORT) >$(SCAN_DIR)/fault/flush.log 2>&1
+	grep -E "^scan (trace|flush): chain [0-9]+, .*FAIL" $(SCAN_DIR)/fault/flush.log
+	[ "$$(grep -cE '^scan flush: chain [0-9]+, .*FAIL' $(SCAN_DIR)/fault/flush.log)" = 1 ]
+	grep -qE "^scan flush: chain $(SCAN_FAULT_CHAIN), .*FAIL" $(SCAN_DIR)/fault/flush.log
 
 # Layout picture of the placed design for the README
 PICTURE_DB ?= $(BUILD)/avs_fmc/4_place.odb

@@ -1,4 +1,4 @@
-# Clock tree with the early SRAM branch, then setup and hold repair
+# Register clock tree
 source flow/common.tcl
 
 proc load_stage {odb} {
@@ -11,163 +11,53 @@ proc load_stage {odb} {
 
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# The tree builder accepts one run a session. CTS_STEP tree parks the SRAM
-# clock pins on clk_sram and builds the register tree without them, so that
-# they are not balanced against the flops. CTS_STEP repair hangs clk_sram on
-# its own buffer at the clock root and repairs timing on the whole tree.
-if {$::env(CTS_STEP) eq "tree"} {
-    load_stage $results/4_place.odb
-    set block [ord::get_db_block]
-    set root_net [[$block findBTerm clk] getNet]
-
-    set sram_pins {}
-    foreach iterm [$root_net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend sram_pins $iterm
-        }
-    }
-    set branch_net [odb::dbNet_create $block clk_sram]
-    $branch_net setSigType CLOCK
-    foreach iterm $sram_pins {
-        $iterm disconnect
-        $iterm connect $branch_net
-    }
-    puts "cts: [llength $sram_pins] SRAM clock pins parked on clk_sram"
-
-    # Register tree
-    clock_tree_synthesis -sink_clustering_enable \
-        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-        -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-        -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-        -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-        -apply_ndr none -dont_use_dummy_load
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-    write_db $results/5_1_cts_tree.odb
-    exit
-}
-
-load_stage $results/5_1_cts_tree.odb
+# The tree builder accepts one run a session, so the branches are built by
+# flow/cts_repair.tcl. Here the SRAM clock pins are parked on clk_sram, so
+# that they are not balanced against the flops, and the ungated registers on
+# clk_free.
+load_stage $results/4_place.odb
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 
-# SRAM branch from the clock root
-set branch_net [$block findNet clk_sram]
-set sram_pins [$branch_net getITerms]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_sram_root]
-[$branch_root findITerm A] connect $root_net
-[$branch_root findITerm X] connect $branch_net
-$branch_root setLocation [expr {[$port_box xMax] + 2000}] [$port_box yMin]
-$branch_root setPlacementStatus PLACED
+set sram_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    }
+}
+set branch_net [odb::dbNet_create $block clk_sram]
+$branch_net setSigType CLOCK
+foreach iterm $sram_pins {
+    $iterm disconnect
+    $iterm connect $branch_net
+}
+puts "cts: [llength $sram_pins] SRAM clock pins parked on clk_sram"
 
-clock_tree_synthesis -clk_nets clk_sram \
+# Ungated registers get a branch of their own beside the gated ones.
+# Hung on the main tree they sit one clock gate and its subtree earlier
+# than the gated registers (0.98 ns of skew at slow in the first tree),
+# and no buffering inside the main tree can delay them alone.
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+set free_pins {}
+foreach iterm [$root_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match *lgcp* [$master getName]] || ![$iterm isInputSignal]} continue
+    lappend free_pins $iterm
+}
+foreach iterm $free_pins {
+    $iterm disconnect
+    $iterm connect $free_net
+}
+puts "cts: [llength $free_pins] ungated register clock pins parked on clk_free"
+
+# Register tree
+clock_tree_synthesis -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -apply_ndr none -dont_use_dummy_load
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-
-# Port budgets count from the mean arrival once the tree is built
-set ::clock_tree_built 1
-read_constraints
-check_constrained 5_cts
-estimate_parasitics -placement
-
-set stream [open $reports/5_cts_summary.txt w]
-proc record {line} {
-    puts $line
-    puts $::stream $line
-}
-
-proc record_slack {label} {
-    set slow [sta::find_scene slow]
-    set fast [sta::find_scene fast]
-    record [format "cts %s: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" $label \
-        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
-}
-
-record_slack "before repair"
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 3 > $reports/5_cts_before_repair.rpt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 >> $reports/5_cts_before_repair.rpt
-
-# Setup at slow
-set area_start [cell_area]
-set count_start [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 10
-set area_setup [cell_area]
-set count_setup [llength [$block getInsts]]
-record [format "cts setup repair: %+d cells, %+.0f um2" \
-    [expr {$count_setup - $count_start}] [expr {$area_setup - $area_start}]]
-record_slack "after setup repair"
-
-# Hold at both corners at once. The margin stays small because the SDC
-# already carries 50 ps of hold uncertainty.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
-set hold_area 0.0
-set hold_count 0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr hold_count
-}
-
-set area_hold [cell_area]
-record [format "cts hold repair: %d cells, %.0f um2, %.2f%% of %.0f um2 of cells" \
-    $hold_count $hold_area [expr {100.0 * $hold_area / $area_hold}] $area_hold]
-record_slack "after hold repair"
-
-# Hold cells load the setup paths that share their drivers, so setup is
-# repaired once more. Buffer removal stays off, since it would take the hold
-# cells out again.
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 10
-
-# Legal rows
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-record_slack "after legalisation"
-
-# Tree latency and skew from the register arrivals
-lassign [::clock_arrival::measure clk] clock_name register_pins register_means
-foreach corner {slow fast} {
-    set times {}
-    dict for {pin corners} $register_pins {
-        lappend times [dict get $corners $corner]
-    }
-    set earliest [tcl::mathfunc::min {*}$times]
-    set latest [tcl::mathfunc::max {*}$times]
-    set mean [dict get $register_means $corner]
-    set offsets {}
-    foreach iterm $sram_pins {
-        set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
-        set latency [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
-        lappend offsets [expr {$mean - $latency}]
-    }
-    record [format "cts %s: register latency %.3f to %.3f ns, mean %.3f, skew %.3f ns; SRAM offset %.3f to %.3f ns" \
-        $corner [sta::time_sta_ui $earliest] [sta::time_sta_ui $latest] [sta::time_sta_ui $mean] \
-        [sta::time_sta_ui [expr {$latest - $earliest}]] \
-        [sta::time_sta_ui [tcl::mathfunc::min {*}$offsets]] [sta::time_sta_ui [tcl::mathfunc::max {*}$offsets]]]
-}
-close $stream
-write_db $results/5_cts.odb
-
-# Reports
-set report $reports/5_cts_timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 30 -fields {fanout cap slew} -digits 3 > $report
-report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
-set report $reports/5_cts_clock.rpt
-report_clock_skew -setup -digits 3 > $report
-report_clock_skew -hold -digits 3 >> $report
-report_clock_latency -digits 3 >> $report
-report_design_area
+write_db $results/5_1_cts_tree.odb

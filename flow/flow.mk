@@ -7,6 +7,7 @@ PYTHON ?= python3
 FLOW_RESULTS ?= $(BUILD)/$(FLOW_TOP)
 FLOW_REPORTS ?= $(FLOW_RESULTS)/reports
 FLOW_LOGS ?= $(FLOW_RESULTS)/logs
+STAMPS = $(FLOW_RESULTS)/stamps
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -44,6 +45,7 @@ export KIT_REF PLATFORM_DIR CLOCK_PERIOD SYNTH_PARAMETERS CORE_UTILISATION CORE_
 export SCAN_CHAINS_CLK SCAN_CHAINS_HCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export FLOW_SDC = constraints/func.sdc
+FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 STAGE = mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS) && start=$$(date +%s) &&
@@ -58,12 +60,12 @@ pdn: $(FLOW_RESULTS)/3_pdn.odb
 place: $(FLOW_RESULTS)/4_place.odb
 cts_trial: $(FLOW_RESULTS)/5_cts_trial.odb
 
-$(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
+$(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.sha
 	$(STAGE) RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl $(STAGE_END)
 	@sed -n '/Chip area/p;/cells$$/p' $(FLOW_REPORTS)/synth_stat.txt | head -2
 	@sed -n '/Chip area/p;/cells$$/p' $(FLOW_REPORTS)/synth_logic.txt | head -2 | sed 's/^/without buffers, ties and macros: /'
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/scan.py flow/floorplan.py $(FLOW_SDC)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(STAMPS)/floorplan.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/2_1_synth.log flow/floorplan.tcl \
 	&& SCAN_STEP=swap SCAN_IN=$(FLOW_RESULTS)/2_1_synth.odb SCAN_OUT=$(FLOW_RESULTS)/2_2_scan.odb \
 		$(PYTHON_STAGE) flow/scan.py $(FLOW_LOGS)/2_2_scan.log \
@@ -71,20 +73,20 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/common.tcl flow/
 		$(PYTHON_STAGE) flow/floorplan.py $(FLOW_LOGS)/2_3_floorplan.log $(STAGE_END)
 	@grep -E "^floorplan: (core|cells)" $(FLOW_LOGS)/2_3_floorplan.log
 
-$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/3_pdn.log flow/pdn.tcl $(STAGE_END)
 
-$(FLOW_RESULTS)/4_1_global.odb: $(FLOW_RESULTS)/3_pdn.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_global.odb: $(FLOW_RESULTS)/3_pdn.odb $(STAMPS)/place.sha
 	$(STAGE) PLACE_STEP=global $(OPENROAD) -log $(FLOW_LOGS)/4_1_global.log flow/place.tcl $(STAGE_END)
 
-$(FLOW_RESULTS)/4_2_scan.odb: $(FLOW_RESULTS)/4_1_global.odb flow/scan.py
+$(FLOW_RESULTS)/4_2_scan.odb: $(FLOW_RESULTS)/4_1_global.odb $(STAMPS)/place.sha
 	$(STAGE) SCAN_STEP=stitch SCAN_IN=$< SCAN_OUT=$@ $(PYTHON_STAGE) flow/scan.py $(FLOW_LOGS)/4_2_scan.log $(STAGE_END)
 
-$(FLOW_RESULTS)/4_place.odb: $(FLOW_RESULTS)/4_2_scan.odb flow/common.tcl flow/place.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_place.odb: $(FLOW_RESULTS)/4_2_scan.odb $(STAMPS)/place.sha
 	$(STAGE) PLACE_STEP=detail $(OPENROAD) -log $(FLOW_LOGS)/4_3_detail.log flow/place.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/4_place_summary.txt
 
-$(FLOW_RESULTS)/5_1_cts_registers.odb: $(FLOW_RESULTS)/4_place.odb flow/common.tcl flow/cts_trial.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/5_1_cts_registers.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/cts_trial.sha
 	$(STAGE) CTS_STEP=registers $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_registers.log flow/cts_trial.tcl $(STAGE_END)
 
 $(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
@@ -93,20 +95,22 @@ $(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
 
 # Clock tree with timing repair, and global routing
 CTS_HOLD_MARGIN ?= 0.05
-export CTS_HOLD_MARGIN
+CTS_SETUP_MARGIN ?= 0.15
+GROUTE_REPAIR ?= hold
+export CTS_HOLD_MARGIN CTS_SETUP_MARGIN GROUTE_REPAIR
 
 .PHONY: cts groute
 cts: $(FLOW_RESULTS)/5_cts.odb
 groute: $(FLOW_RESULTS)/6_groute.odb
 
-$(FLOW_RESULTS)/5_1_cts_tree.odb: $(FLOW_RESULTS)/4_place.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
-	$(STAGE) CTS_STEP=tree $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_tree.log flow/cts.tcl $(STAGE_END)
+$(FLOW_RESULTS)/5_1_cts_tree.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/cts_tree.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_tree.log flow/cts.tcl $(STAGE_END)
 
-$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_1_cts_tree.odb flow/common.tcl flow/cts.tcl $(FLOW_SDC)
-	$(STAGE) CTS_STEP=repair $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_repair.log flow/cts.tcl $(STAGE_END)
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_1_cts_tree.odb $(STAMPS)/cts_repair.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_repair.log flow/cts_repair.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/5_cts_summary.txt
 
-$(FLOW_RESULTS)/6_groute.odb: $(FLOW_RESULTS)/5_cts.odb flow/common.tcl flow/groute.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/6_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/groute.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_groute.log flow/groute.tcl $(STAGE_END)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/6_groute.log
 	@cat $(FLOW_REPORTS)/6_groute_summary.txt
@@ -139,3 +143,57 @@ early: $(FLOW_RESULTS)/4_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS)
+
+# Detailed routing, final database and GDS
+.PHONY: route repair final gds
+route: $(FLOW_RESULTS)/6_route.odb
+repair: $(FLOW_RESULTS)/6_repair.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_groute.odb $(STAMPS)/route.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_route.log flow/route.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/6_route_summary.txt
+
+# Parasitics for the repair: empty for the flow's own extraction, or a
+# folder with slow.spef and fast.spef from a sign-off run
+REPAIR_SPEF_DIR ?=
+export REPAIR_SPEF_DIR
+
+$(FLOW_RESULTS)/6_repair.odb: $(FLOW_RESULTS)/6_route.odb $(STAMPS)/repair.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_repair.log flow/repair_routed.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/6_repair_summary.txt
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_repair.odb $(STAMPS)/final.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl $(STAGE_END)
+	@cat $(FLOW_REPORTS)/6_final_summary.txt
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/gds.sha
+	$(STAGE) GDS_DEF=$(FLOW_RESULTS)/6_final.def GDS_OUT=$@ \
+		$$PYTHON_EXE flow/gds.py >$(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; } $(STAGE_END)
+
+# Stage inputs by content. A new checkout gives every file a new date, so a
+# stage depends on a hash of its scripts, inputs and settings, which changes
+# only when their content does.
+define stamp
+$$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl,$(CLOCK_PERIOD) $(SYNTH_PARAMETERS)))
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.py flow/floorplan.py,$(CORE_UTILISATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO)))
+$(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,))
+$(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.py,$(PLACE_DENSITY) $(SCAN_CHAINS_CLK) $(SCAN_CHAINS_HCLK) $(NUM_THREADS)))
+$(eval $(call stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE)))
+$(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(NUM_THREADS)))
+$(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
+$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(GROUTE_REPAIR) $(NUM_THREADS)))
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(NUM_THREADS)))
+$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR_SPEF_DIR) $(NUM_THREADS)))
+$(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))
+$(eval $(call stamp,gds,flow/gds.py,))
+
+.PHONY: FORCE
+FORCE:

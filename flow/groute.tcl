@@ -17,12 +17,28 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # The stage keeps a congested result, so that its overflow can be diagnosed.
 # Detailed routing must not start from it.
+pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/6_congestion.rpt
 
-# Antennas are left to the routing stage. On this global route
-# check_antennas alone had not finished after eight minutes, twice the time
-# of the route itself.
+# Slew, capacitance and hold on global-route parasitics. Setup is left to
+# the routed database, since global-route parasitics read several hundred
+# picoseconds pessimistic on the long paths here.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {"hold" in $::env(GROUTE_REPAIR)} {
+    repair_timing -hold -hold_margin 0.0 -max_buffer_percent 10
+}
+if {"setup" in $::env(GROUTE_REPAIR)} {
+    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 5
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+
+# Antenna repair on the global route, with diodes placed beside the gates
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing

@@ -191,17 +191,22 @@ module fmc_avg (
         end
     end
 
-    // Issue credit
-    logic [4:0] held_next;
+    // Issue credit. The words held next cycle are the FIFO's count and push,
+    // plus the output word when it stalls (a pop always leaves the output
+    // register full). pred_ready comes late from the port, so it only picks
+    // one of two compares.
+    logic [4:0] held_base;
+    logic       room_moving, room_stalled;
 
-    assign held_next = fifo_count + 5'(fifo_push) - 5'(fifo_pop)
-                     + 5'(fifo_pop || (pred_valid && !pred_ready));
+    assign held_base    = fifo_count + 5'(fifo_push);
+    assign room_moving  = held_base <= 5'(DEPTH + 1 - IN_FLIGHT);
+    assign room_stalled = held_base <= 5'(DEPTH - IN_FLIGHT);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pix_credit <= 1'b0;
         end else begin
-            pix_credit <= held_next <= 5'(DEPTH + 1 - IN_FLIGHT);
+            pix_credit <= (pred_valid && !pred_ready) ? room_stalled : room_moving;
         end
     end
 

@@ -1,0 +1,97 @@
+# Timing repair on the routed database, by incremental routing
+source flow/common.tcl
+
+read_db $results/6_route.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+# Parasitics of the routed wires: the sign-off extraction of each corner when
+# a folder of SPEF files is given, else the flow's own nominal extraction.
+if {$::env(REPAIR_SPEF_DIR) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(REPAIR_SPEF_DIR)/$corner.spef
+    }
+} else {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+proc record_slack {label} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set line [format "repair %s: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" $label \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+    puts $line
+    puts $::summary $line
+}
+set summary [open $reports/6_repair_summary.txt w]
+record_slack "before"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0
+    && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0.0
+    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0} {
+    puts $summary "repair: nothing to repair"
+    close $summary
+    write_db $results/6_repair.odb
+    exit
+}
+
+# Cells as they stand stay where they are. Only new and resized cells move
+# in legalisation, and only nets whose pins changed are routed again.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.0 -max_buffer_percent 2
+record_slack "after repair"
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/6_repair_congestion.rpt
+puts $summary [format "repair: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $touched]]
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/6_repair_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $reports/6_repair_antennas.txt]
+puts $summary "repair: $antenna_violations antenna violations"
+close $summary
+write_db $results/6_repair.odb
