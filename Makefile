@@ -85,7 +85,9 @@ xcheck-fault: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 	grep -q "XCHECK FAIL" $(BUILD)/xcheck/fault_run.log
 
 # Scan shift of the final netlist: every chain is flushed with a pattern
-# longer than itself (Verilator, cell models written from the Liberty)
+# longer than itself (Verilator, cell models written from the Liberty).
+# The netlist and database are no prerequisites, so that these targets never
+# start the flow; a missing file fails the check instead.
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_REPORT ?= $(FLOW_LOGS)/4_2_scan.log
 SCAN_DB ?= $(FLOW_RESULTS)/4_place.odb
@@ -94,23 +96,24 @@ SCAN_FAULT_CHAIN ?= 3
 SCAN_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: scan-netlist scanflush scanflush-fault
-scan-netlist: $(SCAN_DB) tb/scan/write_netlist.tcl
+scan-netlist:
 	mkdir -p $(SCAN_DIR)
-	SCAN_DB=$< SCAN_NETLIST_OUT=$(SCAN_DIR)/$(basename $(notdir $<)).v \
+	@test -f $(SCAN_DB) || { echo "scan netlist: $(SCAN_DB) is missing"; exit 1; }
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST_OUT=$(SCAN_DIR)/$(basename $(notdir $(SCAN_DB))).v \
 		openroad -no_init -exit tb/scan/write_netlist.tcl >$(SCAN_DIR)/write_netlist.log 2>&1 \
 		|| { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
-	@echo "netlist of $< in $(SCAN_DIR)/$(basename $(notdir $<)).v"
+	@echo "netlist of $(SCAN_DB) in $(SCAN_DIR)/$(basename $(notdir $(SCAN_DB))).v"
 
-scanflush: $(SCAN_NETLIST)
-	tb/scan/scan_flush.sh $< $(SCAN_DIR)/flush $(SCAN_REPORT)
+scanflush:
+	tb/scan/scan_flush.sh $(SCAN_NETLIST) $(SCAN_DIR)/flush $(SCAN_REPORT)
 
 # The flush must fail on a copy in which one flop of chain SCAN_FAULT_CHAIN
 # shifts from two places upstream, and must name that chain alone.
-scanflush-fault: $(SCAN_NETLIST)
+scanflush-fault:
 	mkdir -p $(SCAN_DIR)/fault
-	$(PYTHON) tb/scan/scan_chains.py --netlist $< --liberty $(SCAN_LIBERTY) --report "$(SCAN_REPORT)" \
+	$(PYTHON) tb/scan/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) --report "$(SCAN_REPORT)" \
 		--bench-file $(SCAN_DIR)/fault/good_chains.txt --listing $(SCAN_DIR)/fault/good_listing.txt >$(SCAN_DIR)/fault/good_trace.log
-	$(PYTHON) tb/scan/break_chain.py --netlist $< --listing $(SCAN_DIR)/fault/good_listing.txt \
+	$(PYTHON) tb/scan/break_chain.py --netlist $(SCAN_NETLIST) --listing $(SCAN_DIR)/fault/good_listing.txt \
 		--chain $(SCAN_FAULT_CHAIN) --out $(SCAN_DIR)/fault/netlist.v
 	! tb/scan/scan_flush.sh $(SCAN_DIR)/fault/netlist.v $(SCAN_DIR)/fault $(SCAN_REPORT) >$(SCAN_DIR)/fault/flush.log 2>&1
 	grep -E "^scan (trace|flush): chain [0-9]+, .*FAIL" $(SCAN_DIR)/fault/flush.log
