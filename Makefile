@@ -44,10 +44,16 @@ lint:
 
 include flow/flow.mk
 include flow/views.mk
+include flow/targets.mk
 
 # Sign-off groups that CI runs, and the early constraint check on the placed design
 ci:
 	bash .ci/checks.sh
+
+# Everything to GDS, the sign-off command in full and the project's own checks
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/sim
