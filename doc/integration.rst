@@ -133,10 +133,8 @@ is joined to ``VDD`` inside the block. The block's power pins are its
 TopMetal1 straps, which run north to south over the whole block.
 
 The chip must run TopMetal2 straps of both nets east to west across the whole
-block and connect them to the block's TopMetal1 straps at every crossing. The
-planned pitch is 100 um for each net. That figure is what the block's IR-drop
-run assumes for its feed points, and it will be confirmed or changed by that
-run.
+block and connect them to the block's TopMetal1 straps at every crossing.
+Where we assume those straps to lie is given with the hand-off views below.
 
 The static drop limit is 3% of the supply on each rail. This is the block's
 own share, counted from those feed points down to the cells and macros. The
@@ -173,24 +171,134 @@ Hand-off views
 --------------
 
 Every view is delivered twice, for the frozen block on the installed kit and
-for the ECO block on the updated kit. None of them has been built yet.
+for the ECO block on the updated kit. ``make views`` writes them from the
+final database (``build/avs_fmc/6_final.odb``) into ``build/avs_fmc/views/``
+and fails if any of them is missing or empty. The GDS is not one of them. It
+is written by ``make gds`` from the same database.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the full layout
-   * - LEF abstract
-     - outline, pins with layers, obstructions on Metal1 to TopMetal1
-   * - Liberty timing model
-     - one per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V
-       -40 C) and mode (``func``, ``shift``)
-   * - netlist
-     - Verilog of the routed block, scan chains included
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``, with its port
-       budgets
+     - how it is made
+     - corner
+   * - ``avs_fmc.lef``
+     - abstract with the outline, the signal pins on their layers and the
+       supply pins on the TopMetal1 straps. Metal1 to TopMetal1 are
+       obstructed over the whole outline.
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - none
+   * - ``avs_fmc.v``
+     - netlist of the routed block with its scan chains, without supply
+       connections and without fill and decap cells
+     - ``write_verilog``, leaving out every cell that has no signal pin
+     - none
+   * - ``avs_fmc_pg.v``
+     - the netlist with ``VDD`` and ``VSS`` connections, with no cell left out
+     - ``write_verilog -include_pwr_gnd``
+     - none
+   * - ``avs_fmc_typ.spef``
+     - parasitics of every routed signal net
+     - ``extract_parasitics`` with the platform's OpenRCX rules
+     - typ
+   * - ``avs_fmc_slow.spef``, ``avs_fmc_fast.spef``
+     - the typ parasitics with every capacitance scaled by 1.12 (slow) and
+       0.88 (fast)
+     - the capacitance unit of the typ SPEF rewritten from 1 PF
+     - slow, fast
+   * - ``avs_fmc_slow.lib``, ``avs_fmc_typ.lib``, ``avs_fmc_fast.lib``
+     - timing model of the ``func`` mode
+     - ``write_timing_model`` in one OpenROAD session per corner, from the
+       corner's Liberty and SPEF and ``constraints/func.sdc`` without
+       ``set_driving_cell``
+     - slow, typ, fast
+   * - ``avs_fmc_shift_slow.lib``, ``avs_fmc_shift_typ.lib``,
+       ``avs_fmc_shift_fast.lib``
+     - timing model of the ``shift`` mode
+     - as for ``func``, from ``constraints/shift.sdc``
+     - slow, typ, fast
+   * - ``avs_fmc.sdc``
+     - constraints of the ``func`` mode
+     - ``write_sdc`` after ``constraints/func.sdc`` is read on the database
+       with all three corners loaded and ``::clock_tree_built`` set to 1
+     - all three
+   * - ``avs_fmc_shift.sdc``
+     - constraints of the ``shift`` mode
+     - as for ``func``, from ``constraints/shift.sdc``
+     - all three
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal, capacitance x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal, capacitance x 0.88
+
+The platform's extraction rules hold the nominal model only, so the slow and
+fast SPEF are the nominal extraction with every capacitance, coupling
+included, scaled by 1.12 and 0.88. These factors are the mean ratio of
+capacitance between the kit's maximum and nominal OpenRCX rule sets, and
+between its minimum and nominal ones, over all entries of their tables.
+Resistance stays nominal at every corner, so the slow parasitics understate
+the resistance of a true worst-case extraction.
+
+Each timing model is written in a session that holds one corner alone. With
+several corners loaded, the fast model would take the slow clock-to-output
+delays and hide hold misses at the chip level. The models are written without
+the SDC's input driver, because ``write_timing_model`` counts the driver into
+every arc and the chip adds its own.
+
+The delivered SDC holds plain commands and numbers and sources nothing. The
+port budgets count from the mean clock arrival at the block's registers, so
+each is written with ``-reference_pin`` on the clock pin of the register
+nearest that mean, one register for ``clk`` and one for ``hclk``. Those pins
+are inside the block, so the SDC is read with the block's netlist
+(``avs_fmc.v``) and not with the timing model alone. Before a delivered SDC is
+accepted, a fresh OpenROAD session reads it on the same database without
+``::clock_tree_built``. That read must give no warning or error, leave no
+endpoint unconstrained and give the same setup and hold WNS and TNS at all
+three corners, within 1 ps, as the source SDC. ``make views-sdc-fault`` shows
+the check failing on three bad copies of ``avs_fmc.sdc``. In the first the
+reference pins name registers that do not exist, in the second the hold
+uncertainty names a clock that does not exist, and in the third ``clk`` runs
+at 8.0 ns.
+
+Power feed points
+~~~~~~~~~~~~~~~~~
+
+The chip's own strap positions are not known yet, so we assume them. The
+chip's TopMetal2 straps of each net are taken at a 100 um pitch, ``VDD`` at
+25 um + k x 100 um and ``VSS`` at 75 um + k x 100 um above the die's south
+edge (k = 0, 1, 2 and so on). ``flow/power_sources.py`` places a feed point
+wherever one of these straps crosses a TopMetal1 strap of the same net, and
+the block's static IR-drop analysis takes its sources from those points. If
+the chip's straps lie elsewhere, the feed points must be generated again and
+the analysis repeated. No IR-drop figure has been measured yet.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+The final database does not exist yet, so ``make views`` has been run only on
+a copy of the globally routed database (``6_groute.odb``). Extraction needs
+the detailed route, and on that database the layout step stops at its route
+check, after it has written the abstract and both netlists. We put the
+global-route parasitics (``estimate_parasitics -global_routing``) in place of
+``avs_fmc_typ.spef``, and every other view was made from them by the rules
+above. On that stand-in both SDCs read back cleanly with the same slack at
+every corner, all six models were written, ``make views-sdc-fault`` failed on
+all three bad copies, and ``make views`` failed on an emptied model. Extraction has
+not been run, so no timing figure is given here.
