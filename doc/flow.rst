@@ -50,8 +50,30 @@ Stages
    * - ``groute``
      - ``flow/groute.tcl``
      - ``6_groute.odb``
-     - global routing on Metal2 to TopMetal1, timing on global-route
-       parasitics
+     - pin access, global routing on Metal2 to TopMetal1, timing on
+       global-route parasitics
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``6_route.odb``
+     - fill, detailed routing, antenna rounds
+   * - ``repair``
+     - ``flow/repair_routed.tcl``
+     - ``6_repair.odb``
+     - setup and hold repair on extracted parasitics, with incremental
+       routing of the changed nets only
+   * - ``final``
+     - ``flow/final.tcl``
+     - ``6_final.odb``
+     - final database, DEF and netlist, timing on the flow's nominal
+       extraction
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``6_final.gds``
+     - KLayout stream of the DEF with the kit's cell and SRAM layouts
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - hand-off views (see the integration notes)
    * - ``floorcheck``
      - ``flow/check_floorplan.py``
      - (reads 2 and 4)
@@ -60,6 +82,10 @@ Stages
      - ``signoff run --early``
      - (reads 4)
      - the SDC held to the specification's limits
+
+A stage depends on a hash of its scripts, the SDC and its settings
+(``build/avs_fmc/stamps/``), not on file dates, so a fresh checkout over an
+old build folder reruns only the stages whose inputs changed.
 
 A stage fails, and make stops, on an SDC object query that matches nothing,
 on an unconstrained endpoint or unclocked register (``check_timing`` after
@@ -124,6 +150,10 @@ Settings by stage
      - ``CTS_HOLD_MARGIN``
      - 0.05 ns
      - on top of the SDC's 50 ps of hold uncertainty
+   * - cts
+     - ``CTS_SETUP_MARGIN``
+     - 0.15 ns
+     - global-route parasitics read worse than the placement estimate
    * - groute
      - layer adjustment
      - 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 to TopMetal1
@@ -409,14 +439,25 @@ Clock tree and global routing
 -----------------------------
 
 ``make cts`` builds the tree in two sessions, because the tree builder
-accepts one run a session. The first parks the SRAM clock pins on
-``clk_sram`` and builds the register tree (``5_1_cts_tree.odb``). The second
-drives ``clk_sram`` from its own ``sg13g2_buf_16`` at the ``clk`` pin and
-builds the small branch over the eight macros, as in the trial. It then sets
-``::clock_tree_built`` and reads the SDC again, so that the port budgets count
-from the mean register arrival, and repairs in this order:
+accepts one run a session. ``flow/cts.tcl`` parks the SRAM clock pins on
+``clk_sram`` and the clock pins of the 1,843 ungated ``clk`` registers on
+``clk_free``, and builds the register tree over the 154 clock gates
+(``5_1_cts_tree.odb``). ``flow/cts_repair.tcl`` drives each parked net from
+its own ``sg13g2_buf_16`` at the ``clk`` pin and builds both branches.
 
-#. setup with both corners loaded,
+The ungated registers have a branch of their own because, hung on the main
+tree, they sat one gate and one subtree earlier than the gated ones (0.98 ns
+of skew at slow), and nothing inside the main tree can delay them alone. After
+the branches are built, every branch (each gate's output and ``clk_free``) is
+measured, and one whose mean arrival at slow lies more than 60 ps before the
+gated registers' mean gets a buffer at its head, one per round, until none
+is early. The record *Clock branches balanced* has the figures.
+
+The stage then sets ``::clock_tree_built`` and reads the SDC again, so that
+the port budgets count from the mean register arrival, and repairs in this
+order:
+
+#. setup with both corners loaded and ``CTS_SETUP_MARGIN``,
 #. hold at both corners at once, with ``CTS_HOLD_MARGIN``,
 #. setup once more without buffer removal, because the hold cells load the
    drivers of some setup paths and buffer removal would take them out again,
@@ -430,15 +471,66 @@ skew there is the spread of the register arrivals that
 use. ``report_clock_skew`` in ``5_cts_clock.rpt`` reads higher, because it
 also counts the early SRAM branch.
 
-``make groute`` routes the clock-tree database globally on Metal2 to
-TopMetal1 with the layer adjustments above and prints the tool's final
-congestion table, one row a layer. The stage keeps a result with overflow
-(``-allow_congestion``), so that the congestion can be looked at, but detailed
-routing must never start from such a database. Antennas are left to the
-routing stage, because ``check_antennas`` alone had not finished after
-twice the time of the global route itself. Timing is then
-reported on global-route parasitics without repair, and the route guides are
-written beside the database (``6_groute.guide``).
+``make groute`` runs pin access and routes the clock-tree database globally
+on Metal2 to TopMetal1 with the layer adjustments above, and prints the
+tool's final congestion table, one row a layer. The stage keeps a result with
+overflow (``-allow_congestion``), so that the congestion can be looked at,
+but detailed routing must never start from such a database. Nothing is
+repaired on global-route parasitics: ``repair_design`` there had made no
+progress after ten minutes, and ``check_antennas`` had not finished after
+thirteen. Timing is reported on global-route parasitics, and the route
+guides are written beside the database (``6_groute.guide``).
+
+Routing and the final database
+------------------------------
+
+``make route`` places the fill (``sg13g2_fill_2`` and ``sg13g2_fill_1``, no
+decap) before detailed routing, so that the router sees the final rows, and
+then routes on Metal2 to TopMetal1. Up to three antenna rounds follow, each
+taking the fill out, placing ``sg13g2_antennanp`` diodes, putting the fill
+back and routing again. ``reports/6_route_summary.txt`` gives the router's
+violations and the antennas left.
+
+``make repair`` extracts the routed block (the platform's rules, or the
+sign-off run's slow and fast SPEF when ``REPAIR_SPEF_DIR`` names them) and
+stops there when setup and hold are met. Otherwise it repairs setup and then
+hold, legalises with every unchanged cell locked, destroys the wires of
+every net with a new or resized cell on it, and routes those again
+incrementally.
+
+``make final`` writes ``6_final.odb``, the DEF and the netlist before
+extraction, since extraction drops the router's patches, and then reports
+timing on the nominal extraction. ``make gds`` streams the DEF in KLayout
+with the kit's layer map and every LEF by absolute path, replaces each cell
+by its layout from the kit's cell and SRAM GDS, and fails on a placed cell
+without layout or an orphan cell.
+
+Sign-off and the project's own checks
+-------------------------------------
+
+``make signoff`` (``flow/signoff.sh``) builds everything to GDS and the
+hand-off views, runs ``signoff run signoff/avs_fmc.toml`` in full, and then
+the project's own checks, each of which was seen to fail once on a broken
+copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail with
+   * - ``scanflush``
+     - every chain of the final netlist shifts a pattern longer than itself
+       and gives it back after exactly its length (``tb/scan/``)
+     - ``scanflush-fault``: one flop of chain 3 skipped
+   * - ``xcheck``
+     - no control output is unknown after reset, four-state, in Icarus
+     - ``xcheck-fault``: ``pred_valid`` without its reset
+   * - ``targets``
+     - starting utilisation and outline, cell count against the 31,000
+       estimate, hold cells under 8% of cell area, pin sides and layers
+       (``flow/check_targets.py``)
+     - ``targets-fault``: ``pred_valid`` moved to the west edge
 
 Floorplan check
 ---------------

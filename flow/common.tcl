@@ -55,8 +55,16 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 
+# The flow leaves scan_en free, which the functional SDC holds at 0. Repair
+# then buffers its 10,000 loads, as it skips a constant net, and hold repair
+# sees the scan paths into SCD, which only the shift mode times otherwise.
+# scan_en is static while the clocks run, so it gets a setup bound of one
+# cycle and no hold check.
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk 0.0 [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 proc set_layers {} {

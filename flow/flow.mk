@@ -96,8 +96,8 @@ $(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
 # Clock tree with timing repair, and global routing
 CTS_HOLD_MARGIN ?= 0.05
 CTS_SETUP_MARGIN ?= 0.15
-GROUTE_REPAIR ?= hold
-export CTS_HOLD_MARGIN CTS_SETUP_MARGIN GROUTE_REPAIR
+
+export CTS_HOLD_MARGIN CTS_SETUP_MARGIN
 
 .PHONY: cts groute
 cts: $(FLOW_RESULTS)/5_cts.odb
@@ -189,7 +189,7 @@ $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.py,$(PLACE_DEN
 $(eval $(call stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE)))
 $(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(NUM_THREADS)))
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
-$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(GROUTE_REPAIR) $(NUM_THREADS)))
+$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(NUM_THREADS)))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(NUM_THREADS)))
 $(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR_SPEF_DIR) $(NUM_THREADS)))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))

@@ -21,24 +21,10 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/6_congestion.rpt
 
-# Slew, capacitance and hold on global-route parasitics. Setup is left to
-# the routed database, since global-route parasitics read several hundred
-# picoseconds pessimistic on the long paths here.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-if {"hold" in $::env(GROUTE_REPAIR)} {
-    repair_timing -hold -hold_margin 0.0 -max_buffer_percent 10
-}
-if {"setup" in $::env(GROUTE_REPAIR)} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 5
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
-
-# Antenna repair on the global route, with diodes placed beside the gates
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+# No repair here. With global-route parasitics, repair_design alone had made
+# no progress on 69,111 nets after ten minutes, and check_antennas had not
+# finished after thirteen. Antennas and hold are repaired on the routed
+# database instead.
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing

@@ -89,8 +89,7 @@ puts $summary [format "repair: %d cells new or resized, %d nets routed again" [l
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/6_repair_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_repair_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $reports/6_repair_antennas.txt]
 puts $summary "repair: $antenna_violations antenna violations"
 close $summary

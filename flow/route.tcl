@@ -7,9 +7,8 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# The routing layers come from set_routing_layers in set_layers
+set route_args [list -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
 # Fill goes in before routing, so that the router sees the final rows.
 # Decap cells are left out of the fill.
