@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 
+# The routing blockages over the SRAMs served the router only
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 # Written before extraction, which drops the router's patches
 write_db $results/6_final.odb
 write_def $results/6_final.def
