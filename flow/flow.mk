@@ -155,10 +155,18 @@ $(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_groute.odb $(STAMPS)/route.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_route.log flow/route.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/6_route_summary.txt
 
+# Blockages over the SRAMs for the routers (0 or 1), the detailed router's
+# limit of optimisation rounds, and the antenna rounds after it
+GROUTE_MACRO_BLOCKAGE ?= 0
+ROUTE_ITERATIONS ?= 64
+ROUTE_ANTENNA_ROUNDS ?= 3
+export GROUTE_MACRO_BLOCKAGE ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
+
 # Parasitics for the repair: empty for the flow's own extraction, or a
 # folder with slow.spef and fast.spef from a sign-off run
 REPAIR_SPEF_DIR ?=
-export REPAIR_SPEF_DIR
+REPAIR_ROUTE_ITERATIONS ?= 8
+export REPAIR_SPEF_DIR REPAIR_ROUTE_ITERATIONS
 
 $(FLOW_RESULTS)/6_repair.odb: $(FLOW_RESULTS)/6_route.odb $(STAMPS)/repair.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_repair.log flow/repair_routed.tcl $(STAGE_END)
@@ -189,9 +197,9 @@ $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.py,$(PLACE_DEN
 $(eval $(call stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE)))
 $(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(NUM_THREADS)))
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
-$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(NUM_THREADS)))
-$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(NUM_THREADS)))
-$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR_SPEF_DIR) $(NUM_THREADS)))
+$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(GROUTE_MACRO_BLOCKAGE) $(NUM_THREADS)))
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
+$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(NUM_THREADS)))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call stamp,gds,flow/gds.py,))
 

@@ -10,26 +10,28 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_si
 check_constrained 6_groute
 
 # Routing blockages on Metal2 to Metal4 over every SRAM, all but a 2 um
-# strip along its pin edge. The macros' own obstructions leave gaps between
-# their upright Metal4 supply pins, and the detailed router left 32 shorts
-# and spacing faults there where signals crossed the averager store. Signals
-# now cross the macros on Metal5 and TopMetal1. final.tcl removes the
-# blockages again.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set strip [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set bottom [$box yMin]
-    set top [$box yMax]
-    if {[$inst getOrient] eq "MX"} {
-        set top [expr {$top - $strip}]
-    } else {
-        set bottom [expr {$bottom + $strip}]
-    }
-    foreach layer {Metal2 Metal3 Metal4} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+# strip along its pin edge, when GROUTE_MACRO_BLOCKAGE is 1. The macros' own
+# obstructions leave gaps between their upright Metal4 supply pins, and the
+# detailed router left shorts there over the averager store. With the
+# blockages the router's later rounds took over 15 minutes each around the
+# store's pins, so they are off by default. final.tcl removes them again.
+if {$::env(GROUTE_MACRO_BLOCKAGE)} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set strip [expr {2 * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        if {[$inst getOrient] eq "MX"} {
+            set top [expr {$top - $strip}]
+        } else {
+            set bottom [expr {$bottom + $strip}]
+        }
+        foreach layer {Metal2 Metal3 Metal4} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+        }
     }
 }
 

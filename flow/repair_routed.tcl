@@ -89,7 +89,9 @@ puts $summary [format "repair: %d cells new or resized, %d nets routed again" [l
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $reports/6_repair_drc.rpt -verbose 1
+# The router's later rounds stall on the congested crossing over the
+# averager store, so the repair's routing is bounded.
+detailed_route -output_drc $reports/6_repair_drc.rpt -verbose 1 -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS)
 set antenna_violations [check_antennas -report_file $reports/6_repair_antennas.txt]
 puts $summary "repair: $antenna_violations antenna violations"
 close $summary

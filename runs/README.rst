@@ -5,8 +5,8 @@ One row for each run that reached a stage of the flow or decided something.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derate and the
 specification's uncertainty, from placement parasitics with ideal clocks
 unless the stage says otherwise; hold is at the fast corner. Area is the
-standard-cell area after the stage, without macros. Global routing has run
-once; detailed routing has not, so there are no DRC counts yet.
+standard-cell area after the stage, without macros. DRC is the detailed
+router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,46 @@ once; detailed routing has not, so there are no DRC counts yet.
      - not run
      - 69,840, 1,333,949, hold cells 3.97%
      - *Clock tree and global route of place-4*
+   * - cts-2
+     - e9b0176 (RTL and flow; the place-4 netlist placed again)
+     - clock tree with balanced branches and repair
+     - -0.202 (propagated clocks, after legalisation)
+     - -0.2
+     - +0.036 fast, +0.177 slow
+     - not run
+     - not run
+     - hold cells 2.24% of 1,311,726
+     - *Clock branches balanced*
+   * - place-5
+     - 5c2af7d
+     - placement
+     - +0.488
+     - 0.0
+     - -0.273
+     - not run
+     - not run
+     - 64,557, 1,133,857
+     - *Routing of the balanced tree*
+   * - cts-3
+     - 5c2af7d
+     - clock tree with balanced branches and repair
+     - +0.120 (propagated clocks)
+     - 0.0
+     - +0.029 fast, +0.162 slow
+     - not run
+     - not run
+     - hold cells 1.98% of 1,323,086
+     - *Routing of the balanced tree*
+   * - route-1
+     - 5c2af7d
+     - global route, detailed route (stopped)
+     - -0.532 (global route)
+     - -16.4 (global route)
+     - -0.146 fast, -0.141 slow (global route)
+     - 0
+     - 32, not converging (stopped after about 15 rounds)
+     - 
+     - *Routing of the balanced tree*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
