@@ -156,17 +156,21 @@ $(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_groute.odb $(STAMPS)/route.sha
 	@cat $(FLOW_REPORTS)/6_route_summary.txt
 
 # Blockages over the SRAMs for the routers (0 or 1), the detailed router's
-# limit of optimisation rounds, and the antenna rounds after it
+# limit of optimisation rounds, and the antenna rounds after it. The first
+# full pass stops the router after six rounds and repairs no antenna, so
+# that every class of violation reaches sign-off within a working session.
 GROUTE_MACRO_BLOCKAGE ?= 0
-ROUTE_ITERATIONS ?= 64
-ROUTE_ANTENNA_ROUNDS ?= 3
+ROUTE_ITERATIONS ?= 6
+ROUTE_ANTENNA_ROUNDS ?= 0
 export GROUTE_MACRO_BLOCKAGE ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
 
-# Parasitics for the repair: empty for the flow's own extraction, or a
-# folder with slow.spef and fast.spef from a sign-off run
+# The repair on the routed database runs (1) or is left out (0).
+# REPAIR_SPEF_DIR may name a sign-off run's parasitics folder, whose
+# slow*.spef and fast*.spef are then used instead of the flow's extraction.
 REPAIR_SPEF_DIR ?=
 REPAIR_ROUTE_ITERATIONS ?= 8
-export REPAIR_SPEF_DIR REPAIR_ROUTE_ITERATIONS
+REPAIR ?= 1
+export REPAIR_SPEF_DIR REPAIR_ROUTE_ITERATIONS REPAIR
 
 $(FLOW_RESULTS)/6_repair.odb: $(FLOW_RESULTS)/6_route.odb $(STAMPS)/repair.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_repair.log flow/repair_routed.tcl $(STAGE_END)
@@ -199,7 +203,7 @@ $(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(C
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
 $(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(GROUTE_MACRO_BLOCKAGE) $(NUM_THREADS)))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
-$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(NUM_THREADS)))
+$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR) $(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(NUM_THREADS)))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call stamp,gds,flow/gds.py,))
 

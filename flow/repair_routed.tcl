@@ -8,15 +8,36 @@ read_constraints
 set_layers
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
+if {!$::env(REPAIR)} {
+    set stream [open $reports/6_repair_summary.txt w]
+    puts $stream "repair: not run (REPAIR 0)"
+    close $stream
+    write_db $results/6_repair.odb
+    exit
+}
+
 # Parasitics of the routed wires: the sign-off extraction of each corner when
 # a folder of SPEF files is given, else the flow's own nominal extraction.
+# extract_parasitics drops the router's patches from the database it runs
+# on (19,000 minimum-area faults in the first routed database), so it runs
+# in a session of its own.
 if {$::env(REPAIR_SPEF_DIR) ne ""} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(REPAIR_SPEF_DIR)/$corner.spef
+        read_spef -corner $corner [lindex [glob $::env(REPAIR_SPEF_DIR)/${corner}*.spef] 0]
     }
 } else {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set extraction $results/6_repair_extract.tcl
+    set stream [open $extraction w]
+    puts $stream "source flow/common.tcl"
+    puts $stream "read_db $results/6_route.odb"
+    puts $stream "define_process_corner -ext_model_index 0 nominal"
+    puts $stream "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+    puts $stream "write_spef $results/6_repair_nominal.spef"
+    close $stream
+    exec openroad -no_init -exit -threads $::env(NUM_THREADS) $extraction >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/6_repair_nominal.spef
+    }
 }
 
 proc record_slack {label} {
@@ -50,6 +71,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 2
 record_slack "after repair"

@@ -115,6 +115,70 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped at the floorplan and stitched after global placement"
 
+# Crossings between clk and hclk, all inside the register crossing, and the
+# reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.rd_req", "u_crossing.ahb_clear_q", "u_crossing.core_clear_q", "u_crossing.read_bin[3]", "u_crossing.read_gray", "u_crossing.write_gray", "u_desc_regs.irq_level", "u_desc_regs.rd_ack"]
+reason = "two-stage synchronisers: the read request and acknowledge toggles, each side's clear, the FIFO's Gray pointers (read_bin[3] is the pointer's top bit, which synthesis shares with its Gray code) and the interrupt level"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_crossing.u_ahb_rst_catch.sync_q"]
+reason = "the AHB reset is caught on clk by a two-stage chain that it sets asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_q"]
+reason = "the core reset is asserted asynchronously and released through the two-stage core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_q[1]"]
+reason = "the synchronised core reset is caught on hclk by a two-stage chain that it sets asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.data_addr"]
+to = ["u_desc_regs.rd_data"]
+reason = "the read address is held while the read request toggle crosses, and the core side loads rd_data only after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_regs.rd_data"]
+to = ["u_ahb_regs.ahb_hrdata"]
+reason = "read data is held while the acknowledge toggle crosses back, and the AHB side loads hrdata only after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.g_entry[*].data_q"]
+reason = "FIFO words are written before the write pointer's Gray code crosses and read only after it"
+
+# Outputs that the interface fixes: every read is one 16-byte INCR burst of
+# two 8-byte beats with fixed cache and protection attributes.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "fixed by the interface: 16-byte aligned INCR bursts of two 8-byte beats, cache 4'b0011, protection fixed"
+
+# Inputs that the block does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every word access alike, so burst type, protection and SEQ against NONSEQ are not used, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register in the map has bits 31:30"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is two beats, and the miss registers count the beats of each ID"
+
 [power]
 mode = "func"
 workload = "test=workload"
