@@ -167,11 +167,17 @@ Constraints
 -----------
 
 There is one SDC for each mode. ``constraints/func.sdc`` is read by the flow,
-``constraints/shift.sdc`` only by sign-off. Both are ordered by clock and
-then by interface. Port budgets count from the mean clock arrival at the
-registers, through ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``, so
-after the clock tree the flow sets ``::clock_tree_built`` to 1 and reads the
-SDC again.
+``constraints/shift.sdc`` by sign-off and by the shift-mode timing views.
+Both are ordered by clock and then by interface. Port budgets count from the
+mean clock arrival at the registers, through ``at_mean_arrival`` of the
+sign-off tool's ``sdc.tcl``, so after the clock tree the flow sets
+``::clock_tree_built`` to 1 and reads the SDC again.
+
+The flow's stages release the case analysis on ``scan_en`` after reading
+``func.sdc`` (``read_constraints`` in ``flow/common.tcl``) and give it a setup
+bound of one ``clk`` cycle and no hold check. Repair then buffers its 10,322
+loads, which it skips on a constant net, and hold repair sees the scan paths
+into ``SCD``, which only the shift mode times otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +570,10 @@ straps stopped the power grid stage (``check_power_grid`` on ``VSS``), and a
 placed database with tag 1 moved onto tag 0 stopped the placement stage.
 
 The stages first ran end to end on a trial netlist with the block's ports,
-its eight macros and about 34,000 cells, before the RTL was complete. They
-have since run through placement and the register tree of the clock-tree
-trial on the RTL at ``LANES`` 6. The run record in ``runs/`` will carry its
-figures. The clock tree with repair and the global route have run once on
-the RTL of place-4, and their record is in ``runs/``. Detailed routing,
-extraction, hold repair in the shift mode and the power grid's drop are not
-part of these stages yet.
+its eight macros and about 34,000 cells, before the RTL was complete. On the
+RTL at ``LANES`` 6 they have run through detailed routing, the repair on the
+routed database, the final database and the GDS, and ``signoff`` has judged
+the result. The records *Clock branches balanced* and *Routing of the
+balanced tree* in ``runs/`` hold the figures and what is still open. The
+detailed router was held to six rounds and no antenna round ran in that
+pass, so router and antenna violations remain.

@@ -7,9 +7,9 @@ predictions to reconstruction on its east edge, reads the frame store through
 the memory fabric on its north edge and is programmed over AHB-Lite on its
 south edge. This page lists what the chip has to provide and what it gets.
 The behaviour at the ports is specified in *Korat-MC interface*, and the
-reasons for the figures below are in *Korat-MC specification*. This is a first
-cut, written before the block has been placed, so every physical figure here
-is planned rather than measured.
+reasons for the figures below are in *Korat-MC specification*. The block has been routed once and judged
+by sign-off, which is not passed yet. Figures here are planned unless they
+name the run that measured them.
 
 Clocks
 ------

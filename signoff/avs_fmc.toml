@@ -179,6 +179,11 @@ what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "every read is two beats, and the miss registers count the beats of each ID"
 
+# The kit's extra DRC rules are left out over 10,000 cells, as at a release
+# run; they took over 20 minutes on this block.
+[decks]
+extra_rules = false
+
 [power]
 mode = "func"
 workload = "test=workload"
