@@ -9,39 +9,46 @@ eighth-sample), averages bidirectional predictions and sends eight samples a
 beat to reconstruction. One instance serves two 1080i streams. It is built on
 IHP SG13G2 at 118 MHz with eight SRAM macros.
 
-![Placed design: macros dark grey, standard cells coloured by unit](runs/layout.png)
+![Routed design: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the placed database of run place-4 (commit d8b2a92). Flip-flops
-are coloured by unit: cache orange, interpolator teal, shifter light green,
-fetch planner yellow, averager blue-violet, vector unit pink, list builder
-brown, command input blue, descriptor registers purple, AHB side red-brown.
-Combinational and repair cells, which flat synthesis names by number, are
-grey.
+The picture is the final database of run route-3 (commit 4ebaa17's flow on
+the RTL of e9b0176), routed and not yet repaired. Flip-flops are coloured by
+unit: cache orange, interpolator teal, shifter light green, fetch planner
+yellow, averager blue-violet, vector unit pink, list builder brown, command
+input blue, descriptor registers purple, AHB side red-brown. Combinational,
+repair and clock cells, which flat synthesis names by number, are grey.
 
 The specification is in `doc/` (start at `doc/index.rst`); the ports,
 registers and formats are in the interface page.
 
 ## Targets and measured results
 
-Nothing is signed off yet: the design has been taken through placement, the
-clock tree and global routing, not through detailed routing. Figures name the
+Nothing is signed off yet. The block has been taken to GDS once and judged by
+`signoff` in full (run route-3, sign-off folder `build/signoff/avs_fmc`); the
+verdict is SIGNOFF FAIL, and every miss is listed in `signoff/pending` with
+its figure. The RTL is frozen as of this pass (see below). Figures name the
 commit and the run; the runs are listed in `runs/README.rst`.
 
 | target | required | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | +0.341 ns after placement (ideal clocks); -0.478 ns after the tree and repair; -0.824 ns, TNS -84.9 ns on global-route parasitics | d8b2a92, place-4, cts and groute | open: the tree's 0.98 ns of skew between gated and free branches |
-| hold, fast and slow corners | >= 0 | +0.161 ns at slow and +0.031 ns at fast after the tree and repair; -0.199 and -0.161 ns on global-route parasitics | d8b2a92, cts and groute of build/route | open: not routed |
-| AHB clock, scan shift | 10 ns, 40 ns | in the SDC of each mode; constraints pass `signoff --early` | 8c382d8, CI early check | timed at placement only in `func` |
-| uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival | 8c382d8, CI early check (sdc 21 of 21) | open until the routed run |
-| sustained throughput | at most 280 cycles a macroblock | 251 | d8b2a92, `+test=workload` | met in simulation |
-| bidirectional hit throughput | at most 230 cycles | 229 | d8b2a92, `+test=hit` | met in simulation, one cycle to spare |
-| hit latency, vector latency | at most 4 and 6 cycles | 4 and 6, held by RTL assertions in every run | d8b2a92, bench | met in simulation |
-| size | about 31,000 cells | 49,098 cells without buffers, ties and macros, 856,430 um2 (`LANES` 6, the smallest allowed) | d8b2a92, place-4 synthesis | over the estimate, see below |
-| outline | 1.5:1, 56% starting utilisation | core 2263.68 x 1512.00 um, 55.91% | d8b2a92, place-4 floorplan | not frozen yet |
-| layers, congestion | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1 with no overflow on any layer (Metal2 57%, Metal3 51%) | d8b2a92, groute | detailed routing not run |
-| hold cells | under 8% of cell area (plan: 3% frozen, 6% after the kit update) | 3.97% after the tree's repair, all of them delay cells that the kit update bans | d8b2a92, cts | over the plan's 3%, from the tree's skew |
-| static IR drop | 3% per rail | not run | | open |
-| sign-off (`signoff`) | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 26 of 30 and 14 of 20, both exactly at the bar); the early check passes; the layout checks have not run | 8c382d8, CI checks | open: no layout to judge yet |
+| core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | met at every mode and corner on extracted parasitics; -0.532 ns on global-route parasitics | 4ebaa17, route-3, sign-off | met |
+| hold, every corner | >= 0 | -0.339 ns at slow, -0.081 ns at fast, 144 endpoints, all scan paths into `SCD` | 4ebaa17, route-3, sign-off | open: the routed repair ran after this sign-off, see below |
+| AHB clock, scan shift | 10 ns, 40 ns | timed in both modes; setup met | 4ebaa17, route-3, sign-off | hold as above |
+| uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival (sign-off `sdc` 21 of 21) | 4ebaa17, route-3, sign-off | met |
+| sustained throughput | at most 280 cycles a macroblock | 251 | e9b0176, `+test=workload` | met in simulation |
+| bidirectional hit throughput | at most 230 cycles | 229 | e9b0176, `+test=hit` | met in simulation, one cycle to spare |
+| hit latency, vector latency | at most 4 and 6 cycles | 4 and 6, held by RTL assertions in every run | e9b0176, bench | met in simulation |
+| size | about 31,000 cells | 48,963 cells without buffers, ties and macros, 855,650 um2 (`LANES` 6, the smallest allowed) | e9b0176, synthesis of route-3 | over the estimate, see below |
+| outline | 1.5:1, 56% starting utilisation | core 2263.20 x 1512.00 um, die 2285.88 x 1534.68 um (3,508,094 um2), 55.90% | e9b0176, floorplan of route-3 (`make targets`) | frozen |
+| layers | Metal1 to TopMetal1 | nothing above TopMetal1; global route without overflow | 4ebaa17, route-3 | met |
+| routing, DRC, LVS | clean | router: 40 violations, all but one group over the averager store; sign-off routing also found 19,414 minimum-area faults from a flow fault since mended; LVS: 2 shorts from those violations, otherwise clean | 4ebaa17, route-3, sign-off | open |
+| antennas | none | 115 nets over the ratio (no antenna round ran) | 4ebaa17, route-3, sign-off | open |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 28 pins over slew (SRAM data inputs), 9 over capacitance (SRAM outputs), 2 clock buffers with fanout 16 | 4ebaa17, route-3, sign-off | open |
+| hold cells | under 8% of cell area (plan: 3% frozen, 6% after the kit update) | 1.98% (1,601 cells) | 4ebaa17, route-3 (`make targets`) | met |
+| static IR drop | 3% per rail | within the limit at the chip's 450 feed points a net | 4ebaa17, route-3, sign-off `ir` | met |
+| power | reported | sign-off `power` passes on the workload's activity | 4ebaa17, route-3, sign-off | reported |
+| scan | 8 chains flushed | 8 of 8 chains pass on the final netlist (1,414 to 1,415 flops on `clk`, 411 on `hclk`) | 4ebaa17, route-3, `make scanflush` | met |
+| sign-off (`signoff`) | SIGNOFF PASS | SIGNOFF FAIL; the failing checks are in `signoff/pending` | 4ebaa17, route-3 | open |
 | kit update (ECO) | passes with the same limits | not started | | open |
 
 Mutant survivors that no test reaches yet, with the reasons, are in
@@ -55,6 +62,26 @@ lanes), the shifter, the cache probe with its 32-entry lookup queue, the
 averager with its output FIFO and the descriptor sets. The workload and hit
 figures are from the Verilator bench with the plan's memory model (20 cycles
 to the first beat), not from silicon.
+
+### RTL freeze
+
+The RTL is frozen at e9b0176, with `LANES` 6. For its netlist, 1.5:1 and 56%
+starting utilisation give a core of 2263.20 x 1512.00 um and a die of
+2285.88 x 1534.68 um (3,508,094 um2, three rows of margin on each side for
+the pins); the floorplan measures 55.90% (`make targets`). From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+### What is open
+
+The router's violations sit over the averager store, whose pin edge faces
+the averager's logic and the prediction pins at the middle of the east edge,
+where every net that crosses the east half has only TopMetal1 to run north to
+south over the macro (record *Routing of the balanced tree*). The next
+floorplan gives that pin edge room or moves the store out of the crossing.
+The hold misses are scan paths after routing; the repair on the routed
+database is the stage that fixes them. The SRAM data pins' slew and output
+capacitance need buffering near the macros after routing, and two clock
+buffers below interpolator column gates drive 16 registers each.
 
 ## Building
 
@@ -76,8 +103,12 @@ The test command, which CI runs through `.ci/run`, is `make ci`.
 | `make place` | synthesis, floorplan, power grid and placement into `build/avs_fmc/` |
 | `make cts_trial` | the clock-tree trial on the placed database |
 | `make cts groute` | the clock tree with setup and hold repair, then global routing |
+| `make route repair final gds` | detailed routing, repair on the routed database, final database, GDS |
+| `make views` | hand-off views: LEF, netlists, SPEF and Liberty at three corners, SDC of both modes |
+| `make signoff` | everything to GDS and the views, `signoff run signoff/avs_fmc.toml`, then the scan flush, the four-state check and the targets that sign-off does not measure |
+| `make scanflush`, `make targets` | the scan flush of the final netlist; the targets that sign-off does not measure |
 | `make model` | the Murphi models of the cache (outside CI) |
-| `make picture` | `runs/layout.png` from the placed database |
+| `make picture PICTURE_DB=...` | `runs/layout.png` from a database |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
