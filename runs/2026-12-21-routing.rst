@@ -86,3 +86,61 @@ every net that crosses the east half between the north-east and south-east
 ways meet there, and over the macro only TopMetal1 runs north to south. The
 next floorplan gives the store's pin edge more room or moves the store out
 of the crossing.
+Third route and sign-off
+------------------------
+
+The third route (``make route`` at 4ebaa17's settings) fell to 40 violations
+in six rounds and stopped there, as set::
+
+    [INFO DRT-0199]   Number of violations = 15078.
+    [INFO DRT-0199]   Number of violations = 3040.
+    [INFO DRT-0199]   Number of violations = 2625.
+    [INFO DRT-0199]   Number of violations = 128.
+    [INFO DRT-0199]   Number of violations = 90.
+    [INFO DRT-0199]   Number of violations = 40.
+    route: 40 router violations, 116 antenna violations after 0 antenna rounds
+
+``make final gds`` then wrote the final database and the GDS (270 cells, the
+kit's layouts for every cell and SRAM), and ``signoff run
+signoff/avs_fmc.toml`` judged it in full. From its output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, coverage, mutants, gatesim, equiv, placement, macros, grid, parasitics, corners, power, ir, constrained, exceptions, sdc
+     - pass
+   * - slack
+     - setup met in both modes at every corner; hold -0.339 ns at slow, -0.176 ns at typical, -0.081 ns at fast, 144 endpoints, all scan paths into ``SCD``
+   * - routing
+     - the router's violations, and 19,414 minimum-area faults on Metal2 to Metal4
+   * - lvs
+     - 11 of 12: two shorts, both at router violations
+   * - antenna
+     - 115 nets, worst ratio 251 against 200
+   * - electrical
+     - slew on 28 SRAM data inputs, capacitance on 9 SRAM data outputs, fanout 16 on two clock buffers
+   * - clocks
+     - clock-pin slew 160 ps against 150 ps at typical on 4 pins
+   * - structure, crossings, rtl
+     - configuration: ports that the interface fixes, the crossings and the AHB reset's kind were not listed yet. With them listed (4dbea65, fb71d31) each passes in a run of its own (``--only``)
+   * - record
+     - no ``runs/signoff.csv`` yet
+
+The minimum-area faults came from the flow, not the router: the repair
+stage ran ``extract_parasitics`` on the database that it then wrote, and
+extraction drops the router's patches. The stage now writes the database
+untouched when it repairs nothing, and otherwise takes its parasitics from
+a session of its own or from the sign-off run's SPEF.
+
+The hold misses are all scan paths, Q to ``SCD`` between neighbours on a
+chain, which routing moved after the tree's hold repair. On the sign-off
+SPEF the repair on the routed database brought hold to +0.016 ns at slow and
+-0.000 ns at fast, and setup to +0.035 ns at slow, before its routing::
+
+    repair before: setup WNS -0.052 ns, TNS -0.1 ns at slow; hold WNS -0.369 ns at slow, -0.099 ns at fast
+    repair after repair: setup WNS 0.035 ns, TNS 0.0 ns at slow; hold WNS 0.016 ns at slow, -0.000 ns at fast
+
+Its incremental route was held in the same tiles over the averager store,
+and it had not finished when this record was written.

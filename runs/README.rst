@@ -121,7 +121,26 @@ router's own count of violations.
      - 32, not converging (stopped after about 15 rounds)
      - 
      - *Routing of the balanced tree*
-
+   * - route-2
+     - 741e211
+     - global route with blockages over the SRAMs, detailed route (lost in the antenna round)
+     - -0.532 (global route)
+     - -16.4 (global route)
+     - -0.146 fast, -0.141 slow (global route)
+     - 0
+     - 1 after about twenty rounds (96 minutes); 218,174 after the antenna round's placement, stopped
+     - 
+     - *Routing of the balanced tree*
+   * - route-3
+     - 4ebaa17 (RTL of e9b0176)
+     - global and detailed route (six rounds, no antenna round), final database, GDS, full sign-off
+     - met at every mode and corner (sign-off, extracted)
+     - 0.0
+     - -0.081 fast, -0.339 slow (sign-off; 144 endpoints, scan paths)
+     - 0
+     - 40 (router); 19,414 minimum-area faults in sign-off from dropped patches
+     - hold cells 1.98%
+     - *Routing of the balanced tree*
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
 read differently by Yosys and Verilator*.
