@@ -86,6 +86,7 @@ every net that crosses the east half between the north-east and south-east
 ways meet there, and over the macro only TopMetal1 runs north to south. The
 next floorplan gives the store's pin edge more room or moves the store out
 of the crossing.
+
 Third route and sign-off
 ------------------------
 
@@ -124,9 +125,15 @@ signoff/avs_fmc.toml`` judged it in full. From its output:
    * - clocks
      - clock-pin slew 160 ps against 150 ps at typical on 4 pins
    * - structure, crossings, rtl
-     - configuration: ports that the interface fixes, the crossings and the AHB reset's kind were not listed yet. With them listed (4dbea65, fb71d31) each passes in a run of its own (``--only``)
+     - configuration: ports that the interface fixes, the crossings and the AHB reset's kind were not listed yet. With them listed (4dbea65, fb71d31) all three pass
+   * - drc
+     - (second run, extra rules left out) M2.a 1, M2.b 3, TM1.b 2, all at router violations
    * - record
-     - no ``runs/signoff.csv`` yet
+     - the second run (fb71d31's configuration, ``--record``) wrote ``runs/signoff.csv``
+
+The second run judged the same database with the mended configuration and
+gave the same figures, with structure, crossings and rtl passing; its DRC is
+the one above.
 
 The minimum-area faults came from the flow, not the router: the repair
 stage ran ``extract_parasitics`` on the database that it then wrote, and
@@ -142,5 +149,15 @@ SPEF the repair on the routed database brought hold to +0.016 ns at slow and
     repair before: setup WNS -0.052 ns, TNS -0.1 ns at slow; hold WNS -0.369 ns at slow, -0.099 ns at fast
     repair after repair: setup WNS 0.035 ns, TNS 0.0 ns at slow; hold WNS 0.016 ns at slow, -0.000 ns at fast
 
-Its incremental route was held in the same tiles over the averager store,
-and it had not finished when this record was written.
+Its incremental route (eight rounds) spent most of its 45 minutes in the
+same tiles over the averager store and ended at 32 violations; OpenROAD then
+stopped with signal 11 after ``write_db``, and the database it had written
+was used. ``final.tcl`` read it and reported
+``final: setup WNS 0.424 ns, TNS 0.0 ns at slow; hold WNS 0.090 ns at slow,
+-0.007 ns at fast (nominal extraction)``. A sign-off run of the groups
+parasitics, slack, electrical, clocks, routing and antenna on that database
+(run repair-1, ``-D results=`` its folder) gave ``slack`` 36 of 36 items
+passed: setup and hold met in both modes at every corner. Its only slack
+item that failed was the pending row for hold, which nothing failed under.
+Electrical and antenna figures stayed as in route-3. Its DRC and LVS were not
+run.

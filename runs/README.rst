@@ -141,6 +141,16 @@ router's own count of violations.
      - 40 (router); 19,414 minimum-area faults in sign-off from dropped patches
      - hold cells 1.98%
      - *Routing of the balanced tree*
+   * - repair-1
+     - 4dbea65 (on route-3)
+     - repair on the routed database with the sign-off SPEF, incremental route (eight rounds), final database, GDS
+     - met at every mode and corner (sign-off, extracted); +0.424 flow's nominal extraction
+     - 0.0
+     - met at every mode and corner (sign-off slack 36 of 36)
+     - 
+     - 32 (router)
+     - 107 cells new or resized, 214 nets routed again
+     - *Routing of the balanced tree*
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
 read differently by Yosys and Verilator*.

@@ -24,15 +24,18 @@ registers and formats are in the interface page.
 ## Targets and measured results
 
 Nothing is signed off yet. The block has been taken to GDS once and judged by
-`signoff` in full (run route-3, sign-off folder `build/signoff/avs_fmc`); the
-verdict is SIGNOFF FAIL, and every miss is listed in `signoff/pending` with
-its figure. The RTL is frozen as of this pass (see below). Figures name the
+`signoff` in full (run route-3 at fb71d31's configuration, with `--record`,
+which wrote `runs/signoff.csv`); the verdict is SIGNOFF FAIL, and every miss
+is listed in `signoff/pending` with its figure. The repair on the routed
+database then ran on route-3 (run repair-1, `make repair` with the sign-off
+run's SPEF) and was judged by a sign-off run of the timing and layout groups
+alone. The RTL is frozen as of this pass (see below). Figures name the
 commit and the run; the runs are listed in `runs/README.rst`.
 
 | target | required | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, slow corner with 5% OCV | 8.47 ns, setup WNS >= 0 | met at every mode and corner on extracted parasitics; -0.532 ns on global-route parasitics | 4ebaa17, route-3, sign-off | met |
-| hold, every corner | >= 0 | -0.339 ns at slow, -0.081 ns at fast, 144 endpoints, all scan paths into `SCD` | 4ebaa17, route-3, sign-off | open: the routed repair ran after this sign-off, see below |
+| hold, every corner | >= 0 | route-3: -0.339 ns at slow, -0.081 ns at fast, 144 endpoints, all scan paths into `SCD`; repair-1: met in both modes at every corner (sign-off `slack` 36 of 36) | 4ebaa17, route-3; 4dbea65, repair-1 | met after the repair, which the full sign-off has not judged yet |
 | AHB clock, scan shift | 10 ns, 40 ns | timed in both modes; setup met | 4ebaa17, route-3, sign-off | hold as above |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified, from the mean clock arrival (sign-off `sdc` 21 of 21) | 4ebaa17, route-3, sign-off | met |
 | sustained throughput | at most 280 cycles a macroblock | 251 | e9b0176, `+test=workload` | met in simulation |
@@ -41,14 +44,14 @@ commit and the run; the runs are listed in `runs/README.rst`.
 | size | about 31,000 cells | 48,963 cells without buffers, ties and macros, 855,650 um2 (`LANES` 6, the smallest allowed) | e9b0176, synthesis of route-3 | over the estimate, see below |
 | outline | 1.5:1, 56% starting utilisation | core 2263.20 x 1512.00 um, die 2285.88 x 1534.68 um (3,508,094 um2), 55.90% | e9b0176, floorplan of route-3 (`make targets`) | frozen |
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1; global route without overflow | 4ebaa17, route-3 | met |
-| routing, DRC, LVS | clean | router: 40 violations, all but one group over the averager store; sign-off routing also found 19,414 minimum-area faults from a flow fault since mended; LVS: 2 shorts from those violations, otherwise clean | 4ebaa17, route-3, sign-off | open |
+| routing, DRC, LVS | clean | router: 40 violations, most over the averager store; sign-off routing also found 19,414 minimum-area faults from a flow fault since mended; DRC: 6 markers (M2.a 1, M2.b 3, TM1.b 2, the kit's extra rules left out), all at router violations; LVS: 2 shorts at router violations, otherwise clean | 4ebaa17, route-3, sign-off | open |
 | antennas | none | 115 nets over the ratio (no antenna round ran) | 4ebaa17, route-3, sign-off | open |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | 28 pins over slew (SRAM data inputs), 9 over capacitance (SRAM outputs), 2 clock buffers with fanout 16 | 4ebaa17, route-3, sign-off | open |
 | hold cells | under 8% of cell area (plan: 3% frozen, 6% after the kit update) | 1.98% (1,601 cells) | 4ebaa17, route-3 (`make targets`) | met |
 | static IR drop | 3% per rail | within the limit at the chip's 450 feed points a net | 4ebaa17, route-3, sign-off `ir` | met |
 | power | reported | sign-off `power` passes on the workload's activity | 4ebaa17, route-3, sign-off | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist (1,414 to 1,415 flops on `clk`, 411 on `hclk`) | 4ebaa17, route-3, `make scanflush` | met |
-| sign-off (`signoff`) | SIGNOFF PASS | SIGNOFF FAIL; the failing checks are in `signoff/pending` | 4ebaa17, route-3 | open |
+| sign-off (`signoff`) | SIGNOFF PASS | SIGNOFF FAIL: slack (hold), routing, lvs, drc, antenna, electrical and clocks, each in `signoff/pending`; the other 21 checks pass | fb71d31's configuration on route-3 | open |
 | kit update (ECO) | passes with the same limits | not started | | open |
 
 Mutant survivors that no test reaches yet, with the reasons, are in
@@ -78,8 +81,9 @@ the averager's logic and the prediction pins at the middle of the east edge,
 where every net that crosses the east half has only TopMetal1 to run north to
 south over the macro (record *Routing of the balanced tree*). The next
 floorplan gives that pin edge room or moves the store out of the crossing.
-The hold misses are scan paths after routing; the repair on the routed
-database is the stage that fixes them. The SRAM data pins' slew and output
+The hold misses were scan paths after routing; the repair on the routed
+database met them (run repair-1), and the next full run judges that
+database. The SRAM data pins' slew and output
 capacitance need buffering near the macros after routing, and two clock
 buffers below interpolator column gates drive 16 registers each.
 
@@ -92,7 +96,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 `$FLOW_HOME/platforms/ihp-sg13g2`, and the `signoff` command, which is the
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
-The test command, which CI runs through `.ci/run`, is `make ci`.
+The test command, which CI runs through `.ci/run`, is `make ci`. Its
+checks passed 7 of 7 at 8716c37, run locally from an empty build folder.
 
 | command | what it does |
 |---|---|
