@@ -133,7 +133,10 @@ signoff/avs_fmc.toml`` judged it in full. From its output:
 
 The second run judged the same database with the mended configuration and
 gave the same figures, with structure, crossings and rtl passing; its DRC is
-the one above.
+the one above. In it, mutants stopped before its first run with
+``prlimit: failed to execute .../mutants/bench0/test=stress.sh: Text file
+busy``, while four other jobs loaded the machine; run again alone
+(``--only mutants``), it passed 2 of 2.
 
 The minimum-area faults came from the flow, not the router: the repair
 stage ran ``extract_parasitics`` on the database that it then wrote, and

@@ -51,7 +51,7 @@ commit and the run; the runs are listed in `runs/README.rst`.
 | static IR drop | 3% per rail | within the limit at the chip's 450 feed points a net | 4ebaa17, route-3, sign-off `ir` | met |
 | power | reported | sign-off `power` passes on the workload's activity | 4ebaa17, route-3, sign-off | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist (1,414 to 1,415 flops on `clk`, 411 on `hclk`) | 4ebaa17, route-3, `make scanflush` | met |
-| sign-off (`signoff`) | SIGNOFF PASS | SIGNOFF FAIL: slack (hold), routing, lvs, drc, antenna, electrical and clocks, each in `signoff/pending`; the other 21 checks pass | fb71d31's configuration on route-3 | open |
+| sign-off (`signoff`) | SIGNOFF PASS | SIGNOFF FAIL: slack (hold), routing, lvs, drc, antenna, electrical and clocks, each in `signoff/pending`; 21 checks pass; mutants stopped on the tool's own "Text file busy" when starting a run and passed 2 of 2 when run again alone | fb71d31's configuration on route-3 | open |
 | kit update (ECO) | passes with the same limits | not started | | open |
 
 Mutant survivors that no test reaches yet, with the reasons, are in
