@@ -5,7 +5,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling at twice that
+# ceiling at twice the first estimate of about 31,000 cells
 cells = 62000
 
 [limits]
@@ -89,3 +89,9 @@ max = 280
 [[goal]]
 figure = "bench_hit_mb_cycles"
 max = 230
+
+# Outline fixed at RTL freeze: 1.5:1 at 56% starting utilisation of the
+# frozen netlist gives a die of 2285.88 x 1534.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 3508100
