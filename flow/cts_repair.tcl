@@ -1,5 +1,4 @@
-# Clock branches of the SRAMs and the ungated registers, branch balancing,
-# then setup and hold repair
+# Setup and hold repair after the clock tree
 source flow/common.tcl
 
 proc load_stage {odb} {
@@ -10,132 +9,15 @@ proc load_stage {odb} {
     set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 }
 
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-load_stage $results/5_1_cts_tree.odb
+load_stage $results/5_3_cts_scan.odb
 set block [ord::get_db_block]
-set root_net [[$block findBTerm clk] getNet]
-
-# SRAM branch from the clock root
-set branch_net [$block findNet clk_sram]
-set sram_pins [$branch_net getITerms]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_sram_root]
-[$branch_root findITerm A] connect $root_net
-[$branch_root findITerm X] connect $branch_net
-$branch_root setLocation [expr {[$port_box xMax] + 2000}] [$port_box yMin]
-$branch_root setPlacementStatus PLACED
-
-# Branch of the ungated registers, also from the clock root
-set free_net [$block findNet clk_free]
-set free_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_free_root]
-[$free_root findITerm A] connect $root_net
-[$free_root findITerm X] connect $free_net
-$free_root setLocation [expr {[$port_box xMax] + 2000}] [expr {[$port_box yMin] + 4000}]
-$free_root setPlacementStatus PLACED
-
-clock_tree_synthesis -clk_nets {clk_sram clk_free} \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-    -apply_ndr none -dont_use_dummy_load
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-
-# Branch balancing. Each clock gate's registers and the ungated branch are
-# one group. A group whose mean arrival at slow lies more than 60 ps before
-# the target gets one buffer at the head of its branch per round. The target
-# is the flop-weighted mean arrival of the gated registers.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
-proc branch_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
-                lappend nets [[$inst findITerm [expr {[string match *inv* $name] ? "Y" : "X"}]] getNet]
-            } elseif {![string match *lgcp* $name]} {
-                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-            }
-        }
-    }
-    return $sinks
-}
-
-proc root_port {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
-set branches [dict create clk_free [branch_sinks $free_net]]
+set sram_pins {}
 foreach inst [$block getInsts] {
-    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
-    if {[root_port [[$inst findITerm CLK] getNet]] ne "clk"} continue
-    set gated_net [[$inst findITerm GCLK] getNet]
-    dict set branches [$gated_net getName] [branch_sinks $gated_net]
-}
-
-proc branch_arrivals {branches} {
-    set means {}
-    dict for {net sinks} $branches {
-        set total 0.0
-        foreach pin $sinks {
-            set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-        }
-        dict set means $net [expr {$total / [llength $sinks]}]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins [$inst findITerm A_CLK]
     }
-    return $means
 }
-
-set means [branch_arrivals $branches]
-set weighted 0.0
-set gated_count 0
-dict for {net sinks} $branches {
-    if {$net eq "clk_free"} continue
-    set weighted [expr {$weighted + [dict get $means $net] * [llength $sinks]}]
-    incr gated_count [llength $sinks]
-}
-set target [expr {$weighted / $gated_count}]
-puts [format "cts balance: %d branches, target %.3f ns, ungated branch at %.3f ns" \
-    [dict size $branches] $target [dict get $means clk_free]]
-
-set balance_count 0
-for {set round 1} {$round <= 10} {incr round} {
-    set inserted 0
-    dict for {net mean} $means {
-        if {$mean > $target - 0.06} continue
-        set head [$block findNet $net]
-        set driver [$head getFirstOutput]
-        lassign [[$driver getInst] getLocation] x y
-        set cell [expr {$net eq "clk_free" ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
-        insert_buffer -net $net -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clk_balance_[incr balance_count]
-        incr inserted
-    }
-    if {!$inserted} break
-    estimate_parasitics -placement
-    set means [branch_arrivals $branches]
-    set early [llength [lmap mean [dict values $means] {expr {$mean < $target - 0.06 ? 1 : [continue]}}]]
-    puts [format "cts balance round %d: %d buffers, ungated branch at %.3f ns, %d branches still early" \
-        $round $inserted [dict get $means clk_free] $early]
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
 
 # Port budgets count from the mean arrival once the tree is built
 set ::clock_tree_built 1

@@ -7,14 +7,16 @@ import sys
 import odb
 from openroad import Design, Tech
 
-UTILISATION = float(os.environ["CORE_UTILISATION"])
-ASPECT = float(os.environ["CORE_ASPECT"])
+CORE_WIDTH = float(os.environ["CORE_WIDTH"])
+CORE_HEIGHT = float(os.environ["CORE_HEIGHT"])
 MARGIN = float(os.environ["CORE_MARGIN"])
 HALO = float(os.environ["MACRO_HALO"])
 # Channels narrower than this between macros or a macro and the core edge are blocked
 CHANNEL_MIN = 2 * HALO + 40.0
 # Room for the read registers of data way 2 under the list table
 LIST_TABLE_GAP = 110.0
+# Logic between data way 3 and the upright averager store
+STORE_SOUTH_GAP = 140.0
 
 DATA = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TAG = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -70,12 +72,11 @@ def main():
     def um(value):
         return int(round(value * dbu))
 
-    # Outline from the scan netlist
+    # Outline frozen at RTL freeze
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     cell_area = area_um2(block, cells)
     macro_area = area_um2(block, macros)
-    core_area = (cell_area + macro_area) / UTILISATION
 
     site = None
     for lib in db.getLibs():
@@ -85,13 +86,16 @@ def main():
     site_width = site.getWidth() / dbu
     row_height = site.getHeight() / dbu
 
-    width = math.sqrt(core_area * ASPECT)
-    height = core_area / width
-    width = math.ceil(width / site_width) * site_width
-    height = math.ceil(height / row_height) * row_height
+    width = round(CORE_WIDTH / site_width) * site_width
+    height = round(CORE_HEIGHT / row_height) * row_height
+    if abs(width - CORE_WIDTH) > 1e-3 or abs(height - CORE_HEIGHT) > 1e-3:
+        fail(f"core {CORE_WIDTH} x {CORE_HEIGHT} um is not a whole number of sites and rows")
     margin = math.ceil(MARGIN / row_height) * row_height
+    # The core starts on the site grid, so its west margin is a little wider
+    # than the east one.
+    core_x = math.ceil(margin / site_width) * site_width
     die = odb.Rect(0, 0, um(width + 2 * margin), um(height + 2 * margin))
-    core = odb.Rect(um(margin), um(margin), um(margin + width), um(margin + height))
+    core = odb.Rect(um(core_x), um(margin), um(core_x + width), um(margin + height))
     design.getFloorplan().initFloorplan(die, core, site)
     core = block.getCoreArea()
     width, height = core.dx() / dbu, core.dy() / dbu
@@ -146,10 +150,14 @@ def main():
     list_y = ceil_row(yl + data_height + LIST_TABLE_GAP)
     place(list_table, xl, list_y, "MX")
 
-    # Averager store at the east edge by pred_*, pins up
+    # Averager store upright along the east edge, pins facing west. Lying
+    # across the east half it left only TopMetal1 for north-south wires and
+    # crowded its 200 pins under the averager logic; upright it blocks only
+    # the east edge, and the prediction pins stand above it.
     small_width, small_height = size(averager)
-    place(averager, xl + math.floor((xh - xl - small_width) / site_width) * site_width,
-          floor_row((yl + yh - small_height) / 2), "MX")
+    store_x = xl + math.floor((xh - xl - small_height) / site_width) * site_width
+    store_y = ceil_row(data[3].getBBox().yMax() / dbu + STORE_SOUTH_GAP)
+    place(averager, store_x, store_y, "R270")
 
     # Rows under the macros and their keep-out go
     design.evalTclString(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO}")
@@ -235,11 +243,9 @@ def main():
     place_edge(west, "west", centred(len(west), horizontal_pitch, west_low, west_high), horizontal_pitch, "Metal3")
 
     east = group(r"pred_.*")
-    east_low = averager.getBBox().yMax() / dbu + 2.0
+    east_low = averager.getBBox().yMax() / dbu + HALO
     east_high = data[1].getBBox().yMin() / dbu - 2.0
-    place_edge(east, "east", east_low, horizontal_pitch, "Metal3")
-    if east_low + (len(east) - 1) * horizontal_pitch > east_high:
-        fail("pred_* pins run into data way 1")
+    place_edge(east, "east", centred(len(east), horizontal_pitch, east_low, east_high), horizontal_pitch, "Metal3")
 
     gap_low = data[0].getBBox().xMax() / dbu + 2.0
     gap_high = data[1].getBBox().xMin() / dbu - 2.0

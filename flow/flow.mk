@@ -18,9 +18,11 @@ CLOCK_PERIOD ?= 8.47
 SYNTH_PARAMETERS ?=
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# Floorplan
+# Floorplan. The outline is the one frozen at RTL freeze, 56% starting
+# utilisation at 1.5:1; CORE_UTILISATION is the target that the checks hold.
+CORE_WIDTH ?= 2263.20
+CORE_HEIGHT ?= 1512.00
 CORE_UTILISATION ?= 0.56
-CORE_ASPECT ?= 1.5
 CORE_MARGIN ?= 10.0
 MACRO_HALO ?= 20.0
 
@@ -41,7 +43,7 @@ CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 100
 
 export FLOW_TOP FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_MACROS NUM_THREADS PYTHON
-export KIT_REF PLATFORM_DIR CLOCK_PERIOD SYNTH_PARAMETERS CORE_UTILISATION CORE_ASPECT CORE_MARGIN MACRO_HALO
+export KIT_REF PLATFORM_DIR CLOCK_PERIOD SYNTH_PARAMETERS CORE_WIDTH CORE_HEIGHT CORE_UTILISATION CORE_MARGIN MACRO_HALO
 export SCAN_CHAINS_CLK SCAN_CHAINS_HCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export FLOW_SDC = constraints/func.sdc
@@ -96,8 +98,10 @@ $(FLOW_RESULTS)/5_cts_trial.odb: $(FLOW_RESULTS)/5_1_cts_registers.odb
 # Clock tree with timing repair, and global routing
 CTS_HOLD_MARGIN ?= 0.05
 CTS_SETUP_MARGIN ?= 0.15
+SRAM_LEAD_SLOW ?= 1.75
+SRAM_LEAD_TOLERANCE ?= 0.15
 
-export CTS_HOLD_MARGIN CTS_SETUP_MARGIN
+export CTS_HOLD_MARGIN CTS_SETUP_MARGIN SRAM_LEAD_SLOW SRAM_LEAD_TOLERANCE
 
 .PHONY: cts groute
 cts: $(FLOW_RESULTS)/5_cts.odb
@@ -106,8 +110,16 @@ groute: $(FLOW_RESULTS)/6_groute.odb
 $(FLOW_RESULTS)/5_1_cts_tree.odb: $(FLOW_RESULTS)/4_place.odb $(STAMPS)/cts_tree.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_1_cts_tree.log flow/cts.tcl $(STAGE_END)
 
-$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_1_cts_tree.odb $(STAMPS)/cts_repair.sha
-	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_repair.log flow/cts_repair.tcl $(STAGE_END)
+$(FLOW_RESULTS)/5_2_cts_branches.odb: $(FLOW_RESULTS)/5_1_cts_tree.odb $(STAMPS)/cts_branches.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_2_cts_branches.log flow/cts_branches.tcl $(STAGE_END)
+	@grep -E "^cts( SRAM| balance|:)" $(FLOW_LOGS)/5_2_cts_branches.log | tail -6
+
+# Scan chains in the order of the clock leaves
+$(FLOW_RESULTS)/5_3_cts_scan.odb: $(FLOW_RESULTS)/5_2_cts_branches.odb $(STAMPS)/cts_scan.sha
+	$(STAGE) SCAN_STEP=leaf SCAN_IN=$< SCAN_OUT=$@ $(PYTHON_STAGE) flow/scan.py $(FLOW_LOGS)/5_3_cts_scan.log $(STAGE_END)
+
+$(FLOW_RESULTS)/5_cts.odb: $(FLOW_RESULTS)/5_3_cts_scan.odb $(STAMPS)/cts_repair.sha
+	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/5_4_cts_repair.log flow/cts_repair.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/5_cts_summary.txt
 
 $(FLOW_RESULTS)/6_groute.odb: $(FLOW_RESULTS)/5_cts.odb $(STAMPS)/groute.sha
@@ -155,20 +167,17 @@ $(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_groute.odb $(STAMPS)/route.sha
 	$(STAGE) $(OPENROAD) -log $(FLOW_LOGS)/6_route.log flow/route.tcl $(STAGE_END)
 	@cat $(FLOW_REPORTS)/6_route_summary.txt
 
-# Blockages over the SRAMs for the routers (0 or 1), the detailed router's
-# limit of optimisation rounds, and the antenna rounds after it. The first
-# full pass stops the router after six rounds and repairs no antenna, so
-# that every class of violation reaches sign-off within a working session.
-GROUTE_MACRO_BLOCKAGE ?= 0
-ROUTE_ITERATIONS ?= 6
-ROUTE_ANTENNA_ROUNDS ?= 0
-export GROUTE_MACRO_BLOCKAGE ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
+# The detailed router's limit of optimisation rounds (its own default) and
+# the antenna rounds after it
+ROUTE_ITERATIONS ?= 64
+ROUTE_ANTENNA_ROUNDS ?= 4
+export ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
 
 # The repair on the routed database runs (1) or is left out (0).
 # REPAIR_SPEF_DIR may name a sign-off run's parasitics folder, whose
 # slow*.spef and fast*.spef are then used instead of the flow's extraction.
 REPAIR_SPEF_DIR ?=
-REPAIR_ROUTE_ITERATIONS ?= 8
+REPAIR_ROUTE_ITERATIONS ?= 64
 REPAIR ?= 1
 export REPAIR_SPEF_DIR REPAIR_ROUTE_ITERATIONS REPAIR
 
@@ -195,15 +204,17 @@ $$(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl,$(CLOCK_PERIOD) $(SYNTH_PARAMETERS)))
-$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.py flow/floorplan.py,$(CORE_UTILISATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO)))
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan.py flow/floorplan.py,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO)))
 $(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,))
 $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.py,$(PLACE_DENSITY) $(SCAN_CHAINS_CLK) $(SCAN_CHAINS_HCLK) $(NUM_THREADS)))
 $(eval $(call stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE)))
 $(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(NUM_THREADS)))
+$(eval $(call stamp,cts_branches,$(FLOW_COMMON) flow/cts_branches.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_LEAD_SLOW) $(SRAM_LEAD_TOLERANCE) $(NUM_THREADS)))
+$(eval $(call stamp,cts_scan,flow/scan.py,$(NUM_THREADS)))
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
-$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(GROUTE_MACRO_BLOCKAGE) $(NUM_THREADS)))
+$(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(NUM_THREADS)))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
-$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR) $(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(NUM_THREADS)))
+$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR) $(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call stamp,gds,flow/gds.py,))
 

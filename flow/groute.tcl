@@ -9,36 +9,12 @@ set_layers
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 check_constrained 6_groute
 
-# Routing blockages on Metal2 to Metal4 over every SRAM, all but a 2 um
-# strip along its pin edge, when GROUTE_MACRO_BLOCKAGE is 1. The macros' own
-# obstructions leave gaps between their upright Metal4 supply pins, and the
-# detailed router left shorts there over the averager store. With the
-# blockages the router's later rounds took over 15 minutes each around the
-# store's pins, so they are off by default. final.tcl removes them again.
-if {$::env(GROUTE_MACRO_BLOCKAGE)} {
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set strip [expr {2 * [$block getDbUnitsPerMicron]}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set bottom [$box yMin]
-        set top [$box yMax]
-        if {[$inst getOrient] eq "MX"} {
-            set top [expr {$top - $strip}]
-        } else {
-            set bottom [expr {$bottom + $strip}]
-        }
-        foreach layer {Metal2 Metal3 Metal4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
-        }
-    }
-}
-
-# Gcell capacity held back for the detailed router. Metal2 carries most pin
-# access and is reduced most, since a crowded Metal2 slows detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Gcell capacity held back for the detailed router. Metal2 and Metal3 carry
+# the pin access, and in the first route the global router filled 57% and
+# 52% of what it was given there while Metal4 and Metal5 stayed under 17%,
+# so more of the lower two is held back and the long wires move up.
+set_global_routing_layer_adjustment Metal2 0.72
+set_global_routing_layer_adjustment Metal3 0.6
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # The stage keeps a congested result, so that its overflow can be diagnosed.

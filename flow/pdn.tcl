@@ -21,12 +21,21 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAM grid. The macros' supply pins run upright on Metal4, so Metal5 straps
-# cross them. The pitch puts at least two pairs over the 64-row macros.
-define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# SRAM grids. The macros' supply pins run along Metal4 from the pin edge.
+# On a macro in R0 or MX, Metal5 straps cross them; the pitch puts at least
+# two pairs over the 64-row macros. On the turned averager store the cell
+# grid's TopMetal1 straps cross them. Flush with the east edge of the core,
+# its VSS strap crosses the full-length VSS! pins and its VDD strap the
+# VDDARRAY! pins and the four full-length VDD! pins.
+define_pdn_grid -name sram -macro -cells $macros -orient {R0 R180 MX MY} -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.12 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name sram_upright -macro -cells $macros -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 
 pdngen
 
@@ -50,6 +59,28 @@ foreach net {VDD VSS} {
 }
 if {$unconnected} {
     exit 1
+}
+
+# Routing blockages on Metal1 to Metal4 over every SRAM but a 2 um strip
+# along its pin edge. The macros' own obstructions leave gaps between their
+# Metal4 supply pins, and the detailed router ran wires into them. Both
+# routers see the blockages; final.tcl takes them out of the database.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set strip [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    switch [$inst getOrient] {
+        R0 - MY { set y0 [expr {$y0 + $strip}] }
+        MX - R180 { set y1 [expr {$y1 - $strip}] }
+        R270 - MXR90 { set x0 [expr {$x0 + $strip}] }
+        default { set x1 [expr {$x1 - $strip}] }
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
 }
 
 write_db $results/3_pdn.odb

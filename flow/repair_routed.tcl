@@ -53,9 +53,12 @@ proc record_slack {label} {
 }
 set summary [open $reports/6_repair_summary.txt w]
 record_slack "before"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+puts $summary "repair before: $electrical slew, capacitance and fanout violations"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0
     && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0.0
-    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0} {
+    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0 && !$electrical} {
     puts $summary "repair: nothing to repair"
     close $summary
     write_db $results/6_repair.odb
@@ -111,10 +114,26 @@ puts $summary [format "repair: %d cells new or resized, %d nets routed again" [l
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-# The router's later rounds stall on the congested crossing over the
-# averager store, so the repair's routing is bounded.
-detailed_route -output_drc $reports/6_repair_drc.rpt -verbose 1 -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS)
+set route_args [list -output_drc $reports/6_repair_drc.rpt -verbose 1 -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS)]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again
+set round 0
+while {[check_antennas -report_file $reports/6_repair_antennas.txt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+}
 set antenna_violations [check_antennas -report_file $reports/6_repair_antennas.txt]
-puts $summary "repair: $antenna_violations antenna violations"
+set drc_count 0
+if {[file exists $reports/6_repair_drc.rpt]} {
+    set stream [open $reports/6_repair_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+}
+puts $summary "repair: $drc_count router violations, $antenna_violations antenna violations after $round antenna rounds"
 close $summary
 write_db $results/6_repair.odb
