@@ -122,8 +122,9 @@ def check_macros(block):
     expect(lists[0], "MX", "at the west edge between data way 2 and the tags",
            near(table.xMin(), core.xMin()) and data[2].getBBox().yMax() < table.yMin() < tag1.yMin())
     store = averagers[0].getBBox()
-    expect(averagers[0], "MX", "at the east edge in the middle third",
-           near(store.xMax(), core.xMax()) and middle_low <= store.yMin() <= middle_high)
+    expect(averagers[0], "R270", "upright at the east edge between data ways 3 and 1",
+           near(store.xMax(), core.xMax()) and data[3].getBBox().yMax() < store.yMin()
+           and store.yMax() < data[1].getBBox().yMin())
 
     # Keep-out: no cell within the halo of a macro
     intruders = 0
