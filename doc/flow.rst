@@ -28,25 +28,29 @@ Stages
      - ``flow/floorplan.tcl``, ``flow/scan.py``, ``flow/floorplan.py``
      - ``2_floorplan.odb``
      - netlist read and checked against the SDC, ABC's buffers removed, scan
-       swap, outline, tracks, macros, keep-outs and pins
+       swap, the frozen outline, tracks, macros, keep-outs and pins
    * - ``pdn``
      - ``flow/pdn.tcl``
      - ``3_pdn.odb``
-     - power grid, every supply pin checked
+     - power grid, every supply pin checked, routing blockages over the
+       SRAMs
    * - ``place``
      - ``flow/place.tcl``, ``flow/scan.py``
      - ``4_place.odb``
-     - global placement, scan stitching, electrical repair, detailed
-       placement, timing at the slow corner
+     - global placement, cells behind a macro moved to its pin edge, scan
+       stitching, buffers in front of macros on shared nets, electrical
+       repair, detailed placement, timing at the slow corner
    * - ``cts_trial``
      - ``flow/cts_trial.tcl``
      - ``5_cts_trial.odb``
      - clock-tree trial with the SRAM branch, offset and hold figures
    * - ``cts``
-     - ``flow/cts.tcl``
+     - ``flow/cts.tcl``, ``flow/cts_branches.tcl``, ``flow/scan.py``,
+       ``flow/cts_repair.tcl``
      - ``5_cts.odb``
-     - register tree and SRAM branch, setup and hold repair at both corners,
-       detailed placement
+     - register tree, SRAM and ungated branches, branch balancing, SRAM
+       clock lead, scan chains restitched by clock leaf, setup and hold
+       repair at both corners, detailed placement
    * - ``groute``
      - ``flow/groute.tcl``
      - ``6_groute.odb``
@@ -59,13 +63,13 @@ Stages
    * - ``repair``
      - ``flow/repair_routed.tcl``
      - ``6_repair.odb``
-     - setup and hold repair on extracted parasitics, with incremental
-       routing of the changed nets only
+     - electrical, setup and hold repair on extracted parasitics, with
+       incremental routing of the changed nets only, antenna rounds
    * - ``final``
      - ``flow/final.tcl``
      - ``6_final.odb``
-     - final database, DEF and netlist, timing on the flow's nominal
-       extraction
+     - routing blockages removed, final database, DEF and netlist, timing
+       on the flow's nominal extraction
    * - ``gds``
      - ``flow/gds.py``
      - ``6_final.gds``
@@ -90,7 +94,8 @@ old build folder reruns only the stages whose inputs changed.
 A stage fails, and make stops, on an SDC object query that matches nothing,
 on an unconstrained endpoint or unclocked register (``check_timing`` after
 the SDC is read, at the floorplan and again after stitching), on an
-overlapping or misplaced macro, and on a supply pin that is not on the grid.
+overlapping or misplaced macro, on a supply pin that is not on the grid, and
+on an SRAM clock lead outside its range after the clock branches are built.
 Every stage appends its run time to ``reports/runtime.txt``.
 
 Settings by stage
@@ -123,9 +128,18 @@ Settings by stage
      - ``rename -wire`` on every flop
      - equivalence and the scan scripts find registers by their RTL names
    * - floorplan
-     - ``CORE_UTILISATION``, ``CORE_ASPECT``
-     - 0.56, 1.5
-     - the specification's starting utilisation and outline
+     - ``CORE_WIDTH``, ``CORE_HEIGHT``
+     - 2263.20 um, 1512.00 um
+     - the core of the outline frozen at RTL freeze, in whole sites and rows
+   * - floorplan
+     - ``CORE_MARGIN``
+     - 10 um, rounded up to three rows
+     - room for the pins around the core
+   * - floorplan
+     - ``CORE_UTILISATION``
+     - 0.56
+     - the specification's starting utilisation. The floorplan does not use
+       it, and ``floorcheck`` holds the floorplan to it
    * - floorplan
      - ``MACRO_HALO``
      - 20 um
@@ -147,6 +161,11 @@ Settings by stage
      - 8, 60 um, 100 um
      - IHP's fanout limit of 8 binds the leaves and the root
    * - cts
+     - ``SRAM_LEAD_SLOW``, ``SRAM_LEAD_TOLERANCE``
+     - 1.75 ns, 0.15 ns
+     - lead of the SRAM clock over the registers' mean arrival at slow, as
+       the specification's *SRAM clock lead* section sets it
+   * - cts
      - ``CTS_HOLD_MARGIN``
      - 0.05 ns
      - on top of the SDC's 50 ps of hold uncertainty
@@ -156,9 +175,20 @@ Settings by stage
      - global-route parasitics read worse than the placement estimate
    * - groute
      - layer adjustment
-     - 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 to TopMetal1
-     - keeps Metal2 free for pin access, so that detailed routing is not
-       slowed by a crowded Metal2
+     - 0.72 on Metal2, 0.6 on Metal3, 0.15 on Metal4 to TopMetal1
+     - Metal2 and Metal3 carry the pin access. In the first route the
+       global router filled 57% and 52% of the capacity it was given there
+       but under 17% on Metal4 and Metal5, so more of the lower two is held
+       back and long wires move up
+   * - route
+     - ``ROUTE_ITERATIONS``, ``ROUTE_ANTENNA_ROUNDS``
+     - 64, 4
+     - the detailed router's own limit of optimisation rounds, then antenna
+       rounds while any antenna violation is left
+   * - repair
+     - ``REPAIR_ROUTE_ITERATIONS``
+     - 64
+     - the same limit for the incremental route after the repair
 
 Placement judges timing with both the slow and the fast Liberty loaded, setup
 at slow and hold at fast, with the SDC's 5% derates and uncertainty.
@@ -291,29 +321,27 @@ open rows to the middle. No channel runs between two macros.
      - MX, pins face north toward the vector unit
    * - averager store (64x64)
      - master, path of ``fmc_avg``
-     - east edge, centred on the core's middle
-     - MX, pins face north
+     - east edge, flush, 140 um above data way 3
+     - R270, upright, pins face west
 
 The list table stands above the read registers of way 2 and under the tags,
 so the command input and vector unit sit in the 140 um between its pins and
-tag 1. The averager store stands at the east edge under ``pred_*``, away from
-the buses of ways 1 and 3, which leave their macros' full width toward the
-centre.
+tag 1. The averager store is turned upright against the east edge, on the
+first row 140 um above data way 3, so that the logic between the two has
+room. Its pin edge faces west into the averager, and ``pred_*`` stand on the
+east edge above it. The specification's Floorplan section gives the reasons
+for this place.
 
-The outline comes from the scan netlist. The cell area is taken after the
-scan swap and with ABC's buffers removed, and
-
-``core area = (cell area + macro area) / 0.56``
-
-``width = sqrt(1.5 x core area)``, ``height = width / 1.5``
-
-with the width rounded up to the 0.48 um site and the height to the 3.78 um
-row. The macros take 843,088 um2 (four 512x64 of 784.48 x 191.34 um, two
-256x48 of 596.48 x 118.78 um and two 64x64 of 784.48 x 64.36 um). For the
-planned 620,000 um2 of cells that gives 2.61 mm2, about 1980 x 1320 um, and
-two data macros then leave a gap of about 410 um between them in the north
-and in the south. The floorplan stage prints the figures of each run, and the
-die adds a margin of 11.34 um (three rows) on each side for the pins.
+The outline was frozen at RTL freeze and is derived in the specification's
+Floorplan section. The floorplan stage takes the core as fixed figures,
+``CORE_WIDTH`` of 2263.20 um and ``CORE_HEIGHT`` of 1512.00 um, and stops
+unless they are whole numbers of 0.48 um sites and 3.78 um rows. The margin
+of 10 um is rounded up to three rows (11.34 um), and the die is the core
+plus that margin on each side, 2285.88 x 1534.68 um. The core must start on
+the site grid, so its lower left corner is placed at (11.52, 11.34) um, and
+the margin on the east side is 11.16 um. The stage prints the cell and macro
+areas and the starting utilisation of each run (``floorplan: core`` in
+``2_3_floorplan.log``), which ``floorcheck`` holds to ``CORE_UTILISATION``.
 
 Keep-outs
 ~~~~~~~~~
@@ -345,7 +373,7 @@ Pins
      - east
      - Metal3
      - 1.68 um
-     - from the top of the averager store upward
+     - centred between the averager store's keep-out and data way 1
    * - ``m_axi_*``
      - north
      - Metal4
@@ -379,7 +407,8 @@ Power grid
      - 2.2 um
      - 37.8 um
    * - Metal5
-     - horizontal straps across each SRAM, over its Metal4 supply pins
+     - horizontal straps across each SRAM in R0 or MX, over its Metal4
+       supply pins
      - 2.2 um
      - 15.12 um
    * - TopMetal1
@@ -389,23 +418,59 @@ Power grid
 
 Metal5 runs parallel to the rails, so the rails reach TopMetal1 through via
 stacks at every TopMetal1 strap, and the Metal5 straps tie the TopMetal1
-straps together. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run
-upright on Metal4, and ``VDDARRAY!`` joins ``VDD``. The SRAM pitch puts at
-least two strap pairs over the 64-row macros. The chip's TopMetal2 straps
-land on the TopMetal1 pins, and nothing of the block is on TopMetal2. The
+straps together. The chip's TopMetal2 straps land on the TopMetal1 pins, and
+nothing of the block is on TopMetal2.
+
+The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run on Metal4 away from
+the pin edge, and ``VDDARRAY!`` joins ``VDD``. There are two macro grids,
+chosen by orientation. On the seven macros in R0 or MX the pins run north to
+south, and the Metal5 straps above cross them. The SRAM pitch puts at least
+two strap pairs over the 64-row list table. On the upright averager store
+(R270) the pins run east to west, parallel to Metal5, so its grid adds no
+strap and only connects Metal4 to the cell grid's TopMetal1 straps. Flush
+with the east edge of the core, the store lies under one ``VSS`` strap,
+which crosses its full-length ``VSS!`` pins, and one ``VDD`` strap, which
+crosses its ``VDDARRAY!`` pins and four full-length ``VDD!`` pins. The
 stage fails unless every supply pin has its net and ``check_power_grid``
 passes on ``VDD`` and ``VSS``.
+
+After the grid, the stage puts routing obstructions on Metal1 to Metal4 over
+every SRAM except a 2 um strip along its pin edge. The macros' own
+obstructions leave gaps between their Metal4 supply pins, and the detailed
+router ran wires into those gaps. Both routers see the obstructions, and
+``make final`` removes them before the DEF and the netlist are written.
+
+Placement
+---------
+
+The placer sees a macro pin as a point, and the specification's Floorplan
+section explains what that costs. ``flow/place.tcl`` deals with it in both of
+its steps. The pin edge of a macro follows from its orientation (south for
+R0, north for MX, west for R270).
+
+Right after global placement, every cell on a net that reaches one macro
+alone is checked against that macro. A cell whose centre lies within the
+macro's span and on the far side of its pin edge is moved to 22 um in front
+of the pin edge (the 20 um keep-out and 2 um), level with where it was.
+Detailed placement legalises it later.
+
+In the detail step, after scan stitching and before ``repair_design``, every
+net that reaches the input pins of two or more macros gets one
+``sg13g2_buf_2`` for each macro. The buffer stands 23 um in front of the pin
+edge, level with the mean of that macro's pins on the net, and drives only
+those pins. Nets from tie cells are left alone. The stage prints both counts
+(``place:`` in ``4_1_global.log`` and ``4_3_detail.log``).
 
 Scan
 ----
 
 Every flop is swapped for its scan twin before the floorplan, because the
-outline counts scan flops and ``scan_replace`` crashes once the grid is
-built. ``flow/scan.py`` does it on OpenDB: ``sg13g2_dfrbp_1`` becomes
-``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1`` (and the
-drive-2 cells alike). The new cell keeps the name and the ``D``, ``CLK``,
-``RESET_B``, ``Q`` and ``Q_N`` nets, its ``SCE`` goes to ``scan_en``, and its
-``SCD`` stays open until stitching.
+starting utilisation counts scan flops and ``scan_replace`` crashes once the
+grid is built. ``flow/scan.py`` does it on OpenDB: ``sg13g2_dfrbp_1``
+becomes ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` becomes
+``sg13g2_sdfrbpq_1`` (and the drive-2 cells alike). The new cell keeps the
+name and the ``D``, ``CLK``, ``RESET_B``, ``Q`` and ``Q_N`` nets, its
+``SCE`` goes to ``scan_en``, and its ``SCD`` stays open until stitching.
 
 After global placement the same script stitches the chains by location. Each
 flop's clock is traced back through clock gates and buffers to ``clk`` or
@@ -418,6 +483,30 @@ synchroniser stage (the ``sync_q`` registers of ``fmc_sync`` and
 ``fmc_reset_sync``), since the crossing check would then see a second load
 on it.
 
+Once the clock tree is built, the script's ``leaf`` step stitches the chains
+again in the order of the clock leaves (``5_3_cts_scan.odb``). A hop between
+two flops on different leaf nets carries their clock skew, and hold repair
+then has to pad it, so we want neighbours on a chain to share a leaf. The
+step first traces every chain from its ports and fails if a scan flop is on
+two chains, on no chain or on a chain of the other clock. It removes the old
+stitching with any buffer or hold cell that served it alone. The flops of
+each leaf net then form clusters, in which every flop lies within
+``SCAN_LEAF_REACH`` (60 um by default) of another flop of the cluster. A
+leaf net can spread over several hundred um, and keeping whole leaves
+together would double the scan wire. By their centroids the clusters are cut
+into seven strips of equal flop count on ``clk`` and one on ``hclk``, and
+each strip is walked up its west half and down its east half as before.
+Inside a cluster the flops are ordered to enter near the previous flop and
+leave near the next cluster. The walk is then cut into chains of the same
+lengths as before, on the same ports, and again no chain ends on a
+synchroniser stage.
+
+The step traces each new chain back from its ports, and
+``5_3_cts_scan.log`` gives the hops across leaves and across clock branches,
+the longest hop and the scan wire, before and after, for each chain and in
+total. Its ``scan chain`` lines are the stitching report that the scan flush
+compares with (see *Scan flush*).
+
 Clock plan
 ----------
 
@@ -428,40 +517,94 @@ clock net before the tree, so that the tree builder does not balance them
 against the flops, and they hang on a branch of their own after it: one
 ``sg13g2_buf_16`` at the ``clk`` pin, followed by a small tree that the tree
 builder balances over the eight macros alone. The tree builder accepts one
-run in a session, so the register tree (``5_1_cts_registers.odb``) and the
-branch are built in two sessions.
+run in a session, so the register tree and the branches are built in
+separate sessions.
 
 The branch is shallower than the register tree, so the macros are clocked
-early. The offset covers most of the large input hold of the SRAMs (1.05 ns
-on ``A_DIN`` and ``A_BM`` at slow, 0.42 ns at fast) and gives the same margin
-to the read path, whose inputs have slack to spare. The trial measures, at
-both corners, the offset that each macro gets (mean register latency less the
-macro's latency) and the hold-cell area that the remaining hold needs after
-``repair_timing -hold``, and writes them to ``reports/5_cts_trial.txt``. The
-choice between this offset and a falling-edge launch of the macro input
-registers is made from those figures.
+early. The specification's *SRAM clock lead* section sets how early, from
+the worst slack of the macros' read and input paths at both corners, and
+the flow builds the branch to that lead, 1.75 ns at slow within 0.15 ns
+(``SRAM_LEAD_SLOW``, ``SRAM_LEAD_TOLERANCE``). The lead is the registers'
+mean arrival less the mean arrival at the eight ``A_CLK`` pins.
+
+``flow/sram_window.tcl`` measures the window for the lead on a routed
+database (``WINDOW_ODB``) with one extracted SPEF (``WINDOW_SPEF``), which it
+reads for both corners. For each corner it prints the worst setup and hold
+slack of the read paths (from the ``A_CLK`` pins) and of the input paths
+(into the macros' other input pins), and how far the lead may fall and rise
+before one of them fails. It has no make target, and it is run by hand in
+``openroad`` with the variables that make exports for the stages.
+
+The clock-tree trial (``make cts_trial``) builds the register tree
+(``5_1_cts_registers.odb``) and a branch straight from the root, and
+measures at both corners the offset that each macro gets (mean register
+latency less the macro's latency) and the hold-cell area that the remaining
+hold needs after ``repair_timing -hold``. It writes them to
+``reports/5_cts_trial.txt``.
 
 Clock tree and global routing
 -----------------------------
 
-``make cts`` builds the tree in two sessions, because the tree builder
-accepts one run a session. ``flow/cts.tcl`` parks the SRAM clock pins on
-``clk_sram`` and the clock pins of the 1,843 ungated ``clk`` registers on
-``clk_free``, and builds the register tree over the 154 clock gates
-(``5_1_cts_tree.odb``). ``flow/cts_repair.tcl`` drives each parked net from
-its own ``sg13g2_buf_16`` at the ``clk`` pin and builds both branches.
+``make cts`` runs four steps, each in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (log)
+     - script
+     - database
+     - what it does
+   * - ``5_1_cts_tree``
+     - ``flow/cts.tcl``
+     - ``5_1_cts_tree.odb``
+     - SRAM and ungated clock pins parked, register tree
+   * - ``5_2_cts_branches``
+     - ``flow/cts_branches.tcl``
+     - ``5_2_cts_branches.odb``
+     - SRAM and ungated branches, fanout split, branch balancing, SRAM
+       clock lead
+   * - ``5_3_cts_scan``
+     - ``flow/scan.py``, step ``leaf``
+     - ``5_3_cts_scan.odb``
+     - scan chains restitched in clock-leaf order (see Scan)
+   * - ``5_4_cts_repair``
+     - ``flow/cts_repair.tcl``
+     - ``5_cts.odb``
+     - setup and hold repair, detailed placement
+
+``flow/cts.tcl`` parks the SRAM clock pins on ``clk_sram`` and the clock
+pins of the 1,843 ungated ``clk`` registers on ``clk_free``, and builds the
+register tree over the 154 clock gates. ``flow/cts_branches.tcl`` drives
+each parked net from its own ``sg13g2_buf_16`` at the ``clk`` pin and builds
+both branches in one run of the tree builder.
 
 The ungated registers have a branch of their own because, hung on the main
 tree, they sat one gate and one subtree earlier than the gated ones (0.98 ns
-of skew at slow), and nothing inside the main tree can delay them alone. After
-the branches are built, every branch (each gate's output and ``clk_free``) is
-measured, and one whose mean arrival at slow lies more than 60 ps before the
-gated registers' mean gets a buffer at its head, one per round, until none
-is early. The record *Clock branches balanced* has the figures.
+of skew at slow), and nothing inside the main tree can delay them alone.
 
-The stage then sets ``::clock_tree_built`` and reads the SDC again, so that
-the port budgets count from the mean register arrival, and repairs in this
-order:
+The tree builder leaves some small branches behind the column clock gates as
+one buffer that drives 16 registers, while the Liberty allows a fanout of 8.
+So every clock net with more than ``CTS_CLUSTER_SIZE`` (8) loads is split
+next. Its loads are sorted by x and cut into groups of at most 8, and each
+group gets an ``sg13g2_buf_4`` at its centre. The split comes before
+balancing, so balancing sees the extra level.
+
+Then every branch (each gate's output and ``clk_free``) is measured on
+placement parasitics, and one whose mean arrival at slow lies more than
+60 ps before the gated registers' mean gets a buffer at its head, one per
+round, until none is early. The record *Clock branches balanced* has the
+figures.
+
+Last, the SRAM branch is brought to its lead. While the lead at slow is more
+than 1.90 ns (``SRAM_LEAD_SLOW`` plus ``SRAM_LEAD_TOLERANCE``), one more
+``sg13g2_buf_4`` goes in at the head of ``clk_sram``. The step stops with an
+error if the lead then lies outside 1.60 to 1.90 ns, and so also when the
+tree's own lead is already below 1.60 ns, since buffers can only make the
+branch later. make prints the step's last balancing and lead lines.
+
+``flow/cts_repair.tcl`` sets ``::clock_tree_built`` and reads the SDC again,
+so that the port budgets count from the mean register arrival, and repairs
+in this order:
 
 #. setup with both corners loaded and ``CTS_SETUP_MARGIN``,
 #. hold at both corners at once, with ``CTS_HOLD_MARGIN``,
@@ -479,12 +622,13 @@ also counts the early SRAM branch.
 
 ``make groute`` runs pin access and routes the clock-tree database globally
 on Metal2 to TopMetal1 with the layer adjustments above, and prints the
-tool's final congestion table, one row a layer. The stage keeps a result with
-overflow (``-allow_congestion``), so that the congestion can be looked at,
-but detailed routing must never start from such a database. Nothing is
-repaired on global-route parasitics: ``repair_design`` there had made no
-progress after ten minutes, and ``check_antennas`` had not finished after
-thirteen. Timing is reported on global-route parasitics, and the route
+tool's final congestion table, one row a layer. The adjustments were set
+from the usage of the first route (see Settings by stage). The stage keeps a
+result with overflow (``-allow_congestion``), so that the congestion can be
+looked at, but detailed routing must never start from such a database.
+Nothing is repaired on global-route parasitics: ``repair_design`` there had
+made no progress after ten minutes, and ``check_antennas`` had not finished
+after thirteen. Timing is reported on global-route parasitics, and the route
 guides are written beside the database (``6_groute.guide``).
 
 Routing and the final database
@@ -492,24 +636,35 @@ Routing and the final database
 
 ``make route`` places the fill (``sg13g2_fill_2`` and ``sg13g2_fill_1``, no
 decap) before detailed routing, so that the router sees the final rows, and
-then routes on Metal2 to TopMetal1. Up to three antenna rounds follow, each
-taking the fill out, placing ``sg13g2_antennanp`` diodes, putting the fill
-back and routing again. ``reports/6_route_summary.txt`` gives the router's
-violations and the antennas left.
+then routes on Metal2 to TopMetal1 with up to ``ROUTE_ITERATIONS`` (64)
+optimisation rounds. While ``check_antennas`` finds violations, up to
+``ROUTE_ANTENNA_ROUNDS`` (4) antenna rounds follow, each taking the fill
+out, placing ``sg13g2_antennanp`` diodes, putting the fill back and routing
+again. No detailed placement runs in these rounds, because moved cells leave
+their wires and the router then starts again from scratch.
+``reports/6_route_summary.txt`` gives the router's violations, the antennas
+left and the number of antenna rounds run.
 
 ``make repair`` extracts the routed block (the platform's rules, or the
 sign-off run's slow and fast SPEF when ``REPAIR_SPEF_DIR`` names them) and
-stops there when setup and hold are met. Otherwise it repairs setup and then
-hold, legalises with every unchanged cell locked, destroys the wires of
-every net with a new or resized cell on it, and routes those again
-incrementally.
+stops there when setup and hold are met at both corners and no slew,
+capacitance or fanout violation is left. Otherwise it runs
+``repair_design``, repairs setup and then hold, legalises with every
+unchanged cell locked, destroys the wires of every net with a new or resized
+cell on it, and routes those again incrementally with up to
+``REPAIR_ROUTE_ITERATIONS`` (64) rounds. Rerouted nets can break the antenna
+rule again, so the same antenna rounds as in ``make route`` follow.
+``reports/6_repair_summary.txt`` gives the slack before and after the
+repair, the electrical violations before it, the cells changed and nets
+routed again, and the router's violations and antennas left at the end.
 
-``make final`` writes ``6_final.odb``, the DEF and the netlist before
-extraction, since extraction drops the router's patches, and then reports
-timing on the nominal extraction. ``make gds`` streams the DEF in KLayout
-with the kit's layer map and every LEF by absolute path, replaces each cell
-by its layout from the kit's cell and SRAM GDS, and fails on a placed cell
-without layout or an orphan cell.
+``make final`` removes the routing blockages over the SRAMs and writes
+``6_final.odb``, the DEF and the netlist before extraction, since extraction
+drops the router's patches, and then reports timing on the nominal
+extraction. ``make gds`` streams the DEF in KLayout with the kit's layer map
+and every LEF by absolute path, replaces each cell by its layout from the
+kit's cell and SRAM GDS, and fails on a placed cell without layout or an
+orphan cell.
 
 Sign-off and the project's own checks
 -------------------------------------
@@ -533,10 +688,13 @@ copy:
      - no control output is unknown after reset, four-state, in Icarus
      - ``xcheck-fault``: ``pred_valid`` without its reset
    * - ``targets``
-     - starting utilisation and outline, cell count against the 31,000
-       estimate, hold cells under 8% of cell area, pin sides and layers
-       (``flow/check_targets.py``)
-     - ``targets-fault``: ``pred_valid`` moved to the west edge
+     - starting utilisation, outline and die area, logic cells against the
+       planned count, hold cells under 8% of cell area, pin sides and
+       layers, and the SRAM clock lead at slow and fast on the final
+       database with its parasitics (``flow/check_targets.py``,
+       ``flow/clock_lead.tcl``)
+     - ``targets-fault``: ``pred_valid`` moved to the west edge and the
+       SRAM clock pins moved onto the leaf net of a register
 
 Floorplan check
 ---------------
@@ -546,7 +704,8 @@ unless
 
 - utilisation at the floorplan is 56% within 1 point,
 - every macro is fixed, inside the core, on the manufacturing grid, apart
-  from the others, in its planned place and orientation, and no cell lies in
+  from the others, in its planned place and orientation (the averager store
+  in R270 at the east edge between data ways 3 and 1), and no cell lies in
   its keep-out,
 - every pin is on its planned edge (``m_axi_*`` within the north gap) on a
   layer at or below TopMetal1,
@@ -574,6 +733,46 @@ its eight macros and about 34,000 cells, before the RTL was complete. On the
 RTL at ``LANES`` 6 they have run through detailed routing, the repair on the
 routed database, the final database and the GDS, and ``signoff`` has judged
 the result. The records *Clock branches balanced* and *Routing of the
-balanced tree* in ``runs/`` hold the figures and what is still open. The
-detailed router was held to six rounds and no antenna round ran in that
-pass, so router and antenna violations remain.
+balanced tree* in ``runs/`` hold the figures and what is still open. That
+pass had the outline derived from the netlist and the averager store lying
+across the east half. It held the detailed router to six rounds and ran no
+antenna round, so router and antenna violations remain in it.
+
+The flow as described here (the frozen outline, the upright store, the
+blockages from the power-grid stage, the placement moves and the clock tree
+in four steps) has run in one trial through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - trial
+   * - place
+     - cells moved from behind a macro to its pin edge
+     - 170
+   * - place
+     - buffers in front of macros on shared nets
+     - 16
+   * - cts
+     - scan hops across clock leaves, before and after the restitch
+     - 8,095 and 3,127
+   * - cts
+     - setup WNS at slow after repair
+     - +0.120 ns
+   * - cts
+     - hold WNS after repair, slow and fast
+     - +0.186 ns and +0.042 ns
+   * - cts
+     - hold cells
+     - 1.40% of cell area
+   * - groute
+     - overflow
+     - 0
+   * - groute
+     - usage of Metal2, Metal3, Metal4 and Metal5
+     - 63%, 58%, 25%, 18%
+
+No detailed route of this flow is recorded yet, so the router's and antenna
+figures of the new settings, the repair on such a route and the SRAM window
+on its parasitics are still to come.

@@ -82,12 +82,13 @@ or one sample row at a time without waiting for the whole partition.
        the beats
      - one beat a cycle
 
-``LANES`` is 8. Every macro, clock gate and synchroniser sits behind a wrapper
+``LANES`` is 6, the smallest value allowed (see `Interpolator lanes`_). Every
+macro, clock gate and synchroniser sits behind a wrapper
 (``fmc_sram_512x64``, ``fmc_sram_256x48``, ``fmc_sram_64x64``,
 ``fmc_clock_gate``, ``fmc_sync``, ``fmc_reset_sync``). We keep the design flat
-because about 31,000 cells and eight macros fit one run on our machines, and a
-partition boundary would cut the bus from the cache to the interpolator, which
-is the tightest path in the block.
+because its 48,963 logic cells and eight macros fit one run on our machines,
+and a partition boundary would cut the bus from the cache to the interpolator,
+which is the tightest path in the block.
 
 One bidirectional macroblock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,12 +279,134 @@ builder writes its idle bank in the other cycles.
 Interpolator lanes
 ~~~~~~~~~~~~~~~~~~
 
-``LANES`` may be 6 to 12 after trial synthesis, and 8 is planned. A luma output
-row of 16 samples needs 3 or 4 read cycles, and a chroma row of 8 pairs needs
-3. With 6 lanes the interpolator still finishes a 16-sample row in 3 cycles,
-so from 6 to 12 lanes the cache's 64-bit read port, not the lanes, sets the
-rate. Fewer than 6 lanes would make the filter the bottleneck. The number of
-lanes sets most of the logic area.
+``LANES`` may be 6 to 12 after trial synthesis, and 8 was planned. A luma
+output row of 16 samples needs 3 or 4 read cycles, and a chroma row of 8 pairs
+needs 3. With 6 lanes the interpolator still finishes a 16-sample row in 3
+cycles, so from 6 to 12 lanes the cache's 64-bit read port, not the lanes,
+sets the rate. Fewer than 6 lanes would make the filter the bottleneck. The
+number of lanes sets most of the logic area, and the synthesised block came
+out well above the size estimate even at 6 lanes, so the RTL is frozen with
+``LANES`` at 6.
+
+Logic size
+~~~~~~~~~~
+
+The requirements estimated the block at about 31,000 cells. That estimate
+was low, and the plan now takes the count of the frozen netlist instead:
+48,963 logic cells, 855,650 um2 at the slow corner, counted without buffers,
+tie cells and macros. Synthesis gives 58,016 cells in all, or 58,008 without
+the eight macros. The other 9,045 are 159 buffers and 8,886 tie cells, one
+for each constant pin (7,302 on the reset pins of flip-flops without a reset
+and 1,552 on macro pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - flip-flops
+     - area (um2)
+     - share
+   * - ``u_cmd_in``
+     - fmc_cmd_in
+     - 548
+     - 324
+     - 17,837
+     - 1.1%
+   * - ``u_ahb_regs``
+     - fmc_ahb_regs
+     - 101
+     - 50
+     - 2,943
+     - 0.2%
+   * - ``u_crossing``
+     - fmc_async_fifo
+     - 483
+     - 396
+     - 20,292
+     - 1.0%
+   * - ``u_desc_regs``
+     - fmc_desc_regs
+     - 3,364
+     - 1,506
+     - 90,807
+     - 6.9%
+   * - ``u_list_build``
+     - fmc_list_build, fmc_div_serial
+     - 2,880
+     - 307
+     - 39,686
+     - 5.9%
+   * - ``u_vector``
+     - fmc_vector
+     - 3,990
+     - 481
+     - 58,063
+     - 8.1%
+   * - ``u_fetch_plan``
+     - fmc_fetch_plan
+     - 3,110
+     - 525
+     - 49,561
+     - 6.4%
+   * - ``u_cache_probe``, ``u_cache_miss``, ``u_cache_read``
+     - fmc_cache_probe, fmc_cache_miss, fmc_cache_read
+     - 8,105
+     - 2,105
+     - 159,538
+     - 16.6%
+   * - ``u_align``
+     - fmc_align
+     - 5,181
+     - 690
+     - 73,218
+     - 10.6%
+   * - ``u_interp``
+     - fmc_interp, fmc_interp_lane
+     - 16,224
+     - 2,089
+     - 223,937
+     - 33.1%
+   * - ``u_avg``
+     - fmc_avg
+     - 4,774
+     - 1,833
+     - 117,939
+     - 9.8%
+   * - shared
+     - cells that feed two or more of the units above
+     - 186
+     - 0
+     - 1,480
+     - 0.4%
+   * - others
+     - fmc_reset_sync (u_core_reset), logic that feeds only ports
+     - 17
+     - 5
+     - 348
+     - 0.0%
+   * - total
+     -
+     - 48,963
+     - 10,311
+     - 855,650
+     - 100%
+
+The interpolator with its six lanes is a third of the logic and the cache a
+sixth. Synthesis flattens the design and names only the flip-flops, clock
+gates and macros after their RTL instances, so the table counts those by the
+prefix of their names. Every other cell is given to the unit whose named
+cells its output reaches through unnamed cells, which is the unit whose
+registers it computes. A cell whose output reaches two or more units is
+counted as shared, and one that feeds only output ports goes to others with
+the core reset synchroniser. The table is the output of
+``flow/count_units.py`` on the synthesised netlist (``1_synth.v``).
+
+``make targets`` holds the logic count of the synthesised and of the final
+netlist to 48,963 within 3%. At the mean logic cell area of the floorplan
+(20.5 um2), 3% of the cells is 0.88 point of starting utilisation, so a
+netlist within that range keeps the fixed outline at 56% within 1 point.
 
 Memories
 --------
@@ -353,17 +476,51 @@ on each 64x64). Each would need about 0.8 ns of extra delay at slow. In delay
 cells that is about 3% of the cell area, and in the drive-2 buffers that the
 kit update leaves it is about 5.5%.
 
-We avoid most of it in the clock tree. The macro clock pins hang on a short
-branch near the clock root and are clocked early by a planned offset of about
-0.7 ns at slow. That covers most of the input hold and adds the same margin to
-the read path, which needs it, while the inputs have setup slack to spare.
-Hold cells cover the rest, within 3% of the cell area in the frozen block and
-6% in the ECO block, hold cells of every kind counted.
+We avoid most of it in the clock tree. The macro clock pins hang on a branch
+of their own from the clock root, and the macros are clocked a fixed lead
+ahead of the registers' mean arrival. A larger lead gives the read paths and
+the input hold more time and takes it from the input setup and the read hold.
+Hold cells cover whatever input hold the lead leaves, within 3% of the cell
+area in the frozen block and 6% in the ECO block, hold cells of every kind
+counted.
 
-The clock-tree trial decides whether the tree can hold that offset at both
-corners, and its run record keeps the result. If it falls short, the macro
-input registers move to falling-edge launch from an inverted local clock
-before RTL freeze, because that is an RTL change.
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead is set from the worst slack of the four kinds of macro path on the
+first full route, measured with ``flow/sram_window.tcl`` on its extracted
+parasitics. That route had the branch straight from the clock root, which
+gave a lead of 2.01 ns at slow and 0.92 ns at fast.
+
+===========================  =========  =========
+Worst slack (ns)             slow       fast
+===========================  =========  =========
+Read path, setup             2.555      6.218
+Read path, hold              2.583      0.702
+Macro input, setup           0.288      4.838
+Macro input, hold            0.940      0.465
+===========================  =========  =========
+
+The lead can fall by the smaller of the read setup and input hold slacks and
+rise by the smaller of the read hold and input setup slacks. That leaves
+1.07 to 2.30 ns at slow and 0.45 to 1.62 ns at fast. The input setup figure
+at slow came from the list table's write data, whose registers the placer had
+put behind the macro (see the placement rule under Floorplan), so the upper
+bound at slow is really higher. Cell delays at fast are 0.46 of those at
+slow, so a lead at slow maps to about 0.46 of it at fast.
+
+We build the branch to a lead of 1.75 ns at slow, within 0.15 ns. At fast that
+is about 0.80 ns, 0.35 ns above the input hold bound and 0.8 ns below the read
+hold bound, and at slow it is 0.7 ns above the input hold bound. The clock-tree
+stage adds drive-4 buffers at the head of the branch until the lead is in
+range, and stops with an error if the tree's own lead is already below it.
+``make targets`` holds the final database to 1.55 to 2.05 ns at slow and 0.60
+to 1.10 ns at fast. The wider range leaves room for the kit update, whose
+extra wire capacitance slows the register tree more than the short branch.
+
+The views' clock-to-output of ``pred_*`` and ``m_axi_*`` counts from the
+registers, so the lead does not appear in them. It does appear in chip-level
+timing only through the block's own paths, which the views already contain.
 
 Clocks and test
 ---------------
@@ -462,12 +619,12 @@ The outline is a rectangle at 1.5:1 with the long side east to west.
     +----------------+---------------+----------------+
     | data way 0 R0  | AXI master,   | data way 1 R0  |
     | pins face S    | miss regs     | pins face S    |
-    +----------------+---------------+----------------+
-    | tag 0 MX     read regs 0/1 ...   way select     |
-    | tag 1 R0     probe, queue   shifter  interp  avg|  east: pred_*
-    | (back to back)  vector   fetch plan      64x64  |
-    | cmd in, list table 64x64     read regs 2/3      |
-    +----------------+---------------+----------------+
+    +----------------+---------------+------------+---+
+    | tag 0 MX     read regs 0/1 ...   way select |   |  east: pred_*
+    | tag 1 R0     probe, queue   shifter  interp |64x|
+    | (back to back)  vector   fetch plan    avg  |64 |
+    | cmd in, list table 64x64     read regs 2/3  |R270
+    +----------------+---------------+------------+---+
     | data way 2 MX  | AHB, CDC,     | data way 3 MX  |
     | pins face N    | list builder  | pins face N    |
     +----------------+---------------+----------------+
@@ -477,13 +634,32 @@ The four data macros sit flush in the corners with their pin edges toward the
 centre. No channel runs between two macros, and the four 64-bit read buses
 cross open rows to the way select in the middle. The AXI pins and the miss
 logic use the north gap and the AHB slave and list builder the south gap. The
-tag macros sit back to back near the west centre beside the probe, the list
-table near them by the vector unit, and the averager store near the east edge
-by ``pred_*``. Each is placed so that it does not stand in the path of a data
-way's read bus. This arrangement may change after the placement trials, and
-the run records then say why.
+tag macros sit back to back near the west centre beside the probe, and the
+list table near them by the vector unit. Each is placed so that it does not
+stand in the path of a data way's read bus.
 
-The area follows from the macros and the cell estimate.
+The averager store stands upright (R270) against the east edge of the core,
+140 um above data way 3, with its pin edge facing west into the averager.
+The first full route had it lying across the middle of the east half, where
+over the macro only TopMetal1 runs north to south and its 200 pins sat under
+the averager logic. The router left 40 violations there. Upright it blocks
+only the east edge, the interpolator and averager meet it along its whole
+784 um pin edge, and the 69 ``pred_*`` pins stand on the east edge between it
+and data way 1. Its supply pins then run east to west, so the cell grid's
+TopMetal1 straps cross them (see Power grid in the flow notes).
+
+Metal1 to Metal4 are blocked over every macro except a 2 um strip along the
+pin edge, so neither router runs wires into the gaps between the macros'
+Metal4 supply pins. Routing over macros is on Metal5 and TopMetal1 only.
+
+The placer sees a macro pin as a point, so it can put a register on a
+macro's net behind the macro, and the wire then runs round it. After global
+placement every cell on a net of one macro that lies behind that macro moves
+to the open rows in front of its pin edge, and every net that reaches the
+pins of two macros gets a buffer in front of each of them.
+
+The area follows from the macros and the frozen netlist, as the floorplan
+measures them after the scan swap.
 
 .. list-table::
    :header-rows: 1
@@ -491,23 +667,31 @@ The area follows from the macros and the cell estimate.
    * - item
      - area (um2)
    * - four 512x64 (784.48 x 191.34)
-     - 600,411
+     - 600,410
    * - two 256x48 (596.48 x 118.78)
      - 141,700
    * - two 64x64 (784.48 x 64.36)
-     - 100,979
+     - 100,978
    * - macros
-     - 843,090
-   * - about 31,000 cells with scan flops (estimate)
-     - 620,000
+     - 843,088
+   * - 48,963 logic cells with scan flops
+     - 1,005,364
+   * - 8,886 tie cells
+     - 64,491
+   * - cells and macros
+     - 1,912,943
 
 Utilisation is (cell area of the scan netlist + macro area) / core area, and
 the specification starts it at 56%. The core is then
-(620,000 + 843,000) / 0.56 = 2.61 mm2, which at 1.5:1 is about
-1980 x 1320 um. Two data macros side by side take 1569 um of the width, so
-the north and south gaps are about 410 um wide. The first synthesis replaces
-the cell estimate with its own figure, the README table carries it, and the
-outline is fixed at RTL freeze.
+1,912,943 / 0.56 = 3.42 mm2, which at 1.5:1 is about 2264 x 1509 um. In whole
+sites (0.48 um) and rows (3.78 um) the outline frozen at RTL freeze has a core
+of 2263.20 x 1512.00 um, which the cells and macros fill to 55.90%. Margins
+of 11.34 um (three rows) for the pins give a die of 2285.88 x 1534.68 um,
+3,508,094 um2. The core starts on the site grid, so its west margin is
+11.52 um and its east margin 11.16 um. The floorplan takes these figures as
+fixed, and the die area must not exceed 3,508,100 um2. Two data macros side
+by side take 1569 um of the width, so the north and south gaps are about
+694 um wide.
 
 Special cases
 -------------

@@ -1,7 +1,9 @@
 # Specification targets of avs_fmc that sign-off does not measure
 import os
 import re
+import subprocess
 import sys
+import tomllib
 
 from openroad import Design, Tech
 
@@ -11,14 +13,23 @@ from check_floorplan import PIN_EDGES, area
 UTILISATION_PCT = 56.0
 UTILISATION_TOLERANCE_PCT = 1.0
 ASPECT = 1.5
-# The core is rounded up to whole sites and rows and the margin is added on
-# every side, so the die comes out a little under 1.5:1.
+# The fixed core is 2263.20 x 1512.00 um, whole sites and rows, and the pin
+# margin is added on every side, so the die comes out a little under 1.5:1.
 ASPECT_TOLERANCE = 0.02
-CELL_ESTIMATE = 31000
-CELL_ESTIMATE_MARGIN = 0.10
+# Logic cells of the frozen netlist. At the mean cell area of the floorplan
+# (20.5 um2), 3% of the count is 0.88 point of starting utilisation on the
+# fixed core, which keeps the 55.90% of the frozen outline inside its band.
+CELL_PLAN = 48963
+CELL_PLAN_TOLERANCE = 0.03
 HOLD_SHARE_PCT = 8.0
 LOWEST_PIN_LAYER = "Metal2"
 SUPPLY_PIN_LAYER = "TopMetal1"
+
+# SRAM clock lead over the register mean at each corner, in ns, the range
+# of the clocking section of the specification
+LEAD_SLOW_NS = (1.55, 2.05)
+LEAD_FAST_NS = (0.60, 1.10)
+LEAD_TIMEOUT_S = 1800
 
 # Counted as the synthesis report counts: no buffers, ties or macros. On the
 # placed database the delay gates of hold repair are buffers too, and fill,
@@ -42,7 +53,7 @@ sessions = []
 
 def report(name, figure, limit, verdict):
     results.append(verdict)
-    print(f"{name:<24} {figure:<30} {limit:<30} {verdict}")
+    print(f"{name:<24} {figure:<34} {limit:<30} {verdict}")
 
 
 def load(path):
@@ -74,9 +85,12 @@ def check_floorplan(path):
     core = block.getCoreArea()
     die = block.getDieArea()
 
+    # Cells and macros over the fixed core
     utilisation = 100 * area(block, block.getInsts()) / (core.dx() * core.dy() / dbu / dbu)
     figures["utilisation_start_pct"] = f"{utilisation:.2f}"
-    report("utilisation_start_pct", f"{utilisation:.2f}%",
+    figures["core_width_um"] = f"{core.dx() / dbu:.2f}"
+    figures["core_height_um"] = f"{core.dy() / dbu:.2f}"
+    report("utilisation_start_pct", f"{utilisation:.2f}% (core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f})",
            f"{UTILISATION_PCT:.0f}% +/- {UTILISATION_TOLERANCE_PCT:.0f} point",
            "PASS" if abs(utilisation - UTILISATION_PCT) <= UTILISATION_TOLERANCE_PCT else "FAIL")
 
@@ -92,10 +106,11 @@ def check_floorplan(path):
 
 
 def judge_count(name, count):
-    ceiling = CELL_ESTIMATE * (1 + CELL_ESTIMATE_MARGIN)
     figures[name] = str(count)
-    report(name, f"{count} ({100 * count / CELL_ESTIMATE:.0f}% of estimate)",
-           f"about {CELL_ESTIMATE}, MISS > {ceiling:.0f}", "MISS" if count > ceiling else "PASS")
+    off = count / CELL_PLAN - 1
+    report(name, f"{count} ({100 * off:+.1f}% of plan)",
+           f"{CELL_PLAN} +/- {100 * CELL_PLAN_TOLERANCE:.0f}%",
+           "PASS" if abs(off) <= CELL_PLAN_TOLERANCE else "FAIL")
 
 
 def check_synthesis(path):
@@ -110,6 +125,20 @@ def check_synthesis(path):
 def check_final(path):
     block = load(path)
     judge_count("cells_placed", len(logic_cells(block)))
+
+    # Die against the specification's goal, as the sign-off limits state it
+    limits = os.environ.get("TARGETS_LIMITS", "signoff/avs_fmc.limits.toml")
+    with open(limits, "rb") as stream:
+        goals = tomllib.load(stream).get("goal", [])
+    ceiling = next((goal["max"] for goal in goals if goal.get("figure") == "die_area_um2"), None)
+    if ceiling is None:
+        raise ValueError(f"{limits} has no die_area_um2 goal")
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    die_area = die.dx() * die.dy() / dbu / dbu
+    figures["die_area_um2"] = f"{die_area:.0f}"
+    report("die_area_um2", f"{die_area:,.0f} ({die.dx() / dbu:.2f} x {die.dy() / dbu:.2f})",
+           f"<= {ceiling:,}", "PASS" if die_area <= ceiling else "FAIL")
 
     # Hold share of the standard-cell area, macros, fill and decap aside
     cells = [inst for inst in block.getInsts()
@@ -195,15 +224,50 @@ def check_pins(block):
            "PASS" if not stray and set(on_layer) == {"POWER", "GROUND"} else "FAIL")
 
 
+def check_clock_lead(path):
+    spef = os.environ.get("TARGETS_SPEF") or os.path.join(os.path.dirname(path), "6_final.spef")
+    for needed in (path, spef):
+        if not os.path.isfile(needed):
+            raise FileNotFoundError(f"{needed} does not exist")
+    log = os.path.join(os.path.dirname(os.environ["TARGETS_OUT"]) or ".", "clock_lead.log")
+    os.makedirs(os.path.dirname(log), exist_ok=True)
+
+    # OpenSTA runs in an openroad session of its own, so that the timing
+    # views and SDC are read exactly as the flow stages read them.
+    command = ["openroad", "-no_init", "-exit", "-threads", os.environ.get("NUM_THREADS", "4"),
+               "flow/clock_lead.tcl"]
+    with open(log, "w") as stream:
+        run = subprocess.run(command, env=dict(os.environ, LEAD_ODB=path, LEAD_SPEF=spef),
+                             stdout=stream, stderr=subprocess.STDOUT, timeout=LEAD_TIMEOUT_S)
+    with open(log) as stream:
+        text = stream.read()
+    if run.returncode:
+        print("\n".join(f"  {line}" for line in text.splitlines()[-5:]))
+        raise RuntimeError(f"flow/clock_lead.tcl stopped with status {run.returncode}, see {log}")
+
+    for corner, (low, high) in (("slow", LEAD_SLOW_NS), ("fast", LEAD_FAST_NS)):
+        match = re.search(rf"^clock lead {corner}: registers ([-\d.]+) ns .*, SRAMs ([-\d.]+) ns "
+                          rf"\(([-\d.]+) to ([-\d.]+)\), lead ([-\d.]+) ns$", text, re.MULTILINE)
+        if not match:
+            raise ValueError(f"{log} has no clock lead line for {corner}")
+        registers, sram, lead = float(match.group(1)), float(match.group(2)), float(match.group(5))
+        figures[f"sram_clock_lead_{corner}_ns"] = f"{lead:.3f}"
+        figures[f"register_clock_mean_{corner}_ns"] = f"{registers:.3f}"
+        figures[f"sram_clock_mean_{corner}_ns"] = f"{sram:.3f}"
+        report(f"sram_clock_lead_{corner}", f"{lead:.3f} ns ({registers:.3f} - {sram:.3f})",
+               f"{low} to {high} ns", "PASS" if low <= lead <= high else "FAIL")
+
+
 def main():
     output = os.environ["TARGETS_OUT"]
     steps = [
         (["utilisation_start_pct", "outline_aspect"], check_floorplan, os.environ["TARGETS_FLOORPLAN_ODB"]),
         (["cells_logic"], check_synthesis, os.environ["TARGETS_SYNTH_REPORT"]),
-        (["cells_placed", "hold_cell_area_pct", "pin_sides", "signal_pin_layers", "supply_pin_layers"],
-         check_final, os.environ["TARGETS_ODB"]),
+        (["cells_placed", "die_area_um2", "hold_cell_area_pct", "pin_sides", "signal_pin_layers",
+          "supply_pin_layers"], check_final, os.environ["TARGETS_ODB"]),
+        (["sram_clock_lead_slow", "sram_clock_lead_fast"], check_clock_lead, os.environ["TARGETS_ODB"]),
     ]
-    print(f"{'target':<24} {'figure':<30} {'limit':<30} result")
+    print(f"{'target':<24} {'figure':<34} {'limit':<30} result")
     for names, step, path in steps:
         done = len(results)
         try:
@@ -220,8 +284,7 @@ def main():
             stream.write(f"{key}={value}\n")
 
     failed = results.count("FAIL")
-    missed = results.count("MISS")
-    print(f"targets: {'FAIL' if failed else 'PASS'} ({failed} failed, {missed} missed of {len(results)})")
+    print(f"targets: {'FAIL' if failed else 'PASS'} ({failed} failed of {len(results)})")
     sys.exit(1 if failed else 0)
 
 
