@@ -95,7 +95,7 @@ xcheck-fault: $(BUILD)/avs_fmc/1_synth.v tb/xcheck_tb.v
 # The netlist and database are no prerequisites, so that these targets never
 # start the flow; a missing file fails the check instead.
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-SCAN_REPORT ?= $(FLOW_LOGS)/4_2_scan.log
+SCAN_REPORT ?= $(FLOW_LOGS)/5_3_cts_scan.log
 SCAN_DB ?= $(FLOW_RESULTS)/4_place.odb
 SCAN_DIR = $(BUILD)/scan
 SCAN_FAULT_CHAIN ?= 3
