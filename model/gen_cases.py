@@ -487,7 +487,10 @@ def errors():
     case = Case("errors", "Damaged commands of every kind in the command "
                 "check table, each followed by a good macroblock, starting "
                 "with macroblocks of stream 1 before its first picture, "
-                "which are flat 128.")
+                "which are flat 128. The first of them comes straight "
+                "after reset and ahead of the first picture start, so its "
+                "lookups wait for the tag clear that follows reset while "
+                "the lists of that start are built.")
     b_refs = [Reference(0, *field_planes(0), 49),
               Reference(1, *field_planes(1), 48),
               Reference(2, *field_planes(2), 51)]
@@ -504,11 +507,12 @@ def errors():
     good = (m.FORWARD, 0, 0, (9, -6), (0, 0))
     bidirectional = (m.BIDIRECTIONAL, 1, 0, (-13, 7), (22, 5))
 
-    # stream 1 has no picture yet
+    # Stream 1 has no picture yet. Its first macroblock comes before the
+    # first start, so that its lookups wait out the tag clear after reset.
     case.macroblock(1, 0, 3, 3, [good])
+    case.start(0)
     case.macroblock(1, 3, 4, 3, [good] * 4)
 
-    case.start(0)
     case.macroblock(0, 0, 10, 10, [bidirectional])
     case.macroblock(0, 0, 11, 10, [(m.FORWARD, 2, 0, (5, 5), (0, 0))])
     case.macroblock(0, 0, 12, 10, [(m.BACKWARD, 0, 1, (0, 0), (5, 5))])
@@ -714,6 +718,91 @@ def sets():
     return case
 
 
+# Eviction under a held queue head
+
+EVICT_PICTURES = 32
+
+
+def line_set(address):
+    """Cache set of the unit at a byte address, by the documented fold."""
+    unit = address >> 4
+    return (unit ^ (unit >> 8) ^ (unit >> 16) ^ (unit >> 24)) & 0xFF
+
+
+def window_vectors(mb_x, mb_y, left, top):
+    """Integer vectors that put every 8x8 partition's luma window at one
+    place, so the partitions of a macroblock read the same units."""
+    return [(4 * (left + 2 - 16 * mb_x - px), 4 * (top + 2 - 16 * mb_y - py))
+            for px, py in offsets(3)[2]]
+
+
+def window_lines(ref, left, top):
+    """Units read by an 8x8 partition whose luma window is at (left, top)."""
+    luma = {m.unit_address(ref.luma, STRIDE, x, y)
+            for x in range(left, left + 12) for y in range(top, top + 12)}
+    chroma = {m.unit_address(ref.chroma, STRIDE, x, y)
+              for x in range(left + 2, left + 12)
+              for y in range(top // 2 + 1, top // 2 + 6)}
+    return luma | chroma
+
+
+def evict():
+    case = Case("evict", f"{EVICT_PICTURES} P fields of stream 0 with eight "
+                "references whose planes differ by multiples of 0x10100 "
+                "pages, so that the same units of their planes share a set. "
+                "In each field references 0 to 3 and then w more read one "
+                "window, which leaves every set of the window full with its "
+                "pointer at way w and reference w in that way, for w = 0 to 3 "
+                "in turn. Reference w then reads the window again and "
+                "reference w + 4 reads it four rows lower, while the bench "
+                "holds the queue head at the last read of a line of "
+                "reference w, which the misses of reference w + 4 must not "
+                "evict. A 16x8 macroblock ends each field, which makes the "
+                "lookup count of a field odd, so that the held head of each "
+                "way sits in every group of four queue entries once.")
+    references = [Reference(slot, 0x80800 + 0x10100 * slot,
+                            0x81800 + 0x10100 * slot, 39 - slot)
+                  for slot in range(8)]
+    mb_x, mb_y = 4, 4
+    left, top = 64, 96
+    upper = window_vectors(mb_x, mb_y, left, top)
+    lower = window_vectors(mb_x, mb_y, left, top + 4)
+
+    # The lines of one reference fall in distinct sets, and every reference
+    # has its line of each unit in the same set.
+    lines = window_lines(references[0], left, top) | \
+        window_lines(references[0], left, top + 4)
+    assert len({line_set(line) for line in lines}) == len(lines)
+    for ref in references:
+        own = window_lines(ref, left, top) | window_lines(ref, left, top + 4)
+        assert {line_set(line) for line in own} == \
+            {line_set(line) for line in lines}
+
+    def partitions(refs, vectors):
+        return [(m.FORWARD, ref, 0, vector, (0, 0))
+                for ref, vector in zip(refs, vectors)]
+
+    for number in range(EVICT_PICTURES):
+        way = number % 4
+        case.commit(0, 40, m.FIELD_P, references)
+        case.start(0)
+
+        # fill, then w more allocations and hits
+        case.macroblock(0, 3, mb_x, mb_y, partitions((0, 1, 2, 3), upper))
+        filled = list(range(4, 4 + way)) + [3 + way] * (4 - way)
+        case.macroblock(0, 3, mb_x, mb_y, partitions(filled, upper))
+
+        # last reads of reference w, then the misses of w + 4
+        case.macroblock(0, 3, mb_x, mb_y, partitions(
+            (way, 4 + way, 3 + way, 3 + way),
+            (upper[0], lower[1], upper[2], upper[3])))
+
+        # wide planes for an odd lookup count
+        case.macroblock(0, 1, mb_x, mb_y,
+                        [(m.FORWARD, 0, 0, (0, 0), (0, 0))] * 2)
+    return case
+
+
 # Output
 
 def write_hex(path, words, digits):
@@ -767,10 +856,10 @@ In ``hit`` the bench measures, for each pair of identical macroblocks, the
 cycles from the last beat of the first copy to the last beat of the second
 copy, and ``hit_mb_cycles`` is the largest of these intervals.
 
-The cache set index is not seen at the ports, so ``alias`` and ``sets`` were
-built for a fold that XORs address bits 19:12, 27:20 and 31:28 into bits
-11:4. Under another fold their references still differ only in tag bits, and
-the expected beats do not depend on the fold.
+The cache set index is not seen at the ports, so ``alias``, ``sets`` and
+``evict`` were built for a fold that XORs address bits 19:12, 27:20 and 31:28
+into bits 11:4. Under another fold their references still differ only in tag
+bits, and the expected beats do not depend on the fold.
 """
 
 
@@ -799,7 +888,7 @@ def main():
         parser.error(f"--segment must be 1 to {WIDTH_MB}")
 
     cases = [workload(arguments.segment), hit(), stress(), edges(), alias(),
-             errors(), order(), sets()]
+             errors(), order(), sets(), evict()]
     arguments.out.mkdir(parents=True, exist_ok=True)
     for case in cases:
         result = case.evaluate()

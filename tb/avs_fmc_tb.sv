@@ -7,6 +7,11 @@ module avs_fmc_tb;
     localparam int CYCLE_LIMIT  = 3000000;
     localparam int STRAY_BEATS  = 400;
 
+    // A picture start invalidates the cache one set a cycle before it takes
+    // effect, and the counters carry into their upper half after 65,535.
+    localparam int INVALIDATION_CYCLES = 256;
+    localparam int CARRY_EVENTS        = 66000;
+
     localparam logic [11:0] REG_ID          = 12'h000;
     localparam logic [11:0] REG_STATUS      = 12'h004;
     localparam logic [11:0] REG_IRQ_ENABLE  = 12'h008;
@@ -86,6 +91,7 @@ module avs_fmc_tb;
     logic        ahb_hresp;
     logic        ahb_irq;
 
+    logic        scan_mode = 1'b0;
     logic [7:0]  scan_out;
 
     // single slave on the bus, so HREADY is its own HREADYOUT
@@ -134,7 +140,7 @@ module avs_fmc_tb;
         .ahb_hresp     (ahb_hresp),
         .ahb_irq       (ahb_irq),
         .scan_en       (1'b0),
-        .scan_mode     (1'b0),
+        .scan_mode     (scan_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -144,8 +150,11 @@ module avs_fmc_tb;
     int          memory_latency = 20;
     logic [31:0] memory_seed    = 32'd0;
     logic        stray_enable   = 1'b0;
+    logic        stray_flood    = 1'b0;
+    logic        data_errors    = 1'b0;
     int          outstanding;
     int          stray_sent;
+    int          error_beats;
     int          reads_done;
 
     fmc_tb_axi_mem u_memory (
@@ -155,6 +164,8 @@ module avs_fmc_tb;
         .latency      (memory_latency),
         .seed         (memory_seed),
         .stray_enable (stray_enable),
+        .stray_flood  (stray_flood),
+        .data_errors  (data_errors),
         .arvalid      (m_axi_arvalid),
         .arready      (m_axi_arready),
         .araddr       (m_axi_araddr),
@@ -172,6 +183,7 @@ module avs_fmc_tb;
         .rlast        (m_axi_rlast),
         .outstanding  (outstanding),
         .stray_sent   (stray_sent),
+        .error_beats  (error_beats),
         .reads_done   (reads_done),
         .failed       (memory_failed)
     );
@@ -288,20 +300,28 @@ module avs_fmc_tb;
         end
     endtask
 
-    // Macroblocks of the command stream, and the pairs of identical ones that
-    // follow each other (the second copy of a pair hits every line).
+    // Macroblocks of the command stream, their number since the last picture
+    // start, and the pairs of identical ones that follow each other (the
+    // second copy of a pair hits every line).
     int   mb_first_word [0:MAX_WORDS];
     int   mb_word_count [0:MAX_WORDS];
+    int   mb_in_picture [0:MAX_WORDS];
     logic mb_second_copy [0:MAX_WORDS];
     int   pair_count;
 
     task automatic analyse_commands();
         int headers;
-        headers = 0;
+        int since_start;
+        headers     = 0;
+        since_start = 0;
         for (int i = 1; i <= cmd_count; i++) begin
-            if (cmd_words[i][63:62] == 2'b01) begin
+            if (cmd_words[i][63:62] == 2'b00) begin
+                since_start = 0;
+            end else if (cmd_words[i][63:62] == 2'b01) begin
                 mb_first_word[headers] = i;
                 mb_word_count[headers] = 1;
+                mb_in_picture[headers] = since_start;
+                since_start++;
                 headers++;
             end else if (cmd_words[i][63:62] == 2'b10 && headers > 0 && mb_first_word[headers - 1] + mb_word_count[headers - 1] == i) begin
                 mb_word_count[headers - 1]++;
@@ -568,8 +588,45 @@ module avs_fmc_tb;
     logic long_stalls = 1'b0;
     int   run_left    = 0;
 
+    // Held heads. Once in each picture pred_ready is held low for 64 cycles,
+    // from a fixed delay after a given beat of a given macroblock of the
+    // picture. As every picture runs the same way from its start, the read
+    // stage then stops at the same lookup of each picture while the probe
+    // runs on behind it. The delay was found by sweeping it with +hold_delay
+    // and +hold_spread=N, which adds the picture number modulo N.
+    logic hold_heads      = 1'b0;
+    int   hold_macroblock = 1;
+    int   hold_beat       = 36;
+    int   hold_delay      = 18;
+    int   hold_spread     = 1;
+    int   hold_beats      = 0;
+    int   hold_picture    = 0;
+    int   hold_wait       = -1;
+
     always_ff @(posedge clk) begin
-        if (long_stalls) begin
+        if (hold_heads) begin
+            if (stall_left > 0) begin
+                pred_ready <= 1'b0;
+                stall_left <= stall_left - 1;
+            end else if (hold_wait == 0) begin
+                pred_ready <= 1'b0;
+                stall_left <= 63;
+                hold_wait  <= -1;
+            end else begin
+                pred_ready <= 1'b1;
+                if (hold_wait > 0) begin
+                    hold_wait <= hold_wait - 1;
+                end
+            end
+            if (pred_valid && pred_ready) begin
+                hold_beats <= hold_beats + 1;
+                if (hold_beats % BEATS_PER_MB == hold_beat
+                    && mb_in_picture[hold_beats / BEATS_PER_MB] == hold_macroblock) begin
+                    hold_wait    <= hold_delay + hold_picture % hold_spread;
+                    hold_picture <= hold_picture + 1;
+                end
+            end
+        end else if (long_stalls) begin
             if (stall_left > 0) begin
                 pred_ready <= 1'b0;
                 stall_left <= stall_left - 1;
@@ -635,7 +692,7 @@ module avs_fmc_tb;
     int last_ahb_transfers = 0;
 
     always @(posedge clk) begin
-        if (cmd_valid && cmd_ready) begin
+        if ((cmd_valid && cmd_ready) || (m_axi_rvalid && m_axi_rready)) begin
             last_progress <= cycle;
         end
         if (ahb_transfers != last_ahb_transfers) begin
@@ -643,7 +700,7 @@ module avs_fmc_tb;
             last_progress      <= cycle;
         end
         if (cycle - last_progress > STALL_LIMIT) begin
-            fail($sformatf("no beat, command or AHB transfer for %0d cycles (beat %0d of %0d, %0d reads outstanding)",
+            fail($sformatf("no beat, command, AXI beat or AHB transfer for %0d cycles (beat %0d of %0d, %0d reads outstanding)",
                            STALL_LIMIT, beat_index, beat_limit, outstanding));
         end
         if (cycle > CYCLE_LIMIT) begin
@@ -657,6 +714,13 @@ module avs_fmc_tb;
     logic random_gaps   = 1'b0;
 
     task automatic drive_commands(input int first);
+        int     headers;
+        int     headers_before_start;
+        logic   start_open;
+        longint start_cycle;
+
+        headers    = 0;
+        start_open = 1'b0;
         command_done = 1'b0;
         for (int i = first; i <= cmd_count && !command_abort; i++) begin
             #DRIVE_DELAY;
@@ -665,8 +729,22 @@ module avs_fmc_tb;
             do begin
                 @(posedge clk);
             end while (!cmd_ready && !command_abort);
-            if (cmd_ready && first_command_cycle < 0) begin
+            if (!cmd_ready) begin
+                break;
+            end
+            if (first_command_cycle < 0) begin
                 first_command_cycle = cycle;
+            end
+            if (start_open) begin
+                check_start_effect(start_cycle, headers_before_start);
+                start_open = 1'b0;
+            end
+            if (cmd_words[i][63:62] == 2'b00) begin
+                start_open  = 1'b1;
+                start_cycle = cycle;
+                headers_before_start = headers;
+            end else if (cmd_words[i][63:62] == 2'b01) begin
+                headers++;
             end
             if (random_gaps && next_random() % 4 == 0) begin
                 #DRIVE_DELAY;
@@ -677,6 +755,22 @@ module avs_fmc_tb;
         #DRIVE_DELAY;
         cmd_valid    = 1'b0;
         command_done = 1'b1;
+    endtask
+
+    // The word after a picture start is accepted once the start has taken
+    // effect: every macroblock before the start has left the cache lookup and
+    // the whole cache has been invalidated after that. With pred_ready always
+    // 1, their last beats are out within a few cycles of the last lookup, so
+    // they all come before that word.
+    task automatic check_start_effect(input longint start_cycle, input int headers_before);
+        if (cycle - start_cycle < INVALIDATION_CYCLES) begin
+            fail($sformatf("command accepted %0d cycles after a picture start, before the cache can be invalidated",
+                           cycle - start_cycle));
+        end
+        if (!random_ready && !long_stalls && !hold_heads && beat_index < BEATS_PER_MB * headers_before) begin
+            fail($sformatf("command after a picture start accepted with %0d of the %0d beats before the start sent",
+                           beat_index, BEATS_PER_MB * headers_before));
+        end
     endtask
 
     // register writer
@@ -739,8 +833,17 @@ module avs_fmc_tb;
         repeat (8) @(posedge clk);
     endtask
 
-    // one whole case
+    // One whole case. Cases run one after another in a run keep the state of
+    // the earlier ones, so their starts and failed checks are carried on.
+    int earlier_starts [2] = '{0, 0};
+    int earlier_cmd_errors = 0;
+
     task automatic run_case(input string name);
+        if (case_name != "") begin
+            earlier_starts[0] += starts[0];
+            earlier_starts[1] += starts[1];
+            earlier_cmd_errors += expected_cmd_errors;
+        end
         load_case(name);
         start_beat_check(exp_count);
         fork
@@ -806,11 +909,12 @@ module avs_fmc_tb;
         logic [31:0] data;
         logic [31:0] expected;
         logic [3:0]  irq_status;
+        int          cmd_errors;
 
         expected = 32'h8;
         for (int stream = 0; stream < 2; stream++) begin
             expected[stream]     = commits[stream] > starts[stream];
-            expected[4 + stream] = starts[stream] > 0;
+            expected[4 + stream] = starts[stream] + earlier_starts[stream] > 0;
             if (commits[stream] - starts[stream] >= 2) begin
                 expected[2] = 1'b1;
             end
@@ -835,11 +939,13 @@ module avs_fmc_tb;
         if (!counters_kept) begin
             return;
         end
-        check_counter(REG_CMD_ERRORS, "CMD_ERRORS", expected_cmd_errors);
+        cmd_errors = earlier_cmd_errors + expected_cmd_errors;
+        check_counter(REG_CMD_ERRORS, "CMD_ERRORS", cmd_errors);
         check_counter(REG_STRAY_BEATS, "STRAY_BEATS", stray_sent);
-        check_counter(REG_AXI_ERRORS, "AXI_ERRORS", 0);
+        check_counter(REG_AXI_ERRORS, "AXI_ERRORS", error_beats);
 
-        irq_status = {starts[0] + starts[1] > 0, 1'b0, stray_sent > 0, expected_cmd_errors > 0};
+        irq_status = {starts[0] + starts[1] + earlier_starts[0] + earlier_starts[1] > 0, error_beats > 0,
+                      stray_sent > 0, cmd_errors > 0};
         read_register(REG_IRQ_STATUS, data);
         if (data[3:0] != irq_status) begin
             fail($sformatf("IRQ_STATUS %h, expected %h", data, irq_status));
@@ -1017,6 +1123,45 @@ module avs_fmc_tb;
         $display("first read after the core reset: %0d ERROR responses before OKAY", tries);
     endtask
 
+    // Counter carry. Stray beats with an error response, one a cycle, take
+    // STRAY_BEATS and AXI_ERRORS past 65,535, so that both carry into their
+    // upper half.
+    task automatic flood_counters();
+        int first;
+        first = stray_sent;
+        stray_flood = 1'b1;
+        wait (stray_sent >= first + CARRY_EVENTS - 1);
+        stray_flood = 1'b0;
+        repeat (20) @(posedge clk);
+        $display("%0d stray beats with an error response in a row", stray_sent - first);
+    endtask
+
+    // Scan mode bypasses the core's reset synchroniser, so the core leaves
+    // reset with rst_n itself, and the register port must serve accesses
+    // again once the AHB side has seen the release.
+    task automatic check_scan_reset();
+        logic [31:0] data;
+        #DRIVE_DELAY;
+        scan_mode = 1'b1;
+        repeat (4) @(posedge clk);
+        #(period_ns / 3.0);
+        rst_n = 1'b0;
+        repeat (6) @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        @(posedge hclk);
+        check_release_access();
+        read_register(REG_STATUS, data);
+        if (data[5:0] != 6'b001000) begin
+            fail($sformatf("STATUS %h after a core reset in scan mode, expected 8", data));
+        end
+        repeat (4) @(posedge clk);
+        #DRIVE_DELAY;
+        scan_mode = 1'b0;
+        repeat (4) @(posedge clk);
+        check_id();
+    endtask
+
     // AHB reset with register writes in the FIFO
     string ahb_reset_case = "order";
 
@@ -1142,9 +1287,14 @@ module avs_fmc_tb;
             memory_timing  = TIMING_FIXED;
             memory_latency = 3;
             long_stalls    = 1'b1;
+            void'($value$plusargs("hold_delay=%d", hold_delay));
+            void'($value$plusargs("hold_spread=%d", hold_spread));
         end
         if (test_name == "stray" && seed == 0) begin
             memory_timing = TIMING_HELD;
+        end
+        if (test_name == "stray") begin
+            data_errors = 1'b1;
         end
 
         initial_reset();
@@ -1161,8 +1311,15 @@ module avs_fmc_tb;
                 report_hit();
                 check_registers(1'b1);
             end
-            "stress", "edges", "alias", "order", "sets": begin
+            "stress", "edges", "alias", "order": begin
                 run_case(test_name);
+                check_registers(1'b1);
+            end
+            "sets": begin
+                run_case("sets");
+                long_stalls = 1'b0;
+                hold_heads  = 1'b1;
+                run_case("evict");
                 check_registers(1'b1);
             end
             "errors": begin
@@ -1173,6 +1330,7 @@ module avs_fmc_tb;
             "core_reset": begin
                 run_core_reset();
                 check_registers(1'b0);
+                check_scan_reset();
             end
             "ahb_reset": begin
                 run_ahb_reset();
@@ -1191,6 +1349,10 @@ module avs_fmc_tb;
                 if (stray_sent == 0) begin
                     fail("no stray beat was injected");
                 end
+                if (error_beats == 0) begin
+                    fail("no beat with an error response was sent");
+                end
+                flood_counters();
                 check_registers(1'b1);
             end
             default: begin

@@ -7,6 +7,8 @@ module fmc_tb_axi_mem (
     input  int          latency,
     input  logic [31:0] seed,
     input  logic        stray_enable,
+    input  logic        stray_flood,
+    input  logic        data_errors,
 
     input  logic        arvalid,
     output logic        arready,
@@ -27,6 +29,7 @@ module fmc_tb_axi_mem (
 
     output int          outstanding,
     output int          stray_sent,
+    output int          error_beats,
     output int          reads_done,
     output logic        failed
 );
@@ -108,6 +111,7 @@ module fmc_tb_axi_mem (
             hold_left    <= 0;
             outstanding  <= 0;
             stray_sent   <= 0;
+            error_beats  <= 0;
             reads_done   <= 0;
         end else begin
             logic        new_busy   [8];
@@ -161,6 +165,9 @@ module fmc_tb_axi_mem (
 
             // data channel transfer
             if (rvalid && rready) begin
+                if (rresp != 2'b00) begin
+                    error_beats <= error_beats + 1;
+                end
                 if (stray_on_bus) begin
                     stray_sent <= stray_sent + 1;
                 end else begin
@@ -203,7 +210,9 @@ module fmc_tb_axi_mem (
                 // so no read can be started on that ID under the beat. Some are
                 // sent right after an AR handshake with the next AR waiting,
                 // while the block holds misses whose reads are not yet sent.
-                if (stray_enable && (next_random() % 64 == 0 || (ar_fired && arvalid && next_random() % 2 == 0))) begin
+                // A flood sends one in every cycle, with an error response.
+                if (stray_flood || (stray_enable && (next_random() % 64 == 0
+                                                     || (ar_fired && arvalid && next_random() % 2 == 0)))) begin
                     int idle_ids [8];
                     int idle_count;
                     idle_count = 0;
@@ -221,7 +230,7 @@ module fmc_tb_axi_mem (
                         rid          <= 3'(pick);
                         rdata        <= {next_random(), next_random()};
                         rlast        <= next_random() % 2 == 0;
-                        rresp        <= 2'b00;
+                        rresp        <= stray_flood ? 2'b10 : 2'b00;
                         stray_on_bus <= 1'b1;
                         stray_next = 1'b1;
                         present = 1'b1;
@@ -234,7 +243,7 @@ module fmc_tb_axi_mem (
                     rid     <= 3'(pick);
                     rdata   <= store_word(read_addr[pick] + (new_beat[pick] ? 32'd8 : 32'd0));
                     rlast   <= new_beat[pick];
-                    rresp   <= 2'b00;
+                    rresp   <= error_response(read_addr[pick], new_beat[pick]);
                     present = 1'b1;
                 end
 
@@ -267,6 +276,15 @@ module fmc_tb_axi_mem (
             outstanding <= outstanding_of(new_busy);
         end
     end
+
+    // With data errors on, one line in eight comes back with SLVERR on its
+    // first beat and DECERR on its second. The beats are still data.
+    function automatic logic [1:0] error_response(input logic [31:0] address, input logic beat);
+        if (!data_errors || address[6:4] != 3'd5) begin
+            return 2'b00;
+        end
+        return beat ? 2'b11 : 2'b10;
+    endfunction
 
     function automatic int outstanding_of(input logic flags [8]);
         int count;
