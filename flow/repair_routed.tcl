@@ -35,8 +35,18 @@ if {$::env(REPAIR_SPEF_DIR) ne ""} {
     puts $stream "write_spef $results/6_repair_nominal.spef"
     close $stream
     exec openroad -no_init -exit -threads $::env(NUM_THREADS) $extraction >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        read_spef -corner $corner $results/6_repair_nominal.spef
+
+    # Sign-off widens the nominal rules to its slow and fast corners by 1.12
+    # and 0.88 of the capacitance. The same scale goes into the SPEF's unit,
+    # so that hold is repaired against the capacitance sign-off uses.
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $results/6_repair_nominal.spef \
+            > $results/6_repair_$corner.spef
+        if {[catch {exec grep -q -m1 "^\\*C_UNIT $scale PF\$" $results/6_repair_$corner.spef}]} {
+            puts "\[ERROR FLOW-REPAIR\] the capacitance unit of $results/6_repair_$corner.spef was not scaled"
+            exit 1
+        }
+        read_spef -corner $corner $results/6_repair_$corner.spef
     }
 }
 
@@ -53,8 +63,11 @@ proc record_slack {label} {
 }
 set summary [open $reports/6_repair_summary.txt w]
 record_slack "before"
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-    + [sta::max_fanout_violation_count]}]
+# sta::max_fanout_violation_count crashes here (signal 11 in
+# CheckFanouts::check), so the violators are counted from the report.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
 puts $summary "repair before: $electrical slew, capacitance and fanout violations"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0
     && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0.0

@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# make signoff: the layout to GDS and the hand-off views, the sign-off
-# command in full, then the project's own checks. Every step runs even when
-# an earlier one failed, and the script fails if any of them did.
+# make signoff: for the frozen block and then its ECO, the layout to GDS and
+# the hand-off views, the sign-off command in full, then the project's own
+# checks. Every step runs even when an earlier one failed, and the script
+# fails if any of them did.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${SIGNOFF_OUT:-build/signoff/avs_fmc}
+eco_out=${SIGNOFF_ECO_OUT:-build/signoff/avs_fmc_eco}
+# Extra arguments of both sign-off runs, such as --record or --release
+read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
 failures=()
@@ -27,17 +31,25 @@ step() {
 
 # SIGNOFF OPEN exits 0 as well, with every miss on the pending list
 signoff_full() {
-    signoff run signoff/avs_fmc.toml --out "$out" >build/signoff_run.log 2>&1
+    local config=$1 folder=$2 log=$3
+    signoff run "$config" --out "$folder" "${signoff_args[@]}" >"$log" 2>&1
     local status=$?
-    grep -vE '^\s*$' build/signoff_run.log | tail -60
+    grep -vE '^\s*$' "$log" | tail -60
     return $status
 }
 
+# Frozen block on the installed kit
 step layout make gds views
-step signoff signoff_full
+step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
 step scanflush make scanflush
 step xcheck make xcheck
 step targets make targets
+
+# ECO block on the updated kit, from the frozen block's final database
+step eco make eco views-eco
+step signoff-eco signoff_full signoff/avs_fmc_eco.toml "$eco_out" build/signoff_eco_run.log
+step scanflush-eco make scanflush SCAN_NETLIST=build/avs_fmc_eco/6_final.v SCAN_DIR=build/scan_eco
+step targets-eco make targets-eco
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

@@ -151,6 +151,17 @@ router's own count of violations.
      - 32 (router)
      - 107 cells new or resized, 214 nets routed again
      - *Routing of the balanced tree*
+   * - fp1
+     - 2160bc3
+     - floorplan with the averager store upright at the east edge, placement, clock tree with the SRAM lead and the leaf-ordered chains, global and detailed route (64 rounds, antenna rounds)
+     - +0.120 (clock tree); -0.655 (global route)
+     - 0.0 (clock tree); -19.9 (global route)
+     - +0.042 fast, +0.186 slow (clock tree); -0.124 fast, -0.158 slow (global route)
+     - 0
+     - 0 after seven rounds (22 minutes); 0 after two antenna rounds, 0 antenna nets
+     - 64,618 cells placed, 1,134,953; hold cells 1.40%
+     - *The averager store turned upright*
+
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
 read differently by Yosys and Verilator*.
