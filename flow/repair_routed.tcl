@@ -61,6 +61,70 @@ proc record_slack {label} {
     puts $line
     puts $::summary $line
 }
+# Pins over Liberty's slew or capacitance limit on the routed wires, from
+# the report, with the DB handle of each
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "repair: instance $inst_name of a violating pin is not in the database"
+        }
+        dict set found [$inst getName]/$pin_name [$inst findITerm $pin_name]
+    }
+    return [dict values $found]
+}
+
+# Clock pins of registers and macros whose slew at slow is over the target
+proc slow_clock_sinks {limit} {
+    set sinks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [string match {sg13g2_buf_*} [$master getName]]
+                || [string match {sg13g2_inv_*} [$master getName]] || [string match {*lgcp*} [$master getName]]
+                || [string match {sg13g2_antenna*} [$master getName]]} continue
+            set pin [sta_pin $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                dict lappend sinks [$net getName] $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# The database's instance names carry their escapes already; a bus pin's
+# brackets need them
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+}
+
+proc pin_front {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list $x $y]
+    }
+    set offset [expr {$::env(MACRO_HALO) + 3.0}]
+    switch [$inst getOrient] {
+        R0 - MY { set y [expr {$y - $offset}] }
+        MX - R180 { set y [expr {$y + $offset}] }
+        R270 - MXR90 { set x [expr {$x - $offset}] }
+        default { set x [expr {$x + $offset}] }
+    }
+    return [list $x $y]
+}
+
 set summary [open $reports/6_repair_summary.txt w]
 record_slack "before"
 # sta::max_fanout_violation_count crashes here (signal 11 in
@@ -69,6 +133,12 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
 puts $summary "repair before: $electrical slew, capacitance and fanout violations"
+# Sign-off holds clock pins to 150 ps of slew at typical, which is about
+# 0.20 ns at slow on these wires; the repair aims at 0.17 ns.
+set clock_sinks [slow_clock_sinks 0.17]
+set clock_sink_count [llength [concat {*}[dict values $clock_sinks]]]
+puts $summary "repair before: $clock_sink_count clock pins over 0.17 ns of slew at slow"
+incr electrical $clock_sink_count
 if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0
     && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0.0
     && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0 && !$electrical} {
@@ -87,6 +157,49 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# A macro pin or a driver over its limit on the routed wires gets a buffer:
+# a macro input one in front of its pin that drives it alone, a driver one
+# beside it that takes all its loads. The wire that breaks the limit then
+# hangs on a buffer, and the macro pins see a short stub. repair_design on
+# its own left such nets over the limit in the first routes, as it judged
+# them on estimated wires.
+set buffer_count 0
+foreach iterm [electrical_violators] {
+    set pin [sta_pin $iterm]
+    incr buffer_count
+    if {[$iterm isInputSignal]} {
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [pin_front $iterm] \
+            -buffer_name repair_load_buf_$buffer_count -net_name repair_load_net_$buffer_count
+    } else {
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 -location [pin_front $iterm] \
+            -buffer_name repair_drive_buf_$buffer_count -net_name repair_drive_net_$buffer_count
+    }
+}
+
+# Clock pins over the slew target get a buffer beside them, one for the
+# pins of each net, since their leaf wire runs round a macro or across the
+# die from a single driver.
+dict for {net_name sinks} $clock_sinks {
+    set dbu [$block getDbUnitsPerMicron]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [pin_front $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    incr buffer_count
+    insert_buffer -load_pins [lmap iterm $sinks {sta_pin $iterm}] \
+        -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] \
+        -buffer_name repair_clock_buf_$buffer_count -net_name repair_clock_net_$buffer_count
+    set new_net [$block findNet repair_clock_net_$buffer_count]
+    if {$new_net ne "NULL"} {
+        $new_net setSigType CLOCK
+    }
+}
+puts $summary "repair: $buffer_count buffers for slew, capacitance and clock slew on the routed wires"
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 2
