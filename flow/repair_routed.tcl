@@ -139,14 +139,6 @@ set clock_sinks [slow_clock_sinks 0.17]
 set clock_sink_count [llength [concat {*}[dict values $clock_sinks]]]
 puts $summary "repair before: $clock_sink_count clock pins over 0.17 ns of slew at slow"
 incr electrical $clock_sink_count
-if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0
-    && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0.0
-    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0 && !$electrical} {
-    puts $summary "repair: nothing to repair"
-    close $summary
-    write_db $results/6_repair.odb
-    exit
-}
 
 # Cells as they stand stay where they are. Only new and resized cells move
 # in legalisation, and only nets whose pins changed are routed again.
@@ -200,6 +192,61 @@ dict for {net_name sinks} $clock_sinks {
     }
 }
 puts $summary "repair: $buffer_count buffers for slew, capacitance and clock slew on the routed wires"
+
+# A buffer at every port. The floorplan stage removes synthesis's buffers,
+# port buffers among them, so that repair_design buffers with placement in
+# view, and nothing put them back; sign-off wants a buffer or pad at each
+# port that switches.
+set ports_before [llength [$block getInsts]]
+buffer_ports -buffer_cell sg13g2_buf_4
+puts $summary "repair: [expr {[llength [$block getInsts]] - $ports_before}] port buffers"
+
+# SRAM clock lead on the routed wires. The clock-tree stage builds it on
+# placement parasitics, where the branch's long nets to the corner macros
+# read short; routed, the lead came out 0.4 ns under the stage's figure.
+# Delay buffers come out of the branch head until the lead at slow is back
+# within SRAM_LEAD_SLOW +- SRAM_LEAD_TOLERANCE.
+proc sram_lead {} {
+    lassign [::clock_arrival::measure clk] clock_name register_pins register_means
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set times [::clock_arrival::at_vertex [lindex [[sta_pin [$inst findITerm A_CLK]] vertices] 0] rise]
+        set total [expr {$total + [dict get $times clk slow]}]
+        incr count
+    }
+    return [sta::time_sta_ui [expr {[dict get $register_means slow] - $total / $count}]]
+}
+set lead [sram_lead]
+set delays [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
+    expr {[string match clk_sram_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+set lead_nets {}
+set removed 0
+if {$lead < $::env(SRAM_LEAD_SLOW) - $::env(SRAM_LEAD_TOLERANCE) && [llength $delays]} {
+    set first [$block findInst [lindex $delays 0]]
+    set step [expr {[get_property [sta_pin [$first findITerm X]] arrival_max_rise]
+        - [get_property [sta_pin [$first findITerm A]] arrival_max_rise]}]
+    set wanted [expr {int(ceil(($::env(SRAM_LEAD_SLOW) - $lead) / $step))}]
+    foreach name [lrange $delays 0 [expr {min($wanted, [llength $delays]) - 1}]] {
+        set inst [$block findInst $name]
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm X] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        lappend lead_nets $in_net
+        incr removed
+    }
+    puts $summary [format "repair: SRAM clock lead %.3f ns at slow on the routed wires, %d delay buffers of %.3f ns out of the branch" \
+        $lead $removed $step]
+} else {
+    puts $summary [format "repair: SRAM clock lead %.3f ns at slow on the routed wires" $lead]
+}
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.0 -max_buffer_percent 2
@@ -221,6 +268,9 @@ foreach inst [$block getInsts] {
     }
 }
 set touched {}
+foreach net $lead_nets {
+    dict set touched [$net getName] $net
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
