@@ -45,6 +45,7 @@ lint:
 include flow/flow.mk
 include flow/views.mk
 include flow/targets.mk
+include flow/eco.mk
 
 # Sign-off groups that CI runs, and the early constraint check on the placed design
 ci:

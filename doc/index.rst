@@ -14,6 +14,8 @@ built on IHP SG13G2 at 118 MHz. These are its pages, in reading order.
 - `Reference cache <cache.rst>`__
 - `Pixel path <pixel.rst>`__
 - `Physical flow <flow.rst>`__
+- `Kit update ECO <eco.rst>`__, the updated kit and the ECO on the frozen
+  block
 - `Korat-MC integration notes <integration.rst>`__, what the chip has to
   provide
 - `Korat-MC design review <design_review.rst>`__, the faults found in the

@@ -38,15 +38,25 @@ signoff_full() {
     return $status
 }
 
-# Frozen block on the installed kit
+# Frozen block on the installed kit. The ECO block is built from its final
+# database meanwhile, in the background.
 step layout make gds views
+# -o keeps the background make off the frozen stages and their stamps.
+make -o build/avs_fmc/6_final.odb eco views-eco >build/eco_build.log 2>&1 &
+eco_build=$!
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
 step scanflush make scanflush
 step xcheck make xcheck
 step targets make targets
 
-# ECO block on the updated kit, from the frozen block's final database
-step eco make eco views-eco
+# ECO block on the updated kit
+eco_built() {
+    wait "$eco_build"
+    local status=$?
+    tail -20 build/eco_build.log
+    return $status
+}
+step eco eco_built
 step signoff-eco signoff_full signoff/avs_fmc_eco.toml "$eco_out" build/signoff_eco_run.log
 step scanflush-eco make scanflush SCAN_NETLIST=build/avs_fmc_eco/6_final.v SCAN_DIR=build/scan_eco
 step targets-eco make targets-eco

@@ -1,6 +1,18 @@
 # Hand-off views of the final database. The GDS comes from the routing stage.
-VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_DIR ?= $(FLOW_RESULTS)/views
+# VIEWS_RESULTS names the block's results folder and VIEWS_KIT_REF and
+# VIEWS_PLATFORM its kit: the frozen block's by default, the ECO block's and
+# its updated kit from make views-eco.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_KIT_REF ?= $(KIT_REF)
+VIEWS_PLATFORM ?= $(PLATFORM_DIR)
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_DIR ?= $(VIEWS_RESULTS)/views
+VIEWS_REPORTS = $(VIEWS_RESULTS)/reports
+VIEWS_LOGS = $(VIEWS_RESULTS)/logs
+VIEWS_ENV = FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_REPORTS=$(VIEWS_REPORTS) FLOW_LOGS=$(VIEWS_LOGS) \
+	KIT_REF=$(VIEWS_KIT_REF) PLATFORM_DIR=$(VIEWS_PLATFORM)
+VIEWS_STAGE = mkdir -p $(VIEWS_REPORTS) $(VIEWS_LOGS) && start=$$(date +%s) &&
+VIEWS_STAGE_END = && echo "$@: $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_REPORTS)/runtime.txt
 VIEW_CORNERS = slow fast typ
 VIEW = $(VIEWS_DIR)/$(FLOW_TOP)
 VIEWS_LAYOUT = $(VIEW).lef $(VIEW).v $(VIEW)_pg.v $(VIEW)_typ.spef
@@ -10,16 +22,18 @@ VIEWS_SHIFT_MODELS = $(VIEW_CORNERS:%=$(VIEW)_shift_%.lib)
 VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS))
 export VIEWS_DB VIEWS_DIR
 
-.PHONY: views views-sdc-fault
-views: $(VIEWS)
+.PHONY: views views-block views-sdc-fault
+views: views-block
+
+views-block: $(VIEWS)
 	@missing=0; for view in $(VIEWS); do \
 		if [ -s $$view ]; then echo "views: $$view"; else echo "views: $$view is missing or empty"; missing=1; fi; \
 	done; exit $$missing
 
 # Abstract, netlists and nominal parasitics
 $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/common.tcl flow/views.tcl
-	$(STAGE) mkdir -p $(VIEWS_DIR) && VIEWS_STEP=layout $(OPENROAD) -log $(FLOW_LOGS)/7_1_views_layout.log flow/views.tcl \
-		|| { rm -f $(VIEWS_LAYOUT); exit 1; } $(STAGE_END)
+	$(VIEWS_STAGE) mkdir -p $(VIEWS_DIR) && $(VIEWS_ENV) VIEWS_STEP=layout $(OPENROAD) -log $(VIEWS_LOGS)/7_1_views_layout.log flow/views.tcl \
+		|| { rm -f $(VIEWS_LAYOUT); exit 1; } $(VIEWS_STAGE_END)
 
 # The platform's extraction rules hold the nominal model only. The slow and
 # fast parasitics are the nominal ones with every capacitance scaled through
@@ -36,11 +50,11 @@ $(VIEW)_slow.spef $(VIEW)_fast.spef: $(VIEW)_%.spef: $(VIEW)_typ.spef
 # SDC of each mode as the timer resolved it at all three corners, with no
 # sourced procedure left. A fresh session must read it back without a
 # warning and get the slack of the source SDC.
-VIEW_SDC = $(STAGE) VIEWS_STEP=sdc VIEWS_MODE=$(1) VIEWS_SDC=$< VIEWS_OUT=$@.part \
-	$(OPENROAD) -log $(FLOW_LOGS)/7_3_views_sdc_$(1).log flow/views.tcl \
-	&& VIEWS_STEP=sdc_check VIEWS_MODE=$(1) VIEWS_SDC=$@.part \
-	$(OPENROAD) -log $(FLOW_LOGS)/7_4_views_sdc_$(1)_check.log flow/views.tcl \
-	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(STAGE_END)
+VIEW_SDC = $(VIEWS_STAGE) $(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$(1) VIEWS_SDC=$< VIEWS_OUT=$@.part \
+	$(OPENROAD) -log $(VIEWS_LOGS)/7_3_views_sdc_$(1).log flow/views.tcl \
+	&& $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=$(1) VIEWS_SDC=$@.part \
+	$(OPENROAD) -log $(VIEWS_LOGS)/7_4_views_sdc_$(1)_check.log flow/views.tcl \
+	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
 
 $(VIEW).sdc: constraints/func.sdc $(VIEWS_SPEF) $(VIEWS_DB) flow/common.tcl flow/views.tcl
 	$(call VIEW_SDC,func)
@@ -51,40 +65,41 @@ $(VIEW)_shift.sdc: constraints/shift.sdc $(VIEWS_SPEF) $(VIEWS_DB) flow/common.t
 # The read-back check must fail on a copy whose reference pins name no
 # register of the block, on one whose clk uncertainty names no clock (only a
 # warning to the timer) and on one with a faster clk.
-VIEWS_FAULT = $(FLOW_RESULTS)/views_fault
+VIEWS_FAULT = $(VIEWS_RESULTS)/views_fault
 views-sdc-fault: $(VIEW).sdc
-	mkdir -p $(VIEWS_FAULT) $(FLOW_REPORTS) $(FLOW_LOGS)
+	mkdir -p $(VIEWS_FAULT) $(VIEWS_REPORTS) $(VIEWS_LOGS)
 	sed 's/-reference_pin \[get_pins {/&missing_/' $< >$(VIEWS_FAULT)/unknown_pin.sdc
 	! cmp -s $< $(VIEWS_FAULT)/unknown_pin.sdc
-	! VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_pin.sdc \
+	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_pin.sdc \
 		$(OPENROAD) -log $(VIEWS_FAULT)/unknown_pin.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* does not read back' $(VIEWS_FAULT)/unknown_pin.log
 	sed 's/^\(set_clock_uncertainty -hold [0-9.]*\) clk$$/\1 clk_missing/' $< >$(VIEWS_FAULT)/unknown_clock.sdc
 	! cmp -s $< $(VIEWS_FAULT)/unknown_clock.sdc
-	! VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_clock.sdc \
+	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_clock.sdc \
 		$(OPENROAD) -log $(VIEWS_FAULT)/unknown_clock.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* does not read back cleanly: \[WARNING' $(VIEWS_FAULT)/unknown_clock.log
 	sed 's/^\(create_clock -name clk -period\) 8.4700 /\1 8.0000 /' $< >$(VIEWS_FAULT)/period.sdc
 	! cmp -s $< $(VIEWS_FAULT)/period.sdc
-	! VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/period.sdc \
+	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/period.sdc \
 		$(OPENROAD) -log $(VIEWS_FAULT)/period.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* from the source SDC$$' $(VIEWS_FAULT)/period.log
 
 # The timing models are written from a copy of each mode's SDC without
 # set_driving_cell. write_timing_model counts the input driver into every
 # arc, and the chip adds its own driver again.
-$(FLOW_RESULTS)/7_views_%_model.sdc: constraints/%.sdc
+$(VIEWS_RESULTS)/7_views_%_model.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell\b' $< >$@.part
 	! grep -q 'set_driving_cell' $@.part
 	mv $@.part $@
 
 # Timing models, each mode and corner in an OpenROAD session of its own
-VIEW_MODEL = $(STAGE) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_SDC=$(FLOW_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ \
-	$(OPENROAD) -log $(FLOW_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(STAGE_END)
+VIEW_MODEL = $(VIEWS_STAGE) $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
+	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ \
+	$(OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
 
-$(VIEWS_FUNC_MODELS): $(VIEW)_%.lib: $(VIEW)_%.spef $(FLOW_RESULTS)/7_views_func_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
+$(VIEWS_FUNC_MODELS): $(VIEW)_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_func_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
 	$(call VIEW_MODEL,func)
 
-$(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(VIEW)_%.spef $(FLOW_RESULTS)/7_views_shift_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
+$(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_shift_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
 	$(call VIEW_MODEL,shift)

@@ -1,0 +1,263 @@
+# ECO on the updated kit: timing repair, legalisation of the new and resized
+# cells, incremental routing and antenna rounds
+source flow/common.tcl
+
+read_db $results/6_eco_swap.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+set_layers
+check_constrained 6_eco
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+# Routed parasitics of the frozen wires, extracted with the updated rules
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_eco_$corner.spef
+}
+
+set summary [open $reports/6_eco_summary.txt w]
+proc record {line} {
+    puts $line
+    puts $::summary $line
+}
+
+proc record_slack {label} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    record [format "eco %s: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" $label \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+}
+
+# Hold cells as check_targets.py counts them, against the cell area
+proc hold_share {} {
+    set block [ord::get_db_block]
+    set hold 0.0
+    set cells 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cells [expr {$cells + $area}]
+        if {[regexp {^hold\d+$} [$inst getName]] || [regexp {^sg13g2_dlygate4sd\d_\d+$} [$master getName]]} {
+            set hold [expr {$hold + $area}]
+            incr count
+        }
+    }
+    return [list $count [expr {100.0 * $hold / $cells}]]
+}
+
+set block [ord::get_db_block]
+set swapped [dict create]
+set stream [open $results/6_eco_swap.txt]
+foreach line [split [read $stream] "\n"] {
+    if {[llength $line] == 3} {
+        dict set swapped [lindex $line 0] [$block findInst [lindex $line 0]]
+    }
+}
+close $stream
+record [format "eco swap: %d banned instances swapped in place" [dict size $swapped]]
+record_slack "after swap"
+report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $reports/6_eco_swap_timing.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 >> $reports/6_eco_swap_timing.rpt
+
+set start {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair. Hold repair judges every fix at slow and fast at once and inserts
+# none that would break setup. Buffer removal stays off in the setup rounds,
+# as it would take the hold cells out again.
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_buffer_percent 2
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_buffer_percent 2
+record_slack "after repair"
+lassign [hold_share] hold_count hold_pct
+record [format "eco hold cells: %d, %.2f%% of the cell area" $hold_count $hold_pct]
+
+# New, resized and swapped cells are legalised; every other cell is locked.
+set changed $swapped
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    }
+}
+# The antenna repair leaves some of the locked cells FIRM, so every cell
+# that was locked is set back to PLACED by name.
+proc lock_cells {keep} {
+    set ::locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
+    }
+}
+proc unlock_cells {} {
+    foreach inst $::locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+lock_cells $changed
+detailed_placement
+unlock_cells
+check_placement -verbose
+
+# A swapped cell that kept its place is moved onto it again, so that the
+# incremental router takes its nets as changed.
+dict for {name inst} $swapped {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $y
+}
+
+# Wires of every net on a changed cell are routed again
+set touched [dict create]
+dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+set new 0
+set resized 0
+set moved 0
+dict for {name inst} $changed {
+    if {![dict exists $start $name]} {
+        incr new
+        continue
+    }
+    lassign [dict get $start $name] master x y orient
+    if {$master ne [[$inst getMaster] getName] && ![dict exists $swapped $name]} {
+        incr resized
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+record [format "eco cells: %d swapped, %d resized by repair, %d new; %d of the old ones moved in legalisation; %d nets routed again" \
+    [dict size $swapped] $resized $new $moved [dict size $touched]]
+
+# The detailed router misreads a stored wire that turns just before a point
+# with an extension, takes it for a diagonal (DRT-1010) and stops. Wires
+# take that form at the SRAMs' off-grid pins once extraction has put them in
+# order, so before every run the wires of such nets are taken out and
+# routed again.
+proc drop_misread_wires {} {
+    set dropped 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set points {}
+        set misread 0
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$op == $::odb::dbWireDecoder_POINT} {
+                lappend points [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+                if {[llength $points] >= 2} {
+                    lassign [lindex $points end-1] x1 y1
+                    lassign [lindex $points end] x2 y2
+                    if {($x1 == $x2) != ($x2 == [lindex $point 0])} {
+                        set misread 1
+                        break
+                    }
+                }
+                lappend points $point
+            } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+                set points [lrange $points end end]
+            } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                set points {}
+            }
+        }
+        if {$misread} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        }
+    }
+    return $dropped
+}
+
+proc route {} {
+    global route_args
+    set dropped [drop_misread_wires]
+    record "eco route: $dropped nets with a turn before an extended point routed again"
+    detailed_route {*}$route_args
+}
+
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Antennas, fill, detailed routing and antenna rounds. Each diode needs a
+# free site, so the fill stays out while diodes are placed, and every other
+# cell stays locked. The wires kept from the frozen block get their diodes
+# before the detailed route, because every further detailed route on a
+# routed block left more router violations than it started from (35, 134
+# and 232 in the first trial with two rounds after routing).
+set diodes [diode_count]
+lock_cells {}
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+unlock_cells
+record [format "eco antennas: %d diodes on the kept wires before routing" [expr {[diode_count] - $diodes}]]
+
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list -output_drc $reports/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+filler_placement $fill_cells
+global_connect
+route
+
+set round 0
+while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    lock_cells {}
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    unlock_cells
+    filler_placement $fill_cells
+    global_connect
+    route
+}
+set antenna_violations [check_antennas -report_file $reports/6_eco_antennas.txt]
+
+set drc_count 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+    set stream [open $reports/6_eco_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+}
+record [format "eco route: %d router violations, %d antenna violations after %d antenna rounds" \
+    $drc_count $antenna_violations $round]
+close $summary
+
+write_db $results/6_repair.odb
