@@ -1,15 +1,77 @@
 Korat-MC integration notes
 ==========================
 
-Korat-MC (``avs_fmc``) is a hard block of the decoder chip. It takes
-macroblock commands from the entropy decoder on its west edge, sends
-predictions to reconstruction on its east edge, reads the frame store through
-the memory fabric on its north edge and is programmed over AHB-Lite on its
-south edge. This page lists what the chip has to provide and what it gets.
-The behaviour at the ports is specified in *Korat-MC interface*, and the
-reasons for the figures below are in *Korat-MC specification*. The block has been routed once and judged
-by sign-off, which is not passed yet. Figures here are planned unless they
-name the run that measured them.
+Korat-MC (``avs_fmc``) is a hard block of the decoder chip, 2285.88 x
+1534.68 um with the long side east to west. It takes macroblock commands
+from the entropy decoder on its west edge, sends predictions to
+reconstruction on its east edge, reads the frame store through the memory
+fabric on its north edge and is programmed over AHB-Lite on its south edge.
+It is delivered twice: as the frozen block on the installed kit, and as the
+ECO block that takes the late kit update. Both have the same cell name,
+outline, pins and supply pins. This page lists what the chip has to provide
+and what it gets. The behaviour at the ports is specified in *Korat-MC
+interface*, and the reasons for the figures below are in *Korat-MC
+specification*.
+
+Pins and layers
+---------------
+
+The block uses Metal1 to TopMetal1, and its signal pins sit on the die edge
+on Metal3 and Metal4. TopMetal2 belongs to the chip, and it is the only layer
+on which the chip may route over the block. Each group of pins is centred in
+the free length of its edge, so that no pin faces a macro. Positions are the
+pin centres, measured from the die's south-west corner. The floorplan is
+frozen and the ECO keeps pins and pin order, so they hold for both blocks.
+The LEF abstract is the reference for the pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - pitch
+     - place
+   * - west
+     - ``cmd_*``, ``clk``, ``rst_n``
+     - 68
+     - Metal3
+     - 1.68 um
+     - between the list table and tag 1, y = 457.0 to 569.5 um, with
+       ``rst_n`` and ``clk`` in the middle of the group
+   * - east
+     - ``pred_*``
+     - 69
+     - Metal3
+     - 1.68 um
+     - between the upright averager store and data way 1,
+       y = 1181.5 to 1295.7 um
+   * - north
+     - ``m_axi_*``
+     - 129
+     - Metal4
+     - 1.92 um
+     - in the gap between data ways 0 and 1, x = 1020.0 to 1265.8 um
+   * - south
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``
+     - 114
+     - Metal4
+     - 1.92 um
+     - in the gap between data ways 2 and 3, x = 1034.4 to 1251.4 um, with
+       ``hresetn`` and ``hclk`` in the middle of the AHB pins and the scan
+       pins east of them
+   * - over the block
+     - ``VDD``, ``VSS``
+     - 30 straps each
+     - TopMetal1
+     - 75.6 um a net
+     - north to south over the whole block (see Power)
+
+The averager store stands upright against the east edge of the core, 140 um
+above data way 3, so the east edge has free length only between the store's
+keep-out and data way 1. The ``pred_*`` pins stand there, on the upper half
+of the east edge.
 
 Clocks
 ------
@@ -23,21 +85,50 @@ Clocks
      - source on the chip
    * - ``clk``
      - 118 MHz (8.47 ns)
-     - 25 MHz
+     - 25 MHz (40 ns)
      - the chip's core clock. The command, prediction and AXI4 ports are
        synchronous to it, so the entropy decoder, reconstruction and the
        fabric port must run on it too.
    * - ``hclk``
      - 100 MHz (10.0 ns)
-     - 25 MHz
+     - 25 MHz (40 ns)
      - the AHB fabric clock
 
-The block treats the two clocks as asynchronous and crosses between them
-only in its own register crossing. The chip's constraints must therefore not
-time paths between ``clk`` and ``hclk`` through the block, even where both
-come from one PLL. Neither clock is divided or generated inside the block. If
-the chip derives either clock by division, it must deliver the divided clock
-itself at the port, because the block's timing model has no generated clocks.
+The two clocks are asynchronous, and the block crosses between them only in
+its register crossing. The chip must treat them as asynchronous at the
+block's ports, even where both come from one PLL. Inside the block each
+direction of the crossing has a ``set_max_delay -ignore_clock_latency`` of
+8.0 ns and no hold check, and the delivered SDC carries these, so a chip run
+on the block's netlist keeps them. Neither clock is divided, gated or
+generated at the boundary. If the chip derives either clock by division, it
+must deliver the divided clock itself at the port, because the timing models
+have no generated clocks.
+
+The port budgets of the specification (3.4 ns on ``cmd_*`` and ``pred_*``,
+4.6 ns on ``m_axi_*``, 5.0 ns on ``ahb_*``) count from the mean clock
+arrival at the block's registers. The models' arcs from ``clk`` and ``hclk``
+include the block's register clock tree, so the chip balances its clock to
+the clock pin as the model states it.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The eight SRAM macros hang on a clock branch of their own, which starts at a
+buffer beside the ``clk`` pin and is shallower than the register tree. They
+are clocked about 1.75 ns at slow (about 0.80 ns at fast) ahead of the
+registers' mean arrival. This gives the macros' large input hold times room
+without delay cells (*Korat-MC specification*, SRAM clock lead).
+``make targets`` holds the final database to 1.55 to 2.05 ns at slow and
+0.60 to 1.10 ns at fast, and ``make targets-eco`` holds the ECO block to the
+same ranges.
+
+The lead stays inside the block. The macro outputs are registered beside
+their macros, and the views' port timing counts from the registers. The
+clock-to-output of ``pred_*`` and ``m_axi_*`` in the models, and the budgets
+of the delivered SDC, therefore hold the latency of the register tree and not
+that of the SRAM branch, so the lead does not appear at the ports. A chip
+run on the netlist and SPEF sees the lead only inside the block's paths,
+which are closed in the block.
 
 Resets
 ------
@@ -48,35 +139,46 @@ Resets
    * - port
      - assertion
      - release
+     - asserted alone
    * - ``rst_n``
      - asynchronous, active low
      - any time, since the block synchronises the release to ``clk`` itself
+     - resets the core: command input, lists, cache, AXI master, prediction
+       output and the committed and staging descriptor sets. ``cmd_ready``,
+       ``pred_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are 0, and the
+       AHB slave answers every access at once with ERROR.
    * - ``hresetn``
      - asynchronous, active low
      - synchronous to ``hclk``, as AHB-Lite requires
+     - resets the AHB slave and the register crossing. Writes still in the
+       FIFO are lost and a read in progress is abandoned. The core keeps
+       running, with its descriptor sets, counters and lists.
 
-Each reset may be asserted alone, and the block defines what a reset of one
-domain does (*Korat-MC interface*, Resets). Two consequences matter for the
-chip.
+Either reset also resets both halves of the register crossing. Each side
+takes the other side's reset through a synchroniser, stops using the
+crossing and then clears its half, and the AHB slave adds wait states until
+the crossing has recovered. After ``rst_n`` ends, no picture has started and
+no set is committed, and the first command is taken in the first cycle in
+which ``cmd_ready`` is 1. A transfer in the first cycle after ``hresetn``
+ends is served normally. The port-level rules are in *Korat-MC interface*,
+Resets. Three of them bind the chip.
 
 - ``rst_n`` is also the reset of the AXI4 read port. The memory fabric must
-  reset its port to the block with ``rst_n`` and drop the reads in flight.
-  After a core reset the block reuses its read IDs from 0, so a late beat of
-  an old read could otherwise be taken as data for a new one. A beat that
-  does arrive for no outstanding read is dropped and counted in
-  ``STRAY_BEATS``, but that is a safeguard, not a substitute for the rule.
-  A beat that is already on the wire when the reset is asserted must arrive
-  before the block can reuse its ID: after the release the block clears its
-  tags for 256 cycles and sends no read in that time, so the fabric has 256
-  ``clk`` cycles to deliver or drop such a beat. The cache's message model
-  shows that a beat arriving later than that could be taken for a new read.
-- While ``rst_n`` is asserted, the AHB slave answers every access at once
-  with ERROR. Software that resets the core must wait for the release before
-  it writes descriptors again.
-
-``hresetn`` is used directly in the ``hclk`` domain. It must not be passed
-through an extra synchroniser on the chip, because the first transfer after
-its release is served.
+  reset its port to the block with ``rst_n`` and drop the reads in flight,
+  because after a core reset the block reuses its read IDs from 0 and a late
+  beat of an old read could be taken as data for a new one. A beat that
+  arrives for no outstanding read is dropped and counted in
+  ``STRAY_BEATS``, but that is a safeguard and not a substitute for the
+  rule. After the release the block clears its tags for 256 cycles and sends
+  no read, so the fabric has 256 ``clk`` cycles to deliver or drop a beat
+  that was already on the wire. The cache's message model shows that a beat
+  arriving later could be taken for a new read.
+- Software that resets the core must wait for the release before it writes
+  descriptors again, since an access gets ERROR until then.
+- ``hresetn`` is used directly in the ``hclk`` domain and is timed as an AHB
+  input. The block must get the same ``hresetn`` as the AHB interconnect,
+  with no extra synchroniser stage on the chip, because it serves a transfer
+  in the first cycle after the release.
 
 AHB-Lite
 --------
@@ -96,85 +198,166 @@ answered from the ``clk`` domain. ``ahb_irq`` is a level, synchronous to
 AXI4 read master
 ----------------
 
-The block only reads, so the fabric ties off the write channels of this port.
-Every read is one 16-byte burst of two beats, and up to eight reads are
-outstanding, each with its own ID. The fabric may return beats of different
-IDs in any order and interleaved. The channel details are in *Korat-MC
-interface*, AXI4 read master. The sustained throughput assumes that the fabric
-answers within about 20 ``clk`` cycles and can deliver one beat a cycle.
-
-Pins and layers
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-   * - west
-     - ``cmd_*``, ``clk``, ``rst_n``
-   * - east
-     - ``pred_*``
-   * - north
-     - ``m_axi_*``, in the gap between the two northern data macros
-   * - south
-     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``
-
-The block uses Metal1 to TopMetal1. Signals route on Metal2 to TopMetal1 and
-their pins sit on the block edge on those layers. TopMetal2 belongs to the
-chip, and it is the only layer on which the chip may route over the block.
-The LEF abstract gives every pin's layer and position.
+The block only reads and has no write-channel ports, so the fabric ties off
+the write channels of its port. Each read is one 16-byte burst of two beats,
+and up to eight reads are outstanding, each with its own ID. The fabric may
+return beats of different IDs in any order and interleaved. The channel
+details are in *Korat-MC interface*, AXI4 read master. The sustained
+throughput assumes that the fabric answers within about 20 ``clk`` cycles and
+can deliver one beat a cycle.
 
 Power
 -----
 
-The block has two supply nets, ``VDD`` and ``VSS``. The macros' ``VDDARRAY``
-is joined to ``VDD`` inside the block. The block's power pins are its
-TopMetal1 straps, which run north to south over the whole block.
+The block has two supply nets, ``VDD`` and ``VSS``, and the macros'
+``VDDARRAY`` is joined to ``VDD`` inside it. The grid has Metal1 rails along
+the rows, Metal5 straps east to west that also cross the macros' Metal4
+supply pins, and TopMetal1 straps north to south, which are the block's
+supply pins.
 
-The chip must run TopMetal2 straps of both nets east to west across the whole
-block and connect them to the block's TopMetal1 straps at every crossing.
-Where we assume those straps to lie is given with the hand-off views below.
+.. list-table::
+   :header-rows: 1
 
-The static drop limit is 3% of the supply on each rail. This is the block's
-own share, counted from those feed points down to the cells and macros. The
-drop in the chip's grid from the pads to the feed points comes on top of it,
-so the chip has to budget its own part in addition to the block's 3%.
+   * - net
+     - TopMetal1 straps
+     - centres from the die's west edge
+     - extent
+   * - ``VSS``
+     - 30, 5.0 um wide
+     - 30.42 um + k x 75.6 um, k = 0 to 29
+     - y = 11.12 to 1523.56 um
+   * - ``VDD``
+     - 30, 5.0 um wide
+     - 68.22 um + k x 75.6 um, k = 0 to 29
+     - y = 11.12 to 1523.56 um
+
+The chip must run TopMetal2 straps of both nets east to west across the
+whole block and connect them to the block's TopMetal1 straps of the same net
+at every crossing. The ECO leaves the grid as it is.
+
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps are at a 100 um pitch for each net. Their offset
+is not known yet, so we assume ``VDD`` at 25 um + k x 100 um and ``VSS`` at
+75 um + k x 100 um above the die's south edge. On this die that gives 15
+chip straps of each net (``VDD`` from 25 to 1425 um, ``VSS`` from 75 to
+1475 um), and each crosses the 30 TopMetal1 straps of its net, so each net
+has 450 feed points. ``flow/power_sources.py`` finds the crossings on the
+power-grid database, and its output is the ``sources`` list of the
+``[power]`` table in both sign-off configurations. If the chip's straps lie
+elsewhere, the script must be run again with the chip's offsets
+(``openroad -python flow/power_sources.py``, on ``build/avs_fmc/3_pdn.odb``
+by default), its lists put into both tables and the ``ir`` check repeated.
+
+The specification's limit is a static drop of 3% of the supply on each rail.
+It is the block's own share, counted from those feed points down to the cell
+rails and macro pins. Sign-off judges it at the typical corner, at the power
+of the functional workload. The sign-off ``ir`` check passed on the last
+runs, and the figure is in the README. The drop in the chip's grid from the
+pads to the feed points adds to the block's. The chip's grid may
+therefore drop its total budget less the block's figure, or less 3% if the
+chip takes the block at its limit.
 
 Test
 ----
+
+All flops are scan flops, and each clock gate takes ``scan_en`` as its
+scan enable, so the gated banks shift with the rest. The chains are stitched
+after placement and stitched again in the order of the clock leaves once the
+clock tree is built, so that neighbours on a chain share a leaf and the
+shift paths carry little skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1,414 or 1,415 each, 9,900 in all
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 411
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - width
      - use
    * - ``scan_mode``
-     - 1
      - test mode. It bypasses the core's reset synchroniser, so the tester
        controls every flop's reset from ``rst_n``.
    * - ``scan_en``
-     - 1
-     - shift enable, also the scan enable of every clock gate
-   * - ``scan_in``, ``scan_out``
-     - 8, 8
-     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+     - shift enable, and the scan enable of the clock gates
 
 The timed modes are ``func`` (``scan_mode`` and ``scan_en`` 0) and ``shift``
-(both 1, both resets held inactive, both clocks at 25 MHz). The chain lengths
-will be known after the scan stitch. The BIST pins of the SRAM macros are
-tied inactive in the block, so the chip cannot run the macros' own BIST, and
-the block has no other test access to the memories.
+(``constraints/shift.sdc``). In ``shift`` both test controls are 1, both
+resets are held inactive and both clocks run at 40 ns. The scan ports have a
+budget of 10 ns each way there, a quarter of the period on each side of the
+boundary, and the functional ports keep their functional budgets. A full load
+takes 1,415 shift cycles, or 56.6 us at 25 MHz. Capture (``scan_mode`` 1,
+``scan_en`` 0) is not a timed mode of its own.
+
+The BIST pins of the SRAM macros are tied inactive in the block, so the chip
+cannot run the macros' own BIST, and the block has no other test access to
+the memories.
+
+Kit update and the ECO block
+----------------------------
+
+The late kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and ``sg13g2_inv_1``, and raises
+the wire capacitance per unit length by 10% on Metal2 to Metal5 and by 6% on
+TopMetal1, in the layer RC and in the extraction rules. We take it as an ECO
+on the frozen block's final database (*Kit update ECO*). Each banned
+instance is swapped in place, the drive-1 buffer and inverter for their
+drive-2 cells and each delay gate for an ``sg13g2_buf_2``. Setup and hold are
+then repaired on the updated Liberty and parasitics with the unchanged cells
+locked, and the changed nets are routed again. The ECO block is built by
+``make eco`` into ``build/avs_fmc_eco/``, and its views come from
+``make views-eco`` into ``build/avs_fmc_eco/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO block against the frozen block
+   * - logic, ports, pins and pin order, outline
+     - kept, and judged by the ECO sign-off against the frozen final database
+   * - clock tree
+     - kept, with the SRAM clock lead in the frozen ranges
+   * - power grid, supply pins, feed points
+     - kept
+   * - scan chains
+     - not stitched again, and flushed on the ECO netlist by ``make signoff``
+   * - cells
+     - no banned instance, and at least 90% of the frozen block's other
+       instances keep their master and place. Hold and repair cells are new.
+   * - limits
+     - the same as the frozen block's, with hold cells under 8% of cell area
+   * - timing views
+     - characterised on the updated Liberty and extracted with the updated
+       rules
+
+For the chip, the ECO block is a drop-in replacement with the same abstract.
+Its models and parasitics are those of the updated kit, so they belong with a
+chip that is timed on that kit.
 
 Hand-off views
 --------------
 
-Every view is delivered twice, for the frozen block on the installed kit and
-for the ECO block on the updated kit. ``make views`` writes them from the
-final database (``build/avs_fmc/6_final.odb``) into ``build/avs_fmc/views/``
-and fails if any of them is missing or empty. The GDS is not one of them. It
-is written by ``make gds`` from the same database.
+``make views`` writes the views of the frozen block from its final database
+(``build/avs_fmc/6_final.odb``) into ``build/avs_fmc/views/``, and
+``make views-eco`` does the same for the ECO block on the updated kit. Both
+fail if a view is missing or empty. The file names are the same in both
+folders, since the cell is ``avs_fmc`` in both. The GDS is written by
+``make gds`` (``build/avs_fmc/6_final.gds``) and ``make eco``
+(``build/avs_fmc_eco/6_final.gds``).
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +366,10 @@ is written by ``make gds`` from the same database.
      - content
      - how it is made
      - corner
+   * - ``6_final.gds``
+     - the layout, with the cells and macros from the kit's GDS
+     - the final DEF streamed in KLayout with the kit's layer map
+     - none
    * - ``avs_fmc.lef``
      - abstract with the outline, the signal pins on their layers and the
        supply pins on the TopMetal1 straps. Metal1 to TopMetal1 are
@@ -195,22 +382,23 @@ is written by ``make gds`` from the same database.
      - ``write_verilog``, leaving out every cell that has no signal pin
      - none
    * - ``avs_fmc_pg.v``
-     - the netlist with ``VDD`` and ``VSS`` connections, with no cell left out
+     - the netlist with ``VDD`` and ``VSS`` connections and all cells
      - ``write_verilog -include_pwr_gnd``
      - none
    * - ``avs_fmc_typ.spef``
-     - parasitics of every routed signal net
-     - ``extract_parasitics`` with the platform's OpenRCX rules
+     - parasitics of the routed signal nets
+     - ``extract_parasitics`` with the platform's nominal OpenRCX rules (the
+       updated rules for the ECO block)
      - typ
    * - ``avs_fmc_slow.spef``, ``avs_fmc_fast.spef``
-     - the typ parasitics with every capacitance scaled by 1.12 (slow) and
+     - the typ parasitics with all capacitances scaled by 1.12 (slow) and
        0.88 (fast)
      - the capacitance unit of the typ SPEF rewritten from 1 PF
      - slow, fast
    * - ``avs_fmc_slow.lib``, ``avs_fmc_typ.lib``, ``avs_fmc_fast.lib``
      - timing model of the ``func`` mode
-     - ``write_timing_model`` in one OpenROAD session per corner, from the
-       corner's Liberty and SPEF and ``constraints/func.sdc`` without
+     - ``write_timing_model`` in a session with that one corner loaded, from
+       the corner's Liberty and SPEF and ``constraints/func.sdc`` without
        ``set_driving_cell``
      - slow, typ, fast
    * - ``avs_fmc_shift_slow.lib``, ``avs_fmc_shift_typ.lib``,
@@ -252,53 +440,41 @@ The platform's extraction rules hold the nominal model only, so the slow and
 fast SPEF are the nominal extraction with every capacitance, coupling
 included, scaled by 1.12 and 0.88. These factors are the mean ratio of
 capacitance between the kit's maximum and nominal OpenRCX rule sets, and
-between its minimum and nominal ones, over all entries of their tables.
-Resistance stays nominal at every corner, so the slow parasitics understate
-the resistance of a true worst-case extraction.
+between its minimum and nominal ones, over all entries of their tables, and
+sign-off uses the same spread. Resistance stays nominal at every corner, so
+the slow parasitics understate the resistance of a true worst-case
+extraction.
 
-Each timing model is written in a session that holds one corner alone. With
+Each timing model is written in a session that holds its one corner. With
 several corners loaded, the fast model would take the slow clock-to-output
-delays and hide hold misses at the chip level. The models are written without
-the SDC's input driver, because ``write_timing_model`` counts the driver into
-every arc and the chip adds its own.
+delays and hide hold misses at the chip level. The models leave out the
+SDC's input driver, because ``write_timing_model`` counts the driver into
+every arc and the chip adds its own. ``scan_en`` and ``scan_mode`` have no
+arcs in the models of either mode, since each mode holds them by case
+analysis, so the switch of ``scan_en`` between shift and capture is not timed
+in the views. The ``shift`` models time ``scan_in`` and ``scan_out``.
 
-The delivered SDC holds plain commands and numbers and sources nothing. The
-port budgets count from the mean clock arrival at the block's registers, so
-each is written with ``-reference_pin`` on the clock pin of the register
-nearest that mean, one register for ``clk`` and one for ``hclk``. Those pins
-are inside the block, so the SDC is read with the block's netlist
-(``avs_fmc.v``) and not with the timing model alone. Before a delivered SDC is
-accepted, a fresh OpenROAD session reads it on the same database without
-``::clock_tree_built``. That read must give no warning or error, leave no
-endpoint unconstrained and give the same setup and hold WNS and TNS at all
-three corners, within 1 ps, as the source SDC. ``make views-sdc-fault`` shows
-the check failing on three bad copies of ``avs_fmc.sdc``. In the first the
-reference pins name registers that do not exist, in the second the hold
-uncertainty names a clock that does not exist, and in the third ``clk`` runs
-at 8.0 ns.
+The delivered SDC holds plain commands and numbers and sources nothing. Each
+port budget is written with ``-reference_pin`` on the clock pin of the
+register nearest the mean arrival, one register for ``clk`` and one for
+``hclk``. Those pins are inside the block, so the SDC is read with the
+block's netlist (``avs_fmc.v``) and not with the timing model alone. Before a
+delivered SDC is accepted, a fresh OpenROAD session reads it on the same
+database without ``::clock_tree_built``. That read must give no warning or
+error, leave no endpoint unconstrained and give the same setup and hold WNS
+and TNS at all three corners, within 1 ps, as the source SDC.
+``make views-sdc-fault`` shows the check failing on three bad copies of
+``avs_fmc.sdc``, with reference pins on registers that do not exist, with
+the hold uncertainty on a clock that does not exist, and with ``clk`` at
+8.0 ns.
 
-Power feed points
-~~~~~~~~~~~~~~~~~
+What was run and what was not
+-----------------------------
 
-The chip's own strap positions are not known yet, so we assume them. The
-chip's TopMetal2 straps of each net are taken at a 100 um pitch, ``VDD`` at
-25 um + k x 100 um and ``VSS`` at 75 um + k x 100 um above the die's south
-edge (k = 0, 1, 2 and so on). ``flow/power_sources.py`` places a feed point
-wherever one of these straps crosses a TopMetal1 strap of the same net, and
-the block's static IR-drop analysis takes its sources from those points. If
-the chip's straps lie elsewhere, the feed points must be generated again and
-the analysis repeated. No IR-drop figure has been measured yet.
-
-What has been run
-~~~~~~~~~~~~~~~~~
-
-The final database does not exist yet, so ``make views`` has been run only on
-a copy of the globally routed database (``6_groute.odb``). Extraction needs
-the detailed route, and on that database the layout step stops at its route
-check, after it has written the abstract and both netlists. We put the
-global-route parasitics (``estimate_parasitics -global_routing``) in place of
-``avs_fmc_typ.spef``, and every other view was made from them by the rules
-above. On that stand-in both SDCs read back cleanly with the same slack at
-every corner, all six models were written, ``make views-sdc-fault`` failed on
-all three bad copies, and ``make views`` failed on an emptied model. Extraction has
-not been run, so no timing figure is given here.
+The views and the sign-off figures of both blocks are in the README's table
+of targets and in the run records in ``runs/``, and this page repeats none
+of them. The kit's extra DRC rules are not run (``extra_rules = false`` in
+both sign-off configurations). The IR drop is static only, current density is
+not judged, and the feed points rest on our assumed strap offsets. We have
+not read the views into a chip-level run, and nothing of the block has been
+made in silicon.

@@ -161,6 +161,36 @@ router's own count of violations.
      - 0 after seven rounds (22 minutes); 0 after two antenna rounds, 0 antenna nets
      - 64,618 cells placed, 1,134,953; hold cells 1.40%
      - *The averager store turned upright*
+   * - fp1-r1
+     - edd5908 (on fp1's route)
+     - repair on the routed database, final database, GDS, full sign-off
+     - +0.265 (sign-off, every mode and corner)
+     - 0.0
+     - +0.055 (sign-off, every mode and corner)
+     - 0
+     - 0 (router); sign-off routing, DRC, LVS and antenna pass
+     - SIGNOFF FAIL, 27 pass: electrical (8 pins, 164 unbuffered ports), clocks (9 pins over 150 ps at typical)
+     - *Repair of the routed upright-store block*
+   * - fp1-r2
+     - 9f81448 (on fp1's route)
+     - repair with buffers at the failing macro pins, drivers and clock pins, full sign-off with --record
+     - +0.265 (sign-off)
+     - 0.0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router); sign-off routing, DRC, LVS and antenna pass
+     - SIGNOFF FAIL, 28 pass: electrical (164 unbuffered ports); make targets: SRAM lead 1.338 ns at slow, under 1.55
+     - *Repair of the routed upright-store block*
+   * - fp1-r3
+     - e725eca (on fp1's route), judged at 35ac802
+     - repair with port buffers and the lead trimmed on the routed wires (3 delay buffers out), final database, GDS, make signoff
+     - +0.298 (flow's nominal extraction)
+     - 0.0
+     - +0.009 fast, +0.156 slow (flow's nominal extraction)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 200 cells new or resized, 397 nets routed again
+     - *Repair of the routed upright-store block*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
