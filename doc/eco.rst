@@ -81,10 +81,11 @@ The ECO starts from the frozen block's final database, ``ECO_FROZEN_DB``
      - the updated kit
    * - ``eco-swap``
      - ``flow/eco/swap.py``
-     - ``6_eco_swap.odb``
+     - ``6_eco_swap.odb``, ``1_synth.v``
      - every banned instance swapped in place: ``sg13g2_buf_1`` and
        ``sg13g2_inv_1`` for their drive-2 cells, each delay gate for an
-       ``sg13g2_buf_2`` on the same nets
+       ``sg13g2_buf_2`` on the same nets; the same swaps in the frozen
+       synthesised netlist, which is the reference of equivalence
    * - ``eco-extract``
      - ``flow/eco/extract.tcl``
      - ``6_eco_slow.spef``, ``6_eco_fast.spef``
@@ -123,7 +124,10 @@ hold that they gave is repaired again with the cells that the update leaves.
 Every cell that the repair did not create, resize or swap is ``LOCKED``
 while the new cells are legalised and while antenna diodes are placed, and
 ``PLACED`` again after. The wires of every net on a changed cell are taken
-out and routed again, after an incremental global route.
+out and routed again, after an incremental global route. Antenna
+diodes come in rounds after the detailed route. In a trial with diodes
+placed before it, on the wires kept from the frozen block, the router
+stopped on 238 scan inputs without pin access (``DRT-1231``).
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +142,7 @@ out and routed again, after an incremental global route.
      - ``build/avs_fmc_eco``
      - every ECO target
    * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
-     - 0.0 ns, 0.03 ns
+     - 0.05 ns, 0.03 ns
      - repair
    * - ``ECO_HOLD_BUFFER_PERCENT``
      - 10
@@ -147,7 +151,7 @@ out and routed again, after an incremental global route.
      - 1
      - slew and capacitance repair before timing repair
    * - ``ECO_ROUTE_ITERATIONS``, ``ECO_ANTENNA_ROUNDS``
-     - 8, 3
+     - 64, 3
      - detailed routing
 
 Some steps are not what one would expect:
@@ -208,7 +212,9 @@ Sign-off
 ``signoff/avs_fmc_eco.limits.toml``, names the updated Liberty and the
 updated rules for each of the three corners, and takes everything else from
 the frozen block's configuration. Equivalence is judged against the frozen
-block's synthesised netlist, since the ECO leaves the logic as it is. Its
+block's synthesised netlist with the banned cells swapped as in the
+database (``build/avs_fmc_eco/1_synth.v``), since the ECO leaves the logic
+as it is and the updated Liberty has no model of a banned cell. Its
 ``[frozen]`` table starts from the frozen block's final database and keeps
 the logic, ports, pin shapes, pin order, outline and clock tree. Placement
 and the netlist are not kept, because swapped, resized and new cells move.

@@ -13,8 +13,10 @@ ECO_ENV = FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) FLOW_LOGS=$(EC
 ECO_STAGE = mkdir -p $(ECO_REPORTS) $(ECO_LOGS) && start=$$(date +%s) &&
 ECO_STAGE_END = && echo "$@: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_REPORTS)/runtime.txt
 
-# Repair and routing
-ECO_SETUP_MARGIN ?= 0.0
+# Repair and routing. Nets that the repair makes carry no wire until they
+# are routed, so setup is repaired with a margin: without one, 0.005 ns in
+# the first trial's repair came out at -0.040 ns in sign-off.
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
 ECO_HOLD_BUFFER_PERCENT ?= 10
 ECO_REPAIR_DESIGN ?= 1
@@ -33,7 +35,7 @@ ECO_CAPACITANCE_fast = 0.88
 
 .PHONY: eco eco-kit eco-kit-check eco-kit-check-fault eco-swap eco-extract eco-repair eco-final eco-gds eco-clean
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.v
 eco-kit: $(ECO_KIT)/manifest.txt
 eco-swap: $(ECO_RESULTS)/6_eco_swap.odb
 eco-extract: $(ECO_RESULTS)/6_eco_slow.spef $(ECO_RESULTS)/6_eco_fast.spef
@@ -72,9 +74,12 @@ eco-kit-check-fault: $(ECO_KIT)/manifest.txt
 	grep -E "^layer RC layer TopMetal1 .*FAIL$$" $(ECO_KIT_FAULT).log
 	grep -E "^kit check: FAIL" $(ECO_KIT_FAULT).log
 
-# Banned cells swapped in place, on OpenDB alone
-$(ECO_RESULTS)/6_eco_swap.odb: $(ECO_FROZEN_DB) $(ECO_STAMPS)/frozen.sha $(ECO_STAMPS)/swap.sha
-	$(ECO_STAGE) ECO_FROZEN_DB=$(ECO_FROZEN_DB) ECO_SWAP_OUT=$@ ECO_SWAP_LIST=$(ECO_RESULTS)/6_eco_swap.txt \
+# Banned cells swapped in place, on OpenDB alone, and in the frozen
+# synthesised netlist, which is held by its stamp only
+ECO_FROZEN_SYNTH ?= $(dir $(ECO_FROZEN_DB))1_synth.v
+$(ECO_RESULTS)/6_eco_swap.odb $(ECO_RESULTS)/1_synth.v &: $(ECO_FROZEN_DB) $(ECO_STAMPS)/frozen.sha $(ECO_STAMPS)/swap.sha
+	$(ECO_STAGE) ECO_FROZEN_DB=$(ECO_FROZEN_DB) ECO_SWAP_OUT=$(ECO_RESULTS)/6_eco_swap.odb \
+		ECO_SWAP_LIST=$(ECO_RESULTS)/6_eco_swap.txt ECO_SYNTH_IN=$(ECO_FROZEN_SYNTH) ECO_SYNTH_OUT=$(ECO_RESULTS)/1_synth.v \
 		$(PYTHON_STAGE) flow/eco/swap.py $(ECO_LOGS)/6_eco_swap.log $(ECO_STAGE_END)
 	@grep "^swap:" $(ECO_LOGS)/6_eco_swap.log
 
@@ -117,7 +122,7 @@ endef
 
 # The frozen database by content too, since make signoff builds the ECO
 # with the frozen database held old (make -o) while the frozen checks run
-$(eval $(call eco_stamp,frozen,$(ECO_FROZEN_DB),))
+$(eval $(call eco_stamp,frozen,$(ECO_FROZEN_DB) $(ECO_FROZEN_SYNTH),))
 $(eval $(call eco_stamp,swap,flow/eco/swap.py,))
 $(eval $(call eco_stamp,extract,$(FLOW_COMMON) flow/eco/extract.tcl,$(ECO_CAPACITANCE_slow) $(ECO_CAPACITANCE_fast)))
 $(eval $(call eco_stamp,repair,$(FLOW_COMMON) flow/eco/repair.tcl,$(ECO_SETTINGS) $(NUM_THREADS)))

@@ -10,9 +10,10 @@ results = "build/avs_fmc_eco"
 frozen = "build/avs_fmc"
 
 # The ECO keeps the frozen netlist's logic, so equivalence is judged against
-# the frozen block's synthesised netlist.
+# the frozen block's synthesised netlist with the banned cells swapped as in
+# the database (flow/eco/swap.py): the updated Liberty has no model of them.
 [files]
-synth = "$frozen/1_synth.v"
+synth = "$results/1_synth.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -75,6 +75,67 @@ foreach inst [$block getInsts] {
 # as it would take the hold cells out again.
 remove_fillers
 global_route -start_incremental
+# Pins over Liberty's slew or capacitance limit on the routed wires, from
+# the report, with the DB handle of each
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "repair: instance $inst_name of a violating pin is not in the database"
+        }
+        dict set found [$inst getName]/$pin_name [$inst findITerm $pin_name]
+    }
+    return [dict values $found]
+}
+
+# The database's instance names carry their escapes already; a bus pin's
+# brackets need them
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+}
+
+proc pin_front {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list $x $y]
+    }
+    set offset [expr {$::env(MACRO_HALO) + 3.0}]
+    switch [$inst getOrient] {
+        R0 - MY { set y [expr {$y - $offset}] }
+        MX - R180 { set y [expr {$y + $offset}] }
+        R270 - MXR90 { set x [expr {$x - $offset}] }
+        default { set x [expr {$x + $offset}] }
+    }
+    return [list $x $y]
+}
+
+# Macro pins and drivers over their limit on the updated wires get a buffer,
+# as in the frozen block's repair: the kit update's extra wire capacitance
+# took eight SRAM outputs over 64 fF in the first ECO.
+set buffer_count 0
+foreach iterm [electrical_violators] {
+    set pin [sta_pin $iterm]
+    incr buffer_count
+    if {[$iterm isInputSignal]} {
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [pin_front $iterm] \
+            -buffer_name eco_load_buf_$buffer_count -net_name eco_load_net_$buffer_count
+    } else {
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 -location [pin_front $iterm] \
+            -buffer_name eco_drive_buf_$buffer_count -net_name eco_drive_net_$buffer_count
+    }
+}
+record "eco electrical: $buffer_count buffers at pins over their slew or capacitance limit"
+
 if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design
 }
@@ -209,28 +270,12 @@ proc route {} {
     detailed_route {*}$route_args
 }
 
-proc diode_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Antennas, fill, detailed routing and antenna rounds. Each diode needs a
-# free site, so the fill stays out while diodes are placed, and every other
-# cell stays locked. The wires kept from the frozen block get their diodes
-# before the detailed route, because every further detailed route on a
-# routed block left more router violations than it started from (35, 134
-# and 232 in the first trial with two rounds after routing).
-set diodes [diode_count]
-lock_cells {}
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-unlock_cells
-record [format "eco antennas: %d diodes on the kept wires before routing" [expr {[diode_count] - $diodes}]]
-
+# Fill, detailed routing and antenna rounds. Each diode needs a free site,
+# so the fill is taken out around the repair, and every other cell stays
+# locked while the diodes are placed. In a trial with diodes placed before
+# the detailed route, on the wires kept from the frozen block, the router
+# stopped on 238 scan inputs without pin access (DRT-1231), so all diodes
+# come in rounds after it.
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_args [list -output_drc $reports/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 filler_placement $fill_cells

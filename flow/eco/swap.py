@@ -1,6 +1,7 @@
 # Banned cells of the frozen database swapped in place for unbanned ones
 import collections
 import os
+import re
 import sys
 
 import odb
@@ -45,3 +46,15 @@ odb.write_db(database, os.environ["ECO_SWAP_OUT"])
 for old, count in sorted(counts.items()):
     print(f"swap: {count} {old} to {SWAPS[old]}")
 print(f"swap: {len(swapped)} banned instances swapped in place")
+
+# The frozen synthesised netlist with the same swaps, as the reference of
+# equivalence on the updated Liberty, which has no model of a banned cell
+with open(os.environ["ECO_SYNTH_IN"]) as stream:
+    text = stream.read()
+pattern = re.compile(r"^(\s*)(" + "|".join(map(re.escape, SWAPS)) + r")(\s)", re.MULTILINE)
+text, replaced = pattern.subn(lambda match: match.group(1) + SWAPS[match.group(2)] + match.group(3), text)
+if re.search(r"\b(" + "|".join(map(re.escape, SWAPS)) + r")\b", text):
+    sys.exit("swap: a banned cell is left in the synthesised netlist")
+with open(os.environ["ECO_SYNTH_OUT"], "w") as stream:
+    stream.write(text)
+print(f"swap: {replaced} banned instances swapped in {os.environ['ECO_SYNTH_OUT']}")
