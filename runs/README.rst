@@ -191,6 +191,16 @@ router's own count of violations.
      - 0 (router), 0 antenna nets
      - 200 cells new or resized, 397 nets routed again
      - *Repair of the routed upright-store block*
+   * - eco-1
+     - 35ac802 with the work tree's ECO scripts (trial)
+     - kit update by ECO on fp1-r3: swap, extraction with the updated rules, repair, incremental route, antenna round, final database; sign-off with --record
+     - +0.050 (sign-off)
+     - 0.0
+     - +0.015 (sign-off)
+     - 
+     - 0 (router); no GDS, so DRC and LVS not run
+     - SIGNOFF FAIL, 26 pass: electrical (8 SRAM outputs over 64 fF), drc, lvs, frozen logic (tool); hold cells 1.21%, kept 100%
+     - *Kit update by ECO on the signed-off block*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
