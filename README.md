@@ -48,9 +48,10 @@ These runs were started by hand, one level at a time, from the steps that
 because the command takes `--record` and `--release` only in separate runs;
 its own checks and the ECO build ran through it.
 
-Release 1.0 has not been made: it needs the ECO block signed off as well, and
-`signoff run --release` on both levels. A release run of the frozen block was
-running at the time of this landing.
+The release run of the frozen block, `signoff run signoff/avs_fmc.toml
+--release` on the same database, gave **SIGNOFF PASS** (30 checks, the record
+of 1a73490 compared 17 of 17). Release 1.0 has not been made: it needs the
+ECO block signed off and released as well.
 
 ## Targets and measured results
 
@@ -80,7 +81,7 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | power | reported | 75.0 mW at typical on the workload | 76.7 mW | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | not run on the ECO netlist | met |
 | kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 636 added | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 636 added_STATE |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`) | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`) | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`)_STATE |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`) | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`)_STATE |
 
 The mutant check catches 28 of 30 drawn mutants and 16 of 20 in control
 logic. The six survivors, four that change no output and two that need a
