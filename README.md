@@ -9,17 +9,19 @@ eighth-sample), averages bidirectional predictions and sends eight samples a
 beat to reconstruction. One instance serves two 1080i streams. It is built on
 IHP SG13G2 at 118 MHz with eight SRAM macros.
 
-![Frozen block, signed off: macros dark grey, standard cells coloured by unit](runs/layout_frozen.png)
+![ECO block on the updated kit: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the signed-off final database of the frozen block (run fp1-r3,
-flow of 35ac802 on the RTL of e9b0176). The eight SRAMs are dark grey: the
-four data ways in the corners, the two tags back to back at the west centre,
-the list table under them and the averager store upright against the east
-edge. Flip-flops are coloured by unit: cache orange, interpolator teal,
-shifter light green, fetch planner yellow, averager blue-violet, vector unit
-pink, list builder brown, command input blue, descriptor registers purple,
-AHB side red-brown. Combinational, repair and clock cells, which flat
-synthesis names by number, are grey.
+The picture is the final database of the ECO block (run eco-2, 49d9b1c) on
+the frozen block of run fp1-r3 (flow of 35ac802 on the RTL of e9b0176); the
+signed-off frozen block itself is `runs/layout_frozen.png`, and the two look
+alike, since the ECO moves only swapped and new cells. The eight SRAMs are
+dark grey: the four data ways in the corners, the two tags back to back at
+the west centre, the list table under them and the averager store upright
+against the east edge. Flip-flops are coloured by unit: cache orange,
+interpolator teal, shifter light green, fetch planner yellow, averager
+blue-violet, vector unit pink, list builder brown, command input blue,
+descriptor registers purple, AHB side red-brown. Combinational, repair and
+clock cells, which flat synthesis names by number, are grey.
 
 The specification is in `doc/` (start at `doc/index.rst`); the ports,
 registers and formats are in the interface page, the kit update in the ECO
@@ -168,7 +170,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 `$FLOW_HOME/platforms/ihp-sg13g2`, and the `signoff` command, which is the
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
-The test command, which CI runs through `.ci/run`, is `make ci`.
+The test command, which CI runs through `.ci/run`, is `make ci`. It passed
+7 of 7 at 49d9b1c, run locally from an empty build folder with an empty HOME.
 
 | command | what it does |
 |---|---|
