@@ -36,13 +36,19 @@ checks pass on it: `make targets` (11 of 11), the scan flush (8 of 8 chains)
 and the four-state check. The figures are recorded in `runs/signoff.csv`.
 The ECO block of the kit update is not signed off yet. Its first run
 (eco-1, a trial built from the ECO scripts of the work tree before 49d9b1c)
-gave SIGNOFF FAIL with 26 checks passing: setup and hold met at every mode and
-corner, equivalence, routing and antennas clean, 0 banned instances and 100%
-of the frozen block's unbanned instances kept. It failed on 8 SRAM outputs
-over 64 fF that the extra wire capacitance made, on DRC and LVS, which had no
-GDS to read, and on the `[frozen]` logic item, a fault of the tool (see
-below). The ECO of 49d9b1c (eco-2) buffers those pins; it was running at the
-time of this landing, and the table shows eco-1.
+gave SIGNOFF FAIL with 26 checks passing. It failed on 8 SRAM outputs over
+64 fF that the extra wire capacitance made, on DRC and LVS, which had no GDS
+to read, and on the `[frozen]` logic item, a fault of the tool (see below).
+The ECO of 49d9b1c (eco-2) buffers the 9 pins that were over their limits.
+It routed to 0 violations and 0 antenna nets, and `make targets-eco` passed
+5 of 5: 0 banned instances, 100% of the frozen block's unbanned instances
+kept, hold cells 1.21%, SRAM lead 1.593 ns at slow and 0.733 ns at fast. Its
+scan flush passed 8 of 8 chains, and `make views-eco` built its 14 views. Its
+sign-off run with `--record` was still going at this landing. Every check
+that had ended then had passed (electrical 19 of 19, slack 36 of 36,
+routing, antenna, equiv, ir, mutants, rtl among them), `[frozen]` logic stood
+open on its `tool:` row, and DRC and LVS were still running. The table shows
+eco-1's figures.
 
 These runs were started by hand, one level at a time, from the steps that
 `make signoff` runs. The one `make signoff` of this pass (at 35ac802, with
