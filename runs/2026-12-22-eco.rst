@@ -52,4 +52,18 @@ eco-2 (49d9b1c)
 ---------------
 
 The ECO repair now buffers any pin over its slew or capacitance limit on the
-updated wires, as the frozen repair does. Its figures are in the README.
+updated wires, as the frozen repair does::
+
+    eco electrical: 9 buffers at pins over their slew or capacitance limit
+    eco after repair: setup WNS 0.067 ns, TNS 0.0 ns at slow; hold WNS 0.110 ns at slow, 0.030 ns at fast
+    eco cells: 5447 swapped, 0 resized by repair, 643 new; 2469 of the old ones moved in legalisation; 11136 nets routed again
+    eco route: 0 router violations, 0 antenna violations after 1 antenna rounds
+    final: setup WNS 0.298 ns, TNS 0.0 ns at slow; hold WNS 0.119 ns at slow, 0.021 ns at fast (nominal extraction)
+
+``make targets-eco`` passed 5 of 5 (0 banned, 100% kept, hold cells 1.21%,
+lead 1.593 and 0.733 ns), the scan flush passed 8 of 8 chains on the ECO
+netlist, and ``make views-eco`` built the 14 views. The sign-off run with
+``--record`` gave SIGNOFF OPEN: 29 checks pass, electrical 19 of 19, DRC 3 of
+3 and LVS 12 of 12 among them, and ``[frozen]`` logic is open on its
+``tool:`` row. Worst setup is +0.079 ns and worst hold +0.016 ns, both at
+slow and fast respectively in the functional mode.

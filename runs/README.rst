@@ -201,6 +201,16 @@ router's own count of violations.
      - 0 (router); no GDS, so DRC and LVS not run
      - SIGNOFF FAIL, 26 pass: electrical (8 SRAM outputs over 64 fF), drc, lvs, frozen logic (tool); hold cells 1.21%, kept 100%
      - *Kit update by ECO on the signed-off block*
+   * - eco-2
+     - 49d9b1c
+     - ECO with buffers at pins over their limits on the updated wires, final database, GDS, views; sign-off with --record
+     - +0.079 (sign-off)
+     - 0.0
+     - +0.016 (sign-off)
+     - 
+     - 0 (router), 0 antenna nets; sign-off DRC and LVS pass
+     - SIGNOFF OPEN, 29 pass, open: frozen logic (tool); hold cells 1.21%, kept 100%, 643 cells added
+     - *Kit update by ECO on the signed-off block*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -44,11 +44,11 @@ It routed to 0 violations and 0 antenna nets, and `make targets-eco` passed
 5 of 5: 0 banned instances, 100% of the frozen block's unbanned instances
 kept, hold cells 1.21%, SRAM lead 1.593 ns at slow and 0.733 ns at fast. Its
 scan flush passed 8 of 8 chains, and `make views-eco` built its 14 views. Its
-sign-off run with `--record` was still going at this landing. Every check
-that had ended then had passed (electrical 19 of 19, slack 36 of 36,
-routing, antenna, equiv, ir, mutants, rtl among them), `[frozen]` logic stood
-open on its `tool:` row, and DRC and LVS were still running. The table shows
-eco-1's figures.
+sign-off run with `--record` gave **SIGNOFF OPEN**: 29 checks pass, DRC
+and LVS among them, and the only open item is `[frozen]` logic on its
+`tool:` row. So the ECO block is not signed off, and the one thing that
+stands between it and a pass is that fault of the tool. The table shows
+eco-2's figures.
 
 These runs were started by hand, one level at a time, from the steps that
 `make signoff` runs. The one `make signoff` of this pass (at 35ac802, with
@@ -67,10 +67,10 @@ Figures name the commit and the run; the runs are listed in `runs/README.rst`.
 Slack is the worst over the item's paths, from sign-off's extraction (the
 kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 
-| target | required | frozen block (fp1-r3, 35ac802) | ECO block (eco-1 trial, 35ac802 with the work tree's ECO scripts) | state |
+| target | required | frozen block (fp1-r3, 35ac802) | ECO block (eco-2, 49d9b1c) | state |
 |---|---|---|---|---|
-| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.313 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.050 slow, +1.820 typ, +2.274 fast; shift: +0.396, +3.614, +5.346 ns | met |
-| hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.015 fast; shift: +0.112, +0.080, +0.015 ns | met |
+| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.313 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
+| hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.016 fast; shift: +0.112, +0.080, +0.016 ns | met |
 | AHB clock, scan shift | 10 ns, 40 ns | timed in both modes, met (sign-off `slack` 36 of 36) | met (`slack` 36 of 36) | met |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified (sign-off `sdc` 21 of 21, `constrained` 19 of 19) | met (`sdc` 21 of 21, `constrained` 19 of 19) | met |
 | sustained throughput | at most 280 cycles a macroblock | 251 | same RTL | met in simulation |
@@ -79,17 +79,17 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | size (planned, corrected at freeze) | 48,963 logic cells +-3% | 48,963 (58,008 synthesised, 855,650 um2; `LANES` 6) | same netlist | met |
 | outline | die <= 3,508,100 um2, 56% start, 1.5:1 | die 2285.88 x 1534.68 um = 3,508,094 um2, 55.90%, 1.489:1 | kept (`[frozen]` outline) | met |
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1 | same | met |
-| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12 | router 0 and sign-off routing clean; DRC and LVS not run (no GDS in eco-1) | met |
+| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12 | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12 | met |
 | antennas | none | 0 nets (sign-off `antenna`) | 0 nets | met |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 8 SRAM outputs over 64 fF at slow (worst 77.4 fF); eco-2 buffers them | met |
-| clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 110.8 ps worst | met |
-| hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | func: +0.112 slow, +0.080 typ, +0.015 fast; shift: +0.112, +0.080, +0.015 nsCELLS | met |
-| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.589 ns slow, 0.732 ns fast | 1.594 ns slow, 0.734 ns fast | met |
-| static IR drop | 3% a rail | VDD 0.082%, VSS 0.060% at the assumed 450 feed points a net | VDD 0.086%, VSS 0.062% | met |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 0 pins over (electrical 19 of 19) | met |
+| clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 105.7 ps worst | met |
+| hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | 1.21% (1,763 cells) | met |
+| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.589 ns slow, 0.732 ns fast | 1.593 ns slow, 0.733 ns fast | met |
+| static IR drop | 3% a rail | VDD 0.082%, VSS 0.060% at the assumed 450 feed points a net | 0.087% worst rail | met |
 | power | reported | 75.0 mW at typical on the workload | 76.7 mW | reported |
-| scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | not run on the ECO netlist | met |
-| kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 636 added | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 636 added_STATE |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`) | SIGNOFF FAIL, 26 checks: electrical, drc, lvs, frozen (logic, a tool fault in `signoff/pending`)_STATE |
+| scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | 8 of 8 chains pass on the ECO netlist | met |
+| kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 643 added | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass; open: `[frozen]` logic, a tool fault in `signoff/pending` | frozen: signed off; ECO: open on the tool's row |
 
 The mutant check catches 28 of 30 drawn mutants and 16 of 20 in control
 logic. The six survivors, four that change no output and two that need a
@@ -129,14 +129,15 @@ avoided. Every stage of the signed-off database ended with exit status 0.
 
 ## What is open
 
-- The ECO block's sign-off: see the state above and the record *Kit update by
-  ECO on the signed-off block*. Its `[frozen]` logic item is a fault of the
+- The ECO block's sign-off is SIGNOFF OPEN (eco-2). See the state above and
+  the record *Kit update by ECO on the signed-off block*. Its `[frozen]` logic item is a fault of the
   tool and stands in `signoff/pending` with a reason that starts with
   `tool:`. The check reads the start database with the updated Liberty, which
   has no model of the banned cells. Sign-off `equiv` and `make targets-eco`
   stand in for it.
 - No single `make signoff` has run both levels to a verdict. The sign-off
-  runs of this pass were started by hand from the same databases.
+  runs of this pass were started by hand from the same databases. No release
+  run of the ECO block was made, and release 1.0 is not made.
 - The repair on the routed database places the port buffers and trims the
   SRAM clock lead after routing. Both belong earlier, in placement and in the
   clock-tree stage, and moving them needs another route. The lead at slow is
