@@ -8,8 +8,15 @@ cd "$(dirname "$0")/.."
 
 out=${SIGNOFF_OUT:-build/signoff/avs_fmc}
 eco_out=${SIGNOFF_ECO_OUT:-build/signoff/avs_fmc_eco}
-# Extra arguments of both sign-off runs, such as --record or --release
+# Extra arguments of both sign-off runs, such as --record
 read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
+# SIGNOFF_RELEASE=1: after each level's sign-off run, a second run with
+# --release on the same database (the command takes --record and --release
+# only in separate runs; the release run compares with the record that the
+# first run wrote when SIGNOFF_ARGS has --record)
+release=${SIGNOFF_RELEASE:-0}
+release_out=${SIGNOFF_RELEASE_OUT:-build/signoff/avs_fmc_release}
+eco_release_out=${SIGNOFF_ECO_RELEASE_OUT:-build/signoff/avs_fmc_eco_release}
 passed=0
 failed=0
 failures=()
@@ -32,7 +39,10 @@ step() {
 # SIGNOFF OPEN exits 0 as well, with every miss on the pending list
 signoff_full() {
     local config=$1 folder=$2 log=$3
-    signoff run "$config" --out "$folder" "${signoff_args[@]}" >"$log" 2>&1
+    shift 3
+    local args=("$@")
+    [ ${#args[@]} -gt 0 ] || args=("${signoff_args[@]}")
+    signoff run "$config" --out "$folder" "${args[@]}" >"$log" 2>&1
     local status=$?
     grep -vE '^\s*$' "$log" | tail -60
     return $status
@@ -45,6 +55,11 @@ step layout make gds views
 make -o build/avs_fmc/6_final.odb eco views-eco >build/eco_build.log 2>&1 &
 eco_build=$!
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
+# The frozen block's release run goes on meanwhile, in the background
+if [ "$release" = 1 ]; then
+    signoff_full signoff/avs_fmc.toml "$release_out" build/signoff_release.log --release >/dev/null 2>&1 &
+    frozen_release=$!
+fi
 step scanflush make scanflush
 step xcheck make xcheck
 step targets make targets
@@ -57,9 +72,18 @@ eco_built() {
     return $status
 }
 step eco eco_built
+release_done() {
+    wait "$frozen_release"
+    local status=$?
+    grep -vE '^\s*$' build/signoff_release.log | tail -60
+    return $status
+}
+# Before the ECO's record run, which writes the same record file
+[ "$release" = 1 ] && step release release_done
 step signoff-eco signoff_full signoff/avs_fmc_eco.toml "$eco_out" build/signoff_eco_run.log
 step scanflush-eco make scanflush SCAN_NETLIST=build/avs_fmc_eco/6_final.v SCAN_DIR=build/scan_eco
 step targets-eco make targets-eco
+[ "$release" = 1 ] && step release-eco signoff_full signoff/avs_fmc_eco.toml "$eco_release_out" build/signoff_eco_release.log --release
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
