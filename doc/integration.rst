@@ -447,7 +447,14 @@ extraction.
 
 Each timing model is written in a session that holds its one corner. With
 several corners loaded, the fast model would take the slow clock-to-output
-delays and hide hold misses at the chip level. The models leave out the
+delays and hide hold misses at the chip level. ``make views`` checks this
+on the written models (``flow/check_views.py``): each model's header names its
+corner, and every clock-to-output and clock-tree arc is faster at fast than at
+typical, and at typical than at slow. On the frozen block's models (run
+fp1-r3) the fast arcs are 0.40 to 0.53 of the slow ones at the smallest load
+(``pred_valid``: 3.356 ns slow, 2.198 ns typical, 1.559 ns fast);
+``make views-check-fault`` shows the check failing on a fast model that
+carries the slow arcs. The models leave out the
 SDC's input driver, because ``write_timing_model`` counts the driver into
 every arc and the chip adds its own. ``scan_en`` and ``scan_mode`` have no
 arcs in the models of either mode, since each mode holds them by case

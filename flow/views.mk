@@ -22,13 +22,36 @@ VIEWS_SHIFT_MODELS = $(VIEW_CORNERS:%=$(VIEW)_shift_%.lib)
 VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS))
 export VIEWS_DB VIEWS_DIR
 
-.PHONY: views views-block views-sdc-fault
+.PHONY: views views-block views-check views-check-fault views-sdc-fault
 views: views-block
 
 views-block: $(VIEWS)
 	@missing=0; for view in $(VIEWS); do \
 		if [ -s $$view ]; then echo "views: $$view"; else echo "views: $$view is missing or empty"; missing=1; fi; \
 	done; exit $$missing
+	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
+	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
+
+# Corner order of the timing models: each view's corner in its header, and
+# every clock-to-output arc faster at fast than at typical than at slow
+views-check:
+	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
+	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
+
+# The check must fail on a copy whose fast view carries the slow view's
+# arcs under the fast header, as a view written with every corner loaded
+# did (see the hand-off notes)
+VIEWS_CHECK_FAULT = $(VIEWS_RESULTS)/views_check_fault
+views-check-fault:
+	rm -rf $(VIEWS_CHECK_FAULT) && mkdir -p $(VIEWS_CHECK_FAULT)
+	cp $(VIEW)_slow.lib $(VIEW)_typ.lib $(VIEWS_CHECK_FAULT)/
+	sed -e 's/^\(\s*nom_voltage\s*:\).*/\1 1.32;/' -e 's/^\(\s*nom_temperature\s*:\).*/\1 -40.0;/' \
+		$(VIEW)_slow.lib >$(VIEWS_CHECK_FAULT)/$(FLOW_TOP)_fast.lib
+	! cmp -s $(VIEW)_slow.lib $(VIEWS_CHECK_FAULT)/$(FLOW_TOP)_fast.lib
+	! $(PYTHON) flow/check_views.py --views $(VIEWS_CHECK_FAULT) --design $(FLOW_TOP) --mode func >$(VIEWS_CHECK_FAULT).log 2>&1
+	grep -E "^views func fast: .* pass$$" $(VIEWS_CHECK_FAULT).log
+	grep -E "^views func: [0-9]+ arcs out of corner order: FAIL$$" $(VIEWS_CHECK_FAULT).log
+	grep -x "views check: FAIL" $(VIEWS_CHECK_FAULT).log
 
 # Abstract, netlists and nominal parasitics
 $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/common.tcl flow/views.tcl
