@@ -528,12 +528,18 @@ the flow builds the branch to that lead, 1.75 ns at slow within 0.15 ns
 mean arrival less the mean arrival at the eight ``A_CLK`` pins.
 
 ``flow/sram_window.tcl`` measures the window for the lead on a routed
-database (``WINDOW_ODB``) with one extracted SPEF (``WINDOW_SPEF``), which it
-reads for both corners. For each corner it prints the worst setup and hold
+database (``WINDOW_ODB``) with one SPEF for each corner (``WINDOW_SPEF_SLOW``,
+``WINDOW_SPEF_FAST``). For each corner it prints the worst setup and hold
 slack of the read paths (from the ``A_CLK`` pins) and of the input paths
-(into the macros' other input pins), and how far the lead may fall and rise
-before one of them fails. It has no make target, and it is run by hand in
-``openroad`` with the variables that make exports for the stages.
+(into the macros' other input pins), how far the lead may fall and rise
+before one of them fails, and the window that leaves around the measured
+lead (``WINDOW_LEAD_SLOW``, ``WINDOW_LEAD_FAST``). ``make sram-window`` runs
+it on the final database with the views' parasitics and the lead from
+``make targets`` and writes ``reports/sram_window.txt``; it fails if any of
+the slacks is negative or a file is missing. ``make sram-window-eco`` does
+the same for the ECO block on the updated kit, and ``make
+sram-window-fault`` shows it failing on the database of ``make
+targets-fault``, whose macros have lost their lead.
 
 The clock-tree trial (``make cts_trial``) builds the register tree
 (``5_1_cts_registers.odb``) and a branch straight from the root, and

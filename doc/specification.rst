@@ -518,6 +518,30 @@ range, and stops with an error if the tree's own lead is already below it.
 to 1.10 ns at fast. The wider range leaves room for the kit update, whose
 extra wire capacitance slows the register tree more than the short branch.
 
+``make sram-window`` (``make sram-window-eco`` for the ECO block) measures the
+same four slacks on the final database, with the hand-off views' slow and
+fast parasitics, around the lead that ``make targets`` measured, and fails if
+any of them is negative. On the signed-off databases:
+
+=============================  ===============  ===============  ===============  ===============
+Worst slack (ns)               frozen, slow     frozen, fast     ECO, slow        ECO, fast
+=============================  ===============  ===============  ===============  ===============
+Read path, setup               1.881            5.997            1.889            5.988
+Read path, hold                2.878            0.812            2.877            0.811
+Macro input, setup             0.502            5.198            0.214            5.123
+Macro input, hold              0.289            0.152            0.302            0.157
+Lead                           1.589            0.732            1.593            0.733
+Window left for the lead       1.300 to 2.091   0.580 to 1.544   1.291 to 1.807   0.576 to 1.544
+=============================  ===============  ===============  ===============  ===============
+
+These are from run fp1-r3 and from ECO run eco-2, measured in this form on
+2026-12-22. The bound above the lead at slow is the macro input setup, at
+the address of data way 2 (``A_ADDR[6]``) at both levels; the ECO's extra wire
+capacitance takes 0.29 ns of it. The bound below is the input hold at the
+list table's write data (``A_DIN[39]``) at both corners. The read paths end
+at the cache read registers (setup) and the averager's forwarding registers
+(hold).
+
 The views' clock-to-output of ``pred_*`` and ``m_axi_*`` counts from the
 registers, so the lead does not appear in them. It does appear in chip-level
 timing only through the block's own paths, which the views already contain.

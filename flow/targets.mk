@@ -30,3 +30,39 @@ targets-fault: $(TARGETS_ODB) $(TARGETS_FLOORPLAN_ODB)
 	grep -E "^pin_sides .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
 	grep -E "^sram_clock_lead_slow +-?[0-9.]+ ns .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
 	grep -E "^sram_clock_lead_fast +-?[0-9.]+ ns .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
+
+# Timing window of the SRAM clock lead on the final database: the worst
+# slack of the macros' read and input paths at slow and fast, with the
+# hand-off views' parasitics of each corner, and the lead range that they
+# leave around the lead that make targets measured. It fails if any of the
+# four kinds of path fails at either corner, or if a file is missing.
+# WINDOW_LEVEL_ENV gives the ECO level its updated kit (make sram-window-eco).
+WINDOW_ODB ?= $(TARGETS_ODB)
+WINDOW_VIEWS ?= $(dir $(WINDOW_ODB))views
+WINDOW_TARGETS ?= $(TARGETS_DIR)/targets.txt
+WINDOW_OUT ?= $(dir $(WINDOW_ODB))reports/sram_window.txt
+.PHONY: sram-window sram-window-eco sram-window-fault
+sram-window:
+	@test -f $(WINDOW_TARGETS) || { echo "sram window: $(WINDOW_TARGETS) is missing (make targets)"; exit 1; }
+	mkdir -p $(dir $(WINDOW_OUT))
+	lead_slow=$$(sed -n 's/^sram_clock_lead_slow_ns=//p' $(WINDOW_TARGETS)); \
+	lead_fast=$$(sed -n 's/^sram_clock_lead_fast_ns=//p' $(WINDOW_TARGETS)); \
+	[ -n "$$lead_slow" ] && [ -n "$$lead_fast" ] || { echo "sram window: no lead in $(WINDOW_TARGETS)"; exit 1; }; \
+	$(WINDOW_LEVEL_ENV) WINDOW_ODB=$(WINDOW_ODB) WINDOW_SPEF_SLOW=$(WINDOW_VIEWS)/$(FLOW_TOP)_slow.spef \
+		WINDOW_SPEF_FAST=$(WINDOW_VIEWS)/$(FLOW_TOP)_fast.spef WINDOW_LEAD_SLOW=$$lead_slow WINDOW_LEAD_FAST=$$lead_fast \
+		WINDOW_OUT=$(WINDOW_OUT) openroad -no_init -exit -threads $(NUM_THREADS) flow/sram_window.tcl >$(WINDOW_OUT:.txt=.log) 2>&1; \
+	status=$$?; grep "^sram window" $(WINDOW_OUT:.txt=.log) || tail -20 $(WINDOW_OUT:.txt=.log); exit $$status
+
+sram-window-eco:
+	$(MAKE) sram-window WINDOW_ODB=$(BUILD)/avs_fmc_eco/6_final.odb WINDOW_TARGETS=$(BUILD)/avs_fmc_eco/targets/targets.txt \
+		WINDOW_LEVEL_ENV="KIT_REF=$(BUILD)/avs_fmc_eco/kit/libs.ref PLATFORM_DIR=$(BUILD)/avs_fmc_eco/kit/platform"
+
+# The window must fail on the database of make targets-fault, whose SRAM
+# clock pins hang on a register leaf net, so that the macros lose their lead
+# and the macro inputs' hold at fast goes negative (timed with the
+# parasitics of the original)
+sram-window-fault: targets-fault
+	! $(MAKE) --no-print-directory sram-window WINDOW_ODB=$(TARGETS_FAULT_DIR)/final.odb WINDOW_VIEWS=$(dir $(TARGETS_ODB))views \
+		WINDOW_OUT=$(TARGETS_FAULT_DIR)/sram_window.txt >$(TARGETS_FAULT_DIR)/sram_window_make.log 2>&1
+	grep -E "^sram window (slow|fast): .*: FAIL$$" $(TARGETS_FAULT_DIR)/sram_window.txt
+	grep -x "sram window: FAIL" $(TARGETS_FAULT_DIR)/sram_window.txt
