@@ -9,10 +9,12 @@ DATA = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TAG = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 SMALL = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
-FLOP = re.compile(r"^sg13g2_s?df|^sg13g2_dl")
+# Flip-flops and latches (dlh*, dll*); the delay gates (dlygate*) are not
+# storage: the scan trace passes through them like buffers
+FLOP = re.compile(r"^sg13g2_s?df|^sg13g2_dl[hl]")
 SYNCHRONISER = re.compile(r"(^|[./])sync_q\\?\[\d+\\?\]")
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
-PASS_CELLS = ("sg13g2_buf_", "sg13g2_inv_")
+PASS_CELLS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 
 PIN_EDGES = [
     (r"cmd_.*|clk|rst_n", "west"),

@@ -54,7 +54,7 @@ STAGE = mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS) && start=$$(date +%s) &&
 PYTHON_STAGE = $(SHELL) -c 'openroad -no_init -exit -threads $(NUM_THREADS) -python "$$0" >"$$1" 2>&1 || { tail -20 "$$1"; exit 1; }'
 STAGE_END = && echo "$@: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_REPORTS)/runtime.txt
 
-.PHONY: synth floorplan pdn place cts_trial floorcheck floorcheck-fault early flow-clean
+.PHONY: synth floorplan pdn place cts_trial floorcheck floorcheck-final floorcheck-fault early flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -132,6 +132,13 @@ CHECK_FLOORPLAN = CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -
 
 floorcheck: $(FLOW_RESULTS)/4_place.odb
 	CHECK_PLACE_ODB=$< $(CHECK_FLOORPLAN)
+
+# The same check on the final database, whose chains are restitched by clock
+# leaf and carry hold cells (made without a prerequisite, so that it never
+# starts the flow; a missing database fails it)
+floorcheck-final:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "floorcheck: $(FLOW_RESULTS)/6_final.odb is missing"; exit 1; }
+	CHECK_PLACE_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK_FLOORPLAN)
 
 # The check must fail on a placed database with data way 0 moved 40 um south
 FAULT_DIR = $(BUILD)/flow/fault
