@@ -480,7 +480,13 @@ What was run and what was not
 
 The views and the sign-off figures of both blocks are in the README's table
 of targets and in the run records in ``runs/``, and this page repeats none
-of them. The kit's extra DRC rules are not run (``extra_rules = false`` in
+of them. In short, as of release 1.0: the frozen block is signed off (its
+sign-off and release runs pass); the ECO block passes every check of its
+sign-off but one, the ``[frozen]`` logic comparison with the frozen block,
+which the sign-off tool cannot make on the updated kit, so the ECO block is
+handed off as not signed off. The project's own checks (every banned cell
+gone, every other frozen cell kept, and the netlist equivalence that sign-off
+proves) stand in for that comparison. The kit's extra DRC rules are not run (``extra_rules = false`` in
 both sign-off configurations). The IR drop is static only, current density is
 not judged, and the feed points rest on our assumed strap offsets. We have
 not read the views into a chip-level run, and nothing of the block has been

@@ -211,6 +211,16 @@ router's own count of violations.
      - 0 (router), 0 antenna nets; sign-off DRC and LVS pass
      - SIGNOFF OPEN, 29 pass, open: frozen logic (tool); hold cells 1.21%, kept 100%, 643 cells added
      - *Kit update by ECO on the signed-off block*
+   * - rel-1
+     - 193e712 (clean clone, empty build folder)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1: both levels to GDS and views, sign-off with --record and --release on each, own checks
+     - frozen +0.260, ECO +0.079 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.016 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); figures as fp1-r3 and eco-2
+     - *One make signoff from a clean checkout (rel-1)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

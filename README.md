@@ -11,9 +11,10 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 ![ECO block on the updated kit: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the ECO block (run eco-2, 49d9b1c) on
-the frozen block of run fp1-r3 (flow of 35ac802 on the RTL of e9b0176); the
-signed-off frozen block itself is `runs/layout_frozen.png`, and the two look
+The picture is the final database of the ECO block of run rel-1 (193e712,
+RTL of e9b0176); `make picture` on it wrote the same PNG, byte for byte, as
+on the database of run eco-2. The signed-off frozen block itself is
+`runs/layout_frozen.png` (run fp1-r3, same figures as rel-1), and the two look
 alike, since the ECO moves only swapped and new cells. The eight SRAMs are
 dark grey: the four data ways in the corners, the two tags back to back at
 the west centre, the list table under them and the averager store upright
@@ -29,47 +30,49 @@ page and the hand-off in the integration notes.
 
 ## Sign-off state
 
-The frozen block is signed off: `signoff run signoff/avs_fmc.toml --record`
-gave **SIGNOFF PASS** (29 checks) on the database of run fp1-r3, built by the
-committed flow of 35ac802, with no row of its own in `signoff/pending`. The project's own
-checks pass on it: `make targets` (11 of 11), the scan flush (8 of 8 chains)
-and the four-state check. The figures are recorded in `runs/signoff.csv`.
-The ECO block of the kit update is not signed off yet. Its first run
-(eco-1, a trial built from the ECO scripts of the work tree before 49d9b1c)
-gave SIGNOFF FAIL with 26 checks passing. It failed on 8 SRAM outputs over
-64 fF that the extra wire capacitance made, on DRC and LVS, which had no GDS
-to read, and on the `[frozen]` logic item, a fault of the tool (see below).
-The ECO of 49d9b1c (eco-2) buffers the 9 pins that were over their limits.
-It routed to 0 violations and 0 antenna nets, and `make targets-eco` passed
-5 of 5: 0 banned instances, 100% of the frozen block's unbanned instances
-kept, hold cells 1.21%, SRAM lead 1.593 ns at slow and 0.733 ns at fast. Its
-scan flush passed 8 of 8 chains, and `make views-eco` built its 14 views. Its
-sign-off run with `--record` gave **SIGNOFF OPEN**: 29 checks pass, DRC
-and LVS among them, and the only open item is `[frozen]` logic on its
-`tool:` row. So the ECO block is not signed off, and the one thing that
-stands between it and a pass is that fault of the tool. The table shows
-eco-2's figures.
+Release 1.0 is the commit tagged `v1.0`. Its databases come from run rel-1:
+one `make signoff` (`SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`) from a clean
+clone of 193e712 with an empty build folder. The commits after 193e712 change
+documents and run records only; no input of a build stage changed.
 
-These runs were started by hand, one level at a time, from the steps that
-`make signoff` runs. The one `make signoff` of this pass (at 35ac802, with
-`SIGNOFF_ARGS="--record --release"`) stopped both sign-off steps at once,
-because the command takes `--record` and `--release` only in separate runs;
-its own checks and the ECO build ran through it.
+- **Frozen block (installed kit): signed off.** `signoff run
+  signoff/avs_fmc.toml --record` gave **SIGNOFF PASS** (29 checks), and the
+  release run `--release` on the same database gave **SIGNOFF PASS** (30
+  checks; the record compared 17 of 17). The project's own checks pass on it:
+  `make targets` 11 of 11, the scan flush 8 of 8 chains, the four-state
+  check, and the views check of both modes.
+- **ECO block (updated kit): not signed off.** `signoff run
+  signoff/avs_fmc_eco.toml --record` gave **SIGNOFF OPEN**: 29 checks pass,
+  DRC, LVS, timing and electrical among them, and the one open item is
+  `[frozen]` logic on its `tool:` row in `signoff/pending`. The release run
+  gave **SIGNOFF FAIL** on that same item (30 checks pass), since a release
+  allows nothing open. The project's own checks pass on it: `make
+  targets-eco` 5 of 5 (0 banned instances, 100% kept), the scan flush 8 of 8
+  chains and the views check. The ECO block is handed off as the best routed
+  database of the kit update, and it is not signed off.
 
-The release run of the frozen block, `signoff run signoff/avs_fmc.toml
---release` on the same database, gave **SIGNOFF PASS** (30 checks, the record
-of 1a73490 compared 17 of 17). Release 1.0 has not been made: it needs the
-ECO block signed off and released as well.
+The `[frozen]` logic item reads the frozen block's final database with the
+updated Liberty, which has no model of the five banned cells, so every start
+instance of a banned cell and the nets on it read as removed (15,562
+changes). It was tried again after rel-1 with signoff 1.6d (same result), and
+with the start given as the frozen block's DEF, which the tool could not read
+(ODB-0167 on a via rule). Giving sign-off the banned cells' Liberty back would
+let a banned instance pass, so that was not done. `make targets-eco` and
+sign-off `equiv` (the ECO netlist against the frozen netlist with the same
+swaps) stand in for the item. See the run record *One make signoff from a
+clean checkout (rel-1)*.
 
 ## Targets and measured results
 
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
-Slack is the worst over the item's paths, from sign-off's extraction (the
+Run rel-1 gave the same figures as the earlier runs fp1-r3 (frozen, flow of
+35ac802) and eco-2 (ECO, 49d9b1c), and `runs/signoff.csv` did not change.
+Slack is the worst over register, input and output paths, from sign-off's extraction (the
 kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 
-| target | required | frozen block (fp1-r3, 35ac802) | ECO block (eco-2, 49d9b1c) | state |
+| target | required | frozen block (rel-1, 193e712) | ECO block (rel-1, 193e712) | state |
 |---|---|---|---|---|
-| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.313 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
+| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.296 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
 | hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.016 fast; shift: +0.112, +0.080, +0.016 ns | met |
 | AHB clock, scan shift | 10 ns, 40 ns | timed in both modes, met (sign-off `slack` 36 of 36) | met (`slack` 36 of 36) | met |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified (sign-off `sdc` 21 of 21, `constrained` 19 of 19) | met (`sdc` 21 of 21, `constrained` 19 of 19) | met |
@@ -89,7 +92,7 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | power | reported | 75.0 mW at typical on the workload | 76.7 mW | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | 8 of 8 chains pass on the ECO netlist | met |
 | kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 643 added | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass; open: `[frozen]` logic, a tool fault in `signoff/pending` | frozen: signed off; ECO: open on the tool's row |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass, open: `[frozen]` logic, a tool fault in `signoff/pending`; release run SIGNOFF FAIL on that item, 30 pass | frozen: signed off and released; ECO: not signed off (tool's row) |
 
 The mutant check catches 28 of 30 drawn mutants and 16 of 20 in control
 logic. The six survivors, four that change no output and two that need a
@@ -129,33 +132,27 @@ avoided. Every stage of the signed-off database ended with exit status 0.
 
 ## What is open
 
-- The ECO block's sign-off is SIGNOFF OPEN (eco-2). See the state above and
-  the record *Kit update by ECO on the signed-off block*. Its `[frozen]` logic item is a fault of the
-  tool and stands in `signoff/pending` with a reason that starts with
-  `tool:`. The check reads the start database with the updated Liberty, which
-  has no model of the banned cells. Sign-off `equiv` and `make targets-eco`
-  stand in for it.
-- No single `make signoff` has run both levels to a verdict. The sign-off
-  runs of this pass were started by hand from the same databases. No release
-  run of the ECO block was made, and release 1.0 is not made.
+- The ECO block is not signed off: its `[frozen]` logic item, a fault of the
+  tool, stands in `signoff/pending` with a reason that starts with `tool:`,
+  and its release run fails on it (see *Sign-off state*). Everything else
+  that sign-off judges passes on the ECO block.
 - The repair on the routed database places the port buffers and trims the
   SRAM clock lead after routing. Both belong earlier, in placement and in the
   clock-tree stage, and moving them needs another route. The lead at slow is
-  1.589 ns, 0.04 ns inside its range.
+  1.589 ns, 0.04 ns inside its range; `make sram-window` puts the window that
+  the SRAM paths allow at 1.300 to 2.091 ns (slow) and 0.580 to 1.544 ns
+  (fast).
 - Weak points found on the way, not fixed:
   - `flow/cts.tcl` still says in a comment that `cts_repair.tcl` builds the
     branches; `cts_branches.tcl` does. Editing it would rebuild the
     signed-off database.
-  - The floorplan check's scan trace treats delay cells as flops, so it holds
-    only the placed database, as CI runs it.
-  - `flow/sram_window.tcl` reads one SPEF for both corners and has no make
-    target. Its figures in the specification come from route-3's nominal
-    extraction.
   - The leaf restitch's reach (`SCAN_LEAF_REACH`, 60 um) is not in its
     stage's stamp.
   - The catch of mutant 27 rests on a tuned stall delay in the sets run.
   - Sign-off's lead measurement and the flow's use the tool's
     `::clock_arrival` procedures.
+  - rel-1 was compared with the earlier runs through the recorded figures
+    only; the earlier databases were not on its machine.
 - Not run: DRC with the kit's extra rules (left out, as at a release), IR
   drop beyond the static check, any chip-level timing with the views.
 
@@ -178,7 +175,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-7 of 7 at 49d9b1c, run locally from an empty build folder with an empty HOME.
+7 of 7 at 193e712, whose build inputs release 1.0 keeps, run locally from a
+fresh clone with an empty build folder and an empty HOME.
 
 | command | what it does |
 |---|---|
@@ -192,7 +190,10 @@ The test command, which CI runs through `.ci/run`, is `make ci`. It passed
 | `make route repair final gds` | detailed routing, repair on the routed database, final database, GDS |
 | `make views` | hand-off views: LEF, netlists, SPEF and Liberty at three corners, SDC of both modes |
 | `make eco views-eco` | the kit update by ECO on the frozen final database, into `build/avs_fmc_eco/`, and its views |
-| `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` goes to both sign-off runs; the command takes only one of the two in a run |
+| `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs) |
+| `make views-check` | the corner order of the frozen block's timing models (also run by `make views` and `make views-eco`) |
+| `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
+| `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
 | `make eco-kit-check` | the updated kit against the installed one (every figure the kit's or stricter, exactly the five cells gone) |
 | `make model` | the Murphi models of the cache (outside CI) |
