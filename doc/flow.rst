@@ -697,7 +697,8 @@ copy:
      - starting utilisation, outline and die area, logic cells against the
        planned count, hold cells under 8% of cell area, pin sides and
        layers, and the SRAM clock lead at slow and fast on the final
-       database with its parasitics (``flow/check_targets.py``,
+       database with its parasitics, each corner in a session of its own
+       with OpenSTA's arrivals (``flow/check_targets.py``,
        ``flow/clock_lead.tcl``)
      - ``targets-fault``: ``pred_valid`` moved to the west edge and the
        SRAM clock pins moved onto the leaf net of a register

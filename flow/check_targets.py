@@ -229,23 +229,24 @@ def check_clock_lead(path):
     for needed in (path, spef):
         if not os.path.isfile(needed):
             raise FileNotFoundError(f"{needed} does not exist")
-    log = os.path.join(os.path.dirname(os.environ["TARGETS_OUT"]) or ".", "clock_lead.log")
-    os.makedirs(os.path.dirname(log), exist_ok=True)
+    folder = os.path.dirname(os.environ["TARGETS_OUT"]) or "."
+    os.makedirs(folder, exist_ok=True)
 
-    # OpenSTA runs in an openroad session of its own, so that the timing
-    # views and SDC are read exactly as the flow stages read them.
-    command = ["openroad", "-no_init", "-exit", "-threads", os.environ.get("NUM_THREADS", "4"),
-               "flow/clock_lead.tcl"]
-    with open(log, "w") as stream:
-        run = subprocess.run(command, env=dict(os.environ, LEAD_ODB=path, LEAD_SPEF=spef),
-                             stdout=stream, stderr=subprocess.STDOUT, timeout=LEAD_TIMEOUT_S)
-    with open(log) as stream:
-        text = stream.read()
-    if run.returncode:
-        print("\n".join(f"  {line}" for line in text.splitlines()[-5:]))
-        raise RuntimeError(f"flow/clock_lead.tcl stopped with status {run.returncode}, see {log}")
-
+    # Each corner in an openroad session of its own, with the timing views
+    # and SDC read as the flow stages read them
     for corner, (low, high) in (("slow", LEAD_SLOW_NS), ("fast", LEAD_FAST_NS)):
+        log = os.path.join(folder, f"clock_lead_{corner}.log")
+        command = ["openroad", "-no_init", "-exit", "-threads", os.environ.get("NUM_THREADS", "4"),
+                   "flow/clock_lead.tcl"]
+        with open(log, "w") as stream:
+            run = subprocess.run(command, env=dict(os.environ, LEAD_ODB=path, LEAD_SPEF=spef, LEAD_CORNER=corner),
+                                 stdout=stream, stderr=subprocess.STDOUT, timeout=LEAD_TIMEOUT_S)
+        with open(log) as stream:
+            text = stream.read()
+        if run.returncode:
+            print("\n".join(f"  {line}" for line in text.splitlines()[-5:]))
+            raise RuntimeError(f"flow/clock_lead.tcl stopped with status {run.returncode}, see {log}")
+
         match = re.search(rf"^clock lead {corner}: registers ([-\d.]+) ns .*, SRAMs ([-\d.]+) ns "
                           rf"\(([-\d.]+) to ([-\d.]+)\), lead ([-\d.]+) ns$", text, re.MULTILINE)
         if not match:

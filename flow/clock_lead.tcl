@@ -1,45 +1,70 @@
-# SRAM clock lead of a routed database on its extracted parasitics
+# SRAM clock lead of a routed database at one corner
 source flow/common.tcl
 
+# One corner a session, so that every arrival is that corner's. The lead is
+# measured with OpenSTA's own arrivals, apart from the procedures that the
+# constraints and the clock-tree stages source from sign-off.
+set corner $::env(LEAD_CORNER)
+set libraries [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $libraries $corner]} {
+    error "clock lead: no corner $corner"
+}
+lassign [dict get $libraries $corner] cell_corner sram_corner
+
 read_db $::env(LEAD_ODB)
-read_timing_views
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
 set ::clock_tree_built 1
 read_constraints
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(LEAD_SPEF)
+read_spef $::env(LEAD_SPEF)
+sta::find_timing_cmd 1
+
+# Midway between the early and the late arrival, which the 5% derates move
+# by the same share either way
+proc pin_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL" || $path eq ""} {
+            error "clock lead: no $side arrival at [get_full_name $pin]"
+        }
+        lappend times [$path arrival]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Register clock pins on clk, behind a clock gate or not, macros aside
+set register_arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in $macros} continue
+    lappend register_arrivals [pin_arrival $pin]
+}
+if {![llength $register_arrivals]} {
+    error "clock lead: clk reaches no register"
 }
 
 # Clock pins of the macros
-set sram_pins {}
+set sram_arrivals {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend sram_pins [get_pins [[$inst findITerm A_CLK] getName]]
+        lappend sram_arrivals [pin_arrival [get_pins [[$inst findITerm A_CLK] getName]]]
     }
 }
-if {[llength $sram_pins] != 8} {
-    error "clock lead: [llength $sram_pins] SRAM clock pins, 8 expected"
+if {[llength $sram_arrivals] != 8} {
+    error "clock lead: [llength $sram_arrivals] SRAM clock pins, 8 expected"
 }
 
-# Mean register arrival less the mean SRAM arrival. The register mean counts
-# every register on clk, behind a clock gate or not, and leaves the macros out.
-lassign [::clock_arrival::measure clk] clock_name register_pins register_means
-if {![dict size $register_pins]} {
-    error "clock lead: clk reaches no register through a propagated clock"
-}
-foreach corner {slow fast} {
-    set register_mean [dict get $register_means $corner]
-    set arrivals {}
-    foreach pin $sram_pins {
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $times clk $corner]} {
-            error "clock lead: no clk arrival at [get_full_name $pin] at $corner"
-        }
-        lappend arrivals [dict get $times clk $corner]
-    }
-    set sram_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "clock lead %s: registers %.3f ns (%d pins), SRAMs %.3f ns (%.3f to %.3f), lead %.3f ns" \
-        $corner [sta::time_sta_ui $register_mean] [dict size $register_pins] \
-        [sta::time_sta_ui $sram_mean] \
-        [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]] \
-        [sta::time_sta_ui [expr {$register_mean - $sram_mean}]]]
-}
+set register_mean [mean $register_arrivals]
+set sram_mean [mean $sram_arrivals]
+puts [format "clock lead %s: registers %.3f ns (%d pins), SRAMs %.3f ns (%.3f to %.3f), lead %.3f ns" \
+    $corner [sta::time_sta_ui $register_mean] [llength $register_arrivals] \
+    [sta::time_sta_ui $sram_mean] \
+    [sta::time_sta_ui [tcl::mathfunc::min {*}$sram_arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$sram_arrivals]] \
+    [sta::time_sta_ui [expr {$register_mean - $sram_mean}]]]
