@@ -36,7 +36,7 @@ or one sample row at a time without waiting for the whole partition.
    * - command input
      - ``fmc_cmd_in``
      - checks the command words and splits a macroblock into partitions
-     - one word a cycle
+     - one word every two cycles
    * - register crossing
      - ``fmc_ahb_regs`` (``hclk``), ``fmc_async_fifo``, ``fmc_desc_regs``
      - AHB-Lite slave, staging and committed descriptor sets, counters
