@@ -16,7 +16,7 @@ BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desig
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all cases sim sim-all lint model ci xcheck xcheck-fault picture clean
+.PHONY: all cases sim sim-all sim-monitor-fault lint model ci xcheck xcheck-fault picture clean
 
 all: place
 
@@ -24,10 +24,12 @@ all: place
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# Top-level bench on the RTL (Verilator)
+# Top-level bench on the RTL (Verilator), with the probe monitor that reads
+# the RTL's internal names
 $(BUILD)/sim/Vavs_fmc_tb: $(RTL) $(BENCH) tb/models/sg13g2_slgcp_1.sv
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique \
+		+define+BENCH_PROBE_MONITOR \
 		--top-module avs_fmc_tb -Mdir $(BUILD)/sim -o Vavs_fmc_tb $(SIM_MODELS) $(RTL) $(BENCH) >$(BUILD)/sim/build.log 2>&1 \
 		|| { tail -30 $(BUILD)/sim/build.log; exit 1; }
 
@@ -38,6 +40,14 @@ sim-all: $(BUILD)/sim/Vavs_fmc_tb
 	@fail=0; for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
 		args=$${run//%/ }; last=$$($(BUILD)/sim/Vavs_fmc_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 $$args +period_ns=8.47 2>&1 | grep -v "^- " | grep -v "^\s*$$" | tail -1); \
 		echo "$$args: $$last"; [ "$$last" = "BENCH PASS" ] || fail=1; done; exit $$fail
+
+# The probe monitor must fail the sets run when the held heads miss the last
+# readers of their lines, as they do at a hold delay of 19 cycles alone
+sim-monitor-fault: $(BUILD)/sim/Vavs_fmc_tb
+	-$(BUILD)/sim/Vavs_fmc_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +test=sets +hold_delay=19 +hold_sweep=0 \
+		+period_ns=8.47 >$(BUILD)/sim/monitor_fault.log 2>&1
+	grep "BENCH FAIL sets: held last readers in queue entries 0 to 3 by way 0 0 0 0" $(BUILD)/sim/monitor_fault.log
+	! grep -q "BENCH PASS" $(BUILD)/sim/monitor_fault.log
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module avs_fmc $(SIM_MODELS) $(RTL)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The checks of every landing: model tests, sign-off groups on the RTL, the
-# flow through placement, the early constraint check, the floorplan check and
-# the four-state reset simulation.
+# The checks of every landing: model tests, the bench's own runs, sign-off
+# groups on the RTL, the flow through placement, the early constraint check,
+# the floorplan check and the four-state reset simulation.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +45,8 @@ signoff_early() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q model
+step bench make sim-all
+step bench-monitor-fault make sim-monitor-fault
 step signoff signoff_groups
 step flow make place
 step xcheck make xcheck

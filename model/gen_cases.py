@@ -730,9 +730,12 @@ def line_set(address):
 
 
 def window_vectors(mb_x, mb_y, left, top):
-    """Integer vectors that put every 8x8 partition's luma window at one
-    place, so the partitions of a macroblock read the same units."""
-    return [(4 * (left + 2 - 16 * mb_x - px), 4 * (top + 2 - 16 * mb_y - py))
+    """Vectors that put every 8x8 partition's luma window at one place, so
+    the partitions of a macroblock read the same units. Their quarter-sample
+    phase is (1, 1), whose luma kernels weigh every row and column of the
+    window, so each word that a partition reads reaches its prediction."""
+    return [(4 * (left + 2 - 16 * mb_x - px) + 1,
+             4 * (top + 2 - 16 * mb_y - py) + 1)
             for px, py in offsets(3)[2]]
 
 
@@ -759,7 +762,11 @@ def evict():
                 "reference w, which the misses of reference w + 4 must not "
                 "evict. A 16x8 macroblock ends each field, which makes the "
                 "lookup count of a field odd, so that the held head of each "
-                "way sits in every group of four queue entries once.")
+                "way sits in every group of four queue entries once. The "
+                "vectors of the window have the quarter-sample phase (1, 1), "
+                "at which the luma filter weighs every row and column that "
+                "is read, so a wrong word read by the held head reaches the "
+                "prediction.")
     references = [Reference(slot, 0x80800 + 0x10100 * slot,
                             0x81800 + 0x10100 * slot, 39 - slot)
                   for slot in range(8)]

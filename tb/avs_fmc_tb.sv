@@ -589,21 +589,34 @@ module avs_fmc_tb;
     int   run_left    = 0;
 
     // Held heads. Once in each picture pred_ready is held low for 64 cycles,
-    // from a fixed delay after a given beat of a given macroblock of the
-    // picture. As every picture runs the same way from its start, the read
-    // stage then stops at the same lookup of each picture while the probe
-    // runs on behind it. The delay was found by sweeping it with +hold_delay
-    // and +hold_spread=N, which adds the picture number modulo N.
+    // from a delay after a given beat of a given macroblock of the picture.
+    // As every picture runs the same way from its start, the read stage then
+    // stops at the same lookup of each picture while the probe runs on behind
+    // it. Only some delays stop it at the last reader of a line, so the evict
+    // case is run once at +hold_delay and then once at every other delay of
+    // the sweep. +hold_spread=N adds the picture number modulo N, and a
+    // negative delay leaves pred_ready at 1.
+    localparam int HOLD_SWEEP_FIRST = 14;
+    localparam int HOLD_SWEEP_LAST  = 25;
+
     logic hold_heads      = 1'b0;
     int   hold_macroblock = 1;
     int   hold_beat       = 36;
     int   hold_delay      = 18;
     int   hold_spread     = 1;
+    int   hold_sweep      = 1;
+    int   hold_pass_delay = 18;
     int   hold_beats      = 0;
     int   hold_picture    = 0;
     int   hold_wait       = -1;
 
     always_ff @(posedge clk) begin
+        if (!hold_heads) begin
+            hold_beats   <= 0;
+            hold_picture <= 0;
+            hold_wait    <= -1;
+        end
+
         if (hold_heads) begin
             if (stall_left > 0) begin
                 pred_ready <= 1'b0;
@@ -622,7 +635,7 @@ module avs_fmc_tb;
                 hold_beats <= hold_beats + 1;
                 if (hold_beats % BEATS_PER_MB == hold_beat
                     && mb_in_picture[hold_beats / BEATS_PER_MB] == hold_macroblock) begin
-                    hold_wait    <= hold_delay + hold_picture % hold_spread;
+                    hold_wait    <= hold_pass_delay < 0 ? -1 : hold_pass_delay + hold_picture % hold_spread;
                     hold_picture <= hold_picture + 1;
                 end
             end
@@ -650,6 +663,87 @@ module avs_fmc_tb;
             pred_ready <= next_random() % 4 != 0;
         end
     end
+
+    // Held last readers. A probe that leaves the queue head out of the ways
+    // in use (mutant 27 does so for way 2 in entries 0 to 3) shows only when
+    // such a head is held, is the last reader of its line, the set's pointer
+    // would reach its way first without it, and the fill of a miss of its set
+    // lands before the head is read. We count these events by the head's way
+    // from the probe's own tables, so that a change of pipeline timing that
+    // loses them fails the run instead of passing it. The monitor reads the
+    // RTL's internal names, so it is built only by make sim and sim-all
+    // (BENCH_PROBE_MONITOR), never against a netlist.
+    int         held_last_reader [4]       = '{0, 0, 0, 0};
+    int         held_last_reader_first [4] = '{0, 0, 0, 0};
+    logic       credit_before = 1'b1;
+    logic       watch_valid   = 1'b0;
+    logic [2:0] watch_id;
+    logic [1:0] watch_way;
+    logic       watch_first;
+
+`ifdef BENCH_PROBE_MONITOR
+    always @(posedge clk) begin
+        logic [7:0] set;
+        logic [1:0] way;
+        logic [3:0] other_used;
+        logic [1:0] candidate;
+        logic       found;
+        logic       exposed;
+
+        credit_before <= dut.pix_credit;
+
+        // fill of the watched miss against the head's read
+        if (!rst_n || dut.q_pop) begin
+            watch_valid <= 1'b0;
+        end else if (watch_valid && dut.fill_wr_valid && dut.fill_id == watch_id) begin
+            held_last_reader[watch_way]++;
+            if (watch_first) begin
+                held_last_reader_first[watch_way]++;
+            end
+            watch_valid <= 1'b0;
+        end
+
+        // allocation in the set of a head held since the tag read
+        set = dut.u_cache_probe.probe_set;
+        way = dut.q_way;
+        if (rst_n && hold_heads && !watch_valid && dut.u_cache_probe.allocate
+            && dut.q_valid && !dut.q_flat && !dut.q_wait && dut.q_set == set
+            && !dut.pix_credit && !credit_before) begin
+            other_used = 4'b0000;
+            for (int i = 0; i < $bits(dut.u_cache_probe.queue_used); i++) begin
+                if (dut.u_cache_probe.queue_used[i] && !dut.u_cache_probe.queue_flat[i]
+                    && dut.u_cache_probe.queue_set[i] == set && i != int'(dut.u_cache_probe.queue_head)) begin
+                    other_used[dut.u_cache_probe.queue_way[i]] = 1'b1;
+                end
+            end
+            if (dut.u_cache_probe.dec_valid && !dut.u_cache_probe.dec_flat && dut.u_cache_probe.dec_set == set) begin
+                other_used[dut.u_cache_probe.dec_way] = 1'b1;
+            end
+            for (int m = 0; m < 8; m++) begin
+                if (dut.miss_busy[m] && dut.miss_busy_set[8 * m +: 8] == set) begin
+                    other_used[dut.miss_busy_way[2 * m +: 2]] = 1'b1;
+                end
+            end
+
+            // the way the pointer reaches first once the head is left out
+            found   = 1'b0;
+            exposed = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                candidate = dut.u_cache_probe.pointer + 2'(k);
+                if (!found && !other_used[candidate]) begin
+                    found   = 1'b1;
+                    exposed = candidate == way;
+                end
+            end
+            if (exposed && dut.u_cache_probe.way_valid == 4'hf) begin
+                watch_valid <= 1'b1;
+                watch_id    <= dut.u_cache_probe.miss_id;
+                watch_way   <= way;
+                watch_first <= dut.u_cache_probe.queue_head < 4;
+            end
+        end
+    end
+`endif
 
     // output checks
     int core_reset_cycles = 0;
@@ -888,6 +982,57 @@ module avs_fmc_tb;
         end
         $display("pairs of identical macroblocks: %0d", pair_count);
         $display("FIGURE hit_mb_cycles %0d", longest);
+    endtask
+
+    // Evict at +hold_delay, then at the other delays of the sweep. The lookup
+    // count of the case is a multiple of the queue depth, so every pass puts
+    // the same lookups in the same queue entries.
+    task automatic run_evict();
+        int delays [$];
+        int counted [4];
+        int counted_first [4];
+
+        delays.push_back(hold_delay);
+        for (int delay = HOLD_SWEEP_FIRST; hold_sweep != 0 && delay <= HOLD_SWEEP_LAST; delay++) begin
+            if (delay != hold_delay) begin
+                delays.push_back(delay);
+            end
+        end
+
+        foreach (delays[pass]) begin
+            counted       = held_last_reader;
+            counted_first = held_last_reader_first;
+            hold_pass_delay = delays[pass];
+            hold_heads      = 1'b1;
+            run_case("evict");
+            hold_heads = 1'b0;
+            repeat (2) @(posedge clk);
+`ifdef BENCH_PROBE_MONITOR
+            $display("hold delay %0d: held last readers by way %0d %0d %0d %0d, in entries 0 to 3 %0d %0d %0d %0d",
+                     hold_pass_delay,
+                     held_last_reader[0] - counted[0], held_last_reader[1] - counted[1],
+                     held_last_reader[2] - counted[2], held_last_reader[3] - counted[3],
+                     held_last_reader_first[0] - counted_first[0], held_last_reader_first[1] - counted_first[1],
+                     held_last_reader_first[2] - counted_first[2], held_last_reader_first[3] - counted_first[3]);
+`endif
+        end
+    endtask
+
+    task automatic report_held_heads();
+`ifdef BENCH_PROBE_MONITOR
+        logic missing;
+        missing = 1'b0;
+        for (int w = 0; w < 4; w++) begin
+            $display("FIGURE held_last_reader_way%0d %0d", w, held_last_reader[w]);
+            $display("FIGURE held_last_reader_way%0d_entries_0_to_3 %0d", w, held_last_reader_first[w]);
+            missing |= held_last_reader_first[w] == 0;
+        end
+        if (missing) begin
+            fail($sformatf("held last readers in queue entries 0 to 3 by way %0d %0d %0d %0d, every way needs one",
+                           held_last_reader_first[0], held_last_reader_first[1],
+                           held_last_reader_first[2], held_last_reader_first[3]));
+        end
+`endif
     endtask
 
     // Registers after a case. Counters and IRQ_STATUS are left out after a core
@@ -1289,6 +1434,7 @@ module avs_fmc_tb;
             long_stalls    = 1'b1;
             void'($value$plusargs("hold_delay=%d", hold_delay));
             void'($value$plusargs("hold_spread=%d", hold_spread));
+            void'($value$plusargs("hold_sweep=%d", hold_sweep));
         end
         if (test_name == "stray" && seed == 0) begin
             memory_timing = TIMING_HELD;
@@ -1318,8 +1464,8 @@ module avs_fmc_tb;
             "sets": begin
                 run_case("sets");
                 long_stalls = 1'b0;
-                hold_heads  = 1'b1;
-                run_case("evict");
+                run_evict();
+                report_held_heads();
                 check_registers(1'b1);
             end
             "errors": begin
