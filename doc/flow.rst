@@ -166,6 +166,11 @@ Settings by stage
      - lead of the SRAM clock over the registers' mean arrival at slow, as
        the specification's *SRAM clock lead* section sets it
    * - cts
+     - ``SCAN_LEAF_REACH``
+     - 60 um
+     - flops further than this from the rest of their clock leaf join the
+       chain of their neighbours in the restitch
+   * - cts
      - ``CTS_HOLD_MARGIN``
      - 0.05 ns
      - on top of the SDC's 50 ps of hold uncertainty

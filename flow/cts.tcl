@@ -12,7 +12,7 @@ proc load_stage {odb} {
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The tree builder accepts one run a session, so the branches are built by
-# flow/cts_repair.tcl. Here the SRAM clock pins are parked on clk_sram, so
+# flow/cts_branches.tcl. Here the SRAM clock pins are parked on clk_sram, so
 # that they are not balanced against the flops, and the ungated registers on
 # clk_free.
 load_stage $results/4_place.odb

@@ -29,6 +29,9 @@ MACRO_HALO ?= 20.0
 # Scan
 SCAN_CHAINS_CLK ?= 7
 SCAN_CHAINS_HCLK ?= 1
+# um; flops further than this from the rest of their clock leaf are
+# restitched with their neighbours
+SCAN_LEAF_REACH ?= 60
 
 # Routing layers, also read by placement and timing
 MIN_ROUTING_LAYER ?= Metal2
@@ -44,7 +47,7 @@ CTS_BUF_DISTANCE ?= 100
 
 export FLOW_TOP FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_MACROS NUM_THREADS PYTHON
 export KIT_REF PLATFORM_DIR CLOCK_PERIOD SYNTH_PARAMETERS CORE_WIDTH CORE_HEIGHT CORE_UTILISATION CORE_MARGIN MACRO_HALO
-export SCAN_CHAINS_CLK SCAN_CHAINS_HCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export SCAN_CHAINS_CLK SCAN_CHAINS_HCLK SCAN_LEAF_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export FLOW_SDC = constraints/func.sdc
 FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
@@ -217,7 +220,7 @@ $(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl flow/scan.py,$(PLACE_DEN
 $(eval $(call stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE)))
 $(eval $(call stamp,cts_tree,$(FLOW_COMMON) flow/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(NUM_THREADS)))
 $(eval $(call stamp,cts_branches,$(FLOW_COMMON) flow/cts_branches.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_LEAD_SLOW) $(SRAM_LEAD_TOLERANCE) $(NUM_THREADS)))
-$(eval $(call stamp,cts_scan,flow/scan.py,$(NUM_THREADS)))
+$(eval $(call stamp,cts_scan,flow/scan.py,$(SCAN_LEAF_REACH) $(NUM_THREADS)))
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
 $(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(NUM_THREADS)))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
