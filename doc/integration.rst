@@ -371,10 +371,11 @@ folders, since the cell is ``avs_fmc`` in both. The GDS is written by
      - the final DEF streamed in KLayout with the kit's layer map
      - none
    * - ``avs_fmc.lef``
-     - abstract with the outline, the signal pins on their layers and the
-       supply pins on the TopMetal1 straps. Metal1 to TopMetal1 are
-       obstructed over the whole outline.
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - abstract with the outline, the signal pins on their layers with
+       their antenna figures, and the supply pins on the TopMetal1 straps.
+       Metal1 to TopMetal1 are obstructed over the whole outline.
+     - ``write_abstract_lef -bloat_occupied_layers``, then
+       ``flow/abstract_antenna.py``
      - none
    * - ``avs_fmc.v``
      - netlist of the routed block with its scan chains, without supply
@@ -460,6 +461,24 @@ every arc and the chip adds its own. ``scan_en`` and ``scan_mode`` have no
 arcs in the models of either mode, since each mode holds them by case
 analysis, so the switch of ``scan_en`` between shift and capture is not timed
 in the views. The ``shift`` models time ``scan_in`` and ``scan_out``.
+
+``write_abstract_lef`` gives the pins no antenna figures, so the chip's
+antenna check would see a wire into the block as connected to nothing.
+``flow/abstract_antenna.py`` adds them to every signal pin from the routed
+database: the gate area of the cell inputs on the pin's net inside the block
+(``ANTENNAGATEAREA``, from the cells' LEF), the diffusion area of its driver
+and of any diode on it (``ANTENNADIFFAREA``), and the net's wire area on
+each layer (``ANTENNAPARTIALMETALAREA``). On the frozen block the inputs
+carry 0.109 to 0.427 um2 of gate, except ``clk`` (5.80 um2) and ``hclk``
+(2.90 um2), whose pins feed the roots of the clock trees, and the outputs
+0.299 to 2.015 um2 of diffusion. Eleven inputs are connected to nothing inside the block
+(``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[31:30]`` and
+``m_axi_rlast``) and carry a comment that says so instead. The chip's
+antenna check then judges each wire into the block against the gate behind
+its pin. ``make views`` fails if a signal input has no gate area or an
+output no diffusion area without that comment, and ``make
+views-antenna-fault`` shows it failing on a copy whose ``cmd_valid`` has lost
+its gate area.
 
 The delivered SDC holds plain commands and numbers and sources nothing. Each
 port budget is written with ``-reference_pin`` on the clock pin of the

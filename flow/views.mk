@@ -22,7 +22,7 @@ VIEWS_SHIFT_MODELS = $(VIEW_CORNERS:%=$(VIEW)_shift_%.lib)
 VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS))
 export VIEWS_DB VIEWS_DIR
 
-.PHONY: views views-block views-check views-check-fault views-sdc-fault
+.PHONY: views views-block views-check views-check-fault views-sdc-fault views-antenna-fault
 views: views-block
 
 views-block: $(VIEWS)
@@ -31,12 +31,27 @@ views-block: $(VIEWS)
 	done; exit $$missing
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
+	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(OPENROAD) -python flow/abstract_antenna.py
 
 # Corner order of the timing models: each view's corner in its header, and
 # every clock-to-output arc faster at fast than at typical than at slow
 views-check:
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
+	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(OPENROAD) -python flow/abstract_antenna.py
+
+# The antenna check of the abstract must fail on a copy whose cmd_valid pin
+# has lost its gate area
+ANTENNA_CHECK = ANTENNA_STEP=check
+VIEWS_ANTENNA_FAULT = $(VIEWS_RESULTS)/views_antenna_fault
+views-antenna-fault:
+	mkdir -p $(VIEWS_ANTENNA_FAULT)
+	sed '/^  PIN cmd_valid$$/,/^  END cmd_valid$$/{/ANTENNAGATEAREA/d}' $(VIEW).lef >$(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef
+	! cmp -s $(VIEW).lef $(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef
+	! $(ANTENNA_CHECK) ANTENNA_LEF=$(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef $(OPENROAD) -python flow/abstract_antenna.py \
+		>$(VIEWS_ANTENNA_FAULT)/check.log 2>&1
+	grep -E "^abstract antenna: 1 of [0-9]+ signal pins without their antenna area, e.g. cmd_valid \(input\): FAIL$$" \
+		$(VIEWS_ANTENNA_FAULT)/check.log
 
 # The check must fail on a copy whose fast view carries the slow view's
 # arcs under the fast header, as a view written with every corner loaded
@@ -53,10 +68,13 @@ views-check-fault:
 	grep -E "^views func: [0-9]+ arcs out of corner order: FAIL$$" $(VIEWS_CHECK_FAULT).log
 	grep -x "views check: FAIL" $(VIEWS_CHECK_FAULT).log
 
-# Abstract, netlists and nominal parasitics
-$(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/common.tcl flow/views.tcl
+# Abstract with the antenna figures of its pins, netlists and nominal
+# parasitics
+$(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/common.tcl flow/views.tcl flow/abstract_antenna.py
 	$(VIEWS_STAGE) mkdir -p $(VIEWS_DIR) && $(VIEWS_ENV) VIEWS_STEP=layout $(OPENROAD) -log $(VIEWS_LOGS)/7_1_views_layout.log flow/views.tcl \
-		|| { rm -f $(VIEWS_LAYOUT); exit 1; } $(VIEWS_STAGE_END)
+		&& ANTENNA_LEF=$(VIEW).lef ANTENNA_OUT=$(VIEW).lef.part $(OPENROAD) -python flow/abstract_antenna.py \
+		>$(VIEWS_LOGS)/7_1_views_antenna.log 2>&1 && mv $(VIEW).lef.part $(VIEW).lef && tail -1 $(VIEWS_LOGS)/7_1_views_antenna.log \
+		|| { rm -f $(VIEWS_LAYOUT) $(VIEW).lef.part; exit 1; } $(VIEWS_STAGE_END)
 
 # The platform's extraction rules hold the nominal model only. The slow and
 # fast parasitics are the nominal ones with every capacitance scaled through
