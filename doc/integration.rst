@@ -499,7 +499,8 @@ What was run and what was not
 
 The views and the sign-off figures of both blocks are in the README's table
 of targets and in the run records in ``runs/``, and this page repeats none
-of them. In short, as of release 1.0: the frozen block is signed off (its
+of them. In short, as of release 1.0 and of run rel-2, which rebuilt the
+same databases with the abstract's antenna figures added: the frozen block is signed off (its
 sign-off and release runs pass); the ECO block passes every check of its
 sign-off but one, the ``[frozen]`` logic comparison with the frozen block,
 which the sign-off tool cannot make on the updated kit, so the ECO block is

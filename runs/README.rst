@@ -221,6 +221,16 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); figures as fp1-r3 and eco-2
      - *One make signoff from a clean checkout (rel-1)*
+   * - rel-2
+     - 04b1f7e (clean clone, empty build folder)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 after the new lead measurement, evict sweep and abstract antenna figures
+     - frozen +0.260, ECO +0.079 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.016 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); databases byte for byte those of a rebuild of b85b12e
+     - *One make signoff after release 1.0 (rel-2)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

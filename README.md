@@ -13,7 +13,7 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 The picture is the final database of the ECO block of run rel-1 (193e712,
 RTL of e9b0176); `make picture` on it wrote the same PNG, byte for byte, as
-on the database of run eco-2. The signed-off frozen block itself is
+on the databases of runs eco-2 and rel-2. The signed-off frozen block itself is
 `runs/layout_frozen.png` (run fp1-r3, same figures as rel-1), and the two look
 alike, since the ECO moves only swapped and new cells. The eight SRAMs are
 dark grey: the four data ways in the corners, the two tags back to back at
@@ -32,8 +32,11 @@ page and the hand-off in the integration notes.
 
 Release 1.0 is the commit tagged `v1.0`. Its databases come from run rel-1:
 one `make signoff` (`SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`) from a clean
-clone of 193e712 with an empty build folder. The commits after 193e712 change
-documents and run records only; no input of a build stage changed.
+clone of 193e712 with an empty build folder. Run rel-2 repeated that command
+from a clean clone of 04b1f7e, after the changes listed under *Changes after
+release 1.0*. It built the same databases, byte for byte against a rebuild
+of the release commit on the same machine, with the same sign-off figures,
+and the verdicts below are those of both runs.
 
 - **Frozen block (installed kit): signed off.** `signoff run
   signoff/avs_fmc.toml --record` gave **SIGNOFF PASS** (29 checks), and the
@@ -56,21 +59,41 @@ updated Liberty, which has no model of the five banned cells, so every start
 instance of a banned cell and the nets on it read as removed (15,562
 changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
-(ODB-0167 on a via rule). Giving sign-off the banned cells' Liberty back would
+(ODB-0167 on a via rule). After the tool's closing notes were corrected it was
+tried once more on the rel-2 databases, with the same 15,562 changes. Giving sign-off the banned cells' Liberty back would
 let a banned instance pass, so that was not done. `make targets-eco` and
 sign-off `equiv` (the ECO netlist against the frozen netlist with the same
 swaps) stand in for the item. See the run record *One make signoff from a
-clean checkout (rel-1)*.
+clean checkout (rel-1)* and *One make signoff after release 1.0 (rel-2)*.
+
+## Changes after release 1.0
+
+These change no input of a layout stage, so the databases are those of
+release 1.0 (run rel-2):
+
+- The SRAM clock lead of `make targets` and `make targets-eco` is measured
+  with OpenSTA's own arrivals, one corner a session, and not through the
+  sign-off tool's `::clock_arrival` procedures. Both ways give the same
+  figures.
+- The bench's evict case holds the queue head at every delay from 14 to 25
+  cycles, so mutant 27 is caught at four delays and not at one swept value,
+  and a probe monitor in the project's own simulations fails the run when
+  the held-head scenario stops happening (`make sim-monitor-fault`).
+- The LEF abstract carries the antenna figures of every signal pin, checked
+  by `make views` (`make views-antenna-fault`).
+- `SCAN_LEAF_REACH` is a stamped flow setting, and the specification gives
+  the command input's rate as one word every two cycles, as the RTL does.
 
 ## Targets and measured results
 
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
-Run rel-1 gave the same figures as the earlier runs fp1-r3 (frozen, flow of
-35ac802) and eco-2 (ECO, 49d9b1c), and `runs/signoff.csv` did not change.
+Runs rel-1 and rel-2 gave the same figures as the earlier runs fp1-r3
+(frozen, flow of 35ac802) and eco-2 (ECO, 49d9b1c), and `runs/signoff.csv`
+did not change.
 Slack is the worst over register, input and output paths, from sign-off's extraction (the
 kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 
-| target | required | frozen block (rel-1, 193e712) | ECO block (rel-1, 193e712) | state |
+| target | required | frozen block (rel-1, 193e712; rel-2, 04b1f7e) | ECO block (rel-1, 193e712; rel-2, 04b1f7e) | state |
 |---|---|---|---|---|
 | core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.296 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
 | hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.016 fast; shift: +0.112, +0.080, +0.016 ns | met |
@@ -143,16 +166,13 @@ avoided. Every stage of the signed-off database ended with exit status 0.
   the SRAM paths allow at 1.300 to 2.091 ns (slow) and 0.580 to 1.544 ns
   (fast).
 - Weak points found on the way, not fixed:
-  - `flow/cts.tcl` still says in a comment that `cts_repair.tcl` builds the
-    branches; `cts_branches.tcl` does. Editing it would rebuild the
-    signed-off database.
-  - The leaf restitch's reach (`SCAN_LEAF_REACH`, 60 um) is not in its
-    stage's stamp.
-  - The catch of mutant 27 rests on a tuned stall delay in the sets run.
-  - Sign-off's lead measurement and the flow's use the tool's
-    `::clock_arrival` procedures.
-  - rel-1 was compared with the earlier runs through the recorded figures
-    only; the earlier databases were not on its machine.
+  - The flow stages take the register mean of the port budgets and of the
+    lead build from the procedures that the constraints source from the
+    sign-off tool (`::clock_arrival`). The project's own lead check no
+    longer does (see *Changes after release 1.0*).
+  - The probe monitor of the bench reads internal names of the RTL, so it
+    runs only in the project's own simulations, not in sign-off's gate-level
+    and mutant runs, which keep the twelve evict passes without the count.
 - Not run: DRC with the kit's extra rules (left out, as at a release), IR
   drop beyond the static check, any chip-level timing with the views.
 
@@ -161,9 +181,7 @@ avoided. Every stage of the signed-off database ended with exit status 0.
 The RTL is frozen at e9b0176, with `LANES` 6. The outline frozen with it is a
 core of 2263.20 x 1512.00 um and a die of 2285.88 x 1534.68 um
 (3,508,094 um2), taken by the floorplan as fixed figures. An RTL change needs
-a reason from a report, a review or a failing test. The specification's
-pipeline table says the command input takes one word a cycle, while the RTL
-takes one every other cycle. That mismatch is listed, not changed.
+a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -180,9 +198,10 @@ fresh clone with an empty build folder and an empty HOME.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests; `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement; the four-state reset check on the netlist and its fault case; the floorplan and scan check; `signoff run --early` on the placed database |
+| `make ci` | model tests; every run of the bench and the probe monitor's fault case; `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement; the four-state reset check on the netlist and its fault case; the floorplan and scan check; `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one run of the top-level bench in Verilator |
-| `make sim-all SEED=2` | every run of the bench, from a random power-up state |
+| `make sim-all SEED=2` | every run of the bench, from a random power-up state, with the probe monitor of the sets run |
+| `make sim-monitor-fault` | the sets run at a hold delay of 19 cycles alone, which the probe monitor must fail |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/avs_fmc/` |
 | `make cts_trial` | the clock-tree trial on the placed database |
@@ -191,7 +210,8 @@ fresh clone with an empty build folder and an empty HOME.
 | `make views` | hand-off views: LEF, netlists, SPEF and Liberty at three corners, SDC of both modes |
 | `make eco views-eco` | the kit update by ECO on the frozen final database, into `build/avs_fmc_eco/`, and its views |
 | `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs) |
-| `make views-check` | the corner order of the frozen block's timing models (also run by `make views` and `make views-eco`) |
+| `make views-check` | the corner order of the frozen block's timing models and the antenna figures of its abstract (also run by `make views` and `make views-eco`) |
+| `make views-antenna-fault` | the abstract's antenna check on a copy without the gate area of `cmd_valid`, which must fail |
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
