@@ -106,6 +106,12 @@ instance of a banned cell and the nets on it read as removed. The row stays
 in ``signoff/pending``, and ``make targets-eco`` and sign-off ``equiv`` stand
 in for it.
 
+On the views of both levels, ``make views-antenna-fault`` failed as it
+should (``1 of 380 signal pins without their antenna area, e.g. cmd_valid
+(input): FAIL``), and the abstracts of both levels passed the check with 11
+inputs marked as connected to nothing inside. CI (``make ci`` through
+``.ci/run``) passed 9 of 9 at a29f286, the commit that records this run.
+
 Not done
 --------
 

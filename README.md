@@ -193,8 +193,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-7 of 7 at 193e712, whose build inputs release 1.0 keeps, run locally from a
-fresh clone with an empty build folder and an empty HOME.
+9 of 9 at a29f286, whose build inputs are those of run rel-2, run locally
+from a fresh clone with an empty build folder and an empty HOME (about 9
+minutes).
 
 | command | what it does |
 |---|---|
