@@ -174,7 +174,8 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     runs only in the project's own simulations, not in sign-off's gate-level
     and mutant runs, which keep the twelve evict passes without the count.
 - Not run: DRC with the kit's extra rules (left out, as at a release), IR
-  drop beyond the static check, any chip-level timing with the views.
+  drop beyond the static check, any chip-level timing with the views, and
+  any chip-level antenna check with the abstract's antenna figures.
 
 ## RTL freeze
 
