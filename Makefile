@@ -56,6 +56,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/targets.mk
 include flow/eco.mk
+include flow/decks.mk
 
 # Sign-off groups that CI runs, and the early constraint check on the placed design
 ci:

@@ -785,6 +785,39 @@ in four steps) has run in one trial through global routing:
      - usage of Metal2, Metal3, Metal4 and Metal5
      - 63%, 58%, 25%, 18%
 
-No detailed route of this flow is recorded yet, so the router's and antenna
-figures of the new settings, the repair on such a route and the SRAM window
-on its parasitics are still to come.
+That trial was then routed, repaired on the routed database and signed off
+(runs fp1-r3, rel-1 and rel-2 in ``runs/README.rst``): the detailed router
+ended at 0 violations within its own limit of rounds, two antenna rounds
+left 0 antenna nets, and one ``make signoff`` from a clean clone has built
+the same databases twice. The figures are in the README's table of targets
+and in the records *Repair of the routed upright-store block*, *One make
+signoff from a clean checkout (rel-1)* and *One make signoff after release
+1.0 (rel-2)*.
+
+The kit's full decks
+--------------------
+
+Sign-off leaves out the kit's extra DRC rules at this size and does not run
+the kit's antenna deck, which judges the drawn layout rather than the
+database. ``flow/decks.mk`` runs them on a block's GDS, outside ``make
+signoff`` and CI since each takes 15 to 30 minutes (``DECKS_LEVEL=eco`` for
+the ECO block):
+
+- ``make drc-full``: the kit's DRC runner with every table and the extra
+  rules, without the density rules (a chip's, after its fill) and the
+  recommended ones. Markers inside the kit's SRAM macros are counted apart
+  and do not fail it; any other marker does.
+- ``make antenna-kit``: the kit's antenna deck as it is.
+- ``make antenna-strict``: the same deck with a diffusion counted as
+  protection only from the layer on which it joins the gate's net. The
+  kit's deck counts it on every layer once any layer joins it, so a gate
+  whose driver is joined only on Metal5 passes there even if its Metal3 and
+  Metal4 exceed the ratio, though they are made first.
+
+``flow/deck_report.py`` counts the markers; for the antenna decks it groups
+them by net and prints each net's largest cumulative ratio.
+``flow/antenna_nets.tcl`` prints OpenROAD's own figures of named nets, layer
+by layer, for comparison. ``make decks-fault`` shows all three failing on a
+small layout of our own (``flow/deck_fault_gds.py``: a Metal2 wire under the
+minimum width and a gate under a 100 um2 Metal2 plate). The results on the
+released databases are in the record *The kit's full decks on rel-2*.
