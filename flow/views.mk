@@ -144,3 +144,48 @@ $(VIEWS_FUNC_MODELS): $(VIEW)_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_fun
 
 $(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_shift_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
 	$(call VIEW_MODEL,shift)
+
+# Boundary timing of every timing model against the flat block it was
+# written from (flow/views_flat.py, flow/views_flat.tcl): for each mode and
+# corner, the worst setup and hold slack through each data port, with input
+# and output delays of 0 and propagated clocks, once on the netlist with the
+# view's SPEF and once on the model in a wrapper. It fails where the model's
+# slack is off the flat one by more than 20 ps or 2% of the path. Not part
+# of make signoff; see the hand-off notes for what it found.
+VIEWS_FLAT_DIR = $(VIEWS_RESULTS)/views_flat
+VIEWS_FLAT_ENV = $(VIEWS_ENV) FLOW_TOP=$(FLOW_TOP)
+VF_SUFFIX_func =
+VF_SUFFIX_shift = _shift
+.PHONY: views-flat views-flat-fault
+views-flat:
+	@mkdir -p $(VIEWS_FLAT_DIR); rm -f $(VIEWS_FLAT_DIR)/summary.txt; fail=0; \
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		out=$(VIEWS_FLAT_DIR)/$${mode}_$$corner; mkdir -p $$out; \
+		model=$(VIEW)$$( [ $$mode = shift ] && echo _shift )_$$corner.lib; \
+		$(call VIEWS_FLAT_ONE) >>$(VIEWS_FLAT_DIR)/summary.txt 2>&1 || fail=1; \
+	done; done; cat $(VIEWS_FLAT_DIR)/summary.txt; \
+	if [ $$fail = 0 ]; then echo "views flat: pass"; else echo "views flat: FAIL"; fi; exit $$fail
+
+# One mode and corner; $$model, $$mode, $$corner and $$out come from the loop
+VIEWS_FLAT_ONE = { $(PYTHON) flow/views_flat.py ports --model $$model --design $(FLOW_TOP) --out $$out \
+	&& $(VIEWS_FLAT_ENV) VF_STEP=model VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_PORTS=$$out/ports.tsv \
+		VF_WRAPPER=$$out/wrapper.v VF_OUT=$$out/model.tsv sta -no_init -no_splash -exit flow/views_flat.tcl >$$out/model.log 2>&1 \
+	&& $(VIEWS_FLAT_ENV) VF_STEP=flat VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_PORTS=$$out/ports.tsv \
+		VF_NETLIST=$(VIEW).v VF_SPEF=$(VIEW)_$$corner.spef VF_OUT=$$out/flat.tsv sta -no_init -no_splash -exit flow/views_flat.tcl >$$out/flat.log 2>&1; \
+	$(PYTHON) flow/views_flat.py compare --flat $$out/flat.tsv --model $$out/model.tsv --ports $$out/ports.tsv \
+		--mode $$mode --name "views flat $$mode $$corner"; }
+
+# The comparison must fail on a copy of the fast functional view whose
+# clock-to-output arcs of pred_data[0] are 0.2 ns short, and name that port
+# as the most optimistic output for setup
+views-flat-fault:
+	rm -rf $(VIEWS_FLAT_DIR)/fault && mkdir -p $(VIEWS_FLAT_DIR)/fault
+	$(PYTHON) flow/views_flat.py shorten --model $(VIEW)_fast.lib --pin 'pred_data[0]' --by 0.2 \
+		--out $(VIEWS_FLAT_DIR)/fault/$(FLOW_TOP)_fast.lib
+	! cmp -s $(VIEW)_fast.lib $(VIEWS_FLAT_DIR)/fault/$(FLOW_TOP)_fast.lib
+	out=$(VIEWS_FLAT_DIR)/fault; mode=func; corner=fast; model=$$out/$(FLOW_TOP)_fast.lib; \
+		! $(call VIEWS_FLAT_ONE) >$(VIEWS_FLAT_DIR)/fault/compare.log 2>&1
+	cat $(VIEWS_FLAT_DIR)/fault/compare.log
+	grep -E "^views flat func fast: output setup: model - flat from .* to \+0\.2[0-9][0-9] ns \(pred_data\[0\]\)$$" \
+		$(VIEWS_FLAT_DIR)/fault/compare.log
+	grep -x "views flat func fast: FAIL" $(VIEWS_FLAT_DIR)/fault/compare.log

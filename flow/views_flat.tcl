@@ -1,0 +1,105 @@
+# Boundary timing of a hand-off view against the flat block it was written
+# from, one corner and mode a session (make views-flat).
+#
+# VF_STEP=flat reads the block's netlist, the kit's Liberty of the corner and
+# the view's SPEF of that corner, and times it with its clock tree
+# propagated. VF_STEP=model reads only the Liberty timing model of the block
+# as one cell in a wrapper of the same ports. Both sessions take the same
+# boundary: each clock at its port with its period and no uncertainty, every
+# data port timed to the clocks that the model relates it to, with input and
+# output delays of 0, the input slew of 0 that the models were written with
+# (no driving cell), the mode's load on each output, and the mode's case
+# analysis. The flat session also takes the mode's derates, which the model's
+# arcs already carry.
+#
+# Each session writes, for every data port, the worst setup and hold slack
+# through it (VF_OUT, tab separated: port, check, slack). A port with no
+# path in a session is written with slack 'none'.
+# OpenSTA alone (sta): no technology or placement is needed
+set kit $::env(KIT_REF)
+set macros $::env(FLOW_MACROS)
+
+set design $::env(FLOW_TOP)
+set corner $::env(VF_CORNER)
+set mode $::env(VF_MODE)
+set model $::env(VF_MODEL)
+set corners [dict create \
+    slow {slow_1p08V_125C slow_1p08V_125C} \
+    fast {fast_1p32V_m40C fast_1p32V_m55C} \
+    typ {typ_1p20V_25C typ_1p20V_25C}]
+lassign [dict get $corners $corner] cell_corner sram_corner
+
+# Clock periods, and the clock of each data port from the model
+# (flow/views_flat.py ports)
+set clock_period [dict create clk 8.47 hclk 10.0]
+if {$mode eq "shift"} {
+    set clock_period [dict create clk 40.0 hclk 40.0]
+}
+set port_clock [dict create]
+set port_dir [dict create]
+set handle [open $::env(VF_PORTS)]
+foreach line [split [string trim [read $handle]] "\n"] {
+    lassign [split $line "\t"] port dir clock
+    dict set port_dir $port $dir
+    dict set port_clock $port $clock
+}
+close $handle
+if {[dict size $port_clock] < 100} {
+    puts "\[ERROR FLOW-VF\] $::env(VF_PORTS) holds only [dict size $port_clock] ports"
+    exit 1
+}
+
+if {$::env(VF_STEP) eq "flat"} {
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach macro $macros {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    }
+    read_verilog $::env(VF_NETLIST)
+    link_design $design
+    read_spef $::env(VF_SPEF)
+} else {
+    # A wrapper of the same ports around one instance of the model
+    read_liberty $model
+    set wrapper $::env(VF_WRAPPER)
+    read_verilog $wrapper
+    link_design ${design}_wrapper
+}
+
+# The boundary
+foreach clock {clk hclk} {
+    create_clock -name $clock -period [dict get $clock_period $clock] [get_ports $clock]
+}
+# Propagated on both sides, as in a chip after its clock tree: with ideal
+# clocks OpenSTA takes the model's clock-tree path out of its arcs.
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
+set_load 0.010 [all_outputs]
+dict for {port clocks} $port_clock {
+    set object [get_ports $port]
+    foreach clock [split $clocks ","] {
+        if {[dict get $port_dir $port] eq "input"} {
+            set_input_delay 0.0 -clock $clock -add_delay $object
+        } else {
+            set_output_delay 0.0 -clock $clock -add_delay $object
+        }
+    }
+}
+
+set out [open $::env(VF_OUT) w]
+dict for {port clock} $port_clock {
+    set object [get_ports $port]
+    foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $object $property]
+        if {$slack eq "" || abs($slack) > 1e20} {
+            set slack none
+        }
+        puts $out "$port\t$check\t$slack"
+    }
+}
+close $out
+puts "views flat: [dict size $port_clock] ports written to $::env(VF_OUT)"
