@@ -140,13 +140,16 @@ def compare(args):
         allowed = max(args.tolerance_ns, args.tolerance_share * abs(delay))
         diff = m - f
         group = (directions[port], check)
-        low, high = spread.get(group, ((diff, port), (diff, port)))
-        spread[group] = (min(low, (diff, port)), max(high, (diff, port)))
+        spread.setdefault(group, []).append((diff, port))
         if abs(diff) > allowed:
             bad.append(f"{port} {check}: {f:+.3f} ns flat, {m:+.3f} ns in the model "
                        f"({diff:+.3f}, allowed {allowed:.3f})")
-    for (direction, check), ((low, lport), (high, hport)) in sorted(spread.items()):
+    for (direction, check), diffs in sorted(spread.items()):
+        diffs.sort()
+        (low, lport), (high, hport) = diffs[0], diffs[-1]
         print(f"{name}: {direction} {check}: model - flat from {low:+.3f} ns ({lport}) to {high:+.3f} ns ({hport})")
+        top = ", ".join(f"{port} {diff:+.3f}" for diff, port in reversed(diffs[-3:]))
+        print(f"{name}: {direction} {check}: most optimistic in the model: {top} ns")
     for line in bad[:args.show]:
         print(f"{name}: {line}")
     print(f"{name}: {compared} port checks compared, {len(bad)} outside the tolerance")
