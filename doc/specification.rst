@@ -839,5 +839,10 @@ reset. The pipeline model follows the probe and read stages cycle by cycle
 with the tag bypass and the beat buffer stall. Both run at the smallest size
 at which requests collide: 2 sets, 2 ways, 3 miss registers (each its own ID,
 as in the RTL), a queue of 3 and a beat buffer of 2. They check data, order
-and deadlock. The models have not been run yet. Their findings, and what they
-leave out, will be added here when they are.
+and deadlock. Both ran without error (``make model``: 5,046,356 and
+2,674,996 states; last run on 2026-12-22 at 19653a7 with rumur 2025.02.02,
+92 s and 78 s), and each of their checks was seen to fail on a broken
+copy of its model. Their results, their findings (among them the tag bypass
+between back-to-back probes of one set, and the fabric's duty to deliver a
+stale beat within the tag clear after a core reset) and what they leave out
+are in ``model/murphi/README.rst``.
