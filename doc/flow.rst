@@ -800,8 +800,9 @@ The kit's full decks
 Sign-off leaves out the kit's extra DRC rules at this size and does not run
 the kit's antenna deck, which judges the drawn layout rather than the
 database. ``flow/decks.mk`` runs them on a block's GDS, outside ``make
-signoff`` and CI since each takes 15 to 30 minutes (``DECKS_LEVEL=eco`` for
-the ECO block):
+signoff`` and CI since they take long: about 20 minutes for each antenna
+deck and over 3 hours for the DRC, most of it the extra rules on one core
+(``DECKS_LEVEL=eco`` for the ECO block):
 
 - ``make drc-full``: the kit's DRC runner with every table and the extra
   rules, without the density rules (a chip's, after its fill) and the

@@ -108,15 +108,21 @@ The port budgets of the specification (3.4 ns on ``cmd_*`` and ``pred_*``,
 4.6 ns on ``m_axi_*``, 5.0 ns on ``ahb_*``) count from the mean clock
 arrival at the block's registers. The models' arcs from ``clk`` and ``hclk``
 include the block's register clock tree, so the chip balances its clock to
-the clock pin as the model states it.
+the clock pin as the model states it. The models of run rel-2 give the
+shortest and longest clock-tree paths from each pin (``min_clock_tree_path``
+and ``max_clock_tree_path``): on the frozen block 0.748 to 3.331 ns at slow
+and 0.394 to 1.509 ns at fast from ``clk``, 0.720 to 0.875 ns and 0.315 to
+0.392 ns from ``hclk``; on the ECO block 0.792 to 3.427, 0.417 to 1.548,
+0.725 to 0.885 and 0.316 to 0.395 ns.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 The eight SRAM macros hang on a clock branch of their own, which starts at a
-buffer beside the ``clk`` pin and is shallower than the register tree. They
-are clocked about 1.75 ns at slow (about 0.80 ns at fast) ahead of the
-registers' mean arrival. This gives the macros' large input hold times room
+buffer beside the ``clk`` pin and is shallower than the register tree. The
+branch is built to 1.75 ns at slow ahead of the registers' mean arrival and
+trimmed on the routed wires: the final databases have 1.589 ns at slow and
+0.732 ns at fast (frozen block), and 1.593 and 0.733 ns (ECO block). This gives the macros' large input hold times room
 without delay cells (*Korat-MC specification*, SRAM clock lead).
 ``make targets`` holds the final database to 1.55 to 2.05 ns at slow and
 0.60 to 1.10 ns at fast, and ``make targets-eco`` holds the ECO block to the
@@ -494,6 +500,46 @@ and TNS at all three corners, within 1 ps, as the source SDC.
 the hold uncertainty on a clock that does not exist, and with ``clk`` at
 8.0 ns.
 
+How far the timing models go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-flat`` (``make views-flat-eco`` for the ECO block) times every
+data port of the block twice at each mode and corner: on the netlist with the
+view's SPEF, and on the timing model alone as one cell in a wrapper. Both
+sides have propagated clocks, as a chip has after its clock tree (with ideal
+clocks OpenSTA takes the model's clock-tree path out of its arcs), the
+mode's 5% derates, input and output delays of 0 and the mode's output load.
+It compares the worst setup and hold slack through each port and fails
+where the two differ by more than 20 ps or 2% of the path. It fails on the
+views of both blocks, for two reasons that hold at every corner:
+
+- The models' setup and hold constraints carry no on-chip variation of the
+  block's own clock tree and input paths, since ``write_timing_model``
+  writes the delays of the corner without the SDC's derates. A chip that
+  derates its own delays by 5% therefore sees the inputs 5% of the block's
+  clock latency and input path better than they are: up to 0.116 ns at fast
+  and 0.261 ns at slow for setup (``m_axi_arready``), and 0.095 ns and
+  0.206 ns for hold (``cmd_data``), on the frozen block. The clock-to-output
+  arcs are derated by the chip like any cell, and setup on the outputs
+  agrees within 19 ps.
+- A model has one clock-to-output arc an output, the longest path, and
+  OpenSTA uses it for hold too. Two outputs have much shorter paths as
+  well: at fast, the model puts ``ahb_hreadyout`` 0.656 ns and
+  ``cmd_ready`` 0.212 ns later than their shortest paths (1.679 and
+  0.523 ns at slow); every other output is within 0.063 ns at fast and
+  0.117 ns at slow, about the early derate on its paths.
+
+So the models serve the chip's early integration. Its sign-off at the
+block's boundary should time the block from the netlist and SPEF of the
+views (the block's own SDC needs them anyway, since its port budgets refer
+to a register inside), or add the figures above to its margins: setup and
+hold on the paths into the block's inputs, and hold on the paths out of
+``ahb_hreadyout`` and ``cmd_ready``. The ECO block's figures are in the record *Timing models against the
+flat block*; its largest is 0.575 ns at fast and 1.459 ns at slow, on
+``ahb_hreadyout`` again. ``make views-flat-fault`` shows
+the comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
+arcs were cut by 0.2 ns.
+
 What was run and what was not
 -----------------------------
 
@@ -506,8 +552,17 @@ sign-off but one, the ``[frozen]`` logic comparison with the frozen block,
 which the sign-off tool cannot make on the updated kit, so the ECO block is
 handed off as not signed off. The project's own checks (every banned cell
 gone, every other frozen cell kept, and the netlist equivalence that sign-off
-proves) stand in for that comparison. The kit's extra DRC rules are not run (``extra_rules = false`` in
-both sign-off configurations). The IR drop is static only, current density is
-not judged, and the feed points rest on our assumed strap offsets. We have
-not read the views into a chip-level run, and nothing of the block has been
-made in silicon.
+proves) stand in for that comparison. Sign-off leaves the kit's extra DRC
+rules out (``extra_rules = false`` in both sign-off configurations); ``make
+drc-full`` runs them on both GDS files (record *The kit's full decks on
+rel-2*): they find no marker in either block's own layout, only 7,694
+inside the kit's SRAM macros, which are the kit's own layout. The kit's
+antenna deck passes both blocks.
+Under a stricter reading, which counts a driver's diffusion only from the
+layer that joins it, six nets of each block exceed the ratio of 200, four
+of them into SRAM inputs, with 216.9 the highest; they lie inside the
+block, away from its pins. The timing models were compared with the flat
+block at its boundary (*How far the timing models go*). The IR drop is static
+only, current density is not judged, and the feed points rest on our assumed
+strap offsets. We have not read the views into a chip-level run, and nothing
+of the block has been made in silicon.

@@ -1,6 +1,8 @@
 # The kit's own KLayout decks on a block's GDS, beyond what sign-off runs.
-# Not part of make signoff or CI: each takes 15 to 30 minutes on the full
-# block. DECKS_LEVEL=eco judges the ECO block's GDS.
+# Not part of make signoff or CI: on the full block each antenna deck takes
+# about 20 minutes and the DRC over 3 hours, most of it the extra rules on
+# one core (record *The kit's full decks on rel-2*).
+# DECKS_LEVEL=eco judges the ECO block's GDS.
 #
 #   make drc-full        the kit's DRC with its extra rules (sign-off leaves
 #                        them out over 10,000 cells), without the density

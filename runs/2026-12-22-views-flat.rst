@@ -107,8 +107,7 @@ What follows
 ------------
 
 The views are not changed. The hand-off notes (*How far the timing models
-go*) tell the chip to time hold at the block's boundary with the netlist and
-SPEF of the views, or to add the figures above to its hold margin on those
-paths. ``make views-flat-fault`` shows the comparison failing on a copy of
+go*) tell the chip to time the block's boundary with the netlist and SPEF of
+the views, or to add the figures above to its margins on those paths. ``make views-flat-fault`` shows the comparison failing on a copy of
 the fast model whose ``pred_data[0]`` arcs were cut by 0.2 ns: it names
 ``pred_data[0]`` as the most optimistic output for setup (+0.204 ns).

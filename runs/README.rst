@@ -231,6 +231,26 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); databases byte for byte those of a rebuild of b85b12e
      - *One make signoff after release 1.0 (rel-2)*
+   * - views-flat-1
+     - 19653a7 on the views of rel-2
+     - ``make views-flat`` and ``make views-flat-eco``: every data port's setup and hold slack on the timing models against the flat netlist with SPEF, both modes, three corners
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - models optimistic at the boundary: inputs up to +0.261 ns (slow), output hold up to +1.679 ns (``ahb_hreadyout``, slow); output setup within 19 ps; check FAIL on both blocks, views unchanged
+     - *Timing models against the flat block*
+   * - decks-1
+     - b8d42b2 on the GDS of rel-2
+     - ``make drc-full``, ``make antenna-kit``, ``make antenna-strict`` on both blocks
+     - not run
+     - not run
+     - not run
+     - 
+     - kit's DRC with the extra rules: 0 markers in the block's own layout on both (7,694 inside the kit's SRAM macros)
+     - kit's antenna deck 0 markers on both; stricter reading 6 nets at 200.3 to 216.9 on both (FAIL), databases unchanged
+     - *The kit's full decks on rel-2*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -60,7 +60,10 @@ instance of a banned cell and the nets on it read as removed (15,562
 changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
-tried once more on the rel-2 databases, with the same 15,562 changes. Giving sign-off the banned cells' Liberty back would
+tried once more on the rel-2 databases, with the same 15,562 changes, and
+again on 2026-12-22 after the tool asked for every `tool:` row to be tried
+again (same version, same 15,562 changes; `runs/excerpts/rel-2-frozen-logic-retry.txt`).
+Giving sign-off the banned cells' Liberty back would
 let a banned instance pass, so that was not done. `make targets-eco` and
 sign-off `equiv` (the ECO netlist against the frozen netlist with the same
 swaps) stand in for the item. See the run record *One make signoff from a
@@ -83,6 +86,12 @@ release 1.0 (run rel-2):
   by `make views` (`make views-antenna-fault`).
 - `SCAN_LEAF_REACH` is a stamped flow setting, and the specification gives
   the command input's rate as one word every two cycles, as the RTL does.
+- Two own checks on the released views and layouts, run on the databases
+  of rel-2 and recorded in *Timing models against the flat block* and *The
+  kit's full decks on rel-2*: `make views-flat` compares every port's slack
+  on the timing models with the flat block, and `make drc-full`,
+  `make antenna-kit` and `make antenna-strict` run the kit's own decks on
+  the GDS. Both found weak points, listed under *What is open*.
 
 ## Targets and measured results
 
@@ -105,8 +114,8 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | size (planned, corrected at freeze) | 48,963 logic cells +-3% | 48,963 (58,008 synthesised, 855,650 um2; `LANES` 6) | same netlist | met |
 | outline | die <= 3,508,100 um2, 56% start, 1.5:1 | die 2285.88 x 1534.68 um = 3,508,094 um2, 55.90%, 1.489:1 | kept (`[frozen]` outline) | met |
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1 | same | met |
-| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12 | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12 | met |
-| antennas | none | 0 nets (sign-off `antenna`) | 0 nets | met |
+| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12; the kit's full DRC with its extra rules: 0 markers outside the kit's SRAM macros (decks-1, b8d42b2) | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; kit's full DRC: the same (decks-1) | met |
+| antennas | none | 0 nets (sign-off `antenna`); kit's antenna deck 0 markers; stricter reading 6 nets at 200.3 to 216.9 (decks-1, b8d42b2) | same: 0, 0, and the same 6 nets | met by sign-off and the kit's deck; open under the stricter reading |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 0 pins over (electrical 19 of 19) | met |
 | clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 105.7 ps worst | met |
 | hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | 1.21% (1,763 cells) | met |
@@ -173,9 +182,29 @@ avoided. Every stage of the signed-off database ended with exit status 0.
   - The probe monitor of the bench reads internal names of the RTL, so it
     runs only in the project's own simulations, not in sign-off's gate-level
     and mutant runs, which keep the twelve evict passes without the count.
-- Not run: DRC with the kit's extra rules (left out, as at a release), IR
-  drop beyond the static check, any chip-level timing with the views, and
-  any chip-level antenna check with the abstract's antenna figures.
+  - Under the stricter antenna reading of `make antenna-strict` (a
+    diffusion protects a gate only from the layer that joins it), six nets
+    of both blocks exceed the ratio of 200: four into SRAM inputs (216.9,
+    206.7, 206.7, 203.7) and two into cells (200.6, 200.3). Sign-off's
+    check and the kit's own antenna deck pass them. OpenROAD, which the flow's
+    antenna rounds use, leaves out the metal of the gate's own pin (an SRAM's
+    internal wiring, given in its LEF, or a cell's Metal1), so it reads
+    them under 200. A fix needs a new route of both blocks and was not made;
+    see *The kit's full decks on rel-2*.
+  - The timing models are optimistic against the flat block at its
+    boundary (`make views-flat` fails at every mode and corner): the
+    inputs' setup and hold constraints carry no on-chip variation (up to
+    0.261 ns at slow), and each output has one clock-to-output arc, the
+    longest path, which also serves hold: `ahb_hreadyout` is 0.656 ns (fast)
+    to 1.679 ns (slow) later in the model than its shortest path, and
+    `cmd_ready` 0.212 to 0.523 ns. The hand-off notes tell the chip to time the
+    boundary with the netlist and SPEF, or to add these margins; see
+    *Timing models against the flat block*.
+- Not run: IR drop beyond the static check, any chip-level timing with the
+  views, and any chip-level antenna check with the abstract's antenna
+  figures. The kit's extra DRC rules, which sign-off leaves out at this
+  size, ran by `make drc-full` on both blocks (decks-1): no marker in the
+  block's own layout.
 
 ## RTL freeze
 
@@ -217,6 +246,8 @@ minutes).
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
+| `make views-flat`, `make views-flat-eco` | every data port's setup and hold slack on the timing models against the flat netlist with SPEF, at each mode and corner (`make views-flat-fault` shows it failing on a cut arc) |
+| `make drc-full`, `make antenna-kit`, `make antenna-strict` | the kit's DRC with its extra rules, the kit's antenna deck, and that deck counting a diffusion only from the layer that joins it, on the GDS (`DECKS_LEVEL=eco` for the ECO block; about 20 minutes for each antenna deck and over 3 hours for the DRC, most of it the extra rules on one core; `make decks-fault` shows all three failing on a small bad layout) |
 | `make eco-kit-check` | the updated kit against the installed one (every figure the kit's or stricter, exactly the five cells gone) |
 | `make model` | the Murphi models of the cache (outside CI) |
 | `make picture PICTURE_DB=...` | `runs/layout.png` from a database |
