@@ -223,9 +223,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at a29f286, whose build inputs are those of run rel-2, run locally
-from a fresh clone with an empty build folder and an empty HOME (about 9
-minutes).
+9 of 9 at e5209f3, whose layout-stage inputs are those of run rel-2, run
+locally from a fresh clone with an empty build folder and an empty HOME
+(about 7 minutes).
 
 | command | what it does |
 |---|---|
