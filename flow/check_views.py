@@ -10,7 +10,10 @@ chip level. This check reads the three views of a mode and fails unless:
 - every clock-to-output arc (timing_type rising_edge) and every clock-tree
   path of the block is strictly faster at fast than at typical, and at
   typical than at slow, at the smallest load of its table;
-- the three views have the same arcs.
+- the three views have the same arcs;
+- each view's min view (VIEW_min.lib, with the shortest clock-to-output
+  paths) has its corner, the same arcs as the view, no clock-to-output arc
+  longer than the view's, and its arcs in the same corner order.
 
 Usage: check_views.py --views DIR [--design avs_fmc] [--mode func|shift]
 A missing view, an unread library or no arc at all fails the check.
@@ -130,6 +133,36 @@ def main():
               f"slow {slow:.5f}, typ {typ:.5f}, fast {fast:.5f} ns, not in corner order: FAIL")
     if wrong:
         print(f"views {args.mode}: {len(wrong)} arcs out of corner order: FAIL")
+        print("views check: FAIL")
+        return 1
+    # The min views
+    mins = {}
+    for corner, (voltage, temperature) in CORNERS.items():
+        path = f"{args.views}/{args.design}{suffix}_{corner}_min.lib"
+        try:
+            mins[corner] = read_view(path)
+        except (OSError, ValueError) as error:
+            print(f"views {args.mode} {corner} min: {error}: FAIL")
+            failed = True
+            continue
+        v, t, arcs = mins[corner]
+        longer = [key for key in arcs if key[2] == "rising_edge" and key in views[corner][2]
+                  and arcs[key] > views[corner][2][key] + 1e-6]
+        ok = abs(v - voltage) < 1e-6 and abs(t - temperature) < 1e-6 and set(arcs) == set(views[corner][2])
+        shorter = [views[corner][2][key] - arcs[key] for key in arcs if key in views[corner][2]]
+        print(f"views {args.mode} {corner} min: {path}, {v} V, {t} C, {len(arcs)} arcs, "
+              f"{'the same arcs as the view' if set(arcs) == set(views[corner][2]) else 'other arcs than the view'}, "
+              f"up to {max(shorter, default=0):.3f} ns shorter, {len(longer)} longer: "
+              f"{'pass' if ok and not longer else 'FAIL'}")
+        failed |= not ok or bool(longer)
+    if not failed:
+        out_of_order = [key for key in keys if not mins["fast"][2][key] < mins["typ"][2][key] < mins["slow"][2][key]]
+        for key in out_of_order[:10]:
+            print(f"views {args.mode} min: {key[0]} from {key[1]} ({key[2]}, {key[3]}): not in corner order: FAIL")
+        if out_of_order:
+            print(f"views {args.mode} min: {len(out_of_order)} arcs out of corner order: FAIL")
+            failed = True
+    if failed:
         print("views check: FAIL")
         return 1
     print("views check: pass")

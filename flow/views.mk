@@ -19,10 +19,16 @@ VIEWS_LAYOUT = $(VIEW).lef $(VIEW).v $(VIEW)_pg.v $(VIEW)_typ.spef
 VIEWS_SPEF = $(VIEW_CORNERS:%=$(VIEW)_%.spef)
 VIEWS_FUNC_MODELS = $(VIEW_CORNERS:%=$(VIEW)_%.lib)
 VIEWS_SHIFT_MODELS = $(VIEW_CORNERS:%=$(VIEW)_shift_%.lib)
-VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS))
+VIEWS_FUNC_MIN = $(VIEW_CORNERS:%=$(VIEW)_%_min.lib)
+VIEWS_SHIFT_MIN = $(VIEW_CORNERS:%=$(VIEW)_shift_%_min.lib)
+VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIEWS_FUNC_MODELS) $(VIEWS_SHIFT_MODELS) \
+	$(VIEWS_FUNC_MIN) $(VIEWS_SHIFT_MIN))
+# The model writer's own output and the boundary figures, not delivered
+VIEWS_MODELS_DIR = $(VIEWS_RESULTS)/models
+MODEL = $(VIEWS_MODELS_DIR)/$(FLOW_TOP)
 export VIEWS_DB VIEWS_DIR
 
-.PHONY: views views-block views-check views-check-fault views-sdc-fault views-antenna-fault
+.PHONY: views views-block views-check views-check-fault views-sdc-fault views-antenna-fault views-boundary-fault
 views: views-block
 
 views-block: $(VIEWS)
@@ -55,11 +61,11 @@ views-antenna-fault:
 
 # The check must fail on a copy whose fast view carries the slow view's
 # arcs under the fast header, as a view written with every corner loaded
-# did (see the hand-off notes)
+# did (see the hand-off notes), and on a copy whose fast min view does
 VIEWS_CHECK_FAULT = $(VIEWS_RESULTS)/views_check_fault
 views-check-fault:
 	rm -rf $(VIEWS_CHECK_FAULT) && mkdir -p $(VIEWS_CHECK_FAULT)
-	cp $(VIEW)_slow.lib $(VIEW)_typ.lib $(VIEWS_CHECK_FAULT)/
+	cp $(VIEW)_slow.lib $(VIEW)_typ.lib $(VIEW)_slow_min.lib $(VIEW)_typ_min.lib $(VIEW)_fast_min.lib $(VIEWS_CHECK_FAULT)/
 	sed -e 's/^\(\s*nom_voltage\s*:\).*/\1 1.32;/' -e 's/^\(\s*nom_temperature\s*:\).*/\1 -40.0;/' \
 		$(VIEW)_slow.lib >$(VIEWS_CHECK_FAULT)/$(FLOW_TOP)_fast.lib
 	! cmp -s $(VIEW)_slow.lib $(VIEWS_CHECK_FAULT)/$(FLOW_TOP)_fast.lib
@@ -67,6 +73,15 @@ views-check-fault:
 	grep -E "^views func fast: .* pass$$" $(VIEWS_CHECK_FAULT).log
 	grep -E "^views func: [0-9]+ arcs out of corner order: FAIL$$" $(VIEWS_CHECK_FAULT).log
 	grep -x "views check: FAIL" $(VIEWS_CHECK_FAULT).log
+	rm -rf $(VIEWS_CHECK_FAULT)_min && mkdir -p $(VIEWS_CHECK_FAULT)_min
+	cp $(VIEWS_FUNC_MODELS) $(VIEW)_slow_min.lib $(VIEW)_typ_min.lib $(VIEWS_CHECK_FAULT)_min/
+	sed -e 's/^\(\s*nom_voltage\s*:\).*/\1 1.32;/' -e 's/^\(\s*nom_temperature\s*:\).*/\1 -40.0;/' \
+		$(VIEW)_slow_min.lib >$(VIEWS_CHECK_FAULT)_min/$(FLOW_TOP)_fast_min.lib
+	! cmp -s $(VIEW)_slow_min.lib $(VIEWS_CHECK_FAULT)_min/$(FLOW_TOP)_fast_min.lib
+	! $(PYTHON) flow/check_views.py --views $(VIEWS_CHECK_FAULT)_min --design $(FLOW_TOP) --mode func \
+		>$(VIEWS_CHECK_FAULT)_min.log 2>&1
+	grep -E "^views func fast min: .*, [1-9][0-9]* longer: FAIL$$" $(VIEWS_CHECK_FAULT)_min.log
+	grep -x "views check: FAIL" $(VIEWS_CHECK_FAULT)_min.log
 
 # Abstract with the antenna figures of its pins, netlists and nominal
 # parasitics
@@ -134,16 +149,77 @@ $(VIEWS_RESULTS)/7_views_%_model.sdc: constraints/%.sdc
 	! grep -q 'set_driving_cell' $@.part
 	mv $@.part $@
 
-# Timing models, each mode and corner in an OpenROAD session of its own
-VIEW_MODEL = $(VIEWS_STAGE) $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
-	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ \
+# The boundary figures are timed from a copy without the port budgets: each
+# data port is timed from and to the clock edge itself, as the model writer
+# does (flow/model_boundary.tcl).
+$(VIEWS_RESULTS)/7_views_%_boundary.sdc: $(VIEWS_RESULTS)/7_views_%_model.sdc
+	grep -Ev '^\s*set_(input|output)_delay\b' $< >$@.part
+	! grep -Eq 'set_(input|output)_delay' $@.part
+	mv $@.part $@
+
+# Timing models, each mode and corner in OpenROAD sessions of its own: the
+# model writer's model, then the boundary figures that it leaves out, then
+# flow/model_boundary.py writes the view with derated setup and hold
+# constraints and its min view with the shortest clock-to-output paths.
+VIEW_MODEL = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
+	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ VIEWS_LIBRARY=$(FLOW_TOP)$(2)_$* \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
+VIEW_BOUNDARY = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=boundary VIEWS_MODE=$(1) VIEWS_CORNER=$* \
+	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_boundary.sdc VIEWS_OUT=$@.part \
+	$(OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
+	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
+VIEW_FINAL = $(PYTHON) flow/model_boundary.py --raw $(MODEL)$(2)_$*.raw.lib --boundary $(MODEL)$(2)_$*.boundary.tsv \
+	--out $@ --out-min $(VIEW)$(2)_$*_min.lib >$(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log 2>&1 \
+	&& cat $(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log \
+	|| { cat $(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log; rm -f $@ $(VIEW)$(2)_$*_min.lib; exit 1; }
 
-$(VIEWS_FUNC_MODELS): $(VIEW)_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_func_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
-	$(call VIEW_MODEL,func)
+$(VIEW_CORNERS:%=$(MODEL)_%.raw.lib): $(MODEL)_%.raw.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_func_model.sdc \
+		$(VIEWS_DB) flow/common.tcl flow/views.tcl
+	$(call VIEW_MODEL,func,)
 
-$(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_shift_model.sdc $(VIEWS_DB) flow/common.tcl flow/views.tcl
-	$(call VIEW_MODEL,shift)
+$(VIEW_CORNERS:%=$(MODEL)_shift_%.raw.lib): $(MODEL)_shift_%.raw.lib: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_shift_model.sdc \
+		$(VIEWS_DB) flow/common.tcl flow/views.tcl
+	$(call VIEW_MODEL,shift,_shift)
+
+$(VIEW_CORNERS:%=$(MODEL)_%.boundary.tsv): $(MODEL)_%.boundary.tsv: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_func_boundary.sdc \
+		$(VIEWS_DB) flow/common.tcl flow/views.tcl flow/model_boundary.tcl
+	$(call VIEW_BOUNDARY,func)
+
+$(VIEW_CORNERS:%=$(MODEL)_shift_%.boundary.tsv): $(MODEL)_shift_%.boundary.tsv: $(VIEW)_%.spef $(VIEWS_RESULTS)/7_views_shift_boundary.sdc \
+		$(VIEWS_DB) flow/common.tcl flow/views.tcl flow/model_boundary.tcl
+	$(call VIEW_BOUNDARY,shift)
+
+$(VIEWS_FUNC_MODELS): $(VIEW)_%.lib: $(MODEL)_%.raw.lib $(MODEL)_%.boundary.tsv flow/model_boundary.py flow/check_views.py
+	$(call VIEW_FINAL,func,)
+
+$(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(MODEL)_shift_%.raw.lib $(MODEL)_shift_%.boundary.tsv flow/model_boundary.py flow/check_views.py
+	$(call VIEW_FINAL,shift,_shift)
+
+# flow/model_boundary.py must fail, writing nothing, on a copy of the fast
+# figures that has lost cmd_valid's rising hold figure and whose first
+# shortest clock-to-output path is made longer than its longest
+VIEWS_BOUNDARY_FAULT = $(VIEWS_RESULTS)/views_boundary_fault
+views-boundary-fault:
+	rm -rf $(VIEWS_BOUNDARY_FAULT) && mkdir -p $(VIEWS_BOUNDARY_FAULT)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "check" && $$2 == "cmd_valid" && $$3 == "clk" && $$4 == "rise" && $$5 == "hold" { next } \
+		$$1 == "output" && !done { $$5 = $$6 + 1; done = 1 } { print }' \
+		$(MODEL)_fast.boundary.tsv >$(VIEWS_BOUNDARY_FAULT)/fault.tsv
+	! cmp -s $(MODEL)_fast.boundary.tsv $(VIEWS_BOUNDARY_FAULT)/fault.tsv
+	! $(PYTHON) flow/model_boundary.py --raw $(MODEL)_fast.raw.lib --boundary $(VIEWS_BOUNDARY_FAULT)/fault.tsv \
+		--out $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib --out-min $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib \
+		>$(VIEWS_BOUNDARY_FAULT)/check.log 2>&1
+	cat $(VIEWS_BOUNDARY_FAULT)/check.log
+	grep -x "model boundary: cmd_valid hold rise to clk: no derated figure" $(VIEWS_BOUNDARY_FAULT)/check.log
+	grep -E "^model boundary: .* from clk: shortest [0-9.]+ ns over longest [0-9.]+ ns$$" $(VIEWS_BOUNDARY_FAULT)/check.log
+	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/check.log
+	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
+
+# Each min view is written with its view
+$(VIEWS_FUNC_MIN): $(VIEW)_%_min.lib: $(VIEW)_%.lib
+	@test -s $@ || { echo "$@ was not written with $<"; rm -f $<; exit 1; }
+
+$(VIEWS_SHIFT_MIN): $(VIEW)_shift_%_min.lib: $(VIEW)_shift_%.lib
+	@test -s $@ || { echo "$@ was not written with $<"; rm -f $<; exit 1; }
 
 # Boundary timing of every timing model against the flat block it was
 # written from (flow/views_flat.py, flow/views_flat.tcl): for each mode and
@@ -161,14 +237,14 @@ views-flat:
 	@mkdir -p $(VIEWS_FLAT_DIR); rm -f $(VIEWS_FLAT_DIR)/summary.txt; fail=0; \
 	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 		out=$(VIEWS_FLAT_DIR)/$${mode}_$$corner; mkdir -p $$out; \
-		model=$(VIEW)$$( [ $$mode = shift ] && echo _shift )_$$corner.lib; \
+		model=$(VIEW)$$( [ $$mode = shift ] && echo _shift )_$$corner.lib; model_min=$${model%.lib}_min.lib; \
 		$(call VIEWS_FLAT_ONE) >>$(VIEWS_FLAT_DIR)/summary.txt 2>&1 || fail=1; \
 	done; done; cat $(VIEWS_FLAT_DIR)/summary.txt; \
 	if [ $$fail = 0 ]; then echo "views flat: pass"; else echo "views flat: FAIL"; fi; exit $$fail
 
 # One mode and corner; $$model, $$mode, $$corner and $$out come from the loop
 VIEWS_FLAT_ONE = { $(PYTHON) flow/views_flat.py ports --model $$model --design $(FLOW_TOP) --out $$out \
-	&& $(VIEWS_FLAT_ENV) VF_STEP=model VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_PORTS=$$out/ports.tsv \
+	&& $(VIEWS_FLAT_ENV) VF_STEP=model VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_MODEL_MIN=$$model_min VF_PORTS=$$out/ports.tsv \
 		VF_WRAPPER=$$out/wrapper.v VF_OUT=$$out/model.tsv sta -no_init -no_splash -exit flow/views_flat.tcl >$$out/model.log 2>&1 \
 	&& $(VIEWS_FLAT_ENV) VF_STEP=flat VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_PORTS=$$out/ports.tsv \
 		VF_NETLIST=$(VIEW).v VF_SPEF=$(VIEW)_$$corner.spef VF_OUT=$$out/flat.tsv sta -no_init -no_splash -exit flow/views_flat.tcl >$$out/flat.log 2>&1; \
@@ -183,7 +259,7 @@ views-flat-fault:
 	$(PYTHON) flow/views_flat.py shorten --model $(VIEW)_fast.lib --pin 'pred_data[0]' --by 0.2 \
 		--out $(VIEWS_FLAT_DIR)/fault/$(FLOW_TOP)_fast.lib
 	! cmp -s $(VIEW)_fast.lib $(VIEWS_FLAT_DIR)/fault/$(FLOW_TOP)_fast.lib
-	out=$(VIEWS_FLAT_DIR)/fault; mode=func; corner=fast; model=$$out/$(FLOW_TOP)_fast.lib; \
+	out=$(VIEWS_FLAT_DIR)/fault; mode=func; corner=fast; model=$$out/$(FLOW_TOP)_fast.lib; model_min=$(VIEW)_fast_min.lib; \
 		! $(call VIEWS_FLAT_ONE) >$(VIEWS_FLAT_DIR)/fault/compare.log 2>&1
 	cat $(VIEWS_FLAT_DIR)/fault/compare.log
 	grep -E "^views flat func fast: output setup: model - flat from .* to \+0\.2[0-9][0-9] ns \(pred_data\[0\]\)$$" \

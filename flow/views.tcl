@@ -80,7 +80,21 @@ if {$::env(VIEWS_STEP) eq "model"} {
     check_constrained 7_views_${mode}_$corner
 
     set model $::env(VIEWS_OUT)
-    write_timing_model -library_name [file rootname [file tail $model]] -cell_name $design $model
+    write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $design $model
+    exit
+}
+
+if {$::env(VIEWS_STEP) eq "boundary"} {
+    # The figures that the model writer leaves out (flow/model_boundary.tcl),
+    # in a session of the same one corner, from the mode's SDC without its
+    # port budgets: each port is timed from and to the clock edge itself.
+    set corner $::env(VIEWS_CORNER)
+    read_corner $corner
+
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    source flow/model_boundary.tcl
+    write_model_boundary $::env(VIEWS_OUT)
     exit
 }
 

@@ -9,8 +9,9 @@
 # data port timed to the clocks that the model relates it to, with input and
 # output delays of 0, the input slew of 0 that the models were written with
 # (no driving cell), the mode's load on each output, and the mode's case
-# analysis. The flat session also takes the mode's derates, which the model's
-# arcs already carry.
+# analysis. Both sessions take the mode's derates; the model's setup and
+# hold constraints carry them already, and the derates apply to its
+# clock-to-output arcs as to any cell.
 #
 # Each session writes, for every data port, the worst setup and hold slack
 # through it (VF_OUT, tab separated: port, check, slack). A port with no
@@ -58,8 +59,10 @@ if {$::env(VF_STEP) eq "flat"} {
     link_design $design
     read_spef $::env(VF_SPEF)
 } else {
-    # A wrapper of the same ports around one instance of the model
-    read_liberty $model
+    # A wrapper of the same ports around one instance of the model, with the
+    # min model for the min analysis as the hand-off notes ask
+    read_liberty -max $model
+    read_liberty -min $::env(VF_MODEL_MIN)
     set wrapper $::env(VF_WRAPPER)
     read_verilog $wrapper
     link_design ${design}_wrapper
@@ -79,6 +82,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
 set_load 0.010 [all_outputs]
+# Hold from rst_n is false in the functional SDC: its assert is asynchronous
+# and its release is bounded by a maximum delay. The models have no hold
+# constraint on it, and the chip takes the same exception (hand-off notes).
+if {$mode eq "func"} {
+    set_false_path -hold -from [get_ports rst_n]
+}
 dict for {port clocks} $port_clock {
     set object [get_ports $port]
     foreach clock [split $clocks ","] {

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Timing models with the boundary figures that write_timing_model leaves
+out (make views; flow/model_boundary.tcl writes the figures).
+
+    model_boundary.py --raw RAW.lib --boundary FIGURES.tsv --out VIEW.lib
+        --out-min VIEW_min.lib
+
+VIEW.lib is the model as write_timing_model wrote it, with every setup and
+hold constraint replaced by the one that flow/model_boundary.tcl timed with
+the mode's derates, so that the constraints carry the on-chip variation of
+the block's own input paths and clock tree. VIEW_min.lib is VIEW.lib with
+every clock-to-output table moved by the shortest path less the longest one
+(both without derates), for a timer's min analysis (OpenSTA:
+read_liberty -min), so that hold on the paths out of the block sees the
+shortest path and not the longest. Its library is named NAME_min.
+
+It fails, writing nothing, unless every constraint and clock-to-output arc
+of the model has its figure and every figure has its arc, every derated
+constraint is at least the model's own (derates only add), and every
+shortest path is no longer than the longest. A missing or empty file or a
+line that does not parse fails it too. The last line is
+'model boundary: pass' or 'model boundary: FAIL'.
+"""
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_views import attribute, groups  # noqa: E402
+
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+CONSTRAINTS = {"rise_constraint": "rise", "fall_constraint": "fall"}
+DELAYS = {"cell_rise": "rise", "cell_fall": "fall"}
+# Derated constraints below the model's own by more than this fail
+SLACK_NS = 0.001
+
+
+def read_figures(path):
+    checks, outputs = {}, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "check" and len(fields) == 6 and fields[4] in ("setup", "hold") \
+                        and fields[3] in ("rise", "fall"):
+                    checks[(fields[1], fields[2], fields[3], fields[4])] = float(fields[5])
+                elif fields[0] == "output" and len(fields) == 6 and fields[3] in ("rise", "fall"):
+                    outputs[(fields[1], fields[2], fields[3])] = (float(fields[4]), float(fields[5]))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"{path}:{number}: does not parse: {line.strip()!r}")
+    if not checks or not outputs:
+        raise ValueError(f"{path}: no {'constraint' if not checks else 'clock-to-output'} figure")
+    return checks, outputs
+
+
+def tables(text):
+    """Yield (kind, key, start, end) of every constraint and clock-to-output
+    table of the model's cell: kind 'check' with key (pin, clock, rf, check),
+    kind 'output' with key (pin, clock, rf)."""
+    top = list(groups(text, 0, len(text)))
+    if len(top) != 1 or top[0][0] != "library":
+        raise ValueError("no library group")
+    for kind, _, cstart, cend in groups(text, top[0][2], top[0][3]):
+        if kind != "cell":
+            continue
+        for pkind, pin, pstart, pend in groups(text, cstart, cend):
+            pins = [(pin, pstart, pend)] if pkind == "pin" else \
+                [(p, s, e) for k, p, s, e in groups(text, pstart, pend) if k == "pin"] if pkind == "bus" else []
+            for pname, s, e in pins:
+                for tkind, _, ts, te in groups(text, s, e):
+                    if tkind != "timing":
+                        continue
+                    ttype = attribute(text, ts, te, "timing_type")
+                    related = attribute(text, ts, te, "related_pin")
+                    for table, _, vs, ve in groups(text, ts, te):
+                        if ttype in CHECKS and table in CONSTRAINTS:
+                            yield "check", (pname, related, CONSTRAINTS[table], CHECKS[ttype]), vs, ve
+                        elif ttype == "rising_edge" and table in DELAYS:
+                            yield "output", (pname, related, DELAYS[table]), vs, ve
+
+
+VALUES = re.compile(r'values\s*\(\s*"([^"]+)"\s*\)')
+
+
+def values_of(body):
+    match = VALUES.search(body)
+    if not match:
+        raise ValueError("a table without values")
+    return [float(x) for x in match.group(1).split(",")]
+
+
+def with_values(body, values):
+    return VALUES.sub(lambda m: 'values("' + ",".join(f"{v:.5f}" for v in values) + '")', body, count=1)
+
+
+def edit(text, edits):
+    out, pos = [], 0
+    for start, end, body in sorted(edits):
+        out.append(text[pos:start] + body)
+        pos = end
+    out.append(text[pos:])
+    return "".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--raw", required=True)
+    parser.add_argument("--boundary", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--out-min", required=True)
+    args = parser.parse_args()
+    failures = []
+    try:
+        checks, outputs = read_figures(args.boundary)
+        text = open(args.raw).read()
+        found = list(tables(text))
+    except (OSError, ValueError) as error:
+        print(f"model boundary: {args.raw}: {error}")
+        print("model boundary: FAIL")
+        return 1
+
+    check_edits, min_edits = [], []
+    used_checks, used_outputs = set(), set()
+    added = {"setup": [], "hold": []}
+    shifts = []
+    for kind, key, start, end in found:
+        body = text[start:end]
+        old = values_of(body)
+        if kind == "check":
+            if key not in checks:
+                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: no derated figure")
+                continue
+            used_checks.add(key)
+            new = checks[key]
+            if len(old) != 1:
+                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: not a scalar constraint")
+                continue
+            if new < old[0] - SLACK_NS:
+                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: derated {new:.5f} ns "
+                                f"below the model's {old[0]:.5f} ns")
+            added[key[3]].append((new - old[0], key[0]))
+            check_edits.append((start, end, with_values(body, [new])))
+        else:
+            if key not in outputs:
+                failures.append(f"{key[0]} {key[2]} from {key[1]}: no shortest path")
+                continue
+            used_outputs.add(key)
+            shortest, longest = outputs[key]
+            if shortest > longest + 1e-6:
+                failures.append(f"{key[0]} {key[2]} from {key[1]}: shortest {shortest:.5f} ns "
+                                f"over longest {longest:.5f} ns")
+            shifts.append((longest - shortest, key[0]))
+            min_edits.append((start, end, with_values(body, [v - (longest - shortest) for v in old])))
+    for key in sorted(set(checks) - used_checks):
+        failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: timed, but not in the model")
+    for key in sorted(set(outputs) - used_outputs):
+        failures.append(f"{key[0]} {key[2]} from {key[1]}: timed, but no arc in the model")
+    if not check_edits or not min_edits:
+        failures.append("no constraint or no clock-to-output arc in the model")
+
+    for check in ("setup", "hold"):
+        if added[check]:
+            low, high = min(added[check]), max(added[check])
+            print(f"model boundary: {len(added[check])} {check} constraints raised by the derates "
+                  f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
+    if shifts:
+        high = max(shifts)
+        print(f"model boundary: {len(shifts)} clock-to-output tables, shortest path up to "
+              f"{high[0]:.3f} ns under the longest ({high[1]})")
+    for line in failures[:10]:
+        print(f"model boundary: {line}")
+    if failures:
+        print(f"model boundary: {len(failures)} failures, nothing written")
+        print("model boundary: FAIL")
+        return 1
+
+    model = edit(text, check_edits)
+    name = re.match(r'\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', model)
+    if not name:
+        print("model boundary: no library name")
+        print("model boundary: FAIL")
+        return 1
+    note = ('comment : "setup and hold constraints with the mode\'s derates; '
+            'clock-to-output on the longest path";')
+    note_min = ('comment : "setup and hold constraints with the mode\'s derates; '
+                'clock-to-output on the shortest path, for min analysis";')
+    comment = re.compile(r'comment\s*:\s*"[^"]*"\s*;')
+    if not comment.search(model):
+        print("model boundary: no comment attribute to replace")
+        print("model boundary: FAIL")
+        return 1
+    # The min model: the same constraints, the shortest clock-to-output
+    # paths, and a library name of its own
+    min_text = edit(text, check_edits + min_edits)
+    min_text = min_text.replace(name.group(0), name.group(0).replace(name.group(1), name.group(1) + "_min"), 1)
+    with open(args.out + ".part", "w") as handle:
+        handle.write(comment.sub(note, model, count=1))
+    with open(args.out_min + ".part", "w") as handle:
+        handle.write(comment.sub(note_min, min_text, count=1))
+    os.replace(args.out + ".part", args.out)
+    os.replace(args.out_min + ".part", args.out_min)
+    print(f"model boundary: {args.out} and {args.out_min} written")
+    print("model boundary: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,134 @@
+# Boundary figures that write_timing_model leaves out, sourced by the
+# boundary step of flow/views.tcl in a session of its own (one mode, one
+# corner, the mode's SDC read without its port budgets).
+#
+# write_timing_model sets the SDC's derates aside while it writes, so its
+# setup and hold constraints carry no on-chip variation of the block's own
+# input paths and clock tree, and it writes one clock-to-output arc an output,
+# the longest path, which a timer uses for hold as well. This file times the
+# same boundary as the model writer, every data input launched by each clock
+# at its port edge with no input delay, and writes for flow/model_boundary.py:
+#
+#   check  PORT CLOCK RF setup|hold VALUE   the constraint with the mode's
+#          derates: data arrival - capture clock latency + the register's
+#          check time (setup), capture clock latency - data arrival + check
+#          time (hold), the largest over the endpoints, as the model writer
+#          computes it without derates
+#   output PORT CLOCK RF MIN MAX            the shortest and longest arrival
+#          at the output from the clock's edge, without derates, as in the
+#          model's clock-to-output arcs (a chip derates those itself)
+#
+# A port of the model that gets no figure here makes flow/model_boundary.py
+# fail, so nothing is left out silently.
+
+proc boundary_worst {paths formula} {
+    # The largest constraint over the path ends, or "" with none
+    set worst ""
+    foreach path_end $paths {
+        set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+        set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+        set margin [sta::time_sta_ui [$path_end margin]]
+        if {$formula eq "setup"} {
+            set value [expr {$arrival - $latency + $margin}]
+        } else {
+            set value [expr {$latency - $arrival + $margin}]
+        }
+        if {$worst eq "" || $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# Every data port timed against one clock at its edge, as the model writer
+# does; the SDC's own budgets count from a register's clock pin instead.
+proc boundary_delays {inputs outputs clock} {
+    unset_input_delay $inputs
+    unset_output_delay $outputs
+    set_input_delay 0.0 -clock $clock $inputs
+    set_output_delay 0.0 -clock $clock $outputs
+    # One full update ahead of the filtered searches, which are otherwise
+    # each much slower
+    sta::find_timing -full_update
+}
+
+proc write_model_boundary {out_file} {
+    set clocks {}
+    set clock_pins {}
+    foreach clock [all_clocks] {
+        lappend clocks [get_name $clock]
+        foreach source [get_property $clock sources] {
+            lappend clock_pins [get_full_name $source]
+        }
+    }
+    set clocks [lsort $clocks]
+    set inputs {}
+    foreach port [get_ports -quiet * -filter "direction == input"] {
+        if {[get_full_name $port] ni $clock_pins} {
+            lappend inputs $port
+        }
+    }
+    set outputs [get_ports -quiet * -filter "direction == output"]
+
+    # The model writer relates each port to the clocks of the registers that
+    # it reaches, each on its own; paths between two clocks are no part of it.
+    foreach from $clocks {
+        foreach to $clocks {
+            if {$from ne $to} {
+                set_false_path -from [get_clocks $from] -to [get_clocks $to]
+            }
+        }
+    }
+
+    set stream [open $out_file w]
+    set checks 0
+    set start [clock seconds]
+    foreach clock $clocks {
+        boundary_delays $inputs $outputs $clock
+        puts "model boundary: inputs to $clock from [expr {[clock seconds] - $start}] s"
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                foreach {check delay} {setup max hold min} {
+                    set paths [find_timing_paths -${rf}_from $port \
+                        -to [get_clocks $clock] -path_delay $delay \
+                        -group_path_count 4 -endpoint_path_count 1]
+                    set value [boundary_worst $paths $check]
+                    if {$value ne ""} {
+                        puts $stream [format "check\t%s\t%s\t%s\t%s\t%.5f" $name $clock $rf $check $value]
+                        incr checks
+                    }
+                }
+            }
+        }
+    }
+
+    # Clock-to-output without the SDC's derates, which a chip applies to the
+    # model's arcs itself
+    unset_timing_derate
+    set arcs 0
+    foreach clock $clocks {
+        boundary_delays $inputs $outputs $clock
+        puts "model boundary: outputs from $clock from [expr {[clock seconds] - $start}] s"
+        foreach port $outputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                set found {}
+                foreach delay {min max} {
+                    set paths [find_timing_paths -from [get_clocks $clock] -${rf}_to $port \
+                        -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                    if {[llength $paths]} {
+                        lappend found [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]]
+                    }
+                }
+                if {[llength $found] == 2} {
+                    puts $stream [format "output\t%s\t%s\t%s\t%.5f\t%.5f" $name $clock $rf {*}$found]
+                    incr arcs
+                }
+            }
+        }
+    }
+    close $stream
+    puts "model boundary: [expr {[clock seconds] - $start}] s"
+    puts "model boundary: $checks input constraints with derates and $arcs clock-to-output min and max written to $out_file"
+}
