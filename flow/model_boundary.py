@@ -2,24 +2,34 @@
 """Timing models with the boundary figures that write_timing_model leaves
 out (make views; flow/model_boundary.tcl writes the figures).
 
-    model_boundary.py --raw RAW.lib --boundary FIGURES.tsv --out VIEW.lib
-        --out-min VIEW_min.lib
+    model_boundary.py --raw RAW.lib --boundary FIGURES.tsv --load PF
+        --out VIEW.lib --out-min VIEW_min.lib
 
 VIEW.lib is the model as write_timing_model wrote it, with every setup and
 hold constraint replaced by the one that flow/model_boundary.tcl timed with
 the mode's derates, so that the constraints carry the on-chip variation of
 the block's own input paths and clock tree. VIEW_min.lib is VIEW.lib with
-every clock-to-output table moved by the shortest path less the longest one
-(both without derates), for a timer's min analysis (OpenSTA:
+every clock-to-output table moved down so that, at the output load PF that
+the figures were timed with (the SDC's set_load) and the pin's own
+capacitance, which a timer adds to it, it gives the shortest path (without
+derates), for a timer's min analysis (OpenSTA:
 read_liberty -min), so that hold on the paths out of the block sees the
 shortest path and not the longest. Its library is named NAME_min.
 
+The table is moved by its own value at that load, interpolated linearly as
+a timer does, less the shortest path, and not by the longest path less the
+shortest: a timer reads the model writer's tables above the longest path,
+by up to 18 ps at slow at 10 fF, since it adds the pin's capacitance to the
+load, and a min table moved by the path figures alone kept that excess as
+optimism.
+
 It fails, writing nothing, unless every constraint and clock-to-output arc
 of the model has its figure and every figure has its arc, every derated
-constraint is at least the model's own (derates only add), and every
-shortest path is no longer than the longest. A missing or empty file or a
-line that does not parse fails it too. The last line is
-'model boundary: pass' or 'model boundary: FAIL'.
+constraint is at least the model's own (derates only add), every shortest
+path is no longer than the longest, and every clock-to-output table gives
+the longest path at PF or more, within 5 ps. A missing or empty file or a line that
+does not parse fails it too. The last line is 'model boundary: pass' or
+'model boundary: FAIL'.
 """
 import argparse
 import os
@@ -34,6 +44,11 @@ CONSTRAINTS = {"rise_constraint": "rise", "fall_constraint": "fall"}
 DELAYS = {"cell_rise": "rise", "cell_fall": "fall"}
 # Derated constraints below the model's own by more than this fail
 SLACK_NS = 0.001
+# A clock-to-output table under the longest path at the timed load by more
+# than this fails: the tables and the figures must belong together. The
+# model writer's tables, read at 10 fF and the pin's capacitance, were seen
+# up to 18 ps over the longest path, and at 10 fF alone up to 8 ps under.
+TABLE_NS = 0.005
 
 
 def read_figures(path):
@@ -57,9 +72,10 @@ def read_figures(path):
 
 
 def tables(text):
-    """Yield (kind, key, start, end) of every constraint and clock-to-output
-    table of the model's cell: kind 'check' with key (pin, clock, rf, check),
-    kind 'output' with key (pin, clock, rf)."""
+    """Yield (kind, key, start, end, capacitance) of every constraint and
+    clock-to-output table of the model's cell: kind 'check' with key (pin,
+    clock, rf, check), kind 'output' with key (pin, clock, rf) and the
+    output pin's own capacitance (pF, None if it has none)."""
     top = list(groups(text, 0, len(text)))
     if len(top) != 1 or top[0][0] != "library":
         raise ValueError("no library group")
@@ -70,6 +86,7 @@ def tables(text):
             pins = [(pin, pstart, pend)] if pkind == "pin" else \
                 [(p, s, e) for k, p, s, e in groups(text, pstart, pend) if k == "pin"] if pkind == "bus" else []
             for pname, s, e in pins:
+                cap = attribute(text, s, e, "capacitance")
                 for tkind, _, ts, te in groups(text, s, e):
                     if tkind != "timing":
                         continue
@@ -77,12 +94,32 @@ def tables(text):
                     related = attribute(text, ts, te, "related_pin")
                     for table, _, vs, ve in groups(text, ts, te):
                         if ttype in CHECKS and table in CONSTRAINTS:
-                            yield "check", (pname, related, CONSTRAINTS[table], CHECKS[ttype]), vs, ve
+                            yield "check", (pname, related, CONSTRAINTS[table], CHECKS[ttype]), vs, ve, None
                         elif ttype == "rising_edge" and table in DELAYS:
-                            yield "output", (pname, related, DELAYS[table]), vs, ve
+                            yield "output", (pname, related, DELAYS[table]), vs, ve, \
+                                None if cap is None else float(cap)
 
 
 VALUES = re.compile(r'values\s*\(\s*"([^"]+)"\s*\)')
+INDEX = re.compile(r'index_1\s*\(\s*"([^"]+)"\s*\)')
+
+
+def at_load(body, values, load):
+    """The table's value at load, interpolated (or extrapolated from the
+    nearest two points) linearly over its index_1, as a timer does."""
+    if len(values) == 1:
+        return values[0]
+    match = INDEX.search(body)
+    if not match:
+        raise ValueError("a clock-to-output table without index_1")
+    index = [float(x) for x in match.group(1).split(",")]
+    if len(index) != len(values) or index != sorted(index):
+        raise ValueError("a clock-to-output table whose index_1 does not fit its values")
+    i = 0
+    while i < len(index) - 2 and load > index[i + 1]:
+        i += 1
+    x0, x1, y0, y1 = index[i], index[i + 1], values[i], values[i + 1]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
 def values_of(body):
@@ -111,6 +148,8 @@ def main():
     parser.add_argument("--boundary", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--out-min", required=True)
+    parser.add_argument("--load", required=True, type=float,
+                        help="output load (pF) that the figures were timed with")
     args = parser.parse_args()
     failures = []
     try:
@@ -126,7 +165,8 @@ def main():
     used_checks, used_outputs = set(), set()
     added = {"setup": [], "hold": []}
     shifts = []
-    for kind, key, start, end in found:
+    excess = []
+    for kind, key, start, end, cap in found:
         body = text[start:end]
         old = values_of(body)
         if kind == "check":
@@ -152,8 +192,20 @@ def main():
             if shortest > longest + 1e-6:
                 failures.append(f"{key[0]} {key[2]} from {key[1]}: shortest {shortest:.5f} ns "
                                 f"over longest {longest:.5f} ns")
-            shifts.append((longest - shortest, key[0]))
-            min_edits.append((start, end, with_values(body, [v - (longest - shortest) for v in old])))
+            # A timer looks the table up at the net's whole load, the
+            # output pin's own capacitance with the load outside
+            load = args.load + (cap or 0.0)
+            try:
+                model = at_load(body, old, load)
+            except ValueError as error:
+                failures.append(f"{key[0]} {key[2]} from {key[1]}: {error}")
+                continue
+            if model < longest - TABLE_NS:
+                failures.append(f"{key[0]} {key[2]} from {key[1]}: the model's {model:.5f} ns at "
+                                f"{load:.4f} pF under the longest path's {longest:.5f} ns")
+            excess.append((model - longest, key[0]))
+            shifts.append((model - shortest, key[0]))
+            min_edits.append((start, end, with_values(body, [v - (model - shortest) for v in old])))
     for key in sorted(set(checks) - used_checks):
         failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: timed, but not in the model")
     for key in sorted(set(outputs) - used_outputs):
@@ -168,8 +220,11 @@ def main():
                   f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
     if shifts:
         high = max(shifts)
-        print(f"model boundary: {len(shifts)} clock-to-output tables, shortest path up to "
-              f"{high[0]:.3f} ns under the longest ({high[1]})")
+        low, top = min(excess), max(excess)
+        print(f"model boundary: {len(shifts)} clock-to-output tables at {args.load} pF and the pin's "
+              f"capacitance from "
+              f"{low[0]:+.3f} ns ({low[1]}) to {top[0]:+.3f} ns ({top[1]}) over the longest path; "
+              f"min tables moved down by up to {high[0]:.3f} ns ({high[1]})")
     for line in failures[:10]:
         print(f"model boundary: {line}")
     if failures:

@@ -149,6 +149,10 @@ $(VIEWS_RESULTS)/7_views_%_model.sdc: constraints/%.sdc
 	! grep -q 'set_driving_cell' $@.part
 	mv $@.part $@
 
+# Kept, so that a change of the model step alone does not retime the figures
+.SECONDARY: $(VIEWS_RESULTS)/7_views_func_model.sdc $(VIEWS_RESULTS)/7_views_shift_model.sdc \
+	$(VIEWS_RESULTS)/7_views_func_boundary.sdc $(VIEWS_RESULTS)/7_views_shift_boundary.sdc
+
 # The boundary figures are timed from a copy without the port budgets: each
 # data port is timed from and to the clock edge itself, as the model writer
 # does (flow/model_boundary.tcl).
@@ -168,8 +172,10 @@ VIEW_BOUNDARY = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEW
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_boundary.sdc VIEWS_OUT=$@.part \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
 	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
-VIEW_FINAL = $(PYTHON) flow/model_boundary.py --raw $(MODEL)$(2)_$*.raw.lib --boundary $(MODEL)$(2)_$*.boundary.tsv \
-	--out $@ --out-min $(VIEW)$(2)_$*_min.lib >$(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log 2>&1 \
+VIEW_FINAL = load=$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/$(1).sdc) \
+	&& [ -n "$$load" ] || { echo "no set_load on all outputs in constraints/$(1).sdc"; exit 1; }; \
+	$(PYTHON) flow/model_boundary.py --raw $(MODEL)$(2)_$*.raw.lib --boundary $(MODEL)$(2)_$*.boundary.tsv \
+	--load $$load --out $@ --out-min $(VIEW)$(2)_$*_min.lib >$(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log 2>&1 \
 	&& cat $(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log \
 	|| { cat $(VIEWS_LOGS)/7_6_views_$(1)_$*_models.log; rm -f $@ $(VIEW)$(2)_$*_min.lib; exit 1; }
 
@@ -196,21 +202,25 @@ $(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(MODEL)_shift_%.raw.lib $(MODEL)_sh
 	$(call VIEW_FINAL,shift,_shift)
 
 # flow/model_boundary.py must fail, writing nothing, on a copy of the fast
-# figures that has lost cmd_valid's rising hold figure and whose first
-# shortest clock-to-output path is made longer than its longest
+# figures that has lost cmd_valid's rising hold figure, whose first
+# shortest clock-to-output path is made longer than its longest, and whose
+# second longest path is made 0.1 ns longer than the model's table
 VIEWS_BOUNDARY_FAULT = $(VIEWS_RESULTS)/views_boundary_fault
 views-boundary-fault:
 	rm -rf $(VIEWS_BOUNDARY_FAULT) && mkdir -p $(VIEWS_BOUNDARY_FAULT)
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "check" && $$2 == "cmd_valid" && $$3 == "clk" && $$4 == "rise" && $$5 == "hold" { next } \
-		$$1 == "output" && !done { $$5 = $$6 + 1; done = 1 } { print }' \
+		$$1 == "output" && n == 0 { $$5 = $$6 + 1; n = 1; print; next } \
+		$$1 == "output" && n == 1 { $$6 = $$6 + 0.1; n = 2 } { print }' \
 		$(MODEL)_fast.boundary.tsv >$(VIEWS_BOUNDARY_FAULT)/fault.tsv
 	! cmp -s $(MODEL)_fast.boundary.tsv $(VIEWS_BOUNDARY_FAULT)/fault.tsv
-	! $(PYTHON) flow/model_boundary.py --raw $(MODEL)_fast.raw.lib --boundary $(VIEWS_BOUNDARY_FAULT)/fault.tsv \
+	! $(PYTHON) flow/model_boundary.py --raw $(MODEL)_fast.raw.lib --boundary $(VIEWS_BOUNDARY_FAULT)/fault.tsv --load 0.010 \
 		--out $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib --out-min $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib \
 		>$(VIEWS_BOUNDARY_FAULT)/check.log 2>&1
 	cat $(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -x "model boundary: cmd_valid hold rise to clk: no derated figure" $(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -E "^model boundary: .* from clk: shortest [0-9.]+ ns over longest [0-9.]+ ns$$" $(VIEWS_BOUNDARY_FAULT)/check.log
+	grep -E "^model boundary: .* from clk: the model's [0-9.]+ ns at [0-9.]+ pF under the longest path's [0-9.]+ ns$$" \
+		$(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/check.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 
