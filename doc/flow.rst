@@ -75,9 +75,12 @@ Stages
      - ``6_final.gds``
      - KLayout stream of the DEF with the kit's cell and SRAM layouts
    * - ``views``
-     - ``flow/views.tcl``
-     - ``views/``
-     - hand-off views (see the integration notes)
+     - ``flow/views.tcl``, ``flow/model_boundary.tcl``,
+       ``flow/model_boundary.py``
+     - ``views/``, ``models/``
+     - hand-off views (see the integration notes); ``models/`` keeps the
+       model writer's own output and the boundary figures, which are not
+       delivered
    * - ``floorcheck``
      - ``flow/check_floorplan.py``
      - (reads 2 and 4)

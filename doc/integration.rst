@@ -403,14 +403,27 @@ folders, since the cell is ``avs_fmc`` in both. The GDS is written by
      - the capacitance unit of the typ SPEF rewritten from 1 PF
      - slow, fast
    * - ``avs_fmc_slow.lib``, ``avs_fmc_typ.lib``, ``avs_fmc_fast.lib``
-     - timing model of the ``func`` mode
+     - timing model of the ``func`` mode for max (setup) analysis: the
+       clock-to-output arcs of the longest path, and setup and hold
+       constraints that carry the mode's 5% derates
      - ``write_timing_model`` in a session with that one corner loaded, from
        the corner's Liberty and SPEF and ``constraints/func.sdc`` without
-       ``set_driving_cell``
+       ``set_driving_cell``; then ``flow/model_boundary.tcl``, in a second
+       session of the same corner, times each input's constraint with the
+       derates, and ``flow/model_boundary.py`` writes them into the model
+     - slow, typ, fast
+   * - ``avs_fmc_slow_min.lib``, ``avs_fmc_typ_min.lib``,
+       ``avs_fmc_fast_min.lib``
+     - the same model for min (hold) analysis, library ``avs_fmc_CORNER_min``:
+       the same constraints, and each clock-to-output table moved down to
+       the shortest path at the mode's 10 fF output load
+     - written with the model above by ``flow/model_boundary.py``, from the
+       shortest and longest path to each output that
+       ``flow/model_boundary.tcl`` timed
      - slow, typ, fast
    * - ``avs_fmc_shift_slow.lib``, ``avs_fmc_shift_typ.lib``,
-       ``avs_fmc_shift_fast.lib``
-     - timing model of the ``shift`` mode
+       ``avs_fmc_shift_fast.lib`` and their ``_min`` views
+     - timing models of the ``shift`` mode
      - as for ``func``, from ``constraints/shift.sdc``
      - slow, typ, fast
    * - ``avs_fmc.sdc``
@@ -461,7 +474,9 @@ typical, and at typical than at slow. On the frozen block's models (run
 fp1-r3) the fast arcs are 0.40 to 0.53 of the slow ones at the smallest load
 (``pred_valid``: 3.356 ns slow, 2.198 ns typical, 1.559 ns fast);
 ``make views-check-fault`` shows the check failing on a fast model that
-carries the slow arcs. The models leave out the
+carries the slow arcs. The same check holds each ``_min`` view to its
+corner, to the arcs of its view with none of them longer, and to the corner
+order. The models leave out the
 SDC's input driver, because ``write_timing_model`` counts the driver into
 every arc and the chip adds its own. ``scan_en`` and ``scan_mode`` have no
 arcs in the models of either mode, since each mode holds them by case
@@ -503,42 +518,69 @@ the hold uncertainty on a clock that does not exist, and with ``clk`` at
 How far the timing models go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-flat`` (``make views-flat-eco`` for the ECO block) times every
-data port of the block twice at each mode and corner: on the netlist with the
-view's SPEF, and on the timing model alone as one cell in a wrapper. Both
-sides have propagated clocks, as a chip has after its clock tree (with ideal
-clocks OpenSTA takes the model's clock-tree path out of its arcs), the
-mode's 5% derates, input and output delays of 0 and the mode's output load.
-It compares the worst setup and hold slack through each port and fails
-where the two differ by more than 20 ps or 2% of the path. It fails on the
-views of both blocks, for two reasons that hold at every corner:
+``write_timing_model`` alone leaves two things out of a model, and the views
+carry both:
 
-- The models' setup and hold constraints carry no on-chip variation of the
-  block's own clock tree and input paths, since ``write_timing_model``
-  writes the delays of the corner without the SDC's derates. A chip that
-  derates its own delays by 5% therefore sees the inputs 5% of the block's
-  clock latency and input path better than they are: up to 0.116 ns at fast
-  and 0.261 ns at slow for setup (``m_axi_arready``), and 0.095 ns and
-  0.206 ns for hold (``cmd_data``), on the frozen block. The clock-to-output
-  arcs are derated by the chip like any cell, and setup on the outputs
-  agrees within 19 ps.
-- A model has one clock-to-output arc an output, the longest path, and
-  OpenSTA uses it for hold too. Two outputs have much shorter paths as
-  well: at fast, the model puts ``ahb_hreadyout`` 0.656 ns and
-  ``cmd_ready`` 0.212 ns later than their shortest paths (1.679 and
-  0.523 ns at slow); every other output is within 0.063 ns at fast and
-  0.117 ns at slow, about the early derate on its paths.
+- It writes the setup and hold constraints of the inputs with the corner's
+  delays and without the SDC's derates, so a chip that derates by 5% would
+  see each input better than it is by 5% of the block's clock latency and
+  input path. ``flow/model_boundary.tcl`` times every data input again, in
+  a session of the same one corner with the mode's SDC and each port
+  launched at its clock's edge as the model writer does, and
+  ``flow/model_boundary.py`` puts the derated constraint into the model.
+  The derates raise them by 0.022 to 0.116 ns at fast and 0.050 to
+  0.261 ns at slow on the frozen block (``m_axi_arready`` the most), and by
+  0.018 to 0.106 and 0.043 to 0.238 ns on the ECO block.
+- It writes one clock-to-output arc an output, the longest path, which a
+  timer then uses for hold as well. The ``_min`` views hold the same model
+  with each clock-to-output table moved down so that, read at the mode's
+  10 fF output load and the pin's own capacitance, which a timer adds, it
+  gives the shortest path, timed without derates. ``ahb_hreadyout`` has the
+  largest lead, 0.920 ns at fast and 2.353 ns at slow on the frozen block
+  (0.838 and 2.148 ns on the ECO block), since its shortest path starts at
+  a register next to the port. Read the views with ``read_liberty -max`` and
+  their ``_min`` views with ``read_liberty -min`` (or the chip timer's
+  equivalent), so that setup uses the longest path and hold the shortest.
 
-So the models serve the chip's early integration. Its sign-off at the
-block's boundary should time the block from the netlist and SPEF of the
-views (the block's own SDC needs them anyway, since its port budgets refer
-to a register inside), or add the figures above to its margins: setup and
-hold on the paths into the block's inputs, and hold on the paths out of
-``ahb_hreadyout`` and ``cmd_ready``. The ECO block's figures are in the record *Timing models against the
-flat block*; its largest is 0.575 ns at fast and 1.459 ns at slow, on
-``ahb_hreadyout`` again. ``make views-flat-fault`` shows
-the comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
-arcs were cut by 0.2 ns.
+The clock-to-output arcs carry no derates, and the chip applies its own to
+them as to any cell. ``rst_n`` has no hold constraint in the ``func``
+models, because ``constraints/func.sdc`` sets hold from it false (its assert
+is asynchronous and its release is bounded by a maximum delay); the chip
+takes the same exception.
+
+``make views-flat`` (``make views-flat-eco`` for the ECO block) checks the
+models against the block they came from. At each mode and corner it times
+every data port twice: on the netlist with the view's SPEF, and on the
+models alone as one cell in a wrapper, the view read for max and its
+``_min`` view for min. Both sides have propagated clocks, as a chip has
+after its clock tree (with ideal clocks OpenSTA takes the model's
+clock-tree path out of its arcs), the mode's 5% derates, input and output
+delays of 0 and the mode's output load. It compares the worst setup and
+hold slack through each port and fails where the two differ by more than
+20 ps or 2% of the path. On the views of both blocks it passes at both
+modes and all three corners (run views-flat-2, record *Timing models with
+their boundary figures*): the inputs and output hold agree to the
+picosecond, and output setup is 5 to 19 ps pessimistic in the models, by
+as much as the model writer's tables, read at 10 fF and the pin's
+capacitance, lie above the longest path. The first comparison, on the views of release 1.0 written by
+``write_timing_model`` alone, failed at every mode and corner (record
+*Timing models against the flat block*): inputs up to 0.261 ns and the hold
+of ``ahb_hreadyout`` up to 1.679 ns optimistic.
+
+So the models, read as above, time the block's boundary within 20 ps of
+the flat block at this check's boundary conditions: no input slew (the
+models are written without a driving cell, and the chip adds its own) and
+10 fF on each output, with the tables of the models for other loads and
+slews. A chip that signs off with margins tighter than that, or under
+conditions far from these, should time the boundary with the netlist and
+SPEF of the views; the block's own SDC needs them anyway, since its port
+budgets refer to registers inside. ``make views-flat-fault`` shows the
+comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
+arcs were cut by 0.2 ns, ``make views-boundary-fault`` shows
+``flow/model_boundary.py`` failing and writing nothing when a figure is
+missing or a shortest path is longer than the longest, and ``make
+views-check-fault`` shows the views check failing on a fast ``_min`` view
+with the slow arcs.
 
 What was run and what was not
 -----------------------------
@@ -562,7 +604,8 @@ Under a stricter reading, which counts a driver's diffusion only from the
 layer that joins it, six nets of each block exceed the ratio of 200, four
 of them into SRAM inputs, with 216.9 the highest; they lie inside the
 block, away from its pins. The timing models were compared with the flat
-block at its boundary (*How far the timing models go*). The IR drop is static
+block at its boundary and agree with it within 20 ps (*How far the timing
+models go*). The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. We have not read the views into a chip-level run, and nothing
 of the block has been made in silicon.

@@ -251,6 +251,26 @@ router's own count of violations.
      - kit's DRC with the extra rules: 0 markers in the block's own layout on both (7,694 inside the kit's SRAM macros)
      - kit's antenna deck 0 markers on both; stricter reading 6 nets at 200.3 to 216.9 on both (FAIL), databases unchanged
      - *The kit's full decks on rel-2*
+   * - rel-3
+     - d3a3e68 (layout) and 4bafb23 (views, sign-off), clean clone, empty build folder, replaced machine
+     - ``make gds`` and ``make eco``, then one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, whose layout step found every layout stage unchanged
+     - frozen +0.260, ECO +0.079 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.016 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); ``runs/signoff.csv`` unchanged
+     - *One make signoff on a replaced machine (rel-3)*
+   * - views-flat-2
+     - f0383d9 on the databases of rel-3
+     - ``make views``, ``make views-eco`` with the boundary figures and ``_min`` views, then ``make views-flat`` and ``make views-flat-eco``
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - both blocks, both modes, three corners: pass (0 of 681 and 678 port checks outside 20 ps); inputs and output hold 0.000 ns, output setup -0.019 to -0.005 ns (model pessimistic)
+     - *Timing models with their boundary figures*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -35,8 +35,13 @@ one `make signoff` (`SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`) from a clean
 clone of 193e712 with an empty build folder. Run rel-2 repeated that command
 from a clean clone of 04b1f7e, after the changes listed under *Changes after
 release 1.0*. It built the same databases, byte for byte against a rebuild
-of the release commit on the same machine, with the same sign-off figures,
-and the verdicts below are those of both runs.
+of the release commit on the same machine, with the same sign-off figures.
+Run rel-3 rebuilt everything again on a replaced machine, from a clean clone
+with an empty build folder: the layout at d3a3e68, then one `make signoff`
+with the same arguments at 4bafb23, which found every layout stage
+unchanged. Its sign-off figures are the same again (`--record` left
+`runs/signoff.csv` unchanged), and the verdicts below are those of all three
+runs.
 
 - **Frozen block (installed kit): signed off.** `signoff run
   signoff/avs_fmc.toml --record` gave **SIGNOFF PASS** (29 checks), and the
@@ -61,18 +66,25 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 after the tool asked for every `tool:` row to be tried
-again (same version, same 15,562 changes; `runs/excerpts/rel-2-frozen-logic-retry.txt`).
+again on 2026-12-22 and twice on 2026-12-23 (alone on the rel-2 databases,
+and in the ECO block's sign-off run of rel-3 on a replaced machine) after
+the tool asked for every `tool:` row to be tried again: the same version,
+the same 15,562 changes each time
+(`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
+netlist, which the tool takes for the logic item, would leave out the pins,
+pin order and outline that the same `[frozen]` table must keep, so it is
+no way out for this table.
 Giving sign-off the banned cells' Liberty back would
 let a banned instance pass, so that was not done. `make targets-eco` and
 sign-off `equiv` (the ECO netlist against the frozen netlist with the same
-swaps) stand in for the item. See the run record *One make signoff from a
-clean checkout (rel-1)* and *One make signoff after release 1.0 (rel-2)*.
+swaps) stand in for the item. See the run records *One make signoff from a
+clean checkout (rel-1)*, *One make signoff after release 1.0 (rel-2)* and
+*One make signoff on a replaced machine (rel-3)*.
 
 ## Changes after release 1.0
 
 These change no input of a layout stage, so the databases are those of
-release 1.0 (run rel-2):
+release 1.0 (runs rel-2 and rel-3):
 
 - The SRAM clock lead of `make targets` and `make targets-eco` is measured
   with OpenSTA's own arrivals, one corner a session, and not through the
@@ -92,17 +104,25 @@ release 1.0 (run rel-2):
   on the timing models with the flat block, and `make drc-full`,
   `make antenna-kit` and `make antenna-strict` run the kit's own decks on
   the GDS. Both found weak points, listed under *What is open*.
+- The timing models carry the boundary figures that `write_timing_model`
+  leaves out (`flow/model_boundary.tcl`, `flow/model_boundary.py`): the
+  inputs' setup and hold constraints with the mode's derates, and a `_min`
+  view of each model with the shortest clock-to-output paths for hold. `make
+  views-flat` now passes on both blocks at both modes and all three corners
+  (run views-flat-2, record *Timing models with their boundary figures*),
+  where it had found the models up to 0.261 ns (inputs) and 1.679 ns
+  (`ahb_hreadyout` hold) optimistic.
 
 ## Targets and measured results
 
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
-Runs rel-1 and rel-2 gave the same figures as the earlier runs fp1-r3
-(frozen, flow of 35ac802) and eco-2 (ECO, 49d9b1c), and `runs/signoff.csv`
-did not change.
+Runs rel-1, rel-2 and rel-3 gave the same figures as the earlier runs
+fp1-r3 (frozen, flow of 35ac802) and eco-2 (ECO, 49d9b1c), and
+`runs/signoff.csv` did not change.
 Slack is the worst over register, input and output paths, from sign-off's extraction (the
 kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 
-| target | required | frozen block (rel-1, 193e712; rel-2, 04b1f7e) | ECO block (rel-1, 193e712; rel-2, 04b1f7e) | state |
+| target | required | frozen block (rel-1, 193e712; rel-2, 04b1f7e; rel-3, 4bafb23) | ECO block (rel-1, 193e712; rel-2, 04b1f7e; rel-3, 4bafb23) | state |
 |---|---|---|---|---|
 | core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.296 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
 | hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.016 fast; shift: +0.112, +0.080, +0.016 ns | met |
@@ -190,16 +210,14 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     antenna rounds use, leaves out the metal of the gate's own pin (an SRAM's
     internal wiring, given in its LEF, or a cell's Metal1), so it reads
     them under 200. A fix needs a new route of both blocks and was not made;
-    see *The kit's full decks on rel-2*.
-  - The timing models are optimistic against the flat block at its
-    boundary (`make views-flat` fails at every mode and corner): the
-    inputs' setup and hold constraints carry no on-chip variation (up to
-    0.261 ns at slow), and each output has one clock-to-output arc, the
-    longest path, which also serves hold: `ahb_hreadyout` is 0.656 ns (fast)
-    to 1.679 ns (slow) later in the model than its shortest path, and
-    `cmd_ready` 0.212 to 0.523 ns. The hand-off notes tell the chip to time the
-    boundary with the netlist and SPEF, or to add these margins; see
-    *Timing models against the flat block*.
+    see *The kit's full decks on rel-2*. The sign-off tool's closing notes,
+    which give this stricter copy of the deck, say that a ratio up to 220
+    may stand; the highest here is 216.9, and it stays listed.
+  - The timing models agree with the flat block within 20 ps only at the
+    boundary conditions of `make views-flat` (no input slew, 10 fF on each
+    output; output setup 5 to 19 ps pessimistic, the rest to the
+    picosecond). Other slews and loads rest on the model writer's tables,
+    and no chip-level run has read the models.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and any chip-level antenna check with the abstract's antenna
   figures. The kit's extra DRC rules, which sign-off leaves out at this
@@ -223,9 +241,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at e5209f3, whose layout-stage inputs are those of run rel-2, run
+9 of 9 at 4bafb23, whose layout-stage inputs are those of run rel-2, run
 locally from a fresh clone with an empty build folder and an empty HOME
-(about 7 minutes).
+(about 8 minutes).
 
 | command | what it does |
 |---|---|
@@ -238,11 +256,12 @@ locally from a fresh clone with an empty build folder and an empty HOME
 | `make cts_trial` | the clock-tree trial on the placed database |
 | `make cts groute` | the clock tree with setup and hold repair, then global routing |
 | `make route repair final gds` | detailed routing, repair on the routed database, final database, GDS |
-| `make views` | hand-off views: LEF, netlists, SPEF and Liberty at three corners, SDC of both modes |
+| `make views` | hand-off views: LEF, netlists, SPEF, Liberty models of both modes at three corners (each with a `_min` view for hold), SDC of both modes |
 | `make eco views-eco` | the kit update by ECO on the frozen final database, into `build/avs_fmc_eco/`, and its views |
 | `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs) |
 | `make views-check` | the corner order of the frozen block's timing models and the antenna figures of its abstract (also run by `make views` and `make views-eco`) |
 | `make views-antenna-fault` | the abstract's antenna check on a copy without the gate area of `cmd_valid`, which must fail |
+| `make views-check-fault`, `make views-boundary-fault` | the views check on a fast model with the slow arcs and on a fast `_min` view with the slow arcs, and the model's boundary figures with one missing and one shortest path made longer than the longest, which must all fail |
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
