@@ -224,6 +224,34 @@ views-boundary-fault:
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/check.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 
+# A chip-level antenna check with the abstract (flow/chip_antenna.tcl): a
+# chip of the block alone, one chip input routed into one of its pins, and
+# check_antennas. A long wire into cmd_valid (no diode inside) must violate
+# and a short one not; a long wire into scan_mode, whose net inside has a
+# diode, must not; and a short wire into ahb_hwdata[8] passes although the
+# pin's own metal would take it over 200 (the check reads the pin's gate
+# and diffusion areas but not its metal; see the hand-off notes).
+CHIP_ANTENNA_DIR = $(VIEWS_RESULTS)/chip_antenna
+CHIP_ANTENNA_CASES = cmd_valid:700:1 cmd_valid:60:0 scan_mode:700:0 ahb_hwdata[8]:60:0
+CHIP_ANTENNA_ONE = CA_LEF=$$lef CA_PIN=$${case%%:*} CA_LEN=$$(echo $$case | cut -d: -f2) CA_EXPECT=$${case\#\#*:} \
+	CA_OUT=$$dir/$$n $(OPENROAD) flow/chip_antenna.tcl >$$dir/$$n.log 2>&1
+.PHONY: views-chip-antenna views-chip-antenna-fault
+views-chip-antenna:
+	@rm -rf $(CHIP_ANTENNA_DIR) && mkdir -p $(CHIP_ANTENNA_DIR); lef=$(VIEW).lef; dir=$(CHIP_ANTENNA_DIR); \
+	fail=0; n=0; for case in $(CHIP_ANTENNA_CASES); do n=$$((n + 1)); \
+		$(CHIP_ANTENNA_ONE) || fail=1; \
+		grep -E '^chip antenna: ' $$dir/$$n.log || { echo "chip antenna: $$case: no result line: FAIL"; fail=1; }; \
+	done; if [ $$fail = 0 ]; then echo "chip antenna: pass"; else echo "chip antenna: FAIL"; fi; exit $$fail
+
+# The first case must fail on a copy of the abstract whose cmd_valid has
+# lost its gate area
+views-chip-antenna-fault:
+	@rm -rf $(CHIP_ANTENNA_DIR)_fault && mkdir -p $(CHIP_ANTENNA_DIR)_fault; dir=$(CHIP_ANTENNA_DIR)_fault; \
+	lef=$$dir/$(FLOW_TOP).lef; sed '/^  PIN cmd_valid$$/,/^  END cmd_valid$$/{/ANTENNAGATEAREA/d}' $(VIEW).lef >$$lef; \
+	! cmp -s $(VIEW).lef $$lef || exit 1; case=cmd_valid:700:1; n=1; \
+	! $(CHIP_ANTENNA_ONE) || exit 1; cat $$dir/$$n.log | grep -E '^chip antenna: '; \
+	grep -qE "^chip antenna: cmd_valid: .*no gate area on the pin in the abstract, expected 1 violating net\(s\): FAIL$$" $$dir/$$n.log
+
 # Each min view is written with its view
 $(VIEWS_FUNC_MIN): $(VIEW)_%_min.lib: $(VIEW)_%.lib
 	@test -s $@ || { echo "$@ was not written with $<"; rm -f $<; exit 1; }
