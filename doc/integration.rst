@@ -501,6 +501,27 @@ output no diffusion area without that comment, and ``make
 views-antenna-fault`` shows it failing on a copy whose ``cmd_valid`` has lost
 its gate area.
 
+``make views-chip-antenna`` tries the abstract in a chip-level check: a chip
+of the block alone, one chip input on the die edge routed into one of the
+block's pins by OpenROAD's routers, and ``check_antennas``
+(``flow/chip_antenna.tcl``; run chip-antenna-1, record *A chip-level
+antenna check with the abstract*). OpenROAD reads the pins' gate and
+diffusion areas: 700 um of Metal3 into ``cmd_valid`` violate at a ratio of
+444.6, 60 um do not (37.7), and 700 um of Metal4 into ``scan_mode``, whose
+net inside has a diode, pass (343.9 against an allowed 40,308). It does not
+read ``ANTENNAPARTIALMETALAREA``: every ratio it gives is the chip's wire
+alone. So a chip that checks with OpenROAD should count the block's own
+metal itself. Summed over its layers, that metal reaches 303 times the gate
+area on ``ahb_hwdata[8]`` of the frozen block, and seven inputs of the
+frozen block are over 200 on it alone (none of the ECO block: there the
+delay cell at ``ahb_hwdata[8]``, for one, became a drive-2 buffer with twice
+the gate area); the kit's deck passes these nets as laid out,
+since it counts each layer's metal only once it is joined to the gate.
+We advise a diode beside each of the block's inputs on the chip side,
+which makes every such wire safe. ``make views-chip-antenna-fault`` shows
+the first case failing on a copy of the abstract whose ``cmd_valid`` has
+lost its gate area: the chip's check then sees no violation at all.
+
 The delivered SDC holds plain commands and numbers and sources nothing. Each
 port budget is written with ``-reference_pin`` on the clock pin of the
 register nearest the mean arrival, one register for ``clk`` and one for
@@ -607,5 +628,7 @@ block, away from its pins. The timing models were compared with the flat
 block at its boundary and agree with it within 20 ps (*How far the timing
 models go*). The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
-strap offsets. We have not read the views into a chip-level run, and nothing
-of the block has been made in silicon.
+strap offsets. The abstract was tried in a chip-level antenna check of one
+net at a time (``make views-chip-antenna``), not in a chip. We have not read
+the timing views into a chip-level run, and nothing of the block has been
+made in silicon.

@@ -271,6 +271,16 @@ router's own count of violations.
      - not run
      - both blocks, both modes, three corners: pass (0 of 681 and 678 port checks outside 20 ps); inputs and output hold 0.000 ns, output setup -0.019 to -0.005 ns (model pessimistic)
      - *Timing models with their boundary figures*
+   * - chip-antenna-1
+     - 5910e7f on the abstracts of views-flat-2 (databases of rel-3)
+     - ``make views-chip-antenna`` on both blocks and ``make views-chip-antenna-fault``: one chip net at a time into the abstract, routed, ``check_antennas``
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - 4 of 4 cases pass on both blocks: the check reads the pins' gate and diode areas but not their own metal (frozen: 7 inputs over 200 on their own metal summed over layers, ECO: none)
+     - *A chip-level antenna check with the abstract*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

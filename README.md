@@ -112,6 +112,11 @@ release 1.0 (runs rel-2 and rel-3):
   (run views-flat-2, record *Timing models with their boundary figures*),
   where it had found the models up to 0.261 ns (inputs) and 1.679 ns
   (`ahb_hreadyout` hold) optimistic.
+- `make views-chip-antenna` tries the abstract in a chip-level antenna
+  check: one chip input routed into a block pin, and OpenROAD's
+  `check_antennas` (run chip-antenna-1, record *A chip-level antenna check
+  with the abstract*). The check reads the pins' gate and diode areas but
+  not their own metal; see *What is open*.
 
 ## Targets and measured results
 
@@ -213,14 +218,21 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     see *The kit's full decks on rel-2*. The sign-off tool's closing notes,
     which give this stricter copy of the deck, say that a ratio up to 220
     may stand; the highest here is 216.9, and it stays listed.
+  - OpenROAD's chip-level antenna check does not count the metal that the
+    abstract gives on a pin's own net (`ANTENNAPARTIALMETALAREA`). On seven
+    inputs of the frozen block that metal, summed over its layers, is over
+    200 times the gate area (303 on `ahb_hwdata[8]`; none on the ECO
+    block), though the kit's deck passes the nets in the block's layout.
+    The hand-off notes advise a diode beside each of the block's inputs on
+    the chip side.
   - The timing models agree with the flat block within 20 ps only at the
     boundary conditions of `make views-flat` (no input slew, 10 fF on each
     output; output setup 5 to 19 ps pessimistic, the rest to the
     picosecond). Other slews and loads rest on the model writer's tables,
     and no chip-level run has read the models.
 - Not run: IR drop beyond the static check, any chip-level timing with the
-  views, and any chip-level antenna check with the abstract's antenna
-  figures. The kit's extra DRC rules, which sign-off leaves out at this
+  views, and a chip with the abstract inside; the abstract's antenna
+  figures were tried one net at a time (`make views-chip-antenna`). The kit's extra DRC rules, which sign-off leaves out at this
   size, ran by `make drc-full` on both blocks (decks-1): no marker in the
   block's own layout.
 
@@ -265,6 +277,7 @@ locally from a fresh clone with an empty build folder and an empty HOME
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
+| `make views-chip-antenna`, `make views-chip-antenna-fault` | one chip input at a time routed into a pin of the frozen block's abstract (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block) and OpenROAD's `check_antennas`, four cases that must give the expected violations; the fault case, on an abstract without `cmd_valid`'s gate area, must fail |
 | `make views-flat`, `make views-flat-eco` | every data port's setup and hold slack on the timing models against the flat netlist with SPEF, at each mode and corner (`make views-flat-fault` shows it failing on a cut arc) |
 | `make drc-full`, `make antenna-kit`, `make antenna-strict` | the kit's DRC with its extra rules, the kit's antenna deck, and that deck counting a diffusion only from the layer that joins it, on the GDS (`DECKS_LEVEL=eco` for the ECO block; about 20 minutes for each antenna deck and over 3 hours for the DRC, most of it the extra rules on one core; `make decks-fault` shows all three failing on a small bad layout) |
 | `make eco-kit-check` | the updated kit against the installed one (every figure the kit's or stricter, exactly the five cells gone) |
