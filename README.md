@@ -103,7 +103,8 @@ release 1.0 (runs rel-2 and rel-3):
   kit's full decks on rel-2*: `make views-flat` compares every port's slack
   on the timing models with the flat block, and `make drc-full`,
   `make antenna-kit` and `make antenna-strict` run the kit's own decks on
-  the GDS. Both found weak points, listed under *What is open*.
+  the GDS. Both found weak points: the models' is fixed by the next item,
+  and the stricter antenna reading's is listed under *What is open*.
 - The timing models carry the boundary figures that `write_timing_model`
   leaves out (`flow/model_boundary.tcl`, `flow/model_boundary.py`): the
   inputs' setup and hold constraints with the mode's derates, and a `_min`
