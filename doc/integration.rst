@@ -599,7 +599,8 @@ budgets refer to registers inside. ``make views-flat-fault`` shows the
 comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
 arcs were cut by 0.2 ns, ``make views-boundary-fault`` shows
 ``flow/model_boundary.py`` failing and writing nothing when a figure is
-missing or a shortest path is longer than the longest, and ``make
+missing, a shortest path is longer than the longest or a table lies under
+the longest path, and ``make
 views-check-fault`` shows the views check failing on a fast ``_min`` view
 with the slow arcs.
 

@@ -254,7 +254,7 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 4bafb23, whose layout-stage inputs are those of run rel-2, run
+9 of 9 at 1ff1ff1, whose layout-stage inputs are those of runs rel-2 and rel-3, run
 locally from a fresh clone with an empty build folder and an empty HOME
 (about 8 minutes).
 
