@@ -81,7 +81,13 @@ The views that ``make signoff`` wrote here are those of 4bafb23. The
 ``_min`` views were then rewritten in the same folder at f0383d9 (``make
 views views-eco``; only the model step reran), and run views-flat-2
 compared them with the flat blocks (record *Timing models with their
-boundary figures*). Sign-off reads no view. CI (``make ci`` through
+boundary figures*). Sign-off reads no view. The ``func`` models that
+``make views`` wrote here at 4bafb23 and those of an earlier build from the
+same database in another folder differed only in the order of the two
+timing groups of ``hresetn`` (one for each clock), with the same figures;
+the model writer's order of those groups is not fixed. A third build, from
+an empty folder at 4f41d0a, wrote all twelve models byte for byte as the
+ones here. CI (``make ci`` through
 ``.ci/run``) passed 9 of 9 at 4bafb23 from a fresh clone with an empty
 HOME.
 
