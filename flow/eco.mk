@@ -125,7 +125,7 @@ endef
 $(eval $(call eco_stamp,frozen,$(ECO_FROZEN_DB) $(ECO_FROZEN_SYNTH),))
 $(eval $(call eco_stamp,swap,flow/eco/swap.py,))
 $(eval $(call eco_stamp,extract,$(FLOW_COMMON) flow/eco/extract.tcl,$(ECO_CAPACITANCE_slow) $(ECO_CAPACITANCE_fast)))
-$(eval $(call eco_stamp,repair,$(FLOW_COMMON) flow/eco/repair.tcl,$(ECO_SETTINGS) $(NUM_THREADS)))
+$(eval $(call eco_stamp,repair,$(FLOW_COMMON) flow/eco/repair.tcl flow/antenna_margin.tcl,$(ECO_SETTINGS) $(ANTENNA_PIN_MARGIN) $(NUM_THREADS)))
 $(eval $(call eco_stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call eco_stamp,gds,flow/gds.py,))
 

@@ -181,7 +181,10 @@ $(FLOW_RESULTS)/6_route.odb: $(FLOW_RESULTS)/6_groute.odb $(STAMPS)/route.sha
 # the antenna rounds after it
 ROUTE_ITERATIONS ?= 64
 ROUTE_ANTENNA_ROUNDS ?= 4
-export ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
+# After them, a diode at each gate pin that comes within this fraction of
+# the limit once the pin's own metal is counted (flow/antenna_margin.tcl)
+ANTENNA_PIN_MARGIN ?= 0.05
+export ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ANTENNA_PIN_MARGIN
 
 # The repair on the routed database runs (1) or is left out (0).
 # REPAIR_SPEF_DIR may name a sign-off run's parasitics folder, whose
@@ -224,7 +227,7 @@ $(eval $(call stamp,cts_scan,flow/scan.py,$(SCAN_LEAF_REACH) $(NUM_THREADS)))
 $(eval $(call stamp,cts_repair,$(FLOW_COMMON) flow/cts_repair.tcl,$(CTS_HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(NUM_THREADS)))
 $(eval $(call stamp,groute,$(FLOW_COMMON) flow/groute.tcl,$(NUM_THREADS)))
 $(eval $(call stamp,route,$(FLOW_COMMON) flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
-$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl,$(REPAIR) $(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(NUM_THREADS)))
+$(eval $(call stamp,repair,$(FLOW_COMMON) flow/repair_routed.tcl flow/antenna_margin.tcl,$(REPAIR) $(REPAIR_SPEF_DIR) $(REPAIR_ROUTE_ITERATIONS) $(ROUTE_ANTENNA_ROUNDS) $(ANTENNA_PIN_MARGIN) $(NUM_THREADS)))
 $(eval $(call stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call stamp,gds,flow/gds.py,))
 

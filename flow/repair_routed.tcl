@@ -295,14 +295,31 @@ detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again
 set round 0
-while {[check_antennas -report_file $reports/6_repair_antennas.txt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-    incr round
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route {*}$route_args
+set antenna_rounds {
+    set these_rounds 0
+    while {[check_antennas -report_file $reports/6_repair_antennas.txt] && $these_rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
+        incr these_rounds
+        incr round
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route {*}$route_args
+    }
 }
+eval $antenna_rounds
+
+# Diodes at the gate pins that come within ANTENNA_PIN_MARGIN of the limit
+# once the metal of the pin itself is counted (flow/antenna_margin.tcl)
+proc summary_line {text} {
+    puts $text
+    puts $::summary $text
+}
+source flow/antenna_margin.tcl
+lassign [::antenna_margin::repair $::env(ANTENNA_PIN_MARGIN) $::env(MACRO_HALO) $::env(ROUTE_ANTENNA_ROUNDS) $reports \
+    {detailed_route {*}$route_args} $antenna_rounds {sg13g2_fill_2 sg13g2_fill_1} summary_line] \
+    margin_rounds margin_diodes margin_left margin_worst
+puts $summary [format "repair: %d margin diodes in %d rounds, %d pins left within the margin" $margin_diodes $margin_rounds $margin_left]
 set antenna_violations [check_antennas -report_file $reports/6_repair_antennas.txt]
 set drc_count 0
 if {[file exists $reports/6_repair_drc.rpt]} {

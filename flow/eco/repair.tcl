@@ -283,16 +283,29 @@ global_connect
 route
 
 set round 0
-while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr round
-    remove_fillers
-    lock_cells {}
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    unlock_cells
-    filler_placement $fill_cells
-    global_connect
-    route
+set antenna_rounds {
+    set these_rounds 0
+    while {[check_antennas -report_file $reports/6_eco_antennas.txt] && $these_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+        incr these_rounds
+        incr round
+        remove_fillers
+        lock_cells {}
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        unlock_cells
+        filler_placement $fill_cells
+        global_connect
+        route
+    }
 }
+eval $antenna_rounds
+
+# Diodes at the gate pins that come within ANTENNA_PIN_MARGIN of the limit
+# once the metal of the pin itself is counted, as in the frozen flow
+# (flow/antenna_margin.tcl). Every other cell stays where it is.
+source flow/antenna_margin.tcl
+lassign [::antenna_margin::repair $::env(ANTENNA_PIN_MARGIN) $::env(MACRO_HALO) $::env(ECO_ANTENNA_ROUNDS) $reports \
+    route $antenna_rounds $fill_cells record] margin_rounds margin_diodes margin_left margin_worst
+record [format "eco antenna margin: %d diodes in %d rounds, %d pins left within the margin" $margin_diodes $margin_rounds $margin_left]
 set antenna_violations [check_antennas -report_file $reports/6_eco_antennas.txt]
 
 set drc_count 0
