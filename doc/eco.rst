@@ -127,7 +127,11 @@ while the new cells are legalised and while antenna diodes are placed, and
 out and routed again, after an incremental global route. Antenna
 diodes come in rounds after the detailed route. In a trial with diodes
 placed before it, on the wires kept from the frozen block, the router
-stopped on 238 scan inputs without pin access (``DRT-1231``).
+stopped on 238 scan inputs without pin access (``DRT-1231``). After them,
+the frozen flow's reading of each gate pin with its own metal
+(``flow/antenna_margin.tcl``, ``ANTENNA_PIN_MARGIN``) puts a diode beside
+any pin that the rerouted wires bring within the margin of the limit, with
+every other cell locked.
 
 .. list-table::
    :header-rows: 1

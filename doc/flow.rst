@@ -197,6 +197,13 @@ Settings by stage
      - ``REPAIR_ROUTE_ITERATIONS``
      - 64
      - the same limit for the incremental route after the repair
+   * - repair, ECO repair
+     - ``ANTENNA_PIN_MARGIN``
+     - 0.05
+     - a diode at each gate pin within this share of the antenna limit
+       once the pin's own metal is counted, which OpenROAD's check leaves
+       out; the stricter antenna deck found six nets over the limit without
+       it
 
 Placement judges timing with both the slow and the fast Liberty loaded, setup
 at slow and hold at fast, with the SDC's 5% derates and uncertainty.
@@ -668,9 +675,19 @@ unchanged cell locked, destroys the wires of every net with a new or resized
 cell on it, and routes those again incrementally with up to
 ``REPAIR_ROUTE_ITERATIONS`` (64) rounds. Rerouted nets can break the antenna
 rule again, so the same antenna rounds as in ``make route`` follow.
+Then ``flow/antenna_margin.tcl`` adds, for every gate pin that OpenROAD
+leaves unprotected on a layer, the pin's own metal up to that layer (a
+macro's ``ANTENNAPARTIALMETALAREA``, a cell's Metal1 pin, both from the
+kit's LEF) to OpenROAD's cumulative ratio there, and puts an
+``sg13g2_antennanp`` beside each pin whose sum is within
+``ANTENNA_PIN_MARGIN`` of the limit: in front of a macro's pin edge, or at
+the cell. The diodes are legalised with every other cell locked, their nets
+are routed again, and the antenna rounds follow, until no pin is within the
+margin (record *Diodes for the metal of a gate's own pin*).
 ``reports/6_repair_summary.txt`` gives the slack before and after the
 repair, the electrical violations before it, the cells changed and nets
-routed again, and the router's violations and antennas left at the end.
+routed again, each reading and round of margin diodes, and the router's
+violations and antennas left at the end.
 
 ``make final`` removes the routing blockages over the SRAMs and writes
 ``6_final.odb``, the DEF and the netlist before extraction, since extraction

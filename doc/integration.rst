@@ -108,7 +108,7 @@ The port budgets of the specification (3.4 ns on ``cmd_*`` and ``pred_*``,
 4.6 ns on ``m_axi_*``, 5.0 ns on ``ahb_*``) count from the mean clock
 arrival at the block's registers. The models' arcs from ``clk`` and ``hclk``
 include the block's register clock tree, so the chip balances its clock to
-the clock pin as the model states it. The models of run rel-2 give the
+the clock pin as the model states it. The models of runs rel-2 and rel-4 give the
 shortest and longest clock-tree paths from each pin (``min_clock_tree_path``
 and ``max_clock_tree_path``): on the frozen block 0.748 to 3.331 ns at slow
 and 0.394 to 1.509 ns at fast from ``clk``, 0.720 to 0.875 ns and 0.315 to
@@ -121,8 +121,9 @@ SRAM clock lead
 The eight SRAM macros hang on a clock branch of their own, which starts at a
 buffer beside the ``clk`` pin and is shallower than the register tree. The
 branch is built to 1.75 ns at slow ahead of the registers' mean arrival and
-trimmed on the routed wires: the final databases have 1.589 ns at slow and
-0.732 ns at fast (frozen block), and 1.593 and 0.733 ns (ECO block). This gives the macros' large input hold times room
+trimmed on the routed wires: the final databases of release 1.1 have
+1.588 ns at slow and 0.732 ns at fast (frozen block), and 1.592 and
+0.733 ns (ECO block). This gives the macros' large input hold times room
 without delay cells (*Korat-MC specification*, SRAM clock lead).
 ``make targets`` holds the final database to 1.55 to 2.05 ns at slow and
 0.60 to 1.10 ns at fast, and ``make targets-eco`` holds the ECO block to the
@@ -609,8 +610,8 @@ What was run and what was not
 
 The views and the sign-off figures of both blocks are in the README's table
 of targets and in the run records in ``runs/``, and this page repeats none
-of them. In short, as of release 1.0 and of run rel-2, which rebuilt the
-same databases with the abstract's antenna figures added: the frozen block is signed off (its
+of them. In short, as of release 1.1 (run rel-4), whose blocks differ from
+those of release 1.0 by 24 antenna diodes in the frozen block: the frozen block is signed off (its
 sign-off and release runs pass); the ECO block passes every check of its
 sign-off but one, the ``[frozen]`` logic comparison with the frozen block,
 which the sign-off tool cannot make on the updated kit, so the ECO block is
@@ -618,14 +619,16 @@ handed off as not signed off. The project's own checks (every banned cell
 gone, every other frozen cell kept, and the netlist equivalence that sign-off
 proves) stand in for that comparison. Sign-off leaves the kit's extra DRC
 rules out (``extra_rules = false`` in both sign-off configurations); ``make
-drc-full`` runs them on both GDS files (record *The kit's full decks on
-rel-2*): they find no marker in either block's own layout, only 7,694
-inside the kit's SRAM macros, which are the kit's own layout. The kit's
-antenna deck passes both blocks.
-Under a stricter reading, which counts a driver's diffusion only from the
-layer that joins it, six nets of each block exceed the ratio of 200, four
-of them into SRAM inputs, with 216.9 the highest; they lie inside the
-block, away from its pins. The timing models were compared with the flat
+drc-full`` ran them on both GDS files of release 1.0 (record *The kit's full
+decks on rel-2*): they found no marker in either block's own layout, only
+7,694 inside the kit's SRAM macros, which are the kit's own layout. The
+kit's antenna deck passes both blocks of release 1.1, and so does a stricter
+reading that counts a driver's diffusion only from the layer that joins it.
+Under that reading six nets of each block of release 1.0 exceeded the ratio
+of 200 (216.9 the highest), inside the block and away from its pins;
+release 1.1 puts a diode beside each gate pin that comes within 5% of the
+limit once the pin's own metal is counted (record *Diodes for the metal of
+a gate's own pin*). The timing models were compared with the flat
 block at its boundary and agree with it within 20 ps (*How far the timing
 models go*). The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed

@@ -526,20 +526,21 @@ any of them is negative. On the signed-off databases:
 =============================  ===============  ===============  ===============  ===============
 Worst slack (ns)               frozen, slow     frozen, fast     ECO, slow        ECO, fast
 =============================  ===============  ===============  ===============  ===============
-Read path, setup               1.881            5.997            1.889            5.988
-Read path, hold                2.878            0.812            2.877            0.811
-Macro input, setup             0.502            5.198            0.214            5.123
-Macro input, hold              0.289            0.152            0.302            0.157
-Lead                           1.589            0.732            1.593            0.733
-Window left for the lead       1.300 to 2.091   0.580 to 1.544   1.291 to 1.807   0.576 to 1.544
+Read path, setup               1.878            5.996            1.886            5.987
+Read path, hold                2.881            0.814            2.881            0.813
+Macro input, setup             0.500            5.201            0.235            5.129
+Macro input, hold              0.287            0.151            0.298            0.155
+Lead                           1.588            0.732            1.592            0.733
+Window left for the lead       1.301 to 2.088   0.581 to 1.546   1.294 to 1.827   0.578 to 1.546
 =============================  ===============  ===============  ===============  ===============
 
-These are from run fp1-r3 and from ECO run eco-2, measured in this form on
-2026-12-22. The bound above the lead at slow is the macro input setup, at
-the address of data way 2 (``A_ADDR[6]``) at both levels; the ECO's extra wire
-capacitance takes 0.29 ns of it. The bound below is the input hold at the
-list table's write data (``A_DIN[39]``) at both corners. The read paths end
-at the cache read registers (setup) and the averager's forwarding registers
+These are from run rel-4 (release 1.1), measured on 2026-12-23; release 1.0
+(runs fp1-r3 and eco-2) gave them within 21 ps. The bound above the lead at
+slow is the macro input setup, at the address of data way 2 (``A_ADDR[6]``)
+at both levels; the ECO's extra wire capacitance takes 0.27 ns of it. The
+bound below is the input hold at the list table's write data
+(``A_DIN[39]``) at both corners. The read paths end at the cache read
+registers (setup) and the averager's forwarding registers
 (hold).
 
 The views' clock-to-output of ``pred_*`` and ``m_axi_*`` counts from the

@@ -281,6 +281,26 @@ router's own count of violations.
      - not run
      - 4 of 4 cases pass on both blocks: the check reads the pins' gate and diode areas but not their own metal (frozen: 7 inputs over 200 on their own metal summed over layers, ECO: none)
      - *A chip-level antenna check with the abstract*
+   * - margin-1
+     - f92bccf, less its two message lines, on a copy of rel-3's build folder (trial)
+     - ``make repair``, final database and GDS, ``make eco``, then ``make antenna-strict`` on both GDS files
+     - +0.295 (flow's nominal extraction; was +0.298)
+     - 0.0
+     - +0.009 (flow's nominal extraction; unchanged)
+     - 
+     - 0 (router), 0 antenna nets on both
+     - 23 pins within 5% of the limit with their own metal (worst 215.68), 23 diodes on 18 nets in one round, then 0 (worst 189.44); ECO: no diode; stricter antenna deck 0 markers on both (was 52 on 6 nets)
+     - *Diodes for the metal of a gate's own pin*
+   * - rel-4
+     - f92bccf (clean clone; the frozen stages to the detailed route from rel-3, stamps unchanged)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1: the repair with the margin step, final database, GDS, the ECO block, views, sign-off of both levels; then ``make antenna-kit`` and ``make antenna-strict`` on both GDS files (release 1.1)
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); 24 diodes more in the frozen block, none added by the ECO; both antenna decks 0 markers on both blocks
+     - *Release 1.1 with the margin diodes (rel-4)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

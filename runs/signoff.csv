@@ -1,31 +1,31 @@
 name,figure,value
 avs_fmc,bench_hit_mb_cycles,229
 avs_fmc,bench_mb_cycles,251
-avs_fmc,cell_area_um2,1.31918e+06
+avs_fmc,cell_area_um2,1.31931e+06
 avs_fmc,core_area_um2,3.42196e+06
 avs_fmc,die_area_um2,3.50809e+06
 avs_fmc,excepted_endpoints,2208
 avs_fmc,exceptions,16
-avs_fmc,hold_slack_ns,0.059087
+avs_fmc,hold_slack_ns,0.059069
 avs_fmc,max_delays_ns,12
 avs_fmc,period_ns,8.47
-avs_fmc,power_mw,75.0214
-avs_fmc,setup_slack_ns,0.260011
+avs_fmc,power_mw,75.0215
+avs_fmc,setup_slack_ns,0.260012
 avs_fmc,synth_cells,58008
 avs_fmc,timed_endpoints,46159
-avs_fmc,wire_length_um,3.99279e+06
+avs_fmc,wire_length_um,3.99236e+06
 avs_fmc_eco,bench_hit_mb_cycles,229
 avs_fmc_eco,bench_mb_cycles,251
-avs_fmc_eco,cell_area_um2,1.32478e+06
+avs_fmc_eco,cell_area_um2,1.32491e+06
 avs_fmc_eco,core_area_um2,3.42196e+06
 avs_fmc_eco,die_area_um2,3.50809e+06
 avs_fmc_eco,excepted_endpoints,2208
 avs_fmc_eco,exceptions,16
-avs_fmc_eco,hold_slack_ns,0.016273
+avs_fmc_eco,hold_slack_ns,0.018358
 avs_fmc_eco,max_delays_ns,12
 avs_fmc_eco,period_ns,8.47
-avs_fmc_eco,power_mw,76.6828
-avs_fmc_eco,setup_slack_ns,0.07913
+avs_fmc_eco,power_mw,76.6824
+avs_fmc_eco,setup_slack_ns,0.040095
 avs_fmc_eco,synth_cells,58008
 avs_fmc_eco,timed_endpoints,46159
-avs_fmc_eco,wire_length_um,4.01656e+06
+avs_fmc_eco,wire_length_um,4.01625e+06

@@ -11,10 +11,10 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 ![ECO block on the updated kit: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the ECO block of run rel-1 (193e712,
-RTL of e9b0176); `make picture` on it wrote the same PNG, byte for byte, as
-on the databases of runs eco-2 and rel-2. The signed-off frozen block itself is
-`runs/layout_frozen.png` (run fp1-r3, same figures as rel-1), and the two look
+The picture is the final database of the ECO block of run rel-4 (release
+1.1, f92bccf), written by `make picture` on it. The signed-off frozen block
+of the same run is `runs/layout_frozen.png`, written by `flow/picture.py`
+on its final database in the same way, and the two look
 alike, since the ECO moves only swapped and new cells. The eight SRAMs are
 dark grey: the four data ways in the corners, the two tags back to back at
 the west centre, the list table under them and the averager store upright
@@ -30,25 +30,30 @@ page and the hand-off in the integration notes.
 
 ## Sign-off state
 
-Release 1.0 is the commit tagged `v1.0`. Its databases come from run rel-1:
-one `make signoff` (`SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`) from a clean
-clone of 193e712 with an empty build folder. Run rel-2 repeated that command
-from a clean clone of 04b1f7e, after the changes listed under *Changes after
-release 1.0*. It built the same databases, byte for byte against a rebuild
-of the release commit on the same machine, with the same sign-off figures.
-Run rel-3 rebuilt everything again on a replaced machine, from a clean clone
-with an empty build folder: the layout at d3a3e68, then one `make signoff`
-with the same arguments at 4bafb23, which found every layout stage
-unchanged. Its sign-off figures are the same again (`--record` left
-`runs/signoff.csv` unchanged), and the verdicts below are those of all three
-runs.
+Release 1.1 is the commit that records run rel-4 (its message begins
+"Release 1.1"); its only layout change against release 1.0 is 24 antenna
+diodes in the frozen block (record *Diodes for the metal of a gate's own
+pin*), and the ECO block follows from it. Run rel-4 was one `make signoff`
+(`SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`) in a clean clone of f92bccf.
+Its build folder held the frozen block's stages up to the detailed route
+from run rel-3; their content stamps were unchanged, so make rebuilt the
+repair on the routed database (where the new diodes go), the final database
+and GDS, the whole ECO block and every view.
 
-- **Frozen block (installed kit): signed off.** `signoff run
+Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
+checkout holds no tags). Its databases come from run rel-1, one `make
+signoff` with the same arguments from a clean clone of 193e712 with an
+empty build folder. Runs rel-2 (04b1f7e) and rel-3 (4bafb23, on a replaced
+machine, everything rebuilt) built the same databases again with the same
+sign-off figures.
+
+- **Frozen block (installed kit): signed off.** In rel-4, `signoff run
   signoff/avs_fmc.toml --record` gave **SIGNOFF PASS** (29 checks), and the
   release run `--release` on the same database gave **SIGNOFF PASS** (30
   checks; the record compared 17 of 17). The project's own checks pass on it:
   `make targets` 11 of 11, the scan flush 8 of 8 chains, the four-state
-  check, and the views check of both modes.
+  check, the views check of both modes, and the kit's antenna deck and its
+  stricter reading (`make antenna-kit`, `make antenna-strict`: 0 markers).
 - **ECO block (updated kit): not signed off.** `signoff run
   signoff/avs_fmc_eco.toml --record` gave **SIGNOFF OPEN**: 29 checks pass,
   DRC, LVS, timing and electrical among them, and the one open item is
@@ -56,8 +61,8 @@ runs.
   gave **SIGNOFF FAIL** on that same item (30 checks pass), since a release
   allows nothing open. The project's own checks pass on it: `make
   targets-eco` 5 of 5 (0 banned instances, 100% kept), the scan flush 8 of 8
-  chains and the views check. The ECO block is handed off as the best routed
-  database of the kit update, and it is not signed off.
+  chains, the views check and both antenna decks. The ECO block is handed off
+  as the best routed database of the kit update, and it is not signed off.
 
 The `[frozen]` logic item reads the frozen block's final database with the
 updated Liberty, which has no model of the five banned cells, so every start
@@ -66,10 +71,10 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 and twice on 2026-12-23 (alone on the rel-2 databases,
-and in the ECO block's sign-off run of rel-3 on a replaced machine) after
-the tool asked for every `tool:` row to be tried again: the same version,
-the same 15,562 changes each time
+again on 2026-12-22 and three times on 2026-12-23 (alone on the rel-2
+databases, and in the ECO block's sign-off runs of rel-3 on a replaced
+machine and of rel-4) after the tool asked for every `tool:` row to be
+tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -78,13 +83,35 @@ Giving sign-off the banned cells' Liberty back would
 let a banned instance pass, so that was not done. `make targets-eco` and
 sign-off `equiv` (the ECO netlist against the frozen netlist with the same
 swaps) stand in for the item. See the run records *One make signoff from a
-clean checkout (rel-1)*, *One make signoff after release 1.0 (rel-2)* and
-*One make signoff on a replaced machine (rel-3)*.
+clean checkout (rel-1)*, *One make signoff after release 1.0 (rel-2)*,
+*One make signoff on a replaced machine (rel-3)* and *Release 1.1 with the
+margin diodes (rel-4)*.
 
-## Changes after release 1.0
+## Release 1.1: diodes for the metal of a gate's own pin
 
-These change no input of a layout stage, so the databases are those of
-release 1.0 (runs rel-2 and rel-3):
+The kit's antenna deck, read so that a diffusion protects a gate only from
+the layer that joins it (`make antenna-strict`), had found six nets of both
+blocks over the ratio of 200 (216.9 at most), which sign-off and OpenROAD
+passed: OpenROAD's check leaves out the metal of the gate's own pin, an
+SRAM's wiring from its pin to the gate or a cell's Metal1 pin. After the
+antenna rounds of the routed repair and of the ECO, `flow/antenna_margin.tcl`
+now adds that metal, from the kit's LEF, to OpenROAD's cumulative ratio on
+each unprotected layer and puts a diode beside every gate pin within 5% of
+the limit (`ANTENNA_PIN_MARGIN`). Its reading named the same six gates
+as the deck, within 1.2 of its figures. On the frozen block it put 23 diodes
+on 18 nets in one round, and the antenna round after it one more; the ECO
+found no pin within the margin. Both antenna decks now find 0 markers on
+both blocks, and the worst pin with its own metal is at 189.4. Sign-off
+figures of the frozen block moved by under 2 ps. The ECO block's worst
+setup slack at slow went from +0.079 to +0.040 ns, now on the path into the
+list builder's clock gate (+0.084 in rel-3), as its incremental route of
+the swapped cells' nets came out a little different (record *Release 1.1
+with the margin diodes (rel-4)*).
+
+## Changes after release 1.0 that leave the layout alone
+
+These change no input of a layout stage, so the databases they were run on
+are those of release 1.0 (runs rel-2 and rel-3):
 
 - The SRAM clock lead of `make targets` and `make targets-eco` is measured
   with OpenSTA's own arrivals, one corner a session, and not through the
@@ -104,7 +131,7 @@ release 1.0 (runs rel-2 and rel-3):
   on the timing models with the flat block, and `make drc-full`,
   `make antenna-kit` and `make antenna-strict` run the kit's own decks on
   the GDS. Both found weak points: the models' is fixed by the next item,
-  and the stricter antenna reading's is listed under *What is open*.
+  and the stricter antenna reading's by release 1.1 (above).
 - The timing models carry the boundary figures that `write_timing_model`
   leaves out (`flow/model_boundary.tcl`, `flow/model_boundary.py`): the
   inputs' setup and hold constraints with the mode's derates, and a `_min`
@@ -122,16 +149,17 @@ release 1.0 (runs rel-2 and rel-3):
 ## Targets and measured results
 
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
-Runs rel-1, rel-2 and rel-3 gave the same figures as the earlier runs
-fp1-r3 (frozen, flow of 35ac802) and eco-2 (ECO, 49d9b1c), and
-`runs/signoff.csv` did not change.
+The figures are those of run rel-4 (release 1.1, built from f92bccf). Runs
+rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
+and eco-2, which the records of those runs give; where a figure moved in
+rel-4, the release 1.0 figure follows it in brackets.
 Slack is the worst over register, input and output paths, from sign-off's extraction (the
 kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 
-| target | required | frozen block (rel-1, 193e712; rel-2, 04b1f7e; rel-3, 4bafb23) | ECO block (rel-1, 193e712; rel-2, 04b1f7e; rel-3, 4bafb23) | state |
+| target | required | frozen block (rel-4, f92bccf) | ECO block (rel-4, f92bccf) | state |
 |---|---|---|---|---|
-| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.605 typ, +2.296 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.079 slow, +1.820 typ, +2.275 fast; shift: +0.395, +3.613, +5.344 ns | met |
-| hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.112 slow, +0.080 typ, +0.016 fast; shift: +0.112, +0.080, +0.016 ns | met |
+| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.260 slow, +1.604 typ (1.605), +2.296 fast; shift: +0.260, +3.509, +5.262 ns | func: +0.040 slow (+0.079), +1.818 typ (+1.820), +2.276 fast (+2.275); shift: +0.441 (+0.395), +3.636 (+3.613), +5.358 (+5.344) ns | met |
+| hold | >= 0 at every corner | func: +0.204 slow, +0.116 typ, +0.059 fast; shift: +0.204, +0.116, +0.059 ns | func: +0.111 slow (+0.112), +0.080 typ, +0.018 fast (+0.016); shift: the same | met |
 | AHB clock, scan shift | 10 ns, 40 ns | timed in both modes, met (sign-off `slack` 36 of 36) | met (`slack` 36 of 36) | met |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified (sign-off `sdc` 21 of 21, `constrained` 19 of 19) | met (`sdc` 21 of 21, `constrained` 19 of 19) | met |
 | sustained throughput | at most 280 cycles a macroblock | 251 | same RTL | met in simulation |
@@ -140,16 +168,16 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | size (planned, corrected at freeze) | 48,963 logic cells +-3% | 48,963 (58,008 synthesised, 855,650 um2; `LANES` 6) | same netlist | met |
 | outline | die <= 3,508,100 um2, 56% start, 1.5:1 | die 2285.88 x 1534.68 um = 3,508,094 um2, 55.90%, 1.489:1 | kept (`[frozen]` outline) | met |
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1 | same | met |
-| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12; the kit's full DRC with its extra rules: 0 markers outside the kit's SRAM macros (decks-1, b8d42b2) | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; kit's full DRC: the same (decks-1) | met |
-| antennas | none | 0 nets (sign-off `antenna`); kit's antenna deck 0 markers; stricter reading 6 nets at 200.3 to 216.9 (decks-1, b8d42b2) | same: 0, 0, and the same 6 nets | met by sign-off and the kit's deck; open under the stricter reading |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 0 pins over (electrical 19 of 19) | met |
-| clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 105.7 ps worst | met |
-| hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | 1.21% (1,763 cells) | met |
-| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.589 ns slow, 0.732 ns fast | 1.593 ns slow, 0.733 ns fast | met |
+| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12. The kit's full DRC with its extra rules ran on release 1.0's GDS (decks-1, b8d42b2: 0 markers outside the kit's SRAM macros), not on rel-4's | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; kit's full DRC: as for the frozen block | met |
+| antennas | none | 0 nets (sign-off `antenna`); the kit's antenna deck and its stricter reading 0 markers each on rel-4's GDS (release 1.0: 0, and 6 nets at 200.3 to 216.9 under the stricter reading) | the same | met |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 0 pins over (electrical 19 of 19; worst slew 0.581 ns) | met |
+| clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 105.4 ps worst (105.7) | met |
+| hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | 1.21% (1,762 cells; 1,763) | met |
+| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.588 ns slow (1.589), 0.732 ns fast | 1.592 ns slow (1.593), 0.733 ns fast | met |
 | static IR drop | 3% a rail | VDD 0.082%, VSS 0.060% at the assumed 450 feed points a net | 0.087% worst rail | met |
 | power | reported | 75.0 mW at typical on the workload | 76.7 mW | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | 8 of 8 chains pass on the ECO netlist | met |
-| kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,322 of 64,322 unbanned frozen instances keep master, origin and orientation (100%); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 643 added | met |
+| kit update | banned cells 0, >= 90% of instances kept | not applicable | 0 banned instances; 64,346 of 64,346 unbanned frozen instances keep master, origin and orientation (100%; 64,322 in release 1.0, before the 24 diodes); 5,447 swapped (1,129 delay gates to `sg13g2_buf_2`, 4,318 `sg13g2_inv_1` to `sg13g2_inv_2`), 643 added | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`); release run SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass, open: `[frozen]` logic, a tool fault in `signoff/pending`; release run SIGNOFF FAIL on that item, 30 pass | frozen: signed off and released; ECO: not signed off (tool's row) |
 
 The mutant check catches 28 of 30 drawn mutants and 16 of 20 in control
@@ -197,9 +225,9 @@ avoided. Every stage of the signed-off database ended with exit status 0.
 - The repair on the routed database places the port buffers and trims the
   SRAM clock lead after routing. Both belong earlier, in placement and in the
   clock-tree stage, and moving them needs another route. The lead at slow is
-  1.589 ns, 0.04 ns inside its range; `make sram-window` puts the window that
-  the SRAM paths allow at 1.300 to 2.091 ns (slow) and 0.580 to 1.544 ns
-  (fast).
+  1.588 ns, 0.04 ns inside its range; `make sram-window` puts the window that
+  the SRAM paths allow at 1.301 to 2.088 ns (slow) and 0.581 to 1.546 ns
+  (fast) on the frozen block of release 1.1.
 - Weak points found on the way, not fixed:
   - The flow stages take the register mean of the port budgets and of the
     lead build from the procedures that the constraints source from the
@@ -208,17 +236,11 @@ avoided. Every stage of the signed-off database ended with exit status 0.
   - The probe monitor of the bench reads internal names of the RTL, so it
     runs only in the project's own simulations, not in sign-off's gate-level
     and mutant runs, which keep the twelve evict passes without the count.
-  - Under the stricter antenna reading of `make antenna-strict` (a
-    diffusion protects a gate only from the layer that joins it), six nets
-    of both blocks exceed the ratio of 200: four into SRAM inputs (216.9,
-    206.7, 206.7, 203.7) and two into cells (200.6, 200.3). Sign-off's
-    check and the kit's own antenna deck pass them. OpenROAD, which the flow's
-    antenna rounds use, leaves out the metal of the gate's own pin (an SRAM's
-    internal wiring, given in its LEF, or a cell's Metal1), so it reads
-    them under 200. A fix needs a new route of both blocks and was not made;
-    see *The kit's full decks on rel-2*. The sign-off tool's closing notes,
-    which give this stricter copy of the deck, say that a ratio up to 220
-    may stand; the highest here is 216.9, and it stays listed.
+  - The margin diodes of release 1.1 rest on the project's own reading of
+    a pin's own metal from the kit's LEF (`flow/antenna_margin.tcl`), which
+    came within 1.2 of the stricter deck on the six gates it was compared
+    on; the deck itself (`make antenna-strict`) is the judge, and it runs
+    outside `make signoff` and CI, about 20 minutes a block.
   - OpenROAD's chip-level antenna check does not count the metal that the
     abstract gives on a pin's own net (`ANTENNAPARTIALMETALAREA`). On seven
     inputs of the frozen block that metal, summed over its layers, is over
@@ -234,8 +256,9 @@ avoided. Every stage of the signed-off database ended with exit status 0.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract inside; the abstract's antenna
   figures were tried one net at a time (`make views-chip-antenna`). The kit's extra DRC rules, which sign-off leaves out at this
-  size, ran by `make drc-full` on both blocks (decks-1): no marker in the
-  block's own layout.
+  size, ran by `make drc-full` on both blocks of release 1.0 (decks-1): no
+  marker in the block's own layout. They were not run again on release
+  1.1, whose layout differs by 24 diodes and their nets' wires.
 
 ## RTL freeze
 
