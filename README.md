@@ -30,7 +30,7 @@ page and the hand-off in the integration notes.
 
 ## Sign-off state
 
-Release 1.1 is the commit that records run rel-4 (its message begins
+Release 1.1 is commit 53c3f5f, which records run rel-4 (its message begins
 "Release 1.1"); its only layout change against release 1.0 is 24 antenna
 diodes in the frozen block (record *Diodes for the metal of a gate's own
 pin*), and the ECO block follows from it. Run rel-4 was one `make signoff`
