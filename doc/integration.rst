@@ -22,7 +22,13 @@ on which the chip may route over the block. Each group of pins is centred in
 the free length of its edge, so that no pin faces a macro. Positions are the
 pin centres, measured from the die's south-west corner. The floorplan is
 frozen and the ECO keeps pins and pin order, so they hold for both blocks.
-The LEF abstract is the reference for the pin shapes.
+The LEF abstract is the reference for the pin shapes. The pins stand on the
+block's own routing tracks, which run every 0.48 um in x and every 0.42 um
+in y from the die's south-west corner on Metal1 to Metal5: the north and
+south pins' centres are multiples of 0.48 um in x, the east and west pins'
+multiples of 0.42 um in y. A chip that places the block at a multiple of
+3.36 um in both directions, with tracks of the same pitch from its own
+origin, has every pin on a track.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +529,17 @@ which makes every such wire safe. ``make views-chip-antenna-fault`` shows
 the first case failing on a copy of the abstract whose ``cmd_valid`` has
 lost its gate area: the chip's check then sees no violation at all.
 
+``make views-chip-route`` (``VIEWS_RESULTS=build/avs_fmc_eco`` for the ECO
+block) puts the abstract into a chip: the block 100.8 um from each edge of
+the chip's die, on the block's tracks, a chip port facing each of the 380
+signal pins on the pin's layer, and all 380 nets routed by OpenROAD's
+global and detailed routers (``flow/chip_route.tcl``; run chip-route-1,
+record *A chip with the abstract inside*). On both blocks of release 1.1
+the router ends with 0 violations, every net is routed, and no chip pin is
+off its track. The supply pins and a chip power grid are left out.
+``make views-chip-route-fault`` shows the check failing on a copy of the
+abstract whose ``cmd_valid`` pin stands on ``cmd_ready``'s place.
+
 The delivered SDC holds plain commands and numbers and sources nothing. Each
 port budget is written with ``-reference_pin`` on the clock pin of the
 register nearest the mean arrival, one register for ``clk`` and one for
@@ -633,6 +650,9 @@ block at its boundary and agree with it within 20 ps (*How far the timing
 models go*). The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. The abstract was tried in a chip-level antenna check of one
-net at a time (``make views-chip-antenna``), not in a chip. We have not read
+net at a time (``make views-chip-antenna``), and in a chip whose router
+reaches all its signal pins from the die's edges (``make
+views-chip-route``), but not in a chip with other blocks, a power grid or
+pads. We have not read
 the timing views into a chip-level run, and nothing of the block has been
 made in silicon.

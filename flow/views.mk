@@ -252,6 +252,34 @@ views-chip-antenna-fault:
 	! $(CHIP_ANTENNA_ONE) || exit 1; cat $$dir/$$n.log | grep -E '^chip antenna: '; \
 	grep -qE "^chip antenna: cmd_valid: .*no gate area on the pin in the abstract, expected 1 violating net\(s\): FAIL$$" $$dir/$$n.log
 
+# A chip with the abstract inside (flow/chip_route.tcl): a chip port on the
+# die edge for each signal pin, CHIP_ROUTE_MARGIN um from the block on the
+# block's own tracks, every net routed by the global and detailed routers.
+# It fails on any router violation or unrouted net. Not part of make
+# signoff; see the hand-off notes.
+CHIP_ROUTE_DIR = $(VIEWS_RESULTS)/chip_route
+CHIP_ROUTE_MARGIN ?= 100.8
+CHIP_ROUTE = CR_MARGIN=$(CHIP_ROUTE_MARGIN) $(OPENROAD) flow/chip_route.tcl
+.PHONY: views-chip-route views-chip-route-fault
+views-chip-route:
+	@test -f $(VIEW).lef || { echo "chip route: $(VIEW).lef is missing"; exit 1; }
+	@rm -rf $(CHIP_ROUTE_DIR) && mkdir -p $(CHIP_ROUTE_DIR)
+	@CR_LEF=$(VIEW).lef CR_OUT=$(CHIP_ROUTE_DIR) $(CHIP_ROUTE) >$(CHIP_ROUTE_DIR)/chip_route.log 2>&1; status=$$?; \
+	grep -E '^chip route: ' $(CHIP_ROUTE_DIR)/chip_route.log || { echo "chip route: no result line: FAIL"; exit 1; }; exit $$status
+
+# The check must fail on a copy of the abstract whose cmd_valid pin stands
+# on cmd_ready's place, which the chip cannot reach apart
+views-chip-route-fault:
+	@test -f $(VIEW).lef || { echo "chip route: $(VIEW).lef is missing"; exit 1; }
+	@rm -rf $(CHIP_ROUTE_DIR)_fault && mkdir -p $(CHIP_ROUTE_DIR)_fault; dir=$(CHIP_ROUTE_DIR)_fault; \
+	ready=$$(sed -n '/^  PIN cmd_ready$$/,/^  END cmd_ready$$/s/^ *RECT *\(.*\) ;$$/\1/p' $(VIEW).lef); \
+	[ -n "$$ready" ] || { echo "chip route fault: no shape of cmd_ready in $(VIEW).lef"; exit 1; }; \
+	sed "/^  PIN cmd_valid$$/,/^  END cmd_valid$$/s/^\( *RECT *\).* ;$$/\1$$ready ;/" $(VIEW).lef >$$dir/$(FLOW_TOP).lef; \
+	! cmp -s $(VIEW).lef $$dir/$(FLOW_TOP).lef || exit 1; \
+	! CR_LEF=$$dir/$(FLOW_TOP).lef CR_OUT=$$dir $(CHIP_ROUTE) >$$dir/chip_route.log 2>&1 || exit 1; \
+	grep -E '^chip route: ' $$dir/chip_route.log; \
+	grep -qE '^chip route: .*: FAIL$$' $$dir/chip_route.log
+
 # Each min view is written with its view
 $(VIEWS_FUNC_MIN): $(VIEW)_%_min.lib: $(VIEW)_%.lib
 	@test -s $@ || { echo "$@ was not written with $<"; rm -f $<; exit 1; }
