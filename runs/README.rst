@@ -301,6 +301,16 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); 24 diodes more in the frozen block, none added by the ECO; both antenna decks 0 markers on both blocks
      - *Release 1.1 with the margin diodes (rel-4)*
+   * - chip-route-1
+     - 2809b5c on the abstracts of rel-4
+     - ``make views-chip-route`` on both blocks and ``make views-chip-route-fault``: a chip port facing each of the 380 signal pins, 100.8 um out, all nets routed
+     - not run
+     - not run
+     - not run
+     - 
+     - 0 (router) on both chips
+     - pass on both blocks: 380 nets routed, 0 chip ports off their track; the fault case stops at GRT-0080 and fails
+     - *A chip with the abstract inside*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
