@@ -145,6 +145,14 @@ are those of release 1.0 (runs rel-2 and rel-3):
   `check_antennas` (run chip-antenna-1, record *A chip-level antenna check
   with the abstract*). The check reads the pins' gate and diode areas but
   not their own metal; see *What is open*.
+- `make views-chip-route` puts the abstract in a chip 100.8 um larger on
+  each side and routes every one of its 380 signal pins from a port on the
+  facing die edge with OpenROAD's global and detailed routers, on the
+  block's own track grid (0.48 um in x, 0.42 um in y). On both blocks of
+  rel-4 all 380 nets routed with 0 router violations and 0 ports off their
+  track; `make views-chip-route-fault`, on an abstract whose `cmd_valid`
+  stands on `cmd_ready`'s place, fails (run chip-route-1, 4c6ec87, record
+  *A chip with the abstract inside*).
 
 ## Targets and measured results
 
@@ -254,8 +262,11 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     picosecond). Other slews and loads rest on the model writer's tables,
     and no chip-level run has read the models.
 - Not run: IR drop beyond the static check, any chip-level timing with the
-  views, and a chip with the abstract inside; the abstract's antenna
-  figures were tried one net at a time (`make views-chip-antenna`). The kit's extra DRC rules, which sign-off leaves out at this
+  views, and a chip with the abstract beside other blocks, pads or a chip
+  power grid. A chip with the abstract alone was tried: its 380 signal pins
+  routed from the die edges (`make views-chip-route`), and its antenna
+  figures one net at a time (`make views-chip-antenna`); the chip's supply
+  nets were not joined to the block's pins. The kit's extra DRC rules, which sign-off leaves out at this
   size, ran by `make drc-full` on both blocks of release 1.0 (decks-1): no
   marker in the block's own layout. They were not run again on release
   1.1, whose layout differs by 24 diodes and their nets' wires.
@@ -277,9 +288,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 1ff1ff1, whose layout-stage inputs are those of runs rel-2 and rel-3, run
+9 of 9 at 4c6ec87, whose layout-stage inputs are those of run rel-4, run
 locally from a fresh clone with an empty build folder and an empty HOME
-(about 8 minutes).
+(about 8 minutes, on 2026-12-23 on a replaced machine).
 
 | command | what it does |
 |---|---|
@@ -301,6 +312,7 @@ locally from a fresh clone with an empty build folder and an empty HOME
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
+| `make views-chip-route`, `make views-chip-route-fault` | a chip with the frozen block's abstract inside (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block), each signal pin routed from a port on the facing die edge 100.8 um away; fails on any router violation or unrouted net; the fault case, with `cmd_valid` moved onto `cmd_ready`'s place, must fail |
 | `make views-chip-antenna`, `make views-chip-antenna-fault` | one chip input at a time routed into a pin of the frozen block's abstract (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block) and OpenROAD's `check_antennas`, four cases that must give the expected violations; the fault case, on an abstract without `cmd_valid`'s gate area, must fail |
 | `make views-flat`, `make views-flat-eco` | every data port's setup and hold slack on the timing models against the flat netlist with SPEF, at each mode and corner (`make views-flat-fault` shows it failing on a cut arc) |
 | `make drc-full`, `make antenna-kit`, `make antenna-strict` | the kit's DRC with its extra rules, the kit's antenna deck, and that deck counting a diffusion only from the layer that joins it, on the GDS (`DECKS_LEVEL=eco` for the ECO block; about 20 minutes for each antenna deck and over 3 hours for the DRC, most of it the extra rules on one core; `make decks-fault` shows all three failing on a small bad layout) |
