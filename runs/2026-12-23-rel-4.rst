@@ -92,5 +92,7 @@ Antenna decks
 On the GDS files of rel-4, ``make antenna-kit`` and ``make antenna-strict``
 (with ``DECKS_LEVEL=eco`` for the ECO block) found 0 markers each, on both
 blocks. At release 1.0 the stricter reading had found 52 markers on 6 nets
-of each block. ``make drc-full`` was started on both GDS files after the run
-(see the runs table for its result).
+of each block. ``make drc-full`` was started on both GDS files after the run;
+the machine was replaced before it ended, so it has no result on rel-4's
+files. It ran on the rebuilt GDS files of rel-5 (record *Release 1.1
+rebuilt on a replaced machine (rel-5)*).

@@ -301,6 +301,16 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); 24 diodes more in the frozen block, none added by the ECO; both antenna decks 0 markers on both blocks
      - *Release 1.1 with the margin diodes (rel-4)*
+   * - rel-5
+     - 4c6ec87 (clean clone, empty build folder, replaced machine)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, everything rebuilt from committed files; then the kit's decks on both GDS files
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); runs/signoff.csv unchanged by --record, every figure as rel-4
+     - *Release 1.1 rebuilt on a replaced machine (rel-5)*
    * - chip-route-1
      - 2809b5c on the abstracts of rel-4
      - ``make views-chip-route`` on both blocks and ``make views-chip-route-fault``: a chip port facing each of the 380 signal pins, 100.8 um out, all nets routed
