@@ -40,6 +40,12 @@ from run rel-3; their content stamps were unchanged, so make rebuilt the
 repair on the routed database (where the new diodes go), the final database
 and GDS, the whole ECO block and every view.
 
+Run rel-5 rebuilt release 1.1 from committed files alone: one `make
+signoff` with the same arguments in a clean clone of 4c6ec87 with an empty
+build folder, on a replaced machine. It gave the same verdicts and figures
+(`--record` left `runs/signoff.csv` unchanged; record *Release 1.1 rebuilt
+on a replaced machine (rel-5)*).
+
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
 signoff` with the same arguments from a clean clone of 193e712 with an
@@ -71,10 +77,10 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 and three times on 2026-12-23 (alone on the rel-2
-databases, and in the ECO block's sign-off runs of rel-3 on a replaced
-machine and of rel-4) after the tool asked for every `tool:` row to be
-tried again: the same version, the same 15,562 changes each time
+again on 2026-12-22 and four times on 2026-12-23 (alone on the rel-2
+databases, and in the ECO block's sign-off runs of rel-3 and rel-5, each on
+a replaced machine, and of rel-4) after the tool asked for every `tool:` row
+to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -84,8 +90,9 @@ let a banned instance pass, so that was not done. `make targets-eco` and
 sign-off `equiv` (the ECO netlist against the frozen netlist with the same
 swaps) stand in for the item. See the run records *One make signoff from a
 clean checkout (rel-1)*, *One make signoff after release 1.0 (rel-2)*,
-*One make signoff on a replaced machine (rel-3)* and *Release 1.1 with the
-margin diodes (rel-4)*.
+*One make signoff on a replaced machine (rel-3)*, *Release 1.1 with the
+margin diodes (rel-4)* and *Release 1.1 rebuilt on a replaced machine
+(rel-5)*.
 
 ## Release 1.1: diodes for the metal of a gate's own pin
 
@@ -157,7 +164,9 @@ are those of release 1.0 (runs rel-2 and rel-3):
 ## Targets and measured results
 
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
-The figures are those of run rel-4 (release 1.1, built from f92bccf). Runs
+The figures are those of run rel-4 (release 1.1, built from f92bccf); run
+rel-5 (4c6ec87, everything rebuilt on a replaced machine) gave every one of
+them again. Runs
 rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
 and eco-2, which the records of those runs give; where a figure moved in
 rel-4, the release 1.0 figure follows it in brackets.
