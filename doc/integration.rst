@@ -637,8 +637,10 @@ gone, every other frozen cell kept, and the netlist equivalence that sign-off
 proves) stand in for that comparison. Sign-off leaves the kit's extra DRC
 rules out (``extra_rules = false`` in both sign-off configurations); ``make
 drc-full`` ran them on both GDS files of release 1.0 (record *The kit's full
-decks on rel-2*): they found no marker in either block's own layout, only
-7,694 inside the kit's SRAM macros, which are the kit's own layout. The
+decks on rel-2*) and of release 1.1 as rebuilt by run rel-5 (record
+*Release 1.1 rebuilt on a replaced machine (rel-5)*): they found no marker
+in either block's own layout, only 7,694 inside the kit's SRAM macros,
+which are the kit's own layout. The
 kit's antenna deck passes both blocks of release 1.1, and so does a stricter
 reading that counts a driver's diffusion only from the layer that joins it.
 Under that reading six nets of each block of release 1.0 exceeded the ratio

@@ -87,3 +87,28 @@ for the ECO block). A first start of the frozen block's DRC, begun by a
 wait script of its own before the GDS was written, stopped at once with
 ``drc full: build/avs_fmc/6_final.gds is missing``; it was started again
 once the layout step had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen block
+     - ECO block
+   * - kit's DRC, every table and the extra rules (no density, no
+       recommended rules)
+     - 0 markers in the block's own layout, 7,694 inside the kit's SRAM
+       macros (14 M2.b, 7,680 metal1_pin_Offgrid); pass
+     - the same; pass
+   * - kit's antenna deck
+     - 0 markers, pass
+     - 0 markers, pass
+   * - antenna deck, diffusion counted from the layer that joins it
+     - 0 markers, pass
+     - 0 markers, pass
+
+The extra rules ran on one core for 3 h 1 min (frozen) and 2 h 55 min (ECO).
+The markers inside the SRAM macros are the same 7,694 as on release 1.0's
+GDS (record *The kit's full decks on rel-2*). So the full DRC with the
+kit's extra rules has now run on the layout of release 1.1 as well, whose
+24 margin diodes and their nets' wires it finds clean. Excerpts are in
+``runs/excerpts/decks-rel-5.txt``.

@@ -309,7 +309,7 @@ router's own count of violations.
      - frozen +0.059, ECO +0.018 (sign-off)
      - 
      - 0 (router) on both; sign-off DRC and LVS pass on both
-     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); runs/signoff.csv unchanged by --record, every figure as rel-4
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); runs/signoff.csv unchanged by --record, every figure as rel-4; make drc-full (extra rules included) 0 markers in the block's own layout on both GDS files, 7,694 inside the kit's SRAMs; both antenna decks 0 markers on both
      - *Release 1.1 rebuilt on a replaced machine (rel-5)*
    * - chip-route-1
      - 2809b5c on the abstracts of rel-4

@@ -185,8 +185,8 @@ kit's nominal rules, capacitance x1.12 at slow and x0.88 at fast) with 5% OCV.
 | size (planned, corrected at freeze) | 48,963 logic cells +-3% | 48,963 (58,008 synthesised, 855,650 um2; `LANES` 6) | same netlist | met |
 | outline | die <= 3,508,100 um2, 56% start, 1.5:1 | die 2285.88 x 1534.68 um = 3,508,094 um2, 55.90%, 1.489:1 | kept (`[frozen]` outline) | met |
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1 | same | met |
-| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12. The kit's full DRC with its extra rules ran on release 1.0's GDS (decks-1, b8d42b2: 0 markers outside the kit's SRAM macros), not on rel-4's | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; kit's full DRC: as for the frozen block | met |
-| antennas | none | 0 nets (sign-off `antenna`); the kit's antenna deck and its stricter reading 0 markers each on rel-4's GDS (release 1.0: 0, and 6 nets at 200.3 to 216.9 under the stricter reading) | the same | met |
+| routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 0 markers (590 rules, the kit's extra rules left out as at a release), LVS 12 of 12. The kit's full DRC with its extra rules: 0 markers in the block's own layout on release 1.1's GDS as rebuilt by rel-5 (4c6ec87), 7,694 inside the kit's SRAM macros; the same on release 1.0's (decks-1, b8d42b2) | router 0; sign-off routing 6 of 6, DRC 3 of 3, LVS 12 of 12; kit's full DRC: as for the frozen block (rel-5) | met |
+| antennas | none | 0 nets (sign-off `antenna`); the kit's antenna deck and its stricter reading 0 markers each on rel-4's GDS and again on rel-5's (release 1.0: 0, and 6 nets at 200.3 to 216.9 under the stricter reading) | the same | met |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst slew 0.581 of 0.595 ns on an SRAM input); a buffer at every port | 0 pins over (electrical 19 of 19; worst slew 0.581 ns) | met |
 | clock slew | 150 ps at typical | 94.8 ps worst of 10,311 clock pins | 105.4 ps worst (105.7) | met |
 | hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.40% (1,129 cells) | 1.21% (1,762 cells; 1,763) | met |
@@ -276,9 +276,10 @@ avoided. Every stage of the signed-off database ended with exit status 0.
   routed from the die edges (`make views-chip-route`), and its antenna
   figures one net at a time (`make views-chip-antenna`); the chip's supply
   nets were not joined to the block's pins. The kit's extra DRC rules, which sign-off leaves out at this
-  size, ran by `make drc-full` on both blocks of release 1.0 (decks-1): no
-  marker in the block's own layout. They were not run again on release
-  1.1, whose layout differs by 24 diodes and their nets' wires.
+  size, ran by `make drc-full` on both blocks of release 1.0 (decks-1) and
+  of release 1.1 as rebuilt by run rel-5: no marker in the block's own
+  layout. They run outside `make signoff` and CI (about three hours a
+  block on one core).
 
 ## RTL freeze
 
@@ -297,9 +298,10 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 4c6ec87, whose layout-stage inputs are those of run rel-4, run
-locally from a fresh clone with an empty build folder and an empty HOME
-(about 8 minutes, on 2026-12-23 on a replaced machine).
+9 of 9 at 5d9cf87, whose layout-stage inputs are those of runs rel-4 and
+rel-5, run locally from a fresh clone with an empty build folder and an
+empty HOME (about 8 minutes, on 2026-12-23 on a replaced machine); the
+commits after it change only run records and documents.
 
 | command | what it does |
 |---|---|
