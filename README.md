@@ -77,10 +77,10 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 and four times on 2026-12-23 (alone on the rel-2
-databases, and in the ECO block's sign-off runs of rel-3 and rel-5, each on
-a replaced machine, and of rel-4) after the tool asked for every `tool:` row
-to be tried again: the same version, the same 15,562 changes each time
+again on 2026-12-22 and five times on 2026-12-23 (alone on the rel-2
+databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
+a replaced machine, and of rel-4, and alone on the rel-5 databases) after
+the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
