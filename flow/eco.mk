@@ -162,7 +162,7 @@ targets-eco-fault: $(ECO_RESULTS)/6_final.odb
 
 # Hand-off views of the ECO block, on its own results folder and the
 # updated Liberty, one corner a session as for the frozen block
-.PHONY: views-eco views-flat-eco
+.PHONY: views-eco views-flat-eco views-flat-chip-eco
 views-eco:
 	$(MAKE) views-block VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
 		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform
@@ -170,4 +170,9 @@ views-eco:
 # The ECO block's models against its flat netlist on the updated Liberty
 views-flat-eco:
 	$(MAKE) views-flat VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
+		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform
+
+# The same at a chip's boundary conditions (make views-flat-chip)
+views-flat-chip-eco:
+	$(MAKE) views-flat-chip VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
 		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform

@@ -8,7 +8,10 @@ out (make views; flow/model_boundary.tcl writes the figures).
 VIEW.lib is the model as write_timing_model wrote it, with every setup and
 hold constraint replaced by the one that flow/model_boundary.tcl timed with
 the mode's derates, so that the constraints carry the on-chip variation of
-the block's own input paths and clock tree. VIEW_min.lib is VIEW.lib with
+the block's own input paths and clock tree, and by a table over the
+constrained pin's transition at the input slews of the figures (template
+korat_input_slew) in place of the model writer's scalar at a slew of 0, so
+that a chip's driver slew counts. VIEW_min.lib is VIEW.lib with
 every clock-to-output table moved down so that, at the output load PF that
 the figures were timed with (the SDC's set_load) and the pin's own
 capacitance, which a timer adds to it, it gives the shortest path (without
@@ -24,8 +27,9 @@ load, and a min table moved by the path figures alone kept that excess as
 optimism.
 
 It fails, writing nothing, unless every constraint and clock-to-output arc
-of the model has its figure and every figure has its arc, every derated
-constraint is at least the model's own (derates only add), every shortest
+of the model has its figure and every figure has its arc, the figures give
+the input slews (the first 0) and a value at each, every derated
+constraint at slew 0 is at least the model's own (derates only add), every shortest
 path is no longer than the longest, and every clock-to-output table gives
 the longest path at PF or more, within 5 ps. A missing or empty file or a line that
 does not parse fails it too. The last line is 'model boundary: pass' or
@@ -53,13 +57,23 @@ TABLE_NS = 0.005
 
 def read_figures(path):
     checks, outputs = {}, {}
+    slews = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             try:
-                if fields[0] == "check" and len(fields) == 6 and fields[4] in ("setup", "hold") \
+                if number == 1:
+                    if fields[0] != "slews" or len(fields) != 2:
+                        raise ValueError
+                    slews = [float(x) for x in fields[1].split(",")]
+                    if slews[0] != 0.0 or slews != sorted(set(slews)):
+                        raise ValueError
+                elif fields[0] == "check" and len(fields) == 6 and fields[4] in ("setup", "hold") \
                         and fields[3] in ("rise", "fall"):
-                    checks[(fields[1], fields[2], fields[3], fields[4])] = float(fields[5])
+                    values = [float(x) for x in fields[5].split(",")]
+                    if len(values) != len(slews):
+                        raise ValueError
+                    checks[(fields[1], fields[2], fields[3], fields[4])] = values
                 elif fields[0] == "output" and len(fields) == 6 and fields[3] in ("rise", "fall"):
                     outputs[(fields[1], fields[2], fields[3])] = (float(fields[4]), float(fields[5]))
                 else:
@@ -68,7 +82,12 @@ def read_figures(path):
                 raise ValueError(f"{path}:{number}: does not parse: {line.strip()!r}")
     if not checks or not outputs:
         raise ValueError(f"{path}: no {'constraint' if not checks else 'clock-to-output'} figure")
-    return checks, outputs
+    return slews, checks, outputs
+
+
+TEMPLATE = "korat_input_slew"
+SCALAR = re.compile(r'\(\s*scalar\s*\)')
+TEMPLATES = re.compile(r'\n([ \t]*)lu_table_template\s*\(')
 
 
 def tables(text):
@@ -153,9 +172,13 @@ def main():
     args = parser.parse_args()
     failures = []
     try:
-        checks, outputs = read_figures(args.boundary)
+        slews, checks, outputs = read_figures(args.boundary)
         text = open(args.raw).read()
         found = list(tables(text))
+        # The new template goes ahead of the model writer's, after the units
+        library = TEMPLATES.search(text)
+        if not library:
+            raise ValueError("no table template")
     except (OSError, ValueError) as error:
         print(f"model boundary: {args.raw}: {error}")
         print("model boundary: FAIL")
@@ -164,6 +187,14 @@ def main():
     check_edits, min_edits = [], []
     used_checks, used_outputs = set(), set()
     added = {"setup": [], "hold": []}
+    by_slew = {"setup": [], "hold": []}
+    index = ", ".join(f"{x:.5f}" for x in slews)
+    # The template, ahead of the model writer's
+    pad = library.group(1)
+    check_edits.append((library.start(), library.start(),
+                        f'\n{pad}lu_table_template({TEMPLATE}) {{\n'
+                        f'{pad}  variable_1 : constrained_pin_transition;\n'
+                        f'{pad}  index_1("{index}");\n{pad}}}'))
     shifts = []
     excess = []
     for kind, key, start, end, cap in found:
@@ -175,14 +206,20 @@ def main():
                 continue
             used_checks.add(key)
             new = checks[key]
-            if len(old) != 1:
+            line = text.rfind("\n", 0, start) + 1
+            header = text[line:start]
+            if len(old) != 1 or not SCALAR.search(header):
                 failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: not a scalar constraint")
                 continue
-            if new < old[0] - SLACK_NS:
-                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: derated {new:.5f} ns "
+            if new[0] < old[0] - SLACK_NS:
+                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: derated {new[0]:.5f} ns "
                                 f"below the model's {old[0]:.5f} ns")
-            added[key[3]].append((new - old[0], key[0]))
-            check_edits.append((start, end, with_values(body, [new])))
+            added[key[3]].append((new[0] - old[0], key[0]))
+            by_slew[key[3]].append((new[-1] - new[0], key[0]))
+            indent = header[:len(header) - len(header.lstrip())]
+            values = ", ".join(f"{v:.5f}" for v in new)
+            check_edits.append((line, end, SCALAR.sub(f"({TEMPLATE})", header, count=1)
+                                + f'\n{indent}  index_1("{index}");\n{indent}  values("{values}");\n{indent}'))
         else:
             if key not in outputs:
                 failures.append(f"{key[0]} {key[2]} from {key[1]}: no shortest path")
@@ -210,13 +247,16 @@ def main():
         failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: timed, but not in the model")
     for key in sorted(set(outputs) - used_outputs):
         failures.append(f"{key[0]} {key[2]} from {key[1]}: timed, but no arc in the model")
-    if not check_edits or not min_edits:
+    if len(check_edits) < 2 or not min_edits:
         failures.append("no constraint or no clock-to-output arc in the model")
 
     for check in ("setup", "hold"):
         if added[check]:
             low, high = min(added[check]), max(added[check])
             print(f"model boundary: {len(added[check])} {check} constraints raised by the derates "
+                  f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
+            low, high = min(by_slew[check]), max(by_slew[check])
+            print(f"model boundary: {check} constraints at an input slew of {slews[-1]:.3f} ns less at 0 "
                   f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
     if shifts:
         high = max(shifts)

@@ -9,14 +9,23 @@
 # same boundary as the model writer, every data input launched by each clock
 # at its port edge with no input delay, and writes for flow/model_boundary.py:
 #
-#   check  PORT CLOCK RF setup|hold VALUE   the constraint with the mode's
-#          derates: data arrival - capture clock latency + the register's
-#          check time (setup), capture clock latency - data arrival + check
-#          time (hold), the largest over the endpoints, as the model writer
-#          computes it without derates
+#   slews  S0,S1,...                        the input slews (ns) that the
+#          constraints are timed at, S0 = 0 as the model writer's
+#   check  PORT CLOCK RF setup|hold V0,V1,...  the constraint at each slew
+#          with the mode's derates: data arrival - capture clock latency +
+#          the register's check time (setup), capture clock latency - data
+#          arrival + check time (hold), the largest over the endpoints, as
+#          the model writer computes it at slew 0 without derates
 #   output PORT CLOCK RF MIN MAX            the shortest and longest arrival
 #          at the output from the clock's edge, without derates, as in the
 #          model's clock-to-output arcs (a chip derates those itself)
+#
+# The model writer times its constraints at an input slew of 0 and writes
+# scalars, so a chip's driver slew was not in them: at a chip's boundary
+# (make views-flat-chip: the specification's driver through 50 fF) the
+# scalar models were up to 90 ps optimistic on input setup at slow.
+# flow/model_boundary.py writes these figures as tables over the
+# constrained pin's transition.
 #
 # A port of the model that gets no figure here makes flow/model_boundary.py
 # fail, so nothing is left out silently.
@@ -52,7 +61,10 @@ proc boundary_delays {inputs outputs clock} {
     sta::find_timing -full_update
 }
 
-proc write_model_boundary {out_file} {
+proc write_model_boundary {out_file slews} {
+    if {[lindex $slews 0] != 0.0} {
+        error "model boundary: the first input slew must be 0, as the model writer's"
+    }
     set clocks {}
     set clock_pins {}
     foreach clock [all_clocks] {
@@ -81,27 +93,40 @@ proc write_model_boundary {out_file} {
     }
 
     set stream [open $out_file w]
+    puts $stream "slews\t[join [lmap slew $slews {format %.5f $slew}] ,]"
     set checks 0
     set start [clock seconds]
     foreach clock $clocks {
-        boundary_delays $inputs $outputs $clock
-        puts "model boundary: inputs to $clock from [expr {[clock seconds] - $start}] s"
-        foreach port $inputs {
-            set name [get_full_name $port]
-            foreach rf {rise fall} {
-                foreach {check delay} {setup max hold min} {
-                    set paths [find_timing_paths -${rf}_from $port \
-                        -to [get_clocks $clock] -path_delay $delay \
-                        -group_path_count 4 -endpoint_path_count 1]
-                    set value [boundary_worst $paths $check]
-                    if {$value ne ""} {
-                        puts $stream [format "check\t%s\t%s\t%s\t%s\t%.5f" $name $clock $rf $check $value]
-                        incr checks
+        set figures [dict create]
+        foreach slew $slews {
+            set_input_transition $slew $inputs
+            boundary_delays $inputs $outputs $clock
+            puts "model boundary: inputs to $clock at a slew of $slew ns from [expr {[clock seconds] - $start}] s"
+            foreach port $inputs {
+                set name [get_full_name $port]
+                foreach rf {rise fall} {
+                    foreach {check delay} {setup max hold min} {
+                        set paths [find_timing_paths -${rf}_from $port \
+                            -to [get_clocks $clock] -path_delay $delay \
+                            -group_path_count 4 -endpoint_path_count 1]
+                        set value [boundary_worst $paths $check]
+                        # A figure missing at one slew only is written as
+                        # 'none', which flow/model_boundary.py does not parse
+                        dict lappend figures [list $name $rf $check] \
+                            [expr {$value eq "" ? "none" : [format %.5f $value]}]
                     }
                 }
             }
         }
+        dict for {key values} $figures {
+            lassign $key name rf check
+            if {[lsort -unique $values] ne "none"} {
+                puts $stream [format "check\t%s\t%s\t%s\t%s\t%s" $name $clock $rf $check [join $values ,]]
+                incr checks
+            }
+        }
     }
+    set_input_transition 0.0 $inputs
 
     # Clock-to-output without the SDC's derates, which a chip applies to the
     # model's arcs itself
@@ -130,5 +155,5 @@ proc write_model_boundary {out_file} {
     }
     close $stream
     puts "model boundary: [expr {[clock seconds] - $start}] s"
-    puts "model boundary: $checks input constraints with derates and $arcs clock-to-output min and max written to $out_file"
+    puts "model boundary: $checks input constraints with derates at [llength $slews] input slews and $arcs clock-to-output min and max written to $out_file"
 }

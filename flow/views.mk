@@ -168,7 +168,12 @@ $(VIEWS_RESULTS)/7_views_%_boundary.sdc: $(VIEWS_RESULTS)/7_views_%_model.sdc
 VIEW_MODEL = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ VIEWS_LIBRARY=$(FLOW_TOP)$(2)_$* \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
+# The input slews (ns) that the constraints are timed at, for tables over the
+# constrained pin's transition: 0 as the model writer's, then a chip's range.
+# A timer reads between them linearly, and beyond 0.8 ns from the last two.
+VIEWS_INPUT_SLEWS = 0.0 0.1 0.3 0.8
 VIEW_BOUNDARY = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=boundary VIEWS_MODE=$(1) VIEWS_CORNER=$* \
+	VIEWS_INPUT_SLEWS="$(VIEWS_INPUT_SLEWS)" \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_boundary.sdc VIEWS_OUT=$@.part \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
 	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
@@ -204,7 +209,8 @@ $(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(MODEL)_shift_%.raw.lib $(MODEL)_sh
 # flow/model_boundary.py must fail, writing nothing, on a copy of the fast
 # figures that has lost cmd_valid's rising hold figure, whose first
 # shortest clock-to-output path is made longer than its longest, and whose
-# second longest path is made 0.1 ns longer than the model's table
+# second longest path is made 0.1 ns longer than the model's table; and on
+# a copy with one figure too few for the input slews
 VIEWS_BOUNDARY_FAULT = $(VIEWS_RESULTS)/views_boundary_fault
 views-boundary-fault:
 	rm -rf $(VIEWS_BOUNDARY_FAULT) && mkdir -p $(VIEWS_BOUNDARY_FAULT)
@@ -222,6 +228,18 @@ views-boundary-fault:
 	grep -E "^model boundary: .* from clk: the model's [0-9.]+ ns at [0-9.]+ pF under the longest path's [0-9.]+ ns$$" \
 		$(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/check.log
+	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
+	# and on a copy whose first constraint has lost its figure at the last
+	# input slew
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "check" && !n { sub(/,[^,]*$$/, "", $$6); n = 1 } { print }' \
+		$(MODEL)_fast.boundary.tsv >$(VIEWS_BOUNDARY_FAULT)/slews.tsv
+	! cmp -s $(MODEL)_fast.boundary.tsv $(VIEWS_BOUNDARY_FAULT)/slews.tsv
+	! $(PYTHON) flow/model_boundary.py --raw $(MODEL)_fast.raw.lib --boundary $(VIEWS_BOUNDARY_FAULT)/slews.tsv --load 0.010 \
+		--out $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib --out-min $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib \
+		>$(VIEWS_BOUNDARY_FAULT)/slews.log 2>&1
+	cat $(VIEWS_BOUNDARY_FAULT)/slews.log
+	grep -E "^model boundary: .*slews.tsv:2: does not parse: " $(VIEWS_BOUNDARY_FAULT)/slews.log
+	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/slews.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 
 # A chip-level antenna check with the abstract (flow/chip_antenna.tcl): a
@@ -295,7 +313,10 @@ $(VIEWS_SHIFT_MIN): $(VIEW)_shift_%_min.lib: $(VIEW)_shift_%.lib
 # slack is off the flat one by more than 20 ps or 2% of the path. Not part
 # of make signoff; see the hand-off notes for what it found.
 VIEWS_FLAT_DIR = $(VIEWS_RESULTS)/views_flat
-VIEWS_FLAT_ENV = $(VIEWS_ENV) FLOW_TOP=$(FLOW_TOP)
+VF_BOUNDARY = views
+VF_NAME_views = views flat
+VF_NAME_chip = views flat chip
+VIEWS_FLAT_ENV = $(VIEWS_ENV) FLOW_TOP=$(FLOW_TOP) VF_BOUNDARY=$(VF_BOUNDARY)
 VF_SUFFIX_func =
 VF_SUFFIX_shift = _shift
 .PHONY: views-flat views-flat-fault
@@ -306,7 +327,14 @@ views-flat:
 		model=$(VIEW)$$( [ $$mode = shift ] && echo _shift )_$$corner.lib; model_min=$${model%.lib}_min.lib; \
 		$(call VIEWS_FLAT_ONE) >>$(VIEWS_FLAT_DIR)/summary.txt 2>&1 || fail=1; \
 	done; done; cat $(VIEWS_FLAT_DIR)/summary.txt; \
-	if [ $$fail = 0 ]; then echo "views flat: pass"; else echo "views flat: FAIL"; fi; exit $$fail
+	if [ $$fail = 0 ]; then echo "$(VF_NAME_$(VF_BOUNDARY)): pass"; else echo "$(VF_NAME_$(VF_BOUNDARY)): FAIL"; fi; exit $$fail
+
+# The same comparison at a chip's boundary conditions (flow/views_flat.tcl):
+# the specification's driver through 50 fF on each data input, 50 fF on each
+# output. Not part of make signoff; see the hand-off notes for what it found.
+.PHONY: views-flat-chip
+views-flat-chip:
+	$(MAKE) views-flat VF_BOUNDARY=chip VIEWS_FLAT_DIR=$(VIEWS_RESULTS)/views_flat_chip
 
 # One mode and corner; $$model, $$mode, $$corner and $$out come from the loop
 VIEWS_FLAT_ONE = { $(PYTHON) flow/views_flat.py ports --model $$model --design $(FLOW_TOP) --out $$out \
@@ -315,7 +343,7 @@ VIEWS_FLAT_ONE = { $(PYTHON) flow/views_flat.py ports --model $$model --design $
 	&& $(VIEWS_FLAT_ENV) VF_STEP=flat VF_CORNER=$$corner VF_MODE=$$mode VF_MODEL=$$model VF_PORTS=$$out/ports.tsv \
 		VF_NETLIST=$(VIEW).v VF_SPEF=$(VIEW)_$$corner.spef VF_OUT=$$out/flat.tsv sta -no_init -no_splash -exit flow/views_flat.tcl >$$out/flat.log 2>&1; \
 	$(PYTHON) flow/views_flat.py compare --flat $$out/flat.tsv --model $$out/model.tsv --ports $$out/ports.tsv \
-		--mode $$mode --name "views flat $$mode $$corner"; }
+		--mode $$mode --name "$(VF_NAME_$(VF_BOUNDARY)) $$mode $$corner"; }
 
 # The comparison must fail on a copy of the fast functional view whose
 # clock-to-output arcs of pred_data[0] are 0.2 ns short, and name that port

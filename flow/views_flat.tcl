@@ -13,6 +13,13 @@
 # hold constraints carry them already, and the derates apply to its
 # clock-to-output arcs as to any cell.
 #
+# VF_BOUNDARY=chip (make views-flat-chip) times both sides at boundary
+# conditions nearer a chip's instead: each data input driven by the
+# specification's port driver (sg13g2_buf_4) through 50 fF of chip wire,
+# and 50 fF on each output. The clock ports keep a slew of 0 on both sides.
+# The models' input constraints are scalars written at an input slew of 0,
+# so this shows what a chip's input slew and loads do to their accuracy.
+#
 # Each session writes, for every data port, the worst setup and hold slack
 # through it (VF_OUT, tab separated: port, check, slack). A port with no
 # path in a session is written with slack 'none'.
@@ -22,6 +29,14 @@ set macros $::env(FLOW_MACROS)
 
 set design $::env(FLOW_TOP)
 set corner $::env(VF_CORNER)
+set boundary views
+if {[info exists ::env(VF_BOUNDARY)] && $::env(VF_BOUNDARY) ne ""} {
+    set boundary $::env(VF_BOUNDARY)
+}
+if {$boundary ni {views chip}} {
+    puts "\[ERROR FLOW-VF\] unknown boundary '$boundary' (views or chip)"
+    exit 1
+}
 set mode $::env(VF_MODE)
 set model $::env(VF_MODEL)
 set corners [dict create \
@@ -63,6 +78,10 @@ if {$::env(VF_STEP) eq "flat"} {
     # min model for the min analysis as the hand-off notes ask
     read_liberty -max $model
     read_liberty -min $::env(VF_MODEL_MIN)
+    if {$boundary eq "chip"} {
+        # Only for the driving cell of the inputs
+        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    }
     set wrapper $::env(VF_WRAPPER)
     read_verilog $wrapper
     link_design ${design}_wrapper
@@ -82,6 +101,17 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
 set_load 0.010 [all_outputs]
+if {$boundary eq "chip"} {
+    set data_inputs {}
+    dict for {port dir} $port_dir {
+        if {$dir eq "input"} {
+            lappend data_inputs [get_ports $port]
+        }
+    }
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+    set_load 0.050 $data_inputs
+    set_load 0.050 [all_outputs]
+}
 # Hold from rst_n is false in the functional SDC: its assert is asynchronous
 # and its release is bounded by a maximum delay. The models have no hold
 # constraint on it, and the chip takes the same exception (hand-off notes).
@@ -111,4 +141,4 @@ dict for {port clock} $port_clock {
     }
 }
 close $out
-puts "views flat: [dict size $port_clock] ports written to $::env(VF_OUT)"
+puts "views flat ($boundary boundary): [dict size $port_clock] ports written to $::env(VF_OUT)"
