@@ -557,8 +557,8 @@ the hold uncertainty on a clock that does not exist, and with ``clk`` at
 How far the timing models go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``write_timing_model`` alone leaves two things out of a model, and the views
-carry both:
+``write_timing_model`` alone leaves three things out of a model, and the
+views carry all three:
 
 - It writes the setup and hold constraints of the inputs with the corner's
   delays and without the SDC's derates, so a chip that derates by 5% would
@@ -570,6 +570,17 @@ carry both:
   The derates raise them by 0.022 to 0.116 ns at fast and 0.050 to
   0.261 ns at slow on the frozen block (``m_axi_arready`` the most), and by
   0.018 to 0.106 and 0.043 to 0.238 ns on the ECO block.
+- It writes each input constraint as one figure, timed at an input slew of
+  0, so the slew of the chip's driver, which slows the first cells inside
+  the block, is not in it. The same session times every constraint at
+  input slews of 0, 0.1, 0.3 and 0.8 ns, and the views hold each as a
+  table over the constrained pin's transition (template
+  ``korat_input_slew``), which a timer reads at the slew that the chip's
+  driver gives. From 0 to 0.8 ns the setup constraints rise by 0.260 to
+  0.357 ns at slow and 0.119 to 0.220 ns at fast, and the hold constraints
+  fall by 0.235 to 0.323 and 0.107 to 0.199 ns (frozen block, ``func``).
+  Between the four slews a timer reads linearly, and above 0.8 ns it
+  extrapolates from the last two.
 - It writes one clock-to-output arc an output, the longest path, which a
   timer then uses for hold as well. The ``_min`` views hold the same model
   with each clock-to-output table moved down so that, read at the mode's
@@ -606,19 +617,34 @@ capacitance, lie above the longest path. The first comparison, on the views of r
 *Timing models against the flat block*): inputs up to 0.261 ns and the hold
 of ``ahb_hreadyout`` up to 1.679 ns optimistic.
 
+``make views-flat-chip`` (``make views-flat-chip-eco``) makes the same
+comparison at boundary conditions nearer a chip's: each data input driven
+by the specification's port driver, ``sg13g2_buf_4``, through 50 fF of
+chip wire, and 50 fF on each output. On the views of release 1.1, whose
+input constraints were scalars at slew 0, it failed at every mode and
+corner of both blocks, with input setup up to 90 ps optimistic at slow
+(record *Timing models over the input slew*, run views-slew-1). On the
+views with the slew tables it passes on both blocks, both modes and all
+three corners: inputs within 3 ps, outputs as at 10 fF.
+
 So the models, read as above, time the block's boundary within 20 ps of
-the flat block at this check's boundary conditions: no input slew (the
-models are written without a driving cell, and the chip adds its own) and
-10 fF on each output, with the tables of the models for other loads and
-slews. A chip that signs off with margins tighter than that, or under
-conditions far from these, should time the boundary with the netlist and
-SPEF of the views; the block's own SDC needs them anyway, since its port
-budgets refer to registers inside. ``make views-flat-fault`` shows the
+the flat block at these two sets of boundary conditions: no input slew
+with 10 fF on each output, and the specification's driver through 50 fF
+with 50 fF on each output. The models are written without a driving cell,
+and the chip adds its own. Other slews and loads rest on the models'
+tables and were not compared, and both comparisons hold the clock ports
+at a slew of 0, so a clock slew at ``clk`` or ``hclk`` is in neither the
+constraints nor the clock-to-output arcs. A chip that signs off with
+margins tighter than that, or under conditions far from these, should
+time the boundary with the netlist and SPEF of the views; the block's own
+SDC needs them anyway, since its port budgets refer to registers inside.
+``make views-flat-fault`` shows the
 comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
 arcs were cut by 0.2 ns, ``make views-boundary-fault`` shows
 ``flow/model_boundary.py`` failing and writing nothing when a figure is
-missing, a shortest path is longer than the longest or a table lies under
-the longest path, and ``make
+missing, a shortest path is longer than the longest, a table lies under
+the longest path or a constraint has no figure at one of the input slews,
+and ``make
 views-check-fault`` shows the views check failing on a fast ``_min`` view
 with the slow arcs.
 
@@ -648,8 +674,11 @@ of 200 (216.9 the highest), inside the block and away from its pins;
 release 1.1 puts a diode beside each gate pin that comes within 5% of the
 limit once the pin's own metal is counted (record *Diodes for the metal of
 a gate's own pin*). The timing models were compared with the flat
-block at its boundary and agree with it within 20 ps (*How far the timing
-models go*). The IR drop is static
+block at its boundary, at an input slew of 0 with 10 fF loads and at the
+specification's driver through 50 fF with 50 fF loads, and agree with it
+within 20 ps at both (*How far the timing models go*); the views with
+input constraints over the input slew were built after release 1.1, on
+its databases, and leave its layouts alone. The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. The abstract was tried in a chip-level antenna check of one
 net at a time (``make views-chip-antenna``), and in a chip whose router

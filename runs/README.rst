@@ -321,6 +321,16 @@ router's own count of violations.
      - 0 (router) on both chips
      - pass on both blocks: 380 nets routed, 0 chip ports off their track; the fault case stops at GRT-0080 and fails
      - *A chip with the abstract inside*
+   * - views-slew-1
+     - bdd5e53 on the databases of rel-5
+     - ``make views-flat-chip`` on the views of release 1.1; ``make views``, ``make views-eco`` with input constraints at four input slews; ``make views-flat-chip``, ``make views-flat`` and their ECO runs; ``make views-boundary-fault``
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - before: views-flat-chip FAIL on both blocks at every mode and corner (input setup up to +0.090 ns optimistic at slow, 390 of 681 port checks outside 20 ps); after: views-flat-chip and views-flat pass on both blocks, both modes, three corners (0 outside; inputs within 3 ps at the chip boundary)
+     - *Timing models over the input slew*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
