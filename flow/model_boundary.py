@@ -8,32 +8,42 @@ out (make views; flow/model_boundary.tcl writes the figures).
 VIEW.lib is the model as write_timing_model wrote it, with every setup and
 hold constraint replaced by the one that flow/model_boundary.tcl timed with
 the mode's derates, so that the constraints carry the on-chip variation of
-the block's own input paths and clock tree, and by a table over the
-constrained pin's transition at the input slews of the figures (template
-korat_input_slew) in place of the model writer's scalar at a slew of 0, so
-that a chip's driver slew counts. VIEW_min.lib is VIEW.lib with
-every clock-to-output table moved down so that, at the output load PF that
-the figures were timed with (the SDC's set_load) and the pin's own
-capacitance, which a timer adds to it, it gives the shortest path (without
-derates), for a timer's min analysis (OpenSTA:
-read_liberty -min), so that hold on the paths out of the block sees the
-shortest path and not the longest. Its library is named NAME_min.
+the block's own input paths and clock tree. The model writer times at
+slews of 0 and writes scalar constraints and clock-to-output tables over
+the load alone; here each constraint becomes a table over the clock pin's
+and the data pin's transition (template korat_constraint), and each
+clock-to-output table one over the clock pin's transition and the load
+(template korat_clock_load), so that a chip's driver and clock slews
+count. The constraint at clock slew C and data slew S is the figure at
+(0, S) plus the figure at (C, 0) less the one at (0, 0): the clock slew
+moves the capture clock, the data slew the data arrival. Each row of a
+clock-to-output table is the model writer's row moved by the longest path
+at that clock slew less the longest at 0.
 
-The table is moved by its own value at that load, interpolated linearly as
-a timer does, less the shortest path, and not by the longest path less the
-shortest: a timer reads the model writer's tables above the longest path,
-by up to 18 ps at slow at 10 fF, since it adds the pin's capacitance to the
-load, and a min table moved by the path figures alone kept that excess as
-optimism.
+VIEW_min.lib is VIEW.lib with every clock-to-output row moved down so
+that, at the output load PF that the figures were timed with (the SDC's
+set_load) and the pin's own capacitance, which a timer adds to it, it
+gives the shortest path at its clock slew (without derates), for a timer's
+min analysis (OpenSTA: read_liberty -min), so that hold on the paths out
+of the block sees the shortest path and not the longest. Its library is
+named NAME_min.
+
+The rows are moved by the table's own value at that load, interpolated
+linearly as a timer does, less the shortest path, and not by the longest
+path less the shortest: a timer reads the model writer's tables above the
+longest path, by up to 18 ps at slow at 10 fF, since it adds the pin's
+capacitance to the load, and a min table moved by the path figures alone
+kept that excess as optimism.
 
 It fails, writing nothing, unless every constraint and clock-to-output arc
 of the model has its figure and every figure has its arc, the figures give
-the input slews (the first 0) and a value at each, every derated
-constraint at slew 0 is at least the model's own (derates only add), every shortest
-path is no longer than the longest, and every clock-to-output table gives
-the longest path at PF or more, within 5 ps. A missing or empty file or a line that
-does not parse fails it too. The last line is 'model boundary: pass' or
-'model boundary: FAIL'.
+the data and clock slews (each list rising from 0) and a value at each,
+every derated constraint at slews of 0 is at least the model's own
+(derates only add), every shortest path is no longer than the longest at
+each clock slew, and every clock-to-output table gives the longest path at
+PF or more, within 5 ps. A missing or empty file or a line that does not
+parse fails it too. The last line is 'model boundary: pass' or 'model
+boundary: FAIL'.
 """
 import argparse
 import os
@@ -55,38 +65,55 @@ SLACK_NS = 0.001
 TABLE_NS = 0.005
 
 
+def read_slews(fields, name):
+    if fields[0] != name or len(fields) != 2:
+        raise ValueError
+    slews = [float(x) for x in fields[1].split(",")]
+    if slews[0] != 0.0 or slews != sorted(set(slews)):
+        raise ValueError
+    return slews
+
+
 def read_figures(path):
     checks, outputs = {}, {}
-    slews = None
+    slews = clock_slews = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             try:
                 if number == 1:
-                    if fields[0] != "slews" or len(fields) != 2:
-                        raise ValueError
-                    slews = [float(x) for x in fields[1].split(",")]
-                    if slews[0] != 0.0 or slews != sorted(set(slews)):
-                        raise ValueError
+                    slews = read_slews(fields, "slews")
+                elif number == 2:
+                    clock_slews = read_slews(fields, "clock_slews")
                 elif fields[0] == "check" and len(fields) == 6 and fields[4] in ("setup", "hold") \
                         and fields[3] in ("rise", "fall"):
                     values = [float(x) for x in fields[5].split(",")]
-                    if len(values) != len(slews):
+                    if len(values) != len(slews) + len(clock_slews) - 1:
                         raise ValueError
-                    checks[(fields[1], fields[2], fields[3], fields[4])] = values
+                    # rows over the clock slews, columns over the data slews
+                    base = values[:len(slews)]
+                    clock = [base[0]] + values[len(slews):]
+                    checks[(fields[1], fields[2], fields[3], fields[4])] = \
+                        [[v + c - base[0] for v in base] for c in clock]
                 elif fields[0] == "output" and len(fields) == 6 and fields[3] in ("rise", "fall"):
-                    outputs[(fields[1], fields[2], fields[3])] = (float(fields[4]), float(fields[5]))
+                    shortest = [float(x) for x in fields[4].split(",")]
+                    longest = [float(x) for x in fields[5].split(",")]
+                    if len(shortest) != len(clock_slews) or len(longest) != len(clock_slews):
+                        raise ValueError
+                    outputs[(fields[1], fields[2], fields[3])] = (shortest, longest)
                 else:
                     raise ValueError
-            except ValueError:
+            except (ValueError, TypeError):
                 raise ValueError(f"{path}:{number}: does not parse: {line.strip()!r}")
     if not checks or not outputs:
         raise ValueError(f"{path}: no {'constraint' if not checks else 'clock-to-output'} figure")
-    return slews, checks, outputs
+    return slews, clock_slews, checks, outputs
 
 
-TEMPLATE = "korat_input_slew"
+CONSTRAINT = "korat_constraint"
+CLOCK_LOAD = "korat_clock_load"
 SCALAR = re.compile(r'\(\s*scalar\s*\)')
+NAMED = re.compile(r'\(\s*[A-Za-z_0-9]+\s*\)')
 TEMPLATES = re.compile(r'\n([ \t]*)lu_table_template\s*\(')
 
 
@@ -148,10 +175,6 @@ def values_of(body):
     return [float(x) for x in match.group(1).split(",")]
 
 
-def with_values(body, values):
-    return VALUES.sub(lambda m: 'values("' + ",".join(f"{v:.5f}" for v in values) + '")', body, count=1)
-
-
 def edit(text, edits):
     out, pos = [], 0
     for start, end, body in sorted(edits):
@@ -172,10 +195,10 @@ def main():
     args = parser.parse_args()
     failures = []
     try:
-        slews, checks, outputs = read_figures(args.boundary)
+        slews, clock_slews, checks, outputs = read_figures(args.boundary)
         text = open(args.raw).read()
         found = list(tables(text))
-        # The new template goes ahead of the model writer's, after the units
+        # The new templates go ahead of the model writer's, after the units
         library = TEMPLATES.search(text)
         if not library:
             raise ValueError("no table template")
@@ -184,71 +207,100 @@ def main():
         print("model boundary: FAIL")
         return 1
 
-    check_edits, min_edits = [], []
+    def row(values):
+        return ", ".join(f"{v:.5f}" for v in values)
+
+    def table(header, indent, template, index_2, rows):
+        """A two-dimensional table over the clock slews (index_1) in place
+        of the model writer's group whose header line is header."""
+        values = f'", \\\n{indent}    "'.join(row(r) for r in rows)
+        head = SCALAR.sub(f"({template})", header, count=1) if SCALAR.search(header) \
+            else NAMED.sub(f"({template})", header, count=1)
+        return (head + f'\n{indent}  index_1("{row(clock_slews)}");'
+                f'\n{indent}  index_2("{row(index_2)}");'
+                f'\n{indent}  values("{values}");\n{indent}')
+
+    check_edits, max_edits, min_edits = [], [], []
     used_checks, used_outputs = set(), set()
     added = {"setup": [], "hold": []}
     by_slew = {"setup": [], "hold": []}
-    index = ", ".join(f"{x:.5f}" for x in slews)
-    # The template, ahead of the model writer's
-    pad = library.group(1)
-    check_edits.append((library.start(), library.start(),
-                        f'\n{pad}lu_table_template({TEMPLATE}) {{\n'
-                        f'{pad}  variable_1 : constrained_pin_transition;\n'
-                        f'{pad}  index_1("{index}");\n{pad}}}'))
-    shifts = []
-    excess = []
+    by_clock = {"setup": [], "hold": []}
+    shifts, excess, later = [], [], []
+    loads = None
     for kind, key, start, end, cap in found:
         body = text[start:end]
         old = values_of(body)
+        line = text.rfind("\n", 0, start) + 1
+        header = text[line:start]
+        indent = header[:len(header) - len(header.lstrip())]
         if kind == "check":
             if key not in checks:
                 failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: no derated figure")
                 continue
             used_checks.add(key)
             new = checks[key]
-            line = text.rfind("\n", 0, start) + 1
-            header = text[line:start]
             if len(old) != 1 or not SCALAR.search(header):
                 failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: not a scalar constraint")
                 continue
-            if new[0] < old[0] - SLACK_NS:
-                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: derated {new[0]:.5f} ns "
+            if new[0][0] < old[0] - SLACK_NS:
+                failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: derated {new[0][0]:.5f} ns "
                                 f"below the model's {old[0]:.5f} ns")
-            added[key[3]].append((new[0] - old[0], key[0]))
-            by_slew[key[3]].append((new[-1] - new[0], key[0]))
-            indent = header[:len(header) - len(header.lstrip())]
-            values = ", ".join(f"{v:.5f}" for v in new)
-            check_edits.append((line, end, SCALAR.sub(f"({TEMPLATE})", header, count=1)
-                                + f'\n{indent}  index_1("{index}");\n{indent}  values("{values}");\n{indent}'))
+            added[key[3]].append((new[0][0] - old[0], key[0]))
+            by_slew[key[3]].append((new[0][-1] - new[0][0], key[0]))
+            by_clock[key[3]].append((new[-1][0] - new[0][0], key[0]))
+            check_edits.append((line, end, table(header, indent, CONSTRAINT, slews, new)))
         else:
             if key not in outputs:
                 failures.append(f"{key[0]} {key[2]} from {key[1]}: no shortest path")
                 continue
             used_outputs.add(key)
             shortest, longest = outputs[key]
-            if shortest > longest + 1e-6:
-                failures.append(f"{key[0]} {key[2]} from {key[1]}: shortest {shortest:.5f} ns "
-                                f"over longest {longest:.5f} ns")
+            for c, low, high in zip(clock_slews, shortest, longest):
+                if low > high + 1e-6:
+                    failures.append(f"{key[0]} {key[2]} from {key[1]}: shortest {low:.5f} ns "
+                                    f"over longest {high:.5f} ns at a clock slew of {c:.3f} ns")
             # A timer looks the table up at the net's whole load, the
             # output pin's own capacitance with the load outside
             load = args.load + (cap or 0.0)
             try:
                 model = at_load(body, old, load)
-            except ValueError as error:
+                match = INDEX.search(body)
+                index = [float(x) for x in match.group(1).split(",")]
+            except (ValueError, AttributeError) as error:
                 failures.append(f"{key[0]} {key[2]} from {key[1]}: {error}")
                 continue
-            if model < longest - TABLE_NS:
+            if loads is None:
+                loads = index
+            if model < longest[0] - TABLE_NS:
                 failures.append(f"{key[0]} {key[2]} from {key[1]}: the model's {model:.5f} ns at "
-                                f"{load:.4f} pF under the longest path's {longest:.5f} ns")
-            excess.append((model - longest, key[0]))
-            shifts.append((model - shortest, key[0]))
-            min_edits.append((start, end, with_values(body, [v - (model - shortest) for v in old])))
+                                f"{load:.4f} pF under the longest path's {longest[0]:.5f} ns")
+            excess.append((model - longest[0], key[0]))
+            shifts.append((model - shortest[0], key[0]))
+            later.append((longest[-1] - longest[0], key[0]))
+            max_edits.append((line, end, table(header, indent, CLOCK_LOAD, index,
+                                               [[v + high - longest[0] for v in old] for high in longest])))
+            min_edits.append((line, end, table(header, indent, CLOCK_LOAD, index,
+                                               [[v - (model - low) for v in old] for low in shortest])))
     for key in sorted(set(checks) - used_checks):
         failures.append(f"{key[0]} {key[3]} {key[2]} to {key[1]}: timed, but not in the model")
     for key in sorted(set(outputs) - used_outputs):
         failures.append(f"{key[0]} {key[2]} from {key[1]}: timed, but no arc in the model")
-    if len(check_edits) < 2 or not min_edits:
+    if not check_edits or not min_edits:
         failures.append("no constraint or no clock-to-output arc in the model")
+    else:
+        # The templates, ahead of the model writer's
+        pad = library.group(1)
+        check_edits.append((library.start(), library.start(),
+                            f'\n{pad}lu_table_template({CONSTRAINT}) {{\n'
+                            f'{pad}  variable_1 : related_pin_transition;\n'
+                            f'{pad}  variable_2 : constrained_pin_transition;\n'
+                            f'{pad}  index_1("{row(clock_slews)}");\n'
+                            f'{pad}  index_2("{row(slews)}");\n{pad}}}'
+                            f'\n{pad}lu_table_template({CLOCK_LOAD}) {{\n'
+                            f'{pad}  variable_1 : input_net_transition;\n'
+                            f'{pad}  variable_2 : total_output_net_capacitance;\n'
+                            f'{pad}  index_1("{row(clock_slews)}");\n'
+                            f'{pad}  index_2("{row(loads)}");\n{pad}}}'))
 
     for check in ("setup", "hold"):
         if added[check]:
@@ -258,6 +310,9 @@ def main():
             low, high = min(by_slew[check]), max(by_slew[check])
             print(f"model boundary: {check} constraints at an input slew of {slews[-1]:.3f} ns less at 0 "
                   f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
+            low, high = min(by_clock[check]), max(by_clock[check])
+            print(f"model boundary: {check} constraints at a clock slew of {clock_slews[-1]:.3f} ns less at 0 "
+                  f"from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
     if shifts:
         high = max(shifts)
         low, top = min(excess), max(excess)
@@ -265,6 +320,9 @@ def main():
               f"capacitance from "
               f"{low[0]:+.3f} ns ({low[1]}) to {top[0]:+.3f} ns ({top[1]}) over the longest path; "
               f"min tables moved down by up to {high[0]:.3f} ns ({high[1]})")
+        low, high = min(later), max(later)
+        print(f"model boundary: longest clock-to-output paths at a clock slew of {clock_slews[-1]:.3f} ns "
+              f"less at 0 from {low[0]:+.3f} ns ({low[1]}) to {high[0]:+.3f} ns ({high[1]})")
     for line in failures[:10]:
         print(f"model boundary: {line}")
     if failures:
@@ -272,7 +330,7 @@ def main():
         print("model boundary: FAIL")
         return 1
 
-    model = edit(text, check_edits)
+    model = edit(text, check_edits + max_edits)
     name = re.match(r'\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', model)
     if not name:
         print("model boundary: no library name")

@@ -9,23 +9,31 @@
 # same boundary as the model writer, every data input launched by each clock
 # at its port edge with no input delay, and writes for flow/model_boundary.py:
 #
-#   slews  S0,S1,...                        the input slews (ns) that the
-#          constraints are timed at, S0 = 0 as the model writer's
-#   check  PORT CLOCK RF setup|hold V0,V1,...  the constraint at each slew
-#          with the mode's derates: data arrival - capture clock latency +
-#          the register's check time (setup), capture clock latency - data
-#          arrival + check time (hold), the largest over the endpoints, as
-#          the model writer computes it at slew 0 without derates
-#   output PORT CLOCK RF MIN MAX            the shortest and longest arrival
-#          at the output from the clock's edge, without derates, as in the
-#          model's clock-to-output arcs (a chip derates those itself)
+#   slews  S0,S1,...               the input slews (ns) of the data inputs,
+#                                  S0 = 0 as the model writer's
+#   clock_slews  C0,C1,...         the slews (ns) at the clock ports, C0 = 0
+#   check  PORT CLOCK RF setup|hold V0,V1,...,W1,W2,...
+#          the constraint with the mode's derates: data arrival - capture
+#          clock latency + the register's check time (setup), capture clock
+#          latency - data arrival + check time (hold), the largest over the
+#          endpoints, as the model writer computes it without derates;
+#          V at each input slew with the clock slew C0, then W at each
+#          further clock slew with the input slew S0
+#   output PORT CLOCK RF MIN0,MIN1,... MAX0,MAX1,...
+#          the shortest and longest arrival at the output from the clock's
+#          edge at each clock slew, without derates, as in the model's
+#          clock-to-output arcs (a chip derates those itself)
 #
-# The model writer times its constraints at an input slew of 0 and writes
-# scalars, so a chip's driver slew was not in them: at a chip's boundary
-# (make views-flat-chip: the specification's driver through 50 fF) the
-# scalar models were up to 90 ps optimistic on input setup at slow.
-# flow/model_boundary.py writes these figures as tables over the
-# constrained pin's transition.
+# The model writer times at slews of 0 and writes scalar constraints and
+# clock-to-output tables over the load alone, so neither a chip's driver
+# slew nor its clock slew was in the models. At a chip's boundary (make
+# views-flat-chip) the models of release 1.1 were up to 90 ps optimistic on
+# input setup with the specification's driver through 50 fF, and up to
+# 86 ps on input hold and 73 ps on output setup with a clock slew of
+# 0.15 ns, at slow. flow/model_boundary.py writes these figures as tables
+# over both slews. A clock slew moves the capture clock and a data slew the
+# data arrival, so the figures at the other clock slews are timed at the
+# input slew S0 only, and the tables add the two effects.
 #
 # A port of the model that gets no figure here makes flow/model_boundary.py
 # fail, so nothing is left out silently.
@@ -61,9 +69,9 @@ proc boundary_delays {inputs outputs clock} {
     sta::find_timing -full_update
 }
 
-proc write_model_boundary {out_file slews} {
-    if {[lindex $slews 0] != 0.0} {
-        error "model boundary: the first input slew must be 0, as the model writer's"
+proc write_model_boundary {out_file slews clock_slews} {
+    if {[lindex $slews 0] != 0.0 || [lindex $clock_slews 0] != 0.0} {
+        error "model boundary: the first input and clock slews must be 0, as the model writer's"
     }
     set clocks {}
     set clock_pins {}
@@ -81,6 +89,7 @@ proc write_model_boundary {out_file slews} {
         }
     }
     set outputs [get_ports -quiet * -filter "direction == output"]
+    set clock_ports [get_ports $clock_pins]
 
     # The model writer relates each port to the clocks of the registers that
     # it reaches, each on its own; paths between two clocks are no part of it.
@@ -92,16 +101,29 @@ proc write_model_boundary {out_file slews} {
         }
     }
 
+    # The settings timed: each input slew at clock slew 0, then each further
+    # clock slew at input slew 0
+    set settings {}
+    foreach slew $slews {
+        lappend settings [list $slew 0.0]
+    }
+    foreach clock_slew [lrange $clock_slews 1 end] {
+        lappend settings [list 0.0 $clock_slew]
+    }
+
     set stream [open $out_file w]
     puts $stream "slews\t[join [lmap slew $slews {format %.5f $slew}] ,]"
+    puts $stream "clock_slews\t[join [lmap slew $clock_slews {format %.5f $slew}] ,]"
     set checks 0
     set start [clock seconds]
     foreach clock $clocks {
         set figures [dict create]
-        foreach slew $slews {
+        foreach setting $settings {
+            lassign $setting slew clock_slew
             set_input_transition $slew $inputs
+            set_input_transition $clock_slew $clock_ports
             boundary_delays $inputs $outputs $clock
-            puts "model boundary: inputs to $clock at a slew of $slew ns from [expr {[clock seconds] - $start}] s"
+            puts "model boundary: inputs to $clock at slews of $slew ns (data) and $clock_slew ns (clock) from [expr {[clock seconds] - $start}] s"
             foreach port $inputs {
                 set name [get_full_name $port]
                 foreach rf {rise fall} {
@@ -110,8 +132,9 @@ proc write_model_boundary {out_file slews} {
                             -to [get_clocks $clock] -path_delay $delay \
                             -group_path_count 4 -endpoint_path_count 1]
                         set value [boundary_worst $paths $check]
-                        # A figure missing at one slew only is written as
-                        # 'none', which flow/model_boundary.py does not parse
+                        # A figure missing at one setting only is written
+                        # as 'none', which flow/model_boundary.py does not
+                        # parse
                         dict lappend figures [list $name $rf $check] \
                             [expr {$value eq "" ? "none" : [format %.5f $value]}]
                     }
@@ -133,27 +156,38 @@ proc write_model_boundary {out_file slews} {
     unset_timing_derate
     set arcs 0
     foreach clock $clocks {
-        boundary_delays $inputs $outputs $clock
-        puts "model boundary: outputs from $clock from [expr {[clock seconds] - $start}] s"
+        set figures [dict create]
+        foreach clock_slew $clock_slews {
+            set_input_transition $clock_slew $clock_ports
+            boundary_delays $inputs $outputs $clock
+            puts "model boundary: outputs from $clock at a clock slew of $clock_slew ns from [expr {[clock seconds] - $start}] s"
+            foreach port $outputs {
+                set name [get_full_name $port]
+                foreach rf {rise fall} {
+                    foreach delay {min max} {
+                        set paths [find_timing_paths -from [get_clocks $clock] -${rf}_to $port \
+                            -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                        dict lappend figures [list $name $rf $delay] [expr {[llength $paths] ? \
+                            [format %.5f [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]]] : "none"}]
+                    }
+                }
+            }
+        }
         foreach port $outputs {
             set name [get_full_name $port]
             foreach rf {rise fall} {
-                set found {}
-                foreach delay {min max} {
-                    set paths [find_timing_paths -from [get_clocks $clock] -${rf}_to $port \
-                        -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-                    if {[llength $paths]} {
-                        lappend found [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]]
-                    }
-                }
-                if {[llength $found] == 2} {
-                    puts $stream [format "output\t%s\t%s\t%s\t%.5f\t%.5f" $name $clock $rf {*}$found]
+                set shortest [dict get $figures [list $name $rf min]]
+                set longest [dict get $figures [list $name $rf max]]
+                if {[lsort -unique $shortest] ne "none" || [lsort -unique $longest] ne "none"} {
+                    puts $stream [format "output\t%s\t%s\t%s\t%s\t%s" $name $clock $rf \
+                        [join $shortest ,] [join $longest ,]]
                     incr arcs
                 }
             }
         }
     }
+    set_input_transition 0.0 $clock_ports
     close $stream
     puts "model boundary: [expr {[clock seconds] - $start}] s"
-    puts "model boundary: $checks input constraints with derates at [llength $slews] input slews and $arcs clock-to-output min and max written to $out_file"
+    puts "model boundary: $checks input constraints with derates at [llength $settings] pairs of slews and $arcs clock-to-output min and max at [llength $clock_slews] clock slews written to $out_file"
 }

@@ -49,10 +49,12 @@ signoff_full() {
 }
 
 # Frozen block on the installed kit. The ECO block is built from its final
-# database meanwhile, in the background.
-step layout make gds views
+# database meanwhile, in the background. The layout stages follow one
+# another, so -j runs only the views' OpenROAD sessions side by side (the
+# timing models' boundary sessions take about ten minutes each).
+step layout make -j3 gds views
 # -o keeps the background make off the frozen stages and their stamps.
-make -o build/avs_fmc/6_final.odb eco views-eco >build/eco_build.log 2>&1 &
+make -j3 -o build/avs_fmc/6_final.odb eco views-eco >build/eco_build.log 2>&1 &
 eco_build=$!
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
 # The frozen block's release run goes on meanwhile, in the background

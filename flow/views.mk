@@ -168,12 +168,14 @@ $(VIEWS_RESULTS)/7_views_%_boundary.sdc: $(VIEWS_RESULTS)/7_views_%_model.sdc
 VIEW_MODEL = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ VIEWS_LIBRARY=$(FLOW_TOP)$(2)_$* \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
-# The input slews (ns) that the constraints are timed at, for tables over the
-# constrained pin's transition: 0 as the model writer's, then a chip's range.
-# A timer reads between them linearly, and beyond 0.8 ns from the last two.
+# The slews (ns) that the boundary is timed at, for tables over the data
+# inputs' transition and the clock pins' transition: 0 as the model
+# writer's, then a chip's range. A timer reads between them linearly, and
+# beyond the last from the last two.
 VIEWS_INPUT_SLEWS = 0.0 0.1 0.3 0.8
+VIEWS_CLOCK_SLEWS = 0.0 0.1 0.3
 VIEW_BOUNDARY = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=boundary VIEWS_MODE=$(1) VIEWS_CORNER=$* \
-	VIEWS_INPUT_SLEWS="$(VIEWS_INPUT_SLEWS)" \
+	VIEWS_INPUT_SLEWS="$(VIEWS_INPUT_SLEWS)" VIEWS_CLOCK_SLEWS="$(VIEWS_CLOCK_SLEWS)" \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_boundary.sdc VIEWS_OUT=$@.part \
 	$(OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
 	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
@@ -209,14 +211,14 @@ $(VIEWS_SHIFT_MODELS): $(VIEW)_shift_%.lib: $(MODEL)_shift_%.raw.lib $(MODEL)_sh
 # flow/model_boundary.py must fail, writing nothing, on a copy of the fast
 # figures that has lost cmd_valid's rising hold figure, whose first
 # shortest clock-to-output path is made longer than its longest, and whose
-# second longest path is made 0.1 ns longer than the model's table; and on
-# a copy with one figure too few for the input slews
+# second longest path is made 0.1 ns longer than the model's table (each at
+# clock slew 0); and on a copy with one figure too few for the slews
 VIEWS_BOUNDARY_FAULT = $(VIEWS_RESULTS)/views_boundary_fault
 views-boundary-fault:
 	rm -rf $(VIEWS_BOUNDARY_FAULT) && mkdir -p $(VIEWS_BOUNDARY_FAULT)
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "check" && $$2 == "cmd_valid" && $$3 == "clk" && $$4 == "rise" && $$5 == "hold" { next } \
-		$$1 == "output" && n == 0 { $$5 = $$6 + 1; n = 1; print; next } \
-		$$1 == "output" && n == 1 { $$6 = $$6 + 0.1; n = 2 } { print }' \
+		$$1 == "output" && n == 0 { split($$6, l, ","); k = index($$5, ","); $$5 = (l[1] + 1) substr($$5, k); n = 1; print; next } \
+		$$1 == "output" && n == 1 { split($$6, l, ","); k = index($$6, ","); $$6 = (l[1] + 0.1) substr($$6, k); n = 2 } { print }' \
 		$(MODEL)_fast.boundary.tsv >$(VIEWS_BOUNDARY_FAULT)/fault.tsv
 	! cmp -s $(MODEL)_fast.boundary.tsv $(VIEWS_BOUNDARY_FAULT)/fault.tsv
 	! $(PYTHON) flow/model_boundary.py --raw $(MODEL)_fast.raw.lib --boundary $(VIEWS_BOUNDARY_FAULT)/fault.tsv --load 0.010 \
@@ -224,13 +226,13 @@ views-boundary-fault:
 		>$(VIEWS_BOUNDARY_FAULT)/check.log 2>&1
 	cat $(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -x "model boundary: cmd_valid hold rise to clk: no derated figure" $(VIEWS_BOUNDARY_FAULT)/check.log
-	grep -E "^model boundary: .* from clk: shortest [0-9.]+ ns over longest [0-9.]+ ns$$" $(VIEWS_BOUNDARY_FAULT)/check.log
+	grep -E "^model boundary: .* from clk: shortest [0-9.]+ ns over longest [0-9.]+ ns at a clock slew of 0.000 ns$$" $(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -E "^model boundary: .* from clk: the model's [0-9.]+ ns at [0-9.]+ pF under the longest path's [0-9.]+ ns$$" \
 		$(VIEWS_BOUNDARY_FAULT)/check.log
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/check.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 	# and on a copy whose first constraint has lost its figure at the last
-	# input slew
+	# clock slew
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "check" && !n { sub(/,[^,]*$$/, "", $$6); n = 1 } { print }' \
 		$(MODEL)_fast.boundary.tsv >$(VIEWS_BOUNDARY_FAULT)/slews.tsv
 	! cmp -s $(MODEL)_fast.boundary.tsv $(VIEWS_BOUNDARY_FAULT)/slews.tsv
@@ -238,7 +240,7 @@ views-boundary-fault:
 		--out $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib --out-min $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib \
 		>$(VIEWS_BOUNDARY_FAULT)/slews.log 2>&1
 	cat $(VIEWS_BOUNDARY_FAULT)/slews.log
-	grep -E "^model boundary: .*slews.tsv:2: does not parse: " $(VIEWS_BOUNDARY_FAULT)/slews.log
+	grep -E "^model boundary: .*slews.tsv:3: does not parse: " $(VIEWS_BOUNDARY_FAULT)/slews.log
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/slews.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 
@@ -331,7 +333,8 @@ views-flat:
 
 # The same comparison at a chip's boundary conditions (flow/views_flat.tcl):
 # the specification's driver through 50 fF on each data input, 50 fF on each
-# output. Not part of make signoff; see the hand-off notes for what it found.
+# output, a slew of 0.15 ns at the clock ports. Not part of make signoff; see
+# the hand-off notes for what it found.
 .PHONY: views-flat-chip
 views-flat-chip:
 	$(MAKE) views-flat VF_BOUNDARY=chip VIEWS_FLAT_DIR=$(VIEWS_RESULTS)/views_flat_chip

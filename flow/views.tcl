@@ -94,7 +94,7 @@ if {$::env(VIEWS_STEP) eq "boundary"} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     source flow/model_boundary.tcl
-    write_model_boundary $::env(VIEWS_OUT) $::env(VIEWS_INPUT_SLEWS)
+    write_model_boundary $::env(VIEWS_OUT) $::env(VIEWS_INPUT_SLEWS) $::env(VIEWS_CLOCK_SLEWS)
     exit
 }
 

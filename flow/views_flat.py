@@ -181,8 +181,11 @@ def shorten(args):
     out = []
     pos = 0
     for vs, ve in sorted(edits):
-        body = re.sub(r'values\s*\(\s*"([^"]+)"\s*\)',
-                      lambda m: 'values("' + ",".join(f"{float(x) - args.by:.5f}" for x in m.group(1).split(",")) + '")',
+        # Every number of the values group, one row or several
+        body = re.sub(r'values\s*\(([^)]*)\)',
+                      lambda m: 'values(' + re.sub(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?',
+                                                   lambda n: f"{float(n.group(0)) - args.by:.5f}",
+                                                   m.group(1)) + ')',
                       text[vs:ve])
         out.append(text[pos:vs] + body)
         pos = ve

@@ -16,9 +16,9 @@
 # VF_BOUNDARY=chip (make views-flat-chip) times both sides at boundary
 # conditions nearer a chip's instead: each data input driven by the
 # specification's port driver (sg13g2_buf_4) through 50 fF of chip wire,
-# and 50 fF on each output. The clock ports keep a slew of 0 on both sides.
-# The models' input constraints are scalars written at an input slew of 0,
-# so this shows what a chip's input slew and loads do to their accuracy.
+# 50 fF on each output, and a slew of 0.15 ns at the clock ports, between
+# the models' table points. It shows what a chip's slews and loads do to
+# the models' accuracy.
 #
 # Each session writes, for every data port, the worst setup and hold slack
 # through it (VF_OUT, tab separated: port, check, slack). A port with no
@@ -111,6 +111,7 @@ if {$boundary eq "chip"} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
     set_load 0.050 $data_inputs
     set_load 0.050 [all_outputs]
+    set_input_transition 0.15 [get_ports {clk hclk}]
 }
 # Hold from rst_n is false in the functional SDC: its assert is asynchronous
 # and its release is bounded by a maximum delay. The models have no hold
