@@ -558,7 +558,8 @@ How far the timing models go
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` alone leaves three things out of a model, and the
-views carry all three:
+views carry all three (figures of the views that ``make views`` built on
+the databases of release 1.1 in run views-slew-2):
 
 - It writes the setup and hold constraints of the inputs with the corner's
   delays and without the SDC's derates, so a chip that derates by 5% would
@@ -570,24 +571,34 @@ views carry all three:
   The derates raise them by 0.022 to 0.116 ns at fast and 0.050 to
   0.261 ns at slow on the frozen block (``m_axi_arready`` the most), and by
   0.018 to 0.106 and 0.043 to 0.238 ns on the ECO block.
-- It writes each input constraint as one figure, timed at an input slew of
-  0, so the slew of the chip's driver, which slows the first cells inside
-  the block, is not in it. The same session times every constraint at
-  input slews of 0, 0.1, 0.3 and 0.8 ns, and the views hold each as a
-  table over the constrained pin's transition (template
-  ``korat_input_slew``), which a timer reads at the slew that the chip's
-  driver gives. From 0 to 0.8 ns the setup constraints rise by 0.260 to
-  0.357 ns at slow and 0.119 to 0.220 ns at fast, and the hold constraints
-  fall by 0.235 to 0.323 and 0.107 to 0.199 ns (frozen block, ``func``).
-  Between the four slews a timer reads linearly, and above 0.8 ns it
-  extrapolates from the last two.
+- It times at slews of 0 and writes each input constraint as one figure
+  and each clock-to-output arc over the load alone, so neither the slew of
+  the chip's driver, which slows the first cells inside the block, nor the
+  slew at ``clk`` and ``hclk``, which slows the block's own clock tree, is
+  in the model. The same session times every constraint at data slews of
+  0, 0.1, 0.3 and 0.8 ns and at clock slews of 0, 0.1 and 0.3 ns, and
+  every output's shortest and longest path at each clock slew. The views
+  hold each constraint as a table over the clock pin's and the data pin's
+  transition (template ``korat_constraint``) and each clock-to-output arc
+  as a table over the clock pin's transition and the load (template
+  ``korat_clock_load``), which a timer reads at the slews that the chip
+  gives. On the frozen block in ``func``, from data slew 0 to 0.8 ns the
+  setup constraints rise by 0.260 to 0.357 ns at slow (0.119 to 0.220 ns
+  at fast) and the hold constraints fall by 0.235 to 0.323 ns (0.107 to
+  0.199 ns); from clock slew 0 to 0.3 ns the setup constraints fall by
+  0.072 to 0.130 ns (0.037 to 0.075), the hold constraints rise by 0.079
+  to 0.144 ns (0.040 to 0.083) and the clock-to-output paths grow by 0.075
+  to 0.137 ns (0.039 to 0.079). A constraint at a clock and a data slew
+  together is the sum of the two effects, which ``make views-flat-chip``
+  tests. Between the points a timer reads linearly, and beyond 0.8 ns of
+  data slew or 0.3 ns of clock slew it extrapolates from the last two.
 - It writes one clock-to-output arc an output, the longest path, which a
   timer then uses for hold as well. The ``_min`` views hold the same model
   with each clock-to-output table moved down so that, read at the mode's
   10 fF output load and the pin's own capacitance, which a timer adds, it
   gives the shortest path, timed without derates. ``ahb_hreadyout`` has the
-  largest lead, 0.920 ns at fast and 2.353 ns at slow on the frozen block
-  (0.838 and 2.148 ns on the ECO block), since its shortest path starts at
+  largest lead, 0.926 ns at fast and 2.367 ns at slow on the frozen block
+  (0.844 and 2.174 ns on the ECO block) at a clock slew of 0, since its shortest path starts at
   a register next to the port. Read the views with ``read_liberty -max`` and
   their ``_min`` views with ``read_liberty -min`` (or the chip timer's
   equivalent), so that setup uses the longest path and hold the shortest.
@@ -620,21 +631,23 @@ of ``ahb_hreadyout`` up to 1.679 ns optimistic.
 ``make views-flat-chip`` (``make views-flat-chip-eco``) makes the same
 comparison at boundary conditions nearer a chip's: each data input driven
 by the specification's port driver, ``sg13g2_buf_4``, through 50 fF of
-chip wire, and 50 fF on each output. On the views of release 1.1, whose
-input constraints were scalars at slew 0, it failed at every mode and
-corner of both blocks, with input setup up to 90 ps optimistic at slow
-(record *Timing models over the input slew*, run views-slew-1). On the
-views with the slew tables it passes on both blocks, both modes and all
-three corners: inputs within 3 ps, outputs as at 10 fF.
+chip wire, 50 fF on each output, and a slew of 0.15 ns at both clock
+ports. Without the clock slew, on the views of release 1.1, whose input
+constraints were scalars at slew 0, it failed at every mode and corner of
+both blocks, with input setup up to 90 ps optimistic at slow (run
+views-slew-1); with the data-slew tables alone, a clock slew of 0.15 ns
+left input hold up to 86 ps and output setup up to 73 ps optimistic at
+slow (timed by hand on the frozen block, ``func``, run views-slew-2; record
+*Timing models over the input and clock slews*). On the views with both
+tables it passes on both blocks, both modes and all three corners: within
+6 ps on the optimistic side, within 17 ps on the pessimistic side.
 
 So the models, read as above, time the block's boundary within 20 ps of
-the flat block at these two sets of boundary conditions: no input slew
-with 10 fF on each output, and the specification's driver through 50 fF
-with 50 fF on each output. The models are written without a driving cell,
-and the chip adds its own. Other slews and loads rest on the models'
-tables and were not compared, and both comparisons hold the clock ports
-at a slew of 0, so a clock slew at ``clk`` or ``hclk`` is in neither the
-constraints nor the clock-to-output arcs. A chip that signs off with
+the flat block at these two sets of boundary conditions: slews of 0 with
+10 fF on each output, and the specification's driver through 50 fF with
+50 fF on each output and 0.15 ns at the clock ports. The models are
+written without a driving cell, and the chip adds its own. Other slews
+and loads rest on the models' tables and were not compared. A chip that signs off with
 margins tighter than that, or under conditions far from these, should
 time the boundary with the netlist and SPEF of the views; the block's own
 SDC needs them anyway, since its port budgets refer to registers inside.
@@ -674,11 +687,11 @@ of 200 (216.9 the highest), inside the block and away from its pins;
 release 1.1 puts a diode beside each gate pin that comes within 5% of the
 limit once the pin's own metal is counted (record *Diodes for the metal of
 a gate's own pin*). The timing models were compared with the flat
-block at its boundary, at an input slew of 0 with 10 fF loads and at the
-specification's driver through 50 fF with 50 fF loads, and agree with it
-within 20 ps at both (*How far the timing models go*); the views with
-input constraints over the input slew were built after release 1.1, on
-its databases, and leave its layouts alone. The IR drop is static
+block at its boundary, at slews of 0 with 10 fF loads and at the
+specification's driver through 50 fF with 50 fF loads and a clock slew of
+0.15 ns, and agree with it within 20 ps at both (*How far the timing
+models go*); the views with tables over the data and clock slews were
+built after release 1.1, on its databases, and leave its layouts alone. The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. The abstract was tried in a chip-level antenna check of one
 net at a time (``make views-chip-antenna``), and in a chip whose router

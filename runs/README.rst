@@ -329,8 +329,18 @@ router's own count of violations.
      - not run
      - 
      - not run
-     - before: views-flat-chip FAIL on both blocks at every mode and corner (input setup up to +0.090 ns optimistic at slow, 390 of 681 port checks outside 20 ps); after: views-flat-chip and views-flat pass on both blocks, both modes, three corners (0 outside; inputs within 3 ps at the chip boundary)
-     - *Timing models over the input slew*
+     - before: views-flat-chip (clock ports at slew 0) FAIL on both blocks at every mode and corner (input setup up to +0.090 ns optimistic at slow, 390 of 681 port checks outside 20 ps); after: views-flat-chip and views-flat pass on both blocks, both modes, three corners (0 outside; inputs within 3 ps at the chip boundary)
+     - *Timing models over the input and clock slews*
+   * - views-slew-2
+     - 3837415 on the databases of rel-5
+     - a clock slew of 0.15 ns timed by hand on the views of views-slew-1 (frozen, func, slow); ``make views``, ``make views-eco`` with tables over the clock and data slews; ``make views-flat-chip`` (now with 0.15 ns at the clock ports), ``make views-flat`` and their ECO runs; ``make views-boundary-fault``, ``make views-flat-fault``
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - before: input hold up to +0.086 ns and output setup up to +0.073 ns optimistic, 460 of 681 port checks outside 20 ps; after: views-flat-chip and views-flat pass on both blocks, both modes, three corners (0 outside; within 6 ps optimistic, 17 ps pessimistic); both fault targets fail as they must
+     - *Timing models over the input and clock slews*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

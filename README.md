@@ -161,16 +161,21 @@ are those of release 1.0 (runs rel-2 and rel-3):
   stands on `cmd_ready`'s place, fails (run chip-route-1, 4c6ec87, record
   *A chip with the abstract inside*).
 - After release 1.1, on the databases of rel-5: the timing models' input
-  constraints are tables over the input slew (0, 0.1, 0.3 and 0.8 ns) in
-  place of one figure at a slew of 0. `make views-flat-chip`, the models
-  against the flat block with the specification's driver through 50 fF on
-  each input and 50 fF on each output, had found the scalar models of
-  release 1.1 up to 90 ps optimistic on input setup at slow, on both
-  blocks; with the tables it passes on both blocks at both modes and all
-  three corners (inputs within 3 ps), and `make views-flat` still passes
-  (run views-slew-1, bdd5e53, record *Timing models over the input
-  slew*). The hand-off views are those that `make views` builds at this
-  commit; the layouts and sign-off verdicts are release 1.1's.
+  constraints are tables over the clock and data slews (0, 0.1 and 0.3 ns
+  at the clock pin, 0, 0.1, 0.3 and 0.8 ns at the data pin), and their
+  clock-to-output arcs tables over the clock slew and the load, in place
+  of figures at slews of 0. `make views-flat-chip`, the models against
+  the flat block with the specification's driver through 50 fF on each
+  input, 50 fF on each output and 0.15 ns at the clock ports, had found
+  the scalar models of release 1.1 up to 90 ps optimistic on input setup
+  at slow (without the clock slew, run views-slew-1, bdd5e53), and models
+  with the data-slew tables alone up to 86 ps optimistic on input hold at
+  slow with it (timed by hand). With both tables it passes on both blocks
+  at both modes and all three corners (within 6 ps optimistic, 17 ps
+  pessimistic), and `make views-flat` still passes (run views-slew-2,
+  3837415; record *Timing models over the input and clock slews*). The
+  hand-off views are those that `make views` builds from this commit on;
+  the layouts and sign-off verdicts are release 1.1's.
 
 ## Targets and measured results
 
@@ -280,11 +285,11 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     of boundary conditions only: those of `make views-flat` (no input
     slew, 10 fF on each output; output setup 5 to 19 ps pessimistic, the
     rest to the picosecond) and those of `make views-flat-chip`
-    (`sg13g2_buf_4` through 50 fF on each input, 50 fF on each output;
-    inputs within 3 ps). Other slews and loads rest on the models' tables,
-    the clock ports' slew is 0 in both, so a chip's clock slew is in
-    neither the constraints nor the arcs, and no chip-level run has read
-    the models.
+    (`sg13g2_buf_4` through 50 fF on each input, 50 fF on each output,
+    0.15 ns at the clock ports; within 6 ps optimistic). Other slews and
+    loads rest on the models' tables, a constraint at a clock and a data
+    slew together is the sum of the two effects, tested only at the point
+    of `make views-flat-chip`, and no chip-level run has read the models.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -341,7 +346,7 @@ commits after it change only run records and documents.
 | `make views-chip-route`, `make views-chip-route-fault` | a chip with the frozen block's abstract inside (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block), each signal pin routed from a port on the facing die edge 100.8 um away; fails on any router violation or unrouted net; the fault case, with `cmd_valid` moved onto `cmd_ready`'s place, must fail |
 | `make views-chip-antenna`, `make views-chip-antenna-fault` | one chip input at a time routed into a pin of the frozen block's abstract (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block) and OpenROAD's `check_antennas`, four cases that must give the expected violations; the fault case, on an abstract without `cmd_valid`'s gate area, must fail |
 | `make views-flat`, `make views-flat-eco` | every data port's setup and hold slack on the timing models against the flat netlist with SPEF, at each mode and corner (`make views-flat-fault` shows it failing on a cut arc) |
-| `make views-flat-chip`, `make views-flat-chip-eco` | the same comparison with each data input driven by `sg13g2_buf_4` through 50 fF and 50 fF on each output (it failed on the scalar models of release 1.1) |
+| `make views-flat-chip`, `make views-flat-chip-eco` | the same comparison with each data input driven by `sg13g2_buf_4` through 50 fF, 50 fF on each output and 0.15 ns at the clock ports (it failed on the scalar models of release 1.1) |
 | `make drc-full`, `make antenna-kit`, `make antenna-strict` | the kit's DRC with its extra rules, the kit's antenna deck, and that deck counting a diffusion only from the layer that joins it, on the GDS (`DECKS_LEVEL=eco` for the ECO block; about 20 minutes for each antenna deck and over 3 hours for the DRC, most of it the extra rules on one core; `make decks-fault` shows all three failing on a small bad layout) |
 | `make eco-kit-check` | the updated kit against the installed one (every figure the kit's or stricter, exactly the five cells gone) |
 | `make model` | the Murphi models of the cache (outside CI) |
