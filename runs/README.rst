@@ -341,6 +341,16 @@ router's own count of violations.
      - not run
      - before: input hold up to +0.086 ns and output setup up to +0.073 ns optimistic, 460 of 681 port checks outside 20 ps; after: views-flat-chip and views-flat pass on both blocks, both modes, three corners (0 outside; within 6 ps optimistic, 17 ps pessimistic); both fault targets fail as they must
      - *Timing models over the input and clock slews*
+   * - rel-6
+     - bdd5e53 (clean clone, empty build folder); views of bbc03c2 on its databases
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, everything rebuilt from committed files; then ``make views``, ``make views-eco`` of bbc03c2 and the views comparisons
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); netlists and DEF of both blocks identical to rel-5's, runs/signoff.csv unchanged by --record; views of bbc03c2 on these databases: views-flat-chip and views-flat pass on both blocks, both modes, three corners (those of bdd5e53 fail views-flat-chip: input hold up to +0.086 ns optimistic at slow)
+     - *Release 1.1 rebuilt with the slew-table views (rel-6)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

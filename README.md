@@ -44,7 +44,11 @@ Run rel-5 rebuilt release 1.1 from committed files alone: one `make
 signoff` with the same arguments in a clean clone of 4c6ec87 with an empty
 build folder, on a replaced machine. It gave the same verdicts and figures
 (`--record` left `runs/signoff.csv` unchanged; record *Release 1.1 rebuilt
-on a replaced machine (rel-5)*).
+on a replaced machine (rel-5)*). Run rel-6 did the same from a clean clone
+of bdd5e53, after the views' changes of runs views-slew-1 and views-slew-2,
+with the same verdicts and databases identical to rel-5's to the byte, and
+then built the views of bbc03c2 on them (record *Release 1.1 rebuilt with
+the slew-table views (rel-6)*).
 
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
@@ -77,10 +81,10 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 and five times on 2026-12-23 (alone on the rel-2
+again on 2026-12-22 and six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
-a replaced machine, and of rel-4, and alone on the rel-5 databases) after
-the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
+a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
+databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -91,8 +95,8 @@ sign-off `equiv` (the ECO netlist against the frozen netlist with the same
 swaps) stand in for the item. See the run records *One make signoff from a
 clean checkout (rel-1)*, *One make signoff after release 1.0 (rel-2)*,
 *One make signoff on a replaced machine (rel-3)*, *Release 1.1 with the
-margin diodes (rel-4)* and *Release 1.1 rebuilt on a replaced machine
-(rel-5)*.
+margin diodes (rel-4)*, *Release 1.1 rebuilt on a replaced machine
+(rel-5)* and *Release 1.1 rebuilt with the slew-table views (rel-6)*.
 
 ## Release 1.1: diodes for the metal of a gate's own pin
 
