@@ -294,6 +294,9 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     loads rest on the models' tables, a constraint at a clock and a data
     slew together is the sum of the two effects, tested only at the point
     of `make views-flat-chip`, and no chip-level run has read the models.
+    A whole `make signoff` with these views (their sessions three at a
+    time, each about ten minutes) has not been run or timed; run rel-6
+    built them by `make views` on its databases.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -322,10 +325,10 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 5d9cf87, whose layout-stage inputs are those of runs rel-4 and
-rel-5, run locally from a fresh clone with an empty build folder and an
-empty HOME (about 8 minutes, on 2026-12-23 on a replaced machine); the
-commits after it change only run records and documents.
+9 of 9 at bbc03c2, whose layout-stage inputs are those of runs rel-4 to
+rel-6, run locally from a fresh clone with an empty build folder and an
+empty HOME (about 9 minutes, on 2026-12-23); the commits after it change
+only run records and documents. CI does not build the views.
 
 | command | what it does |
 |---|---|
