@@ -162,8 +162,11 @@ targets-eco-fault: $(ECO_RESULTS)/6_final.odb
 
 # Hand-off views of the ECO block, on its own results folder and the
 # updated Liberty, one corner a session as for the frozen block
-.PHONY: views-eco views-flat-eco views-flat-chip-eco
-views-eco:
+.PHONY: views-eco views-flat-eco views-flat-chip-eco views-flat-chip-heavy-eco
+# views-eco waits for the ECO block's results before it runs make on them,
+# so that no second make builds the ECO stages beside the first (make -j eco
+# views-eco built them twice at once in run rel-7)
+views-eco: eco
 	$(MAKE) views-block VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
 		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform
 
@@ -175,4 +178,9 @@ views-flat-eco:
 # The same at a chip's boundary conditions (make views-flat-chip)
 views-flat-chip-eco:
 	$(MAKE) views-flat-chip VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
+		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform
+
+# The second chip point (make views-flat-chip-heavy)
+views-flat-chip-heavy-eco:
+	$(MAKE) views-flat-chip-heavy VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_RESULTS)/views \
 		VIEWS_KIT_REF=$(ECO_KIT)/libs.ref VIEWS_PLATFORM=$(ECO_KIT)/platform

@@ -54,7 +54,12 @@ signoff_full() {
 # timing models' boundary sessions take about ten minutes each).
 step layout make -j3 gds views
 # -o keeps the background make off the frozen stages and their stamps.
-make -j3 -o build/avs_fmc/6_final.odb eco views-eco >build/eco_build.log 2>&1 &
+# The ECO block's views come from a second make after the first has ended:
+# views-eco runs make again on the ECO results, and that make, started side
+# by side with one that builds them, built the ECO stages a second time at
+# the same time (two repair sessions on the same files, run rel-7).
+{ make -j3 -o build/avs_fmc/6_final.odb eco \
+    && make -j3 -o build/avs_fmc/6_final.odb views-eco; } >build/eco_build.log 2>&1 &
 eco_build=$!
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
 # The frozen block's release run goes on meanwhile, in the background

@@ -318,6 +318,7 @@ VIEWS_FLAT_DIR = $(VIEWS_RESULTS)/views_flat
 VF_BOUNDARY = views
 VF_NAME_views = views flat
 VF_NAME_chip = views flat chip
+VF_NAME_chip_heavy = views flat chip heavy
 VIEWS_FLAT_ENV = $(VIEWS_ENV) FLOW_TOP=$(FLOW_TOP) VF_BOUNDARY=$(VF_BOUNDARY)
 VF_SUFFIX_func =
 VF_SUFFIX_shift = _shift
@@ -338,6 +339,13 @@ views-flat:
 .PHONY: views-flat-chip
 views-flat-chip:
 	$(MAKE) views-flat VF_BOUNDARY=chip VIEWS_FLAT_DIR=$(VIEWS_RESULTS)/views_flat_chip
+
+# A second chip point with both slews larger at once: sg13g2_buf_2 through
+# 200 fF on each data input, 150 fF on each output, 0.25 ns at the clock
+# ports. Not part of make signoff.
+.PHONY: views-flat-chip-heavy
+views-flat-chip-heavy:
+	$(MAKE) views-flat VF_BOUNDARY=chip_heavy VIEWS_FLAT_DIR=$(VIEWS_RESULTS)/views_flat_chip_heavy
 
 # One mode and corner; $$model, $$mode, $$corner and $$out come from the loop
 VIEWS_FLAT_ONE = { $(PYTHON) flow/views_flat.py ports --model $$model --design $(FLOW_TOP) --out $$out \

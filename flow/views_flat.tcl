@@ -18,7 +18,11 @@
 # specification's port driver (sg13g2_buf_4) through 50 fF of chip wire,
 # 50 fF on each output, and a slew of 0.15 ns at the clock ports, between
 # the models' table points. It shows what a chip's slews and loads do to
-# the models' accuracy.
+# the models' accuracy. VF_BOUNDARY=chip_heavy (make views-flat-chip-heavy)
+# takes a second such point, with both slews larger at once: each data
+# input driven by sg13g2_buf_2 through 200 fF, 150 fF on each output and a
+# slew of 0.25 ns at the clock ports, so that the clock and data slews'
+# tables are read away from their axes together.
 #
 # Each session writes, for every data port, the worst setup and hold slack
 # through it (VF_OUT, tab separated: port, check, slack). A port with no
@@ -33,8 +37,13 @@ set boundary views
 if {[info exists ::env(VF_BOUNDARY)] && $::env(VF_BOUNDARY) ne ""} {
     set boundary $::env(VF_BOUNDARY)
 }
-if {$boundary ni {views chip}} {
-    puts "\[ERROR FLOW-VF\] unknown boundary '$boundary' (views or chip)"
+# Chip boundaries: the data inputs' driving cell and wire load (pF), the
+# outputs' load (pF) and the clock ports' slew (ns)
+set chip_boundaries [dict create \
+    chip {sg13g2_buf_4 0.050 0.050 0.15} \
+    chip_heavy {sg13g2_buf_2 0.200 0.150 0.25}]
+if {$boundary ne "views" && ![dict exists $chip_boundaries $boundary]} {
+    puts "\[ERROR FLOW-VF\] unknown boundary '$boundary' (views, [join [dict keys $chip_boundaries] {, }])"
     exit 1
 }
 set mode $::env(VF_MODE)
@@ -78,7 +87,7 @@ if {$::env(VF_STEP) eq "flat"} {
     # min model for the min analysis as the hand-off notes ask
     read_liberty -max $model
     read_liberty -min $::env(VF_MODEL_MIN)
-    if {$boundary eq "chip"} {
+    if {$boundary ne "views"} {
         # Only for the driving cell of the inputs
         read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
     }
@@ -101,17 +110,18 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
 set_load 0.010 [all_outputs]
-if {$boundary eq "chip"} {
+if {$boundary ne "views"} {
+    lassign [dict get $chip_boundaries $boundary] driver input_load output_load clock_slew
     set data_inputs {}
     dict for {port dir} $port_dir {
         if {$dir eq "input"} {
             lappend data_inputs [get_ports $port]
         }
     }
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
-    set_load 0.050 $data_inputs
-    set_load 0.050 [all_outputs]
-    set_input_transition 0.15 [get_ports {clk hclk}]
+    set_driving_cell -lib_cell $driver -pin X $data_inputs
+    set_load $input_load $data_inputs
+    set_load $output_load [all_outputs]
+    set_input_transition $clock_slew [get_ports {clk hclk}]
 }
 # Hold from rst_n is false in the functional SDC: its assert is asynchronous
 # and its release is bounded by a maximum delay. The models have no hold
