@@ -642,10 +642,24 @@ slow (timed by hand on the frozen block, ``func``, run views-slew-2; record
 tables it passes on both blocks, both modes and all three corners: within
 6 ps on the optimistic side, within 17 ps on the pessimistic side.
 
+``make views-flat-chip-heavy`` (``make views-flat-chip-heavy-eco``) takes
+a second such point with both slews larger at once, so that the clock and
+data tables are read away from their axes together: ``sg13g2_buf_2``
+through 200 fF on each data input (data slews of 0.51 to 0.94 ns at the
+block's pins at slow, partly beyond the last table point of 0.8 ns, and
+0.21 to 0.37 ns at fast), 150 fF on each output and 0.25 ns at the clock
+ports. On the views of release 1.1's databases as rebuilt by run rel-7
+it passes on both blocks, both modes and all three corners: within 11 ps
+on the optimistic side (input setup at slow) and 14 ps on the pessimistic
+side (output setup at slow; run views-heavy-1, record *A second chip
+point for the timing models*).
+
 So the models, read as above, time the block's boundary within 20 ps of
-the flat block at these two sets of boundary conditions: slews of 0 with
-10 fF on each output, and the specification's driver through 50 fF with
-50 fF on each output and 0.15 ns at the clock ports. The models are
+the flat block at these three sets of boundary conditions: slews of 0 with
+10 fF on each output; the specification's driver through 50 fF with
+50 fF on each output and 0.15 ns at the clock ports; and
+``sg13g2_buf_2`` through 200 fF with 150 fF on each output and 0.25 ns at
+the clock ports. The models are
 written without a driving cell, and the chip adds its own. Other slews
 and loads rest on the models' tables and were not compared. A chip that signs off with
 margins tighter than that, or under conditions far from these, should
@@ -687,10 +701,11 @@ of 200 (216.9 the highest), inside the block and away from its pins;
 release 1.1 puts a diode beside each gate pin that comes within 5% of the
 limit once the pin's own metal is counted (record *Diodes for the metal of
 a gate's own pin*). The timing models were compared with the flat
-block at its boundary, at slews of 0 with 10 fF loads and at the
+block at its boundary, at slews of 0 with 10 fF loads, at the
 specification's driver through 50 fF with 50 fF loads and a clock slew of
-0.15 ns, and agree with it within 20 ps at both (*How far the timing
-models go*); the views with tables over the data and clock slews were
+0.15 ns, and at ``sg13g2_buf_2`` through 200 fF with 150 fF loads and a
+clock slew of 0.25 ns, and agree with it within 20 ps at all three (*How
+far the timing models go*); the views with tables over the data and clock slews were
 built after release 1.1, on its databases, and leave its layouts alone. The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. The abstract was tried in a chip-level antenna check of one

@@ -351,6 +351,26 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool), release SIGNOFF FAIL (30 pass, frozen logic); netlists and DEF of both blocks identical to rel-5's, runs/signoff.csv unchanged by --record; views of bbc03c2 on these databases: views-flat-chip and views-flat pass on both blocks, both modes, three corners (those of bdd5e53 fail views-flat-chip: input hold up to +0.086 ns optimistic at slow)
      - *Release 1.1 rebuilt with the slew-table views (rel-6)*
+   * - rel-7
+     - 9f539bc (clean clone, empty build folder, replaced machine)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, the first with the slew-table views inside it
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; frozen sign-off DRC and LVS pass; ECO DRC and LVS stopped on the missing GDS
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30), databases identical to rel-6's; ECO step FAIL: views-eco's own make built the ECO stages a second time beside the ECO make (-j3 in flow/signoff.sh of 3837415), one repair session stopped, no ECO GDS; ECO sign-off SIGNOFF FAIL (drc, lvs; frozen logic open, the same 15,562 changes); layout step 4,842 s with the views; fixed in 515cd0f
+     - *A make signoff with the slew-table views (rel-7)*
+   * - views-heavy-1
+     - 515cd0f on the databases and views of rel-7
+     - ``make views-flat-chip-heavy`` and ``make views-flat-chip-heavy-eco`` (sg13g2_buf_2 through 200 fF on each data input, 150 fF on each output, 0.25 ns at the clock ports)
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - pass on both blocks, both modes, three corners, 0 of 681 (678 in shift) port checks outside 20 ps; within 11 ps optimistic (input setup at slow, where data slews up to 0.94 ns are extrapolated) and 14 ps pessimistic
+     - *A second chip point for the timing models*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

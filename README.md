@@ -180,6 +180,15 @@ are those of release 1.0 (runs rel-2 and rel-3):
   3837415; record *Timing models over the input and clock slews*). The
   hand-off views are those that `make views` builds from this commit on;
   the layouts and sign-off verdicts are release 1.1's.
+- `make views-flat-chip-heavy` (and `-eco`) compares the models with the
+  flat block at a second chip point with both slews larger at once:
+  `sg13g2_buf_2` through 200 fF on each data input (0.51 to 0.94 ns at
+  the block's pins at slow, partly beyond the tables' last point), 150 fF
+  on each output and 0.25 ns at the clock ports. On the views of run rel-7
+  (release 1.1's databases) it passes on both blocks, both modes and all
+  three corners, within 11 ps optimistic and 14 ps pessimistic (run
+  views-heavy-1, 515cd0f; record *A second chip point for the timing
+  models*).
 
 ## Targets and measured results
 
@@ -285,18 +294,25 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     block), though the kit's deck passes the nets in the block's layout.
     The hand-off notes advise a diode beside each of the block's inputs on
     the chip side.
-  - The timing models agree with the flat block within 20 ps at two sets
+  - The timing models agree with the flat block within 20 ps at three sets
     of boundary conditions only: those of `make views-flat` (no input
     slew, 10 fF on each output; output setup 5 to 19 ps pessimistic, the
-    rest to the picosecond) and those of `make views-flat-chip`
+    rest to the picosecond), those of `make views-flat-chip`
     (`sg13g2_buf_4` through 50 fF on each input, 50 fF on each output,
-    0.15 ns at the clock ports; within 6 ps optimistic). Other slews and
-    loads rest on the models' tables, a constraint at a clock and a data
-    slew together is the sum of the two effects, tested only at the point
-    of `make views-flat-chip`, and no chip-level run has read the models.
-    A whole `make signoff` with these views (their sessions three at a
-    time, each about ten minutes) has not been run or timed; run rel-6
-    built them by `make views` on its databases.
+    0.15 ns at the clock ports; within 6 ps optimistic) and those of
+    `make views-flat-chip-heavy` (`sg13g2_buf_2` through 200 fF, data
+    slews up to 0.94 ns at slow, 150 fF on each output, 0.25 ns at the
+    clock ports; within 11 ps optimistic, run views-heavy-1). Other slews
+    and loads rest on the models' tables, a constraint at a clock and a
+    data slew together is the sum of the two effects, tested at the two
+    chip points, and no chip-level run has read the models.
+    The first whole `make signoff` with these views (run rel-7, 9f539bc)
+    built and signed off the frozen block with them (layout step with
+    views 4,842 s), but its ECO step failed: `views-eco`'s own make built
+    the ECO stages a second time beside the ECO make, and the ECO block
+    got no GDS (record *A make signoff with the slew-table views
+    (rel-7)*). Commit 515cd0f runs the two one after the other; a whole
+    `make signoff` of that commit has not yet been recorded.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -354,6 +370,7 @@ only run records and documents. CI does not build the views.
 | `make views-chip-antenna`, `make views-chip-antenna-fault` | one chip input at a time routed into a pin of the frozen block's abstract (`VIEWS_RESULTS=build/avs_fmc_eco` for the ECO block) and OpenROAD's `check_antennas`, four cases that must give the expected violations; the fault case, on an abstract without `cmd_valid`'s gate area, must fail |
 | `make views-flat`, `make views-flat-eco` | every data port's setup and hold slack on the timing models against the flat netlist with SPEF, at each mode and corner (`make views-flat-fault` shows it failing on a cut arc) |
 | `make views-flat-chip`, `make views-flat-chip-eco` | the same comparison with each data input driven by `sg13g2_buf_4` through 50 fF, 50 fF on each output and 0.15 ns at the clock ports (it failed on the scalar models of release 1.1) |
+| `make views-flat-chip-heavy`, `make views-flat-chip-heavy-eco` | the same comparison with each data input driven by `sg13g2_buf_2` through 200 fF, 150 fF on each output and 0.25 ns at the clock ports |
 | `make drc-full`, `make antenna-kit`, `make antenna-strict` | the kit's DRC with its extra rules, the kit's antenna deck, and that deck counting a diffusion only from the layer that joins it, on the GDS (`DECKS_LEVEL=eco` for the ECO block; about 20 minutes for each antenna deck and over 3 hours for the DRC, most of it the extra rules on one core; `make decks-fault` shows all three failing on a small bad layout) |
 | `make eco-kit-check` | the updated kit against the installed one (every figure the kit's or stricter, exactly the five cells gone) |
 | `make model` | the Murphi models of the cache (outside CI) |
