@@ -371,6 +371,16 @@ router's own count of violations.
      - not run
      - pass on both blocks, both modes, three corners, 0 of 681 (678 in shift) port checks outside 20 ps; within 11 ps optimistic (input setup at slow, where data slews up to 0.94 ns are extrapolated) and 14 ps pessimistic
      - *A second chip point for the timing models*
+   * - rel-8
+     - 515cd0f (clean clone, empty build folder, machine of rel-7)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, the ECO block's views in a second make after it; then the six views comparisons
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-7, runs/signoff.csv unchanged by --record; 2 h 25 min in all, layout step 4,411 s; views-flat, views-flat-chip and views-flat-chip-heavy pass on both blocks
+     - *Release 1.1 rebuilt by one make signoff with the slew-table views (rel-8)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -48,7 +48,15 @@ on a replaced machine (rel-5)*). Run rel-6 did the same from a clean clone
 of bdd5e53, after the views' changes of runs views-slew-1 and views-slew-2,
 with the same verdicts and databases identical to rel-5's to the byte, and
 then built the views of bbc03c2 on them (record *Release 1.1 rebuilt with
-the slew-table views (rel-6)*).
+the slew-table views (rel-6)*). Run rel-7, the first whole `make signoff`
+with those views (clean clone of 9f539bc, another replaced machine),
+rebuilt and signed off the frozen block again, but its ECO step failed on
+two makes building the ECO stages at once, and the ECO block got no GDS
+(record *A make signoff with the slew-table views (rel-7)*). Run rel-8,
+from a clean clone of the fix (515cd0f) with an empty build folder, gave
+release 1.1's verdicts and databases to the byte again in 2 h 25 min,
+with the views of both blocks inside it (record *Release 1.1 rebuilt by
+one make signoff with the slew-table views (rel-8)*).
 
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
@@ -81,10 +89,11 @@ changes). It was tried again after rel-1 with signoff 1.6d (same result), and
 with the start given as the frozen block's DEF, which the tool could not read
 (ODB-0167 on a via rule). After the tool's closing notes were corrected it was
 tried once more on the rel-2 databases, with the same 15,562 changes, and
-again on 2026-12-22 and six times on 2026-12-23 (alone on the rel-2
+again on 2026-12-22, six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
 a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
-databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
+databases) and twice on 2026-12-24 (in the ECO block's sign-off runs of
+rel-7 and rel-8, on another replaced machine) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -195,7 +204,10 @@ are those of release 1.0 (runs rel-2 and rel-3):
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
 The figures are those of run rel-4 (release 1.1, built from f92bccf); run
 rel-5 (4c6ec87, everything rebuilt on a replaced machine) gave every one of
-them again. Runs
+them again, and so did runs rel-6 (bdd5e53) and rel-8 (515cd0f, on
+another replaced machine), each from a clean clone with an empty build
+folder; rel-7 (9f539bc) gave those of the frozen block and, without a
+GDS, every ECO figure but DRC and LVS. Runs
 rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
 and eco-2, which the records of those runs give; where a figure moved in
 rel-4, the release 1.0 figure follows it in brackets.
@@ -311,8 +323,13 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     views 4,842 s), but its ECO step failed: `views-eco`'s own make built
     the ECO stages a second time beside the ECO make, and the ECO block
     got no GDS (record *A make signoff with the slew-table views
-    (rel-7)*). Commit 515cd0f runs the two one after the other; a whole
-    `make signoff` of that commit has not yet been recorded.
+    (rel-7)*). Commit 515cd0f runs the two one after the other, and run
+    rel-8 of that commit passed every step but the ECO block's release
+    run (the tool's row) in 2 h 25 min. The views' OpenROAD sessions run
+    three at a time with eight threads each, 24 threads on the 15 cores of
+    the machine of rel-7 and rel-8 (load average about 25 while the ECO
+    block's views ran beside the frozen block's sign-off); the thread
+    count of the views was not lowered.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -341,10 +358,10 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at bbc03c2, whose layout-stage inputs are those of runs rel-4 to
-rel-6, run locally from a fresh clone with an empty build folder and an
-empty HOME (about 9 minutes, on 2026-12-23); the commits after it change
-only run records and documents. CI does not build the views.
+9 of 9 at 5f70405, whose layout-stage inputs are those of runs rel-4 to
+rel-8, run locally from a fresh clone with an empty build folder and an
+empty HOME (560 s, on 2026-12-24); the commits after it change only run
+records and documents. CI does not build the views or the ECO block.
 
 | command | what it does |
 |---|---|
