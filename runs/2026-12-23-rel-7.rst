@@ -50,7 +50,7 @@ flush, but without a GDS the ECO block's sign-off run gave SIGNOFF FAIL:
 ``drc`` and ``lvs`` stopped on the missing file, 27 checks passed (among
 them ``slack``, with setup +0.040 ns and hold +0.018 ns at worst, as in
 release 1.1), and ``[frozen]`` stood open on its ``tool:`` row. The ECO release run could
-only fail the same way and was stopped by hand after 18 s; ``make
+only fail the same way, and its sign-off process was killed after 18 s; ``make
 signoff`` ended with 8 steps passed and 3 failed after 2 h 11 min.
 
 The ``[frozen]`` logic item, tried again in this run with signoff 1.6d,
@@ -62,6 +62,6 @@ The fix
 Commit 515cd0f runs the two makes one after the other in
 ``flow/signoff.sh`` (``make -j3 ... eco && make -j3 ... views-eco``), and
 gives ``views-eco`` the prerequisite ``eco``, so that even ``make -j eco
-views-eco`` by hand finishes the ECO block before the second make starts.
+views-eco`` outside make signoff finishes the ECO block before the second make starts (read from the makefile; that form was not run).
 Run rel-8 is the whole ``make signoff`` again from a clean clone of the
 fixed commit; its record follows this one.
