@@ -7,7 +7,10 @@ database in ``build/avs_fmc/``. The kit's LEF and Liberty are read from
 ``$PDK_ROOT/ihp-sg13g2/libs.ref`` and the platform's layer RC from
 ``$FLOW_HOME/platforms/ihp-sg13g2``. Nothing of either is copied into the
 repository. The thread count is pinned (``NUM_THREADS``, 8 unless make is
-told otherwise), so that a run repeats exactly.
+told otherwise), so that a run repeats exactly. The hand-off views' sessions,
+which ``make signoff`` runs three at a time, take ``VIEWS_THREADS`` (4)
+each; the views do not change with it, since ``flow/model_boundary.py``
+puts the timing groups of each pin of a timing model in one order.
 
 Stages
 ------

@@ -670,8 +670,8 @@ comparison naming ``pred_data[0]`` on a fast model whose clock-to-output
 arcs were cut by 0.2 ns, ``make views-boundary-fault`` shows
 ``flow/model_boundary.py`` failing and writing nothing when a figure is
 missing, a shortest path is longer than the longest, a table lies under
-the longest path or a constraint has no figure at one of the input slews,
-and ``make
+the longest path, a constraint has no figure at one of the input slews
+or a pin's timing groups do not stand together, and ``make
 views-check-fault`` shows the views check failing on a fast ``_min`` view
 with the slow arcs.
 

@@ -146,6 +146,54 @@ def tables(text):
                                 None if cap is None else float(cap)
 
 
+TREE_PATHS = {"min_clock_tree_path": 0, "max_clock_tree_path": 1}
+
+
+def in_order(text):
+    """The model with the timing groups of each pin in one order, by
+    related pin, timing type (the shortest clock-tree path ahead of the
+    longest, as the model writer puts them, the rest by name), timing
+    sense and text. write_timing_model
+    writes a pin's groups in an order that follows its thread count (the
+    two clocks of hresetn changed places between four and eight threads,
+    run views-threads-1); a timer reads them in any order. The groups of a
+    pin must stand together."""
+    top = list(groups(text, 0, len(text)))
+    if len(top) != 1 or top[0][0] != "library":
+        raise ValueError("no library group")
+    spans = []
+    for kind, _, cstart, cend in groups(text, top[0][2], top[0][3]):
+        if kind != "cell":
+            continue
+        for pkind, pin, pstart, pend in groups(text, cstart, cend):
+            pins = [(pin, pstart, pend)] if pkind == "pin" else \
+                [(p, s, e) for k, p, s, e in groups(text, pstart, pend) if k == "pin"] if pkind == "bus" else []
+            for pname, s, e in pins:
+                found = []
+                for tkind, _, ts, te in groups(text, s, e):
+                    if tkind == "timing":
+                        related, ttype, sense = (attribute(text, ts, te, a) or ""
+                                                 for a in ("related_pin", "timing_type", "timing_sense"))
+                        key = (related, TREE_PATHS.get(ttype, len(TREE_PATHS)), ttype, sense)
+                        found.append((text.rfind("\n", 0, ts) + 1, te + 1, key))
+                for (_, end, _), (start, _, _) in zip(found, found[1:]):
+                    if text[end:start].strip():
+                        raise ValueError(f"the timing groups of pin {pname} do not stand together")
+                if len(found) > 1:
+                    spans.append(found)
+    out, pos = [], 0
+    for found in spans:
+        order = sorted(found, key=lambda g: (g[2], text[g[0]:g[1]]))
+        out.append(text[pos:found[0][0]])
+        for i, (start, end, _) in enumerate(order):
+            out.append(text[start:end])
+            if i + 1 < len(found):
+                out.append(text[found[i][1]:found[i + 1][0]])
+        pos = found[-1][1]
+    out.append(text[pos:])
+    return "".join(out)
+
+
 VALUES = re.compile(r'values\s*\(\s*"([^"]+)"\s*\)')
 INDEX = re.compile(r'index_1\s*\(\s*"([^"]+)"\s*\)')
 
@@ -196,7 +244,7 @@ def main():
     failures = []
     try:
         slews, clock_slews, checks, outputs = read_figures(args.boundary)
-        text = open(args.raw).read()
+        text = in_order(open(args.raw).read())
         found = list(tables(text))
         # The new templates go ahead of the model writer's, after the units
         library = TEMPLATES.search(text)

@@ -27,6 +27,13 @@ VIEWS = $(sort $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEW).sdc $(VIEW)_shift.sdc $(VIE
 VIEWS_MODELS_DIR = $(VIEWS_RESULTS)/models
 MODEL = $(VIEWS_MODELS_DIR)/$(FLOW_TOP)
 export VIEWS_DB VIEWS_DIR
+# make signoff runs the views' OpenROAD sessions three at a time (make -j3),
+# for the ECO block beside the frozen block's sign-off run: VIEWS_THREADS
+# threads each keeps three sessions within the cores (with the flow's eight,
+# 24 threads ran on 15 cores in runs rel-7 and rel-8). The views written do
+# not depend on it (run views-threads-1).
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
 
 .PHONY: views views-block views-check views-check-fault views-sdc-fault views-antenna-fault views-boundary-fault
 views: views-block
@@ -37,14 +44,14 @@ views-block: $(VIEWS)
 	done; exit $$missing
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
-	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(OPENROAD) -python flow/abstract_antenna.py
+	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(VIEWS_OPENROAD) -python flow/abstract_antenna.py
 
 # Corner order of the timing models: each view's corner in its header, and
 # every clock-to-output arc faster at fast than at typical than at slow
 views-check:
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode func
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --design $(FLOW_TOP) --mode shift
-	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(OPENROAD) -python flow/abstract_antenna.py
+	$(ANTENNA_CHECK) ANTENNA_LEF=$(VIEW).lef $(VIEWS_OPENROAD) -python flow/abstract_antenna.py
 
 # The antenna check of the abstract must fail on a copy whose cmd_valid pin
 # has lost its gate area
@@ -54,7 +61,7 @@ views-antenna-fault:
 	mkdir -p $(VIEWS_ANTENNA_FAULT)
 	sed '/^  PIN cmd_valid$$/,/^  END cmd_valid$$/{/ANTENNAGATEAREA/d}' $(VIEW).lef >$(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef
 	! cmp -s $(VIEW).lef $(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef
-	! $(ANTENNA_CHECK) ANTENNA_LEF=$(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef $(OPENROAD) -python flow/abstract_antenna.py \
+	! $(ANTENNA_CHECK) ANTENNA_LEF=$(VIEWS_ANTENNA_FAULT)/$(FLOW_TOP).lef $(VIEWS_OPENROAD) -python flow/abstract_antenna.py \
 		>$(VIEWS_ANTENNA_FAULT)/check.log 2>&1
 	grep -E "^abstract antenna: 1 of [0-9]+ signal pins without their antenna area, e.g. cmd_valid \(input\): FAIL$$" \
 		$(VIEWS_ANTENNA_FAULT)/check.log
@@ -86,8 +93,8 @@ views-check-fault:
 # Abstract with the antenna figures of its pins, netlists and nominal
 # parasitics
 $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/common.tcl flow/views.tcl flow/abstract_antenna.py
-	$(VIEWS_STAGE) mkdir -p $(VIEWS_DIR) && $(VIEWS_ENV) VIEWS_STEP=layout $(OPENROAD) -log $(VIEWS_LOGS)/7_1_views_layout.log flow/views.tcl \
-		&& ANTENNA_LEF=$(VIEW).lef ANTENNA_OUT=$(VIEW).lef.part $(OPENROAD) -python flow/abstract_antenna.py \
+	$(VIEWS_STAGE) mkdir -p $(VIEWS_DIR) && $(VIEWS_ENV) VIEWS_STEP=layout $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/7_1_views_layout.log flow/views.tcl \
+		&& ANTENNA_LEF=$(VIEW).lef ANTENNA_OUT=$(VIEW).lef.part $(VIEWS_OPENROAD) -python flow/abstract_antenna.py \
 		>$(VIEWS_LOGS)/7_1_views_antenna.log 2>&1 && mv $(VIEW).lef.part $(VIEW).lef && tail -1 $(VIEWS_LOGS)/7_1_views_antenna.log \
 		|| { rm -f $(VIEWS_LAYOUT) $(VIEW).lef.part; exit 1; } $(VIEWS_STAGE_END)
 
@@ -107,9 +114,9 @@ $(VIEW)_slow.spef $(VIEW)_fast.spef: $(VIEW)_%.spef: $(VIEW)_typ.spef
 # sourced procedure left. A fresh session must read it back without a
 # warning and get the slack of the source SDC.
 VIEW_SDC = $(VIEWS_STAGE) $(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$(1) VIEWS_SDC=$< VIEWS_OUT=$@.part \
-	$(OPENROAD) -log $(VIEWS_LOGS)/7_3_views_sdc_$(1).log flow/views.tcl \
+	$(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/7_3_views_sdc_$(1).log flow/views.tcl \
 	&& $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=$(1) VIEWS_SDC=$@.part \
-	$(OPENROAD) -log $(VIEWS_LOGS)/7_4_views_sdc_$(1)_check.log flow/views.tcl \
+	$(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/7_4_views_sdc_$(1)_check.log flow/views.tcl \
 	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
 
 $(VIEW).sdc: constraints/func.sdc $(VIEWS_SPEF) $(VIEWS_DB) flow/common.tcl flow/views.tcl
@@ -127,17 +134,17 @@ views-sdc-fault: $(VIEW).sdc
 	sed 's/-reference_pin \[get_pins {/&missing_/' $< >$(VIEWS_FAULT)/unknown_pin.sdc
 	! cmp -s $< $(VIEWS_FAULT)/unknown_pin.sdc
 	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_pin.sdc \
-		$(OPENROAD) -log $(VIEWS_FAULT)/unknown_pin.log flow/views.tcl >/dev/null
+		$(VIEWS_OPENROAD) -log $(VIEWS_FAULT)/unknown_pin.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* does not read back' $(VIEWS_FAULT)/unknown_pin.log
 	sed 's/^\(set_clock_uncertainty -hold [0-9.]*\) clk$$/\1 clk_missing/' $< >$(VIEWS_FAULT)/unknown_clock.sdc
 	! cmp -s $< $(VIEWS_FAULT)/unknown_clock.sdc
 	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/unknown_clock.sdc \
-		$(OPENROAD) -log $(VIEWS_FAULT)/unknown_clock.log flow/views.tcl >/dev/null
+		$(VIEWS_OPENROAD) -log $(VIEWS_FAULT)/unknown_clock.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* does not read back cleanly: \[WARNING' $(VIEWS_FAULT)/unknown_clock.log
 	sed 's/^\(create_clock -name clk -period\) 8.4700 /\1 8.0000 /' $< >$(VIEWS_FAULT)/period.sdc
 	! cmp -s $< $(VIEWS_FAULT)/period.sdc
 	! $(VIEWS_ENV) VIEWS_STEP=sdc_check VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAULT)/period.sdc \
-		$(OPENROAD) -log $(VIEWS_FAULT)/period.log flow/views.tcl >/dev/null
+		$(VIEWS_OPENROAD) -log $(VIEWS_FAULT)/period.log flow/views.tcl >/dev/null
 	grep '^\[ERROR FLOW-VIEWS\] .* from the source SDC$$' $(VIEWS_FAULT)/period.log
 
 # The timing models are written from a copy of each mode's SDC without
@@ -167,7 +174,7 @@ $(VIEWS_RESULTS)/7_views_%_boundary.sdc: $(VIEWS_RESULTS)/7_views_%_model.sdc
 # constraints and its min view with the shortest clock-to-output paths.
 VIEW_MODEL = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$* \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_model.sdc VIEWS_OUT=$@ VIEWS_LIBRARY=$(FLOW_TOP)$(2)_$* \
-	$(OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
+	$(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/7_2_views_$(1)_$*.log flow/views.tcl || { rm -f $@; exit 1; } $(VIEWS_STAGE_END)
 # The slews (ns) that the boundary is timed at, for tables over the data
 # inputs' transition and the clock pins' transition: 0 as the model
 # writer's, then a chip's range. A timer reads between them linearly, and
@@ -177,7 +184,7 @@ VIEWS_CLOCK_SLEWS = 0.0 0.1 0.3
 VIEW_BOUNDARY = $(VIEWS_STAGE) mkdir -p $(VIEWS_MODELS_DIR) && $(VIEWS_ENV) VIEWS_STEP=boundary VIEWS_MODE=$(1) VIEWS_CORNER=$* \
 	VIEWS_INPUT_SLEWS="$(VIEWS_INPUT_SLEWS)" VIEWS_CLOCK_SLEWS="$(VIEWS_CLOCK_SLEWS)" \
 	VIEWS_SDC=$(VIEWS_RESULTS)/7_views_$(1)_boundary.sdc VIEWS_OUT=$@.part \
-	$(OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
+	$(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/7_5_views_$(1)_$*_boundary.log flow/views.tcl >/dev/null \
 	&& mv $@.part $@ || { rm -f $@.part; exit 1; } $(VIEWS_STAGE_END)
 VIEW_FINAL = load=$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/$(1).sdc) \
 	&& [ -n "$$load" ] || { echo "no set_load on all outputs in constraints/$(1).sdc"; exit 1; }; \
@@ -243,6 +250,18 @@ views-boundary-fault:
 	grep -E "^model boundary: .*slews.tsv:3: does not parse: " $(VIEWS_BOUNDARY_FAULT)/slews.log
 	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/slews.log
 	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
+	# and on a copy of the model writer's model with an attribute between
+	# the timing groups of hresetn, which then cannot be put in order
+	awk '/pin\("hresetn"\)/ { p = 1 } p && /^      }$$/ && !n { print; print "      max_capacitance : 1.0;"; n = 1; next } { print }' \
+		$(MODEL)_fast.raw.lib >$(VIEWS_BOUNDARY_FAULT)/order.lib
+	! cmp -s $(MODEL)_fast.raw.lib $(VIEWS_BOUNDARY_FAULT)/order.lib
+	! $(PYTHON) flow/model_boundary.py --raw $(VIEWS_BOUNDARY_FAULT)/order.lib --boundary $(MODEL)_fast.boundary.tsv --load 0.010 \
+		--out $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib --out-min $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib \
+		>$(VIEWS_BOUNDARY_FAULT)/order.log 2>&1
+	cat $(VIEWS_BOUNDARY_FAULT)/order.log
+	grep -x "model boundary: .*order.lib: the timing groups of pin hresetn do not stand together" $(VIEWS_BOUNDARY_FAULT)/order.log
+	grep -x "model boundary: FAIL" $(VIEWS_BOUNDARY_FAULT)/order.log
+	test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast.lib && test ! -e $(VIEWS_BOUNDARY_FAULT)/$(FLOW_TOP)_fast_min.lib
 
 # A chip-level antenna check with the abstract (flow/chip_antenna.tcl): a
 # chip of the block alone, one chip input routed into one of its pins, and
@@ -254,7 +273,7 @@ views-boundary-fault:
 CHIP_ANTENNA_DIR = $(VIEWS_RESULTS)/chip_antenna
 CHIP_ANTENNA_CASES = cmd_valid:700:1 cmd_valid:60:0 scan_mode:700:0 ahb_hwdata[8]:60:0
 CHIP_ANTENNA_ONE = CA_LEF=$$lef CA_PIN=$${case%%:*} CA_LEN=$$(echo $$case | cut -d: -f2) CA_EXPECT=$${case\#\#*:} \
-	CA_OUT=$$dir/$$n $(OPENROAD) flow/chip_antenna.tcl >$$dir/$$n.log 2>&1
+	CA_OUT=$$dir/$$n $(VIEWS_OPENROAD) flow/chip_antenna.tcl >$$dir/$$n.log 2>&1
 .PHONY: views-chip-antenna views-chip-antenna-fault
 views-chip-antenna:
 	@rm -rf $(CHIP_ANTENNA_DIR) && mkdir -p $(CHIP_ANTENNA_DIR); lef=$(VIEW).lef; dir=$(CHIP_ANTENNA_DIR); \
@@ -279,7 +298,7 @@ views-chip-antenna-fault:
 # signoff; see the hand-off notes.
 CHIP_ROUTE_DIR = $(VIEWS_RESULTS)/chip_route
 CHIP_ROUTE_MARGIN ?= 100.8
-CHIP_ROUTE = CR_MARGIN=$(CHIP_ROUTE_MARGIN) $(OPENROAD) flow/chip_route.tcl
+CHIP_ROUTE = CR_MARGIN=$(CHIP_ROUTE_MARGIN) $(VIEWS_OPENROAD) flow/chip_route.tcl
 .PHONY: views-chip-route views-chip-route-fault
 views-chip-route:
 	@test -f $(VIEW).lef || { echo "chip route: $(VIEW).lef is missing"; exit 1; }

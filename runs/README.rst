@@ -381,6 +381,16 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-7, runs/signoff.csv unchanged by --record; 2 h 25 min in all, layout step 4,411 s; views-flat, views-flat-chip and views-flat-chip-heavy pass on both blocks
      - *Release 1.1 rebuilt by one make signoff with the slew-table views (rel-8)*
+   * - views-threads-1
+     - c7bc8ff with VIEWS_THREADS and the model ordering (the commit that records this run), on the databases of rel-8
+     - ``make -j3 views`` and ``make views-block`` of the ECO block with VIEWS_THREADS=4, each block alone, in a folder of their own; then the final step again with the ordering; ``make views-boundary-fault``
+     - not run
+     - not run
+     - not run
+     - 
+     - not run
+     - ECO views equal to rel-8's (eight threads) to the byte, SPEF dates aside; frozen block's functional models first differed in the order of hresetn's two clocks' timing groups, and equal to rel-8's once flow/model_boundary.py puts each pin's groups in order; 1,327 s and 1,354 s a block
+     - *Fewer threads for the views, and the timing models in one order*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -92,8 +92,9 @@ tried once more on the rel-2 databases, with the same 15,562 changes, and
 again on 2026-12-22, six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
 a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
-databases) and twice on 2026-12-24 (in the ECO block's sign-off runs of
-rel-7 and rel-8, on another replaced machine) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
+databases) and three times on 2026-12-24 (in the ECO block's sign-off runs of
+rel-7 and rel-8, on another replaced machine, and alone on the rel-8
+databases in the next session) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -325,11 +326,13 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     got no GDS (record *A make signoff with the slew-table views
     (rel-7)*). Commit 515cd0f runs the two one after the other, and run
     rel-8 of that commit passed every step but the ECO block's release
-    run (the tool's row) in 2 h 25 min. The views' OpenROAD sessions run
-    three at a time with eight threads each, 24 threads on the 15 cores of
-    the machine of rel-7 and rel-8 (load average about 25 while the ECO
-    block's views ran beside the frozen block's sign-off); the thread
-    count of the views was not lowered.
+    run (the tool's row) in 2 h 25 min. Its views' OpenROAD sessions ran
+    three at a time with eight threads each, 24 threads on 15 cores; they
+    now take `VIEWS_THREADS` (4) each, and the views of both blocks
+    written at four threads were rel-8's to the byte once
+    `flow/model_boundary.py` put each pin's timing groups in one order
+    (run views-threads-1, record *Fewer threads for the views, and the
+    timing models in one order*).
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -379,7 +382,7 @@ records and documents. CI does not build the views or the ECO block.
 | `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs) |
 | `make views-check` | the corner order of the frozen block's timing models and the antenna figures of its abstract (also run by `make views` and `make views-eco`) |
 | `make views-antenna-fault` | the abstract's antenna check on a copy without the gate area of `cmd_valid`, which must fail |
-| `make views-check-fault`, `make views-boundary-fault` | the views check on a fast model with the slow arcs and on a fast `_min` view with the slow arcs, and the model's boundary figures with one missing and one shortest path made longer than the longest, and with one figure too few for the input slews, which must all fail |
+| `make views-check-fault`, `make views-boundary-fault` | the views check on a fast model with the slow arcs and on a fast `_min` view with the slow arcs, and the model's boundary figures with one missing and one shortest path made longer than the longest, with one figure too few for the input slews, and a raw model whose `hresetn` timing groups do not stand together, which must all fail |
 | `make sram-window`, `make sram-window-eco` | the window of SRAM clock lead that the SRAM read and input paths allow at slow and fast, around the lead that `make targets` measured |
 | `make floorcheck-final` | the floorplan and scan-chain check on the final database |
 | `make scanflush`, `make targets`, `make targets-eco` | the scan flush of the final netlist; the targets that sign-off does not measure, at each level |
