@@ -361,10 +361,10 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 5f70405, whose layout-stage inputs are those of runs rel-4 to
+9 of 9 at 9736fd3, whose layout-stage inputs are those of runs rel-4 to
 rel-8, run locally from a fresh clone with an empty build folder and an
-empty HOME (560 s, on 2026-12-24); the commits after it change only run
-records and documents. CI does not build the views or the ECO block.
+empty HOME (535 s, on 2026-12-24). CI does not build the views or the ECO
+block.
 
 | command | what it does |
 |---|---|
