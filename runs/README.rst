@@ -391,6 +391,16 @@ router's own count of violations.
      - not run
      - ECO views equal to rel-8's (eight threads) to the byte, SPEF dates aside; frozen block's functional models first differed in the order of hresetn's two clocks' timing groups, and equal to rel-8's once flow/model_boundary.py puts each pin's groups in order; 1,327 s and 1,354 s a block
      - *Fewer threads for the views, and the timing models in one order*
+   * - rel-9
+     - 9736fd3 (clean clone, empty build folder, machine of rel-7 and rel-8)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, views at four threads a session
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-8 and views to rel-8's (SPEF dates aside), runs/signoff.csv unchanged by --record; 2 h 50 min on a slower-running machine (stages untouched by the change 20 to 40% slower than in rel-8)
+     - *Release 1.1 rebuilt by one make signoff with four-thread views (rel-9)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

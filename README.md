@@ -56,7 +56,13 @@ two makes building the ECO stages at once, and the ECO block got no GDS
 from a clean clone of the fix (515cd0f) with an empty build folder, gave
 release 1.1's verdicts and databases to the byte again in 2 h 25 min,
 with the views of both blocks inside it (record *Release 1.1 rebuilt by
-one make signoff with the slew-table views (rel-8)*).
+one make signoff with the slew-table views (rel-8)*). Run rel-9 did the
+same from a clean clone of 9736fd3, whose views' sessions take four
+threads each and whose timing models keep each pin's timing groups in one
+order: the same verdicts, the databases to the byte and the views equal
+to rel-8's, SPEF dates aside, in 2 h 50 min on a machine that ran the
+unchanged stages 20 to 40% slower than in rel-8 (record *Release 1.1
+rebuilt by one make signoff with four-thread views (rel-9)*).
 
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
@@ -92,9 +98,9 @@ tried once more on the rel-2 databases, with the same 15,562 changes, and
 again on 2026-12-22, six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
 a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
-databases) and three times on 2026-12-24 (in the ECO block's sign-off runs of
-rel-7 and rel-8, on another replaced machine, and alone on the rel-8
-databases in the next session) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
+databases) and four times on 2026-12-24 (in the ECO block's sign-off runs of
+rel-7, rel-8 and rel-9, on another replaced machine, and alone on the
+rel-8 databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -205,9 +211,9 @@ are those of release 1.0 (runs rel-2 and rel-3):
 Figures name the commit and the run; the runs are listed in `runs/README.rst`.
 The figures are those of run rel-4 (release 1.1, built from f92bccf); run
 rel-5 (4c6ec87, everything rebuilt on a replaced machine) gave every one of
-them again, and so did runs rel-6 (bdd5e53) and rel-8 (515cd0f, on
-another replaced machine), each from a clean clone with an empty build
-folder; rel-7 (9f539bc) gave those of the frozen block and, without a
+them again, and so did runs rel-6 (bdd5e53), rel-8 (515cd0f, on
+another replaced machine) and rel-9 (9736fd3, the same machine), each
+from a clean clone with an empty build folder; rel-7 (9f539bc) gave those of the frozen block and, without a
 GDS, every ECO figure but DRC and LVS. Runs
 rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
 and eco-2, which the records of those runs give; where a figure moved in
@@ -332,7 +338,11 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     written at four threads were rel-8's to the byte once
     `flow/model_boundary.py` put each pin's timing groups in one order
     (run views-threads-1, record *Fewer threads for the views, and the
-    timing models in one order*).
+    timing models in one order*). In run rel-9 of that change the cores
+    were still oversubscribed while the ECO block's views ran beside the
+    frozen block's release run (load average up to 26 for a few minutes),
+    since the sign-off command runs its own tools side by side; that
+    overlap was left as it is.
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -362,7 +372,7 @@ project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
 9 of 9 at 9736fd3, whose layout-stage inputs are those of runs rel-4 to
-rel-8, run locally from a fresh clone with an empty build folder and an
+rel-9, run locally from a fresh clone with an empty build folder and an
 empty HOME (535 s, on 2026-12-24). CI does not build the views or the ECO
 block.
 
