@@ -48,9 +48,9 @@ signoff_full() {
     return $status
 }
 
-# Frozen block on the installed kit. The ECO block is built from its final
-# database meanwhile, in the background. The layout stages follow one
-# another, so -j runs only the views' OpenROAD sessions side by side (the
+# Frozen block on the installed kit. The ECO block's stages are built from
+# its final database meanwhile, in the background. The layout stages follow
+# one another, so -j runs only the views' OpenROAD sessions side by side (the
 # timing models' boundary sessions take about ten minutes each).
 step layout make -j3 gds views
 # -o keeps the background make off the frozen stages and their stamps.
@@ -58,11 +58,11 @@ step layout make -j3 gds views
 # views-eco runs make again on the ECO results, and that make, started side
 # by side with one that builds them, built the ECO stages a second time at
 # the same time (two repair sessions on the same files, run rel-7).
-{ make -j3 -o build/avs_fmc/6_final.odb eco \
-    && make -j3 -o build/avs_fmc/6_final.odb views-eco; } >build/eco_build.log 2>&1 &
+make -j3 -o build/avs_fmc/6_final.odb eco >build/eco_build.log 2>&1 &
 eco_build=$!
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
-# The frozen block's release run goes on meanwhile, in the background
+# The frozen block's release run goes on meanwhile, in the background, beside
+# the project's own checks and the end of the ECO build (eight threads)
 if [ "$release" = 1 ]; then
     signoff_full signoff/avs_fmc.toml "$release_out" build/signoff_release.log --release >/dev/null 2>&1 &
     frozen_release=$!
@@ -71,22 +71,30 @@ step scanflush make scanflush
 step xcheck make xcheck
 step targets make targets
 
-# ECO block on the updated kit
-eco_built() {
-    wait "$eco_build"
-    local status=$?
-    tail -20 build/eco_build.log
-    return $status
-}
-step eco eco_built
 release_done() {
     wait "$frozen_release"
     local status=$?
     grep -vE '^\s*$' build/signoff_release.log | tail -60
     return $status
 }
-# Before the ECO's record run, which writes the same record file
+# Before the ECO block's views, so that their three four-thread sessions do
+# not run beside the sign-off command's own tools (load average up to 26 on
+# 15 cores in run rel-9), and before the ECO's record run, which writes the
+# same record file
 [ "$release" = 1 ] && step release release_done
+
+# ECO block on the updated kit: wait for its stages, then build its views
+eco_built() {
+    wait "$eco_build"
+    local status=$?
+    if [ $status -eq 0 ]; then
+        make -j3 -o build/avs_fmc/6_final.odb views-eco >>build/eco_build.log 2>&1
+        status=$?
+    fi
+    tail -20 build/eco_build.log
+    return $status
+}
+step eco eco_built
 step signoff-eco signoff_full signoff/avs_fmc_eco.toml "$eco_out" build/signoff_eco_run.log
 step scanflush-eco make scanflush SCAN_NETLIST=build/avs_fmc_eco/6_final.v SCAN_DIR=build/scan_eco
 step targets-eco make targets-eco
