@@ -62,7 +62,12 @@ threads each and whose timing models keep each pin's timing groups in one
 order: the same verdicts, the databases to the byte and the views equal
 to rel-8's, SPEF dates aside, in 2 h 50 min on a machine that ran the
 unchanged stages 20 to 40% slower than in rel-8 (record *Release 1.1
-rebuilt by one make signoff with four-thread views (rel-9)*).
+rebuilt by one make signoff with four-thread views (rel-9)*). Run rel-10,
+from a clean clone of 865c3d6 with an empty build folder on a replaced
+machine, ran the ECO block's views after the frozen block's release run:
+the same verdicts and databases to the byte in 2 h 10 min (record
+*Release 1.1 rebuilt with the frozen release run ahead of the ECO views
+(rel-10)*).
 
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
@@ -98,8 +103,8 @@ tried once more on the rel-2 databases, with the same 15,562 changes, and
 again on 2026-12-22, six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
 a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
-databases) and six times on 2026-12-24 (in the ECO block's sign-off runs of
-rel-7, rel-8 and rel-9, on another replaced machine, alone on the rel-8
+databases) and seven times on 2026-12-24 (in the ECO block's sign-off runs of
+rel-7, rel-8, rel-9 and rel-10, on replaced machines, alone on the rel-8
 databases and twice alone on the rel-9 databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
@@ -212,7 +217,8 @@ Figures name the commit and the run; the runs are listed in `runs/README.rst`.
 The figures are those of run rel-4 (release 1.1, built from f92bccf); run
 rel-5 (4c6ec87, everything rebuilt on a replaced machine) gave every one of
 them again, and so did runs rel-6 (bdd5e53), rel-8 (515cd0f, on
-another replaced machine) and rel-9 (9736fd3, the same machine), each
+another replaced machine), rel-9 (9736fd3, the same machine) and rel-10
+(865c3d6, a replaced machine), each
 from a clean clone with an empty build folder; rel-7 (9f539bc) gave those of the frozen block and, without a
 GDS, every ECO figure but DRC and LVS. Runs
 rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
@@ -341,8 +347,13 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     timing models in one order*). In run rel-9 of that change the cores
     were still oversubscribed while the ECO block's views ran beside the
     frozen block's release run (load average up to 26 for a few minutes),
-    since the sign-off command runs its own tools side by side; that
-    overlap was left as it is.
+    since the sign-off command runs its own tools side by side. Commit
+    865c3d6 starts the ECO views only after that release run; in its run
+    rel-10 the load average stayed at or under 13.0 while the ECO views
+    ran, and its peak, 19.9 for about three minutes, came with the ECO
+    block's build beside the frozen sign-off run, as in rel-9 (16 to 19),
+    which is left as it is (record *Release 1.1 rebuilt with the frozen
+    release run ahead of the ECO views (rel-10)*).
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
   power grid. A chip with the abstract alone was tried: its 380 signal pins
@@ -371,9 +382,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at 76715b2, whose layout-stage inputs are those of runs rel-4 to
-rel-9, run locally from a fresh clone with an empty build folder and an
-empty HOME (479 s, on 2026-12-24). CI does not build the views or the ECO
+9 of 9 at 865c3d6, whose layout-stage inputs are those of runs rel-4 to
+rel-10, run locally from a fresh clone with an empty build folder and an
+empty HOME (382 s, on 2026-12-24). CI does not build the views or the ECO
 block.
 
 | command | what it does |
