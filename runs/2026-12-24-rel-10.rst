@@ -56,7 +56,16 @@ kept. ``--record`` left ``runs/signoff.csv`` unchanged. The ``[frozen]``
 logic item gave the same 15,562 changes with signoff 1.6d. The build log
 shows each ECO stage's command once. The views were not compared with an
 earlier run's, since the machine was replaced and rel-9's build folder was
-gone; the six views comparisons were not run again.
+gone; the six views comparisons were not run again within the run.
+
+Afterwards, in a later session on the same machine, the six comparisons
+ran on rel-10's views in that clone's build folder (``make views-flat``,
+``views-flat-chip``, ``views-flat-chip-heavy`` and their ``-eco`` forms,
+80 to 87 s each): each passed at both modes and all three corners, with
+the model off the flat block by at most 19 ps pessimistic on output
+setup (``views-flat``, both blocks), 6 ps optimistic at the first chip
+point and 11 ps optimistic at the second, the figures that the README
+gives (``runs/excerpts/rel-10-views-flat.txt``).
 
 Time and load
 -------------
