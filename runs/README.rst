@@ -411,6 +411,16 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-9, runs/signoff.csv unchanged by --record; 2 h 10 min; load average at most 13.0 while the ECO views ran (23 to 26 in rel-9), peak 19.9 for three minutes with the ECO build beside the frozen sign-off run
      - *Release 1.1 rebuilt with the frozen release run ahead of the ECO views (rel-10)*
+   * - rel-11
+     - acdd072 (clean clone, empty build folder, the machine of rel-10)
+     - one make signoff with SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1; views compared file by file with rel-10's
+     - frozen +0.260, ECO +0.040 (sign-off)
+     - 0.0
+     - frozen +0.059, ECO +0.018 (sign-off)
+     - 
+     - 0 (router) on both; sign-off DRC and LVS pass on both
+     - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-10, views of both blocks identical to rel-10's but for the SPEF *DATE lines, runs/signoff.csv unchanged by --record; 2 h 14 min; load peak 20.7 for about three minutes with the ECO build beside the frozen sign-off run
+     - *Release 1.1 rebuilt once more on the same machine, views compared (rel-11)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

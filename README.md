@@ -67,7 +67,12 @@ from a clean clone of 865c3d6 with an empty build folder on a replaced
 machine, ran the ECO block's views after the frozen block's release run:
 the same verdicts and databases to the byte in 2 h 10 min (record
 *Release 1.1 rebuilt with the frozen release run ahead of the ECO views
-(rel-10)*).
+(rel-10)*); the six views comparisons passed on its views afterwards. Run
+rel-11, from a clean clone of acdd072 (the same flow and sign-off files)
+on the same machine, gave the same verdicts and databases again in 2 h
+14 min, and the views of both blocks equal to rel-10's file by file, the
+SPEF files' `*DATE` lines aside (record *Release 1.1 rebuilt once more
+on the same machine, views compared (rel-11)*).
 
 Release 1.0 is commit b85b12e (tagged `v1.0` where it was made; this
 checkout holds no tags). Its databases come from run rel-1, one `make
@@ -103,10 +108,10 @@ tried once more on the rel-2 databases, with the same 15,562 changes, and
 again on 2026-12-22, six times on 2026-12-23 (alone on the rel-2
 databases, in the ECO block's sign-off runs of rel-3 and rel-5, each on
 a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
-databases) and eight times on 2026-12-24 (in the ECO block's sign-off runs of
-rel-7, rel-8, rel-9 and rel-10, on replaced machines, alone on the rel-8
-databases, twice alone on the rel-9 databases and once alone on the
-rel-10 databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
+databases) and nine times on 2026-12-24 (in the ECO block's sign-off runs of
+rel-7, rel-8, rel-9 and rel-10, on replaced machines, and of rel-11, alone
+on the rel-8 databases, twice alone on the rel-9 databases and once alone
+on the rel-10 databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
 pin order and outline that the same `[frozen]` table must keep, so it is
@@ -218,8 +223,8 @@ Figures name the commit and the run; the runs are listed in `runs/README.rst`.
 The figures are those of run rel-4 (release 1.1, built from f92bccf); run
 rel-5 (4c6ec87, everything rebuilt on a replaced machine) gave every one of
 them again, and so did runs rel-6 (bdd5e53), rel-8 (515cd0f, on
-another replaced machine), rel-9 (9736fd3, the same machine) and rel-10
-(865c3d6, a replaced machine), each
+another replaced machine), rel-9 (9736fd3, the same machine), rel-10
+(865c3d6, a replaced machine) and rel-11 (acdd072, rel-10's machine), each
 from a clean clone with an empty build folder; rel-7 (9f539bc) gave those of the frozen block and, without a
 GDS, every ECO figure but DRC and LVS. Runs
 rel-1, rel-2 and rel-3 (release 1.0) gave those of the earlier runs fp1-r3
@@ -352,8 +357,8 @@ avoided. Every stage of the signed-off database ended with exit status 0.
     865c3d6 starts the ECO views only after that release run; in its run
     rel-10 the load average stayed at or under 13.0 while the ECO views
     ran, and its peak, 19.9 for about three minutes, came with the ECO
-    block's build beside the frozen sign-off run, as in rel-9 (16 to 19),
-    which is left as it is (record *Release 1.1 rebuilt with the frozen
+    block's build beside the frozen sign-off run, as in rel-9 (16 to 19)
+    and rel-11 (20.7), which is left as it is (record *Release 1.1 rebuilt with the frozen
     release run ahead of the ECO views (rel-10)*).
 - Not run: IR drop beyond the static check, any chip-level timing with the
   views, and a chip with the abstract beside other blocks, pads or a chip
