@@ -111,7 +111,7 @@ a replaced machine, and of rel-4 and rel-6, and alone on the rel-5
 databases), thirty-two times on 2026-12-24 (in the ECO block's sign-off runs of
 rel-7, rel-8, rel-9 and rel-10, on replaced machines, and of rel-11, alone
 on the rel-8 databases, twice alone on the rel-9 databases, once alone
-on the rel-10 databases and twenty-three times alone on the rel-11 databases) and six times on 2026-12-25
+on the rel-10 databases and twenty-three times alone on the rel-11 databases) and seven times on 2026-12-25
 (alone on the rel-11 databases) after the tool asked for every `tool:` row to be tried again: the same version, the same 15,562 changes each time
 (`runs/excerpts/rel-2-frozen-logic-retry.txt`). A start given as a
 netlist, which the tool takes for the logic item, would leave out the pins,
