@@ -389,9 +389,9 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at f92bfae, whose layout-stage inputs are those of runs rel-4 to
+9 of 9 at 27cb0df, whose layout-stage inputs are those of runs rel-4 to
 rel-11, run locally from a fresh clone with an empty build folder and an
-empty HOME (496 s, on 2026-12-25). CI does not build the views or the ECO
+empty HOME (493 s, on 2026-12-25). CI does not build the views or the ECO
 block.
 
 | command | what it does |
