@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=stray",
-      "+test=order +seed=2"
+      "+test=order +seed=2",
+      "+test=centre"
     ],
     "timescale": "1ns/1ps"
   },

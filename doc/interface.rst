@@ -364,6 +364,20 @@ into one kernel. For the output sample at (``x``, ``y``) of the block, with
 
 ``pred = clip(0, 255, (sum over j of K[fy][j] * H(j) + 8192) >> 14)``
 
+The four positions with both phases odd (e, g, p and r of AVS) are not
+filtered twice. Each is the rounded mean of the nearest integer sample ``D``
+and the unrounded centre half sample ``J``, with ``W`` = (-1, 5, 5, -1):
+
+``J = sum over j, k of W[j] * W[k] * P(X - 1 + k, Y - 1 + j)``
+
+``pred = clip(0, 255, (64 * D + J + 64) >> 7)``
+
+``D`` is ``P(X, Y)`` at (1, 1), ``P(X + 1, Y)`` at (3, 1), ``P(X, Y + 1)``
+at (1, 3) and ``P(X + 1, Y + 1)`` at (3, 3). For example, the 16x16
+macroblock at ``mb_x`` 2, ``mb_y`` 1 with forward vector (5, 5) into a plane
+at base 0x200 with stride 16 and 8 by 4 macroblocks starts its first luma
+beat with 0xa54a7b5556615bd9.
+
 The fetch window of a ``w`` by ``h`` block is therefore ``w + 4`` by
 ``h + 4`` samples, starting at ``(x0 + ix + tx, y0 + iy + ty)``.
 

@@ -263,7 +263,16 @@ taps ``x0`` to ``x4``, where phase 3 is phase 1 on mirrored taps:
      - ``128*a + 16*f*(b-a)``
 
 Expanding the forms gives the kernels of Korat-MC interface, Sample
-arithmetic. The chroma form is 16 times the bilinear weights, with ``a`` and
+arithmetic. At the four positions with both luma phases odd, the horizontal
+pass takes the phase 2 form on the taps of phase 1 or 3, mirrored at phase 3,
+so ``H`` is 16 times the unrounded half sample. The vertical pass then uses
+
+``64*x2 + 32*(x3-x2) + 8*(x3-x4) + 8*(x2-x1) + 8192*D``
+
+where ``D`` is the integer sample at tap ``x2`` of the row of ``x2``, which
+is the nearest one in both directions. This is 128 times
+``64 * D + J`` of the interface page, and halving ``x2`` is exact because
+``H`` is a multiple of 16. The chroma form is 16 times the bilinear weights, with ``a`` and
 ``b`` the window bytes ``c`` and ``c + 2`` horizontally and rows ``v`` and
 ``v + 1`` vertically. Both luma and chroma then end in
 ``clip(0, 255, (v + 8192) >> 14)``, since ``(256 * s + 8192) >> 14`` equals
@@ -290,7 +299,8 @@ arithmetic. The chroma form is 16 times the bilinear weights, with ``a`` and
 
 Each stage has at most two adder levels. The row buffer holds, for each of
 the 16 output columns, the ``H`` of the four rows before the current one,
-17 bits each (1088 flip-flops, one clock gate per column). The vertical
+17 bits each, and the integer sample ``D`` of the two newest of them
+(1,344 flip-flops, one clock gate per column). The vertical
 taps are these four values and the current ``H``, oldest first. Chroma uses
 only the newest buffered row. The first four luma rows and the first chroma
 row of a plane only fill the buffer.

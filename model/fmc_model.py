@@ -41,7 +41,8 @@ PARTITIONS = {
 BEATS_PER_MB = 48
 FLAT_SAMPLE = 128
 
-# luma kernels by phase, and the offset of their first tap
+# luma kernels by phase, and the offset of their first tap; positions with
+# both phases odd take the half kernel in both directions instead
 LUMA_KERNELS = [
     [0, 0, 128, 0, 0],
     [-1, -2, 96, 42, -7],
@@ -49,6 +50,7 @@ LUMA_KERNELS = [
     [-7, 42, 96, -2, -1],
 ]
 LUMA_FIRST_TAP = [-2, -2, -2, -1]
+LUMA_HALF = [-1, 5, 5, -1]
 
 
 def signed(value, bits):
@@ -251,6 +253,9 @@ def luma_block(base, picture, x0, y0, width, height, mvx, mvy):
         for x in range(x0, x0 + width):
             X = x + ix
             Y = y + iy
+            if fx & 1 and fy & 1:
+                row.append(luma_odd_odd(sample, X, Y, fx, fy))
+                continue
             total = 0
             for j in range(5):
                 h = 0
@@ -260,6 +265,20 @@ def luma_block(base, picture, x0, y0, width, height, mvx, mvy):
             row.append(clamp((total + 8192) >> 14, 0, 255))
         rows.append(row)
     return rows
+
+
+def luma_odd_odd(sample, X, Y, fx, fy):
+    """Positions e, g, p and r: the rounded mean of the nearest integer
+    sample and the unrounded centre half sample j'."""
+    half = LUMA_HALF
+    centre = 0
+    for j in range(4):
+        h = 0
+        for k in range(4):
+            h += half[k] * sample(X - 1 + k, Y - 1 + j)
+        centre += half[j] * h
+    nearest = sample(X + (fx >> 1), Y + (fy >> 1))
+    return clamp((64 * nearest + centre + 64) >> 7, 0, 255)
 
 
 def chroma_block(base, picture, x0, y0, width, height, mvx, mvy):

@@ -278,6 +278,41 @@ def hit_coverage(case):
     return covered
 
 
+# AVS positions with both phases odd
+
+def centre():
+    case = Case("centre", "One P field of 128 x 64 luma samples (width_mb 8, "
+                "height_mb 4, stride 16), top field 193 with bottom field 192 "
+                "as its reference. The first four 16x16 macroblocks have the "
+                "vectors (5, 5), (7, 5), (5, 7) and (7, 7), the positions e, "
+                "g, p and r of AVS. Then 8x8 partitions cover every luma "
+                "phase pair at every word alignment, and some reach past the "
+                "edges of the plane.")
+    case.writes = [(m.REG_PIC_FIELD, 0x000100C1),
+                   (m.REG_PIC_SIZE, 0x04080010),
+                   (m.REG_REF_BASE, 0x200), (m.REG_REF_BASE + 4, 0x203),
+                   (m.REG_REF_BASE + 8, 0x1C0), (m.REG_COMMIT, 0)]
+    case.start(0)
+    for vector in [(5, 5), (7, 5), (5, 7), (7, 7)]:
+        case.macroblock(0, 0, 2, 1, [(m.FORWARD, 0, 0, vector, (0, 0))])
+
+    rng = random.Random(11)
+    combinations = sorted(itertools.product(range(4), range(4), range(8)))
+    rng.shuffle(combinations)
+    vectors = []
+    for fx, fy, alignment in combinations:
+        ix = alignment - 8 * rng.randint(0, 2)
+        iy = rng.randint(-10, 10)
+        vectors.append((4 * ix + fx, 4 * iy + fy))
+    for number in range(0, len(vectors), 4):
+        mb_x = number // 4 % 8
+        mb_y = number // 32
+        case.macroblock(0, 3, mb_x, mb_y,
+                        [(m.FORWARD, 0, 0, vector, (0, 0))
+                         for vector in vectors[number:number + 4]])
+    return case
+
+
 # Mixed stress
 
 def stress():
@@ -732,8 +767,9 @@ def line_set(address):
 def window_vectors(mb_x, mb_y, left, top):
     """Vectors that put every 8x8 partition's luma window at one place, so
     the partitions of a macroblock read the same units. Their quarter-sample
-    phase is (1, 1), whose luma kernels weigh every row and column of the
-    window, so each word that a partition reads reaches its prediction."""
+    phase is (1, 1), which weighs every row and column of the window but the
+    first, so each word that a partition reads below the first row reaches
+    its prediction."""
     return [(4 * (left + 2 - 16 * mb_x - px) + 1,
              4 * (top + 2 - 16 * mb_y - py) + 1)
             for px, py in offsets(3)[2]]
@@ -764,9 +800,10 @@ def evict():
                 "lookup count of a field odd, so that the held head of each "
                 "way sits in every group of four queue entries once. The "
                 "vectors of the window have the quarter-sample phase (1, 1), "
-                "at which the luma filter weighs every row and column that "
-                "is read, so a wrong word read by the held head reaches the "
-                "prediction.")
+                "which weighs every row and column of the window but the "
+                "first. The window starts on an even row, so the last read "
+                "of each line is a weighed word, and a wrong word read by "
+                "the held head reaches the prediction.")
     references = [Reference(slot, 0x80800 + 0x10100 * slot,
                             0x81800 + 0x10100 * slot, 39 - slot)
                   for slot in range(8)]
@@ -840,8 +877,8 @@ Every case directory holds ``ahb.hex`` (register writes), ``cmd.hex``
 the Test vectors section of the Korat-MC interface page. The first line of
 each file is the word count, in hexadecimal and padded to the word width like
 the words. Every picture is a 1920 x 544 luma field (``width_mb`` 120,
-``height_mb`` 34, ``stride`` 240), except the last picture of ``edges``, with
-planes at distinct 4 KB aligned bases.
+``height_mb`` 34, ``stride`` 240), except the last picture of ``edges`` and
+the picture of ``centre``, with planes at distinct 4 KB aligned bases.
 The register writes of every set end with its ``COMMIT``, and the commits come
 in the order of the picture starts that use them.
 
@@ -895,7 +932,7 @@ def main():
         parser.error(f"--segment must be 1 to {WIDTH_MB}")
 
     cases = [workload(arguments.segment), hit(), stress(), edges(), alias(),
-             errors(), order(), sets(), evict()]
+             errors(), order(), sets(), evict(), centre()]
     arguments.out.mkdir(parents=True, exist_ok=True)
     for case in cases:
         result = case.evaluate()

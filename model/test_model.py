@@ -198,3 +198,36 @@ def test_dropped_words_leave_macroblock_waiting():
     assert not any(beat.error for beat in result.beats)
     assert ([beat.data for beat in result.beats]
             == [beat.data for beat in clean_result.beats])
+
+
+# AVS positions e, g, p and r
+
+def small_field_writes():
+    return [(m.REG_PIC_FIELD, 0x000100C1), (m.REG_PIC_SIZE, 0x04080010),
+            (m.REG_REF_BASE, 0x200), (m.REG_REF_BASE + 4, 0x203),
+            (m.REG_REF_BASE + 8, 0x1C0), (m.REG_COMMIT, 0)]
+
+
+def test_odd_phase_pair_is_mean_of_nearest_and_centre():
+    commands = [0x0000_0000_0000_0000, 0x4020_4000_0000_0000,
+                0x8000_0050_0500_0000]
+    assert commands[2] == m.vector_word(0, 0, m.FORWARD, 0, 0, (5, 5))
+    result = m.run(small_field_writes(), commands)
+    assert result.beats[0].data == 0xA54A_7B55_5661_5BD9
+
+    # sample 0 of every odd pair from the AVS formula, with D beside j
+    picture = m.Picture()
+    picture.started = True
+    picture.stride, picture.width_mb, picture.height_mb = 16, 8, 4
+
+    def sample(x, y):
+        return m.plane_byte(0x200, 16, m.clamp(x, 0, 127), m.clamp(y, 0, 63))
+
+    for fx, fy in itertools.product((1, 3), (1, 3)):
+        X, Y = 32 + 1, 16 + 1
+        half = [-1, 5, 5, -1]
+        centre = sum(half[i] * half[j] * sample(X - 1 + i, Y - 1 + j)
+                     for i in range(4) for j in range(4))
+        nearest = sample(X + (fx == 3), Y + (fy == 3))
+        rows = m.luma_block(0x200, picture, 32, 16, 16, 16, 4 + fx, 4 + fy)
+        assert rows[0][0] == max(0, min(255, (64 * nearest + centre + 64) >> 7))

@@ -87,24 +87,32 @@ module fmc_interp #(
     end
 
     // Lanes
-    logic signed [16:0] lane_h      [LANES];
-    logic signed [16:0] lane_rows   [LANES][4];
-    logic [7:0]         lane_sample [LANES];
+    logic               step_centre;
+    logic signed [16:0] lane_h           [LANES];
+    logic [7:0]         lane_nearest     [LANES];
+    logic signed [16:0] lane_rows        [LANES][4];
+    logic [7:0]         lane_row_nearest [LANES];
+    logic [7:0]         lane_sample      [LANES];
+
+    assign step_centre = !step_chroma && step_fx[0] && step_fy[0];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         fmc_interp_lane u_lane (
-            .clk      (clk),
-            .taps     (step_samples[lane*8 +: 40]),
-            .h_phase  (step_fx),
-            .h_chroma (step_chroma),
-            .h_value  (lane_h[lane]),
-            .v_phase  (h1_fy),
-            .v_chroma (h1_chroma),
-            .row_0    (lane_rows[lane][0]),
-            .row_1    (lane_rows[lane][1]),
-            .row_2    (lane_rows[lane][2]),
-            .row_3    (lane_rows[lane][3]),
-            .sample   (lane_sample[lane])
+            .clk         (clk),
+            .taps        (step_samples[lane*8 +: 40]),
+            .h_phase     (step_fx),
+            .h_chroma    (step_chroma),
+            .h_centre    (step_centre),
+            .h_value     (lane_h[lane]),
+            .h_nearest   (lane_nearest[lane]),
+            .v_phase     (h1_fy),
+            .v_chroma    (h1_chroma),
+            .row_0       (lane_rows[lane][0]),
+            .row_1       (lane_rows[lane][1]),
+            .row_2       (lane_rows[lane][2]),
+            .row_3       (lane_rows[lane][3]),
+            .row_nearest (lane_row_nearest[lane]),
+            .sample      (lane_sample[lane])
         );
     end
 
@@ -116,6 +124,7 @@ module fmc_interp #(
         localparam int COLUMNS = (16 - lane + LANES - 1) / LANES;
 
         logic signed [16:0] columns [COLUMNS][4];
+        logic [7:0]         nearest [COLUMNS][2];
         logic [1:0]         turn;
         logic               moves;
 
@@ -125,6 +134,7 @@ module fmc_interp #(
         for (genvar column = 0; column < COLUMNS; column++) begin : g_column
             logic               column_gclk;
             logic signed [16:0] ages [4];
+            logic [7:0]         nearest_ages [2];
 
             fmc_clock_gate u_gate (
                 .clk     (clk),
@@ -136,23 +146,29 @@ module fmc_interp #(
             if (column + 1 < COLUMNS) begin : g_pass
                 always_ff @(posedge column_gclk) begin
                     if (2'(column + 1) == turn) begin
-                        ages <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                        ages         <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                        nearest_ages <= '{lane_nearest[lane], nearest[0][0]};
                     end else begin
-                        ages <= columns[column + 1];
+                        ages         <= columns[column + 1];
+                        nearest_ages <= nearest[column + 1];
                     end
                 end
             end else begin : g_last
                 always_ff @(posedge column_gclk) begin
-                    ages <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                    ages         <= '{lane_h[lane], columns[0][0], columns[0][1], columns[0][2]};
+                    nearest_ages <= '{lane_nearest[lane], nearest[0][0]};
                 end
             end
 
             assign columns[column] = ages;
+            assign nearest[column] = nearest_ages;
         end
 
         for (genvar age = 0; age < 4; age++) begin : g_age
             assign lane_rows[lane][age] = columns[0][age];
         end
+
+        assign lane_row_nearest[lane] = nearest[0][1];
     end
 
     // Merge the step into the row

@@ -5,16 +5,21 @@
 //   128*x2 + 64*(x3-x2) + 16*(x3-x4) + 16*(x2-x1)             phase 2
 //   128*x3 + 16*f*(x4-x3)                                      chroma
 // Chroma is thus carried at 16 times its bilinear weights on both axes, so
-// that luma and chroma share the final (v + 8192) >> 14. The vertical phase
-// comes one cycle ahead of the V1 taps and is decoded into local registers
-// at H2, so that V1 holds only the tap muxes and the adders.
+// that luma and chroma share the final (v + 8192) >> 14. Where both luma
+// phases are odd (centre), both passes take the half kernel and V2 adds the
+// nearest integer sample, which the row buffer keeps beside H, at half the
+// weight. The vertical phase comes one cycle ahead of the V1 taps and is
+// decoded into local registers at H2, so that V1 holds only the tap muxes
+// and the adders.
 module fmc_interp_lane (
     input  logic               clk,
 
     input  logic [39:0]        taps,
     input  logic [2:0]         h_phase,
     input  logic               h_chroma,
+    input  logic               h_centre,
     output logic signed [16:0] h_value,
+    output logic [7:0]         h_nearest,
 
     input  logic [2:0]         v_phase,
     input  logic               v_chroma,
@@ -22,6 +27,7 @@ module fmc_interp_lane (
     input  logic signed [16:0] row_1,
     input  logic signed [16:0] row_2,
     input  logic signed [16:0] row_3,
+    input  logic [7:0]         row_nearest,
     output logic [7:0]         sample
 );
 
@@ -36,8 +42,8 @@ module fmc_interp_lane (
     assign t4 = taps[39:32];
 
     assign h_mirror = !h_chroma && h_phase[1:0] == 2'd3;
-    assign h_one    = !h_chroma && h_phase[0];
-    assign h_two    = !h_chroma && h_phase[1:0] == 2'd2;
+    assign h_one    = !h_chroma && h_phase[0] && !h_centre;
+    assign h_two    = !h_chroma && (h_phase[1:0] == 2'd2 || h_centre);
 
     logic signed [8:0] hx0, hx1, hx2, hx3, hx4;
 
@@ -74,23 +80,26 @@ module fmc_interp_lane (
 
     logic [7:0]         h_base;
     logic signed [15:0] h_near, h_far;
+    logic               h_centre_held;
 
     always_ff @(posedge clk) begin
-        h_base <= h_chroma ? t0 : t2;
-        h_near <= h_near_next;
-        h_far  <= h_far_next;
+        h_base        <= h_chroma ? t0 : t2;
+        h_near        <= h_near_next;
+        h_far         <= h_far_next;
+        h_centre_held <= h_centre;
     end
 
     // H2 result
     always_ff @(posedge clk) begin
-        h_value <= $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
+        h_value   <= $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
+        h_nearest <= h_base;
     end
 
     // Vertical selects beside the H2 register. The mirror select has one
     // copy for each tap mux, and every copy is kept apart from the identical
     // ones of the other lanes, so that each drives at most 17 mux inputs.
     logic       v_mirror, v_mirror_0, v_mirror_1, v_mirror_3, v_mirror_4;
-    logic       v_one, v_two, v_bilinear;
+    logic       v_one, v_two, v_centre, v_bilinear;
     logic [2:0] v_weight;
 
     assign v_mirror = !v_chroma && v_phase[1:0] == 2'd3;
@@ -101,8 +110,9 @@ module fmc_interp_lane (
         v_mirror_1 <= v_mirror;
         v_mirror_3 <= v_mirror;
         v_mirror_4 <= v_mirror;
-        v_one      <= !v_chroma && v_phase[0];
+        v_one      <= !v_chroma && v_phase[0] && !h_centre_held;
         v_two      <= !v_chroma && v_phase[1:0] == 2'd2;
+        v_centre   <= h_centre_held;
         v_bilinear <= v_chroma;
         v_weight   <= v_phase;
     end
@@ -122,7 +132,7 @@ module fmc_interp_lane (
 
     assign vd = 18'(vx3) - 18'(vx2);
     assign ve = v_bilinear ? 18'(vx4) - 18'(vx3) : 18'(vx3) - 18'(vx4);
-    assign vg = (v_two ? 18'(vx2) : 18'(vx3)) - 18'(vx1);
+    assign vg = (v_two || v_centre ? 18'(vx2) : 18'(vx3)) - 18'(vx1);
     assign vh = 18'(vx4) - 18'(vx0);
 
     always_comb begin
@@ -131,6 +141,9 @@ module fmc_interp_lane (
         if (v_one) begin
             v_near_next = (24'(vd) <<< 5) + (24'(ve) <<< 3);
             v_far_next  = (24'(vg) <<< 1) + 24'(vh);
+        end else if (v_centre) begin
+            v_near_next = (24'(vd) <<< 5) + (24'(ve) <<< 3);
+            v_far_next  = 24'(vg) <<< 3;
         end else if (v_two) begin
             v_near_next = (24'(vd) <<< 6) + (24'(ve) <<< 4);
             v_far_next  = 24'(vg) <<< 4;
@@ -144,8 +157,15 @@ module fmc_interp_lane (
     logic signed [16:0] v_base;
     logic signed [23:0] v_near, v_far;
 
+    // At the centre H is 16 times the half sample, so halving it is exact
     always_ff @(posedge clk) begin
-        v_base <= v_bilinear ? vx3 : vx2;
+        if (v_bilinear) begin
+            v_base <= vx3;
+        end else if (v_centre) begin
+            v_base <= (vx2 >>> 1) + $signed({3'd0, row_nearest, 6'd0});
+        end else begin
+            v_base <= vx2;
+        end
         v_near <= v_near_next;
         v_far  <= v_far_next;
     end

@@ -1457,7 +1457,7 @@ module avs_fmc_tb;
                 report_hit();
                 check_registers(1'b1);
             end
-            "stress", "edges", "alias", "order": begin
+            "stress", "edges", "alias", "order", "centre": begin
                 run_case(test_name);
                 check_registers(1'b1);
             end
