@@ -112,9 +112,9 @@ column ``x`` of a plane is at
 
 ``address = base * 4096 + (y >> 1) * stride * 16 + (x >> 3) * 16``
 
-and within the unit, field row ``y & 1`` is the word at ``address + 8 * (y & 1)``
-and byte ``x & 7`` of that word is bits ``8 * (x & 7) + 7 : 8 * (x & 7)``.
-``stride`` is the number of units in one row pair and is the same for both
+The address is taken modulo 2^32. Within the unit, field row ``y & 1`` is
+the word at ``address + 8 * (y & 1)`` and byte ``x & 7`` of that word is
+bits ``8 * (x & 7) + 7 : 8 * (x & 7)``. ``stride`` is the number of units in one row pair and is the same for both
 planes. A luma plane has ``width_mb * 16`` bytes by ``height_mb * 16`` field
 rows. A chroma plane has ``width_mb * 16`` bytes (``width_mb * 8`` CbCr pairs)
 by ``height_mb * 8`` field rows.
@@ -286,7 +286,9 @@ every accepted header produces exactly its 48 beats.
 
    * - case
      - outcome
-   * - header with ``mb_x >= width_mb`` or ``mb_y >= height_mb``
+   * - header with ``mb_x >= width_mb`` or ``mb_y >= height_mb`` (before
+       the first picture start of its stream both count as 0, so every
+       header fails this check)
      - the macroblock is predicted as given (positions are clamped like any
        other), and every beat has ``pred_error``
    * - vector word whose index, stream or mode is wrong (index not the next
@@ -401,7 +403,8 @@ Registers
 The AHB-Lite slave decodes ``haddr[11:2]``; ``haddr[1:0]`` and ``hsize``
 must address a whole word (``hsize`` 2 and ``haddr[1:0]`` 0), and any other
 access gets an ERROR response. ``hburst`` and ``hprot`` are not used. An
-address that the map does not list reads 0 and ignores writes.
+address that the map does not list reads 0 and ignores writes. Bits that a
+register's fields do not list read 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +434,7 @@ address that the map does not list reads 0 and ignores writes.
      - the same bits, set by the events, cleared by writing 1
    * - 0x010
      - ``COMMIT``
-     - WO
+     - WO, reads 0
      - bit 0 stream; commits the staging set to that stream
    * - 0x014
      - ``CMD_ERRORS``
