@@ -263,17 +263,14 @@ taps ``x0`` to ``x4``, where phase 3 is phase 1 on mirrored taps:
      - ``128*a + 16*f*(b-a)``
 
 Expanding the forms gives the kernels of Korat-MC interface, Sample
-arithmetic. At the four positions with both luma phases odd, the horizontal
-pass takes the phase 2 form on the taps of phase 1 or 3, mirrored at phase 3,
-so ``H`` is 16 times the unrounded half sample. The vertical pass then uses
-
-``64*x2 + 32*(x3-x2) + 8*(x3-x4) + 8*(x2-x1) + 8192*D``
-
-where ``D`` is the integer sample at tap ``x2`` of the row of ``x2``, which
-is the nearest one in both directions. This is 128 times
-``64 * D + J`` of the interface page, and halving ``x2`` is exact because
-``H`` is a multiple of 16. The chroma form is 16 times the bilinear weights, with ``a`` and
-``b`` the window bytes ``c`` and ``c + 2`` horizontally and rows ``v`` and
+arithmetic. At the four positions with both luma phases odd, both passes
+take the phase 2 form, the horizontal one on the taps of phase 1 or 3
+(mirrored at phase 3). H2 then halves ``H``, which is exact since the sum is
+16 times the half sample, and V1 adds ``64 * D`` to the base row ``x2``,
+where ``D`` is the integer sample at tap ``x2`` of that row, the nearest one
+in both directions. The result is 128 times ``64 * D + J`` of the interface
+page. The chroma form is 16 times the bilinear weights, with ``a`` and ``b``
+the window bytes ``c`` and ``c + 2`` horizontally and rows ``v`` and
 ``v + 1`` vertically. Both luma and chroma then end in
 ``clip(0, 255, (v + 8192) >> 14)``, since ``(256 * s + 8192) >> 14`` equals
 ``(s + 32) >> 6``.

@@ -6,11 +6,11 @@
 //   128*x3 + 16*f*(x4-x3)                                      chroma
 // Chroma is thus carried at 16 times its bilinear weights on both axes, so
 // that luma and chroma share the final (v + 8192) >> 14. Where both luma
-// phases are odd (centre), both passes take the half kernel and V2 adds the
-// nearest integer sample, which the row buffer keeps beside H, at half the
-// weight. The vertical phase comes one cycle ahead of the V1 taps and is
-// decoded into local registers at H2, so that V1 holds only the tap muxes
-// and the adders.
+// phases are odd (centre), both passes take the phase 2 form, H2 halves its
+// result, and V1 adds 64 times the nearest integer sample, which the row
+// buffer keeps beside H, to the base row. The vertical phase
+// comes one cycle ahead of the V1 taps and is decoded into local registers
+// at H2, so that V1 holds only the tap muxes and the adders.
 module fmc_interp_lane (
     input  logic               clk,
 
@@ -89,32 +89,42 @@ module fmc_interp_lane (
         h_centre_held <= h_centre;
     end
 
-    // H2 result
+    // H2 result. At the centre the sum is 16 times the half sample, so
+    // halving it is exact.
+    logic signed [16:0] h_sum;
+
+    assign h_sum = $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
+
     always_ff @(posedge clk) begin
-        h_value   <= $signed({2'd0, h_base, 7'd0}) + 17'(h_near) + 17'(h_far);
+        h_value   <= h_centre_held ? h_sum >>> 1 : h_sum;
         h_nearest <= h_base;
     end
 
     // Vertical selects beside the H2 register. The mirror select has one
-    // copy for each tap mux, and every copy is kept apart from the identical
-    // ones of the other lanes, so that each drives at most 17 mux inputs.
+    // copy for each tap mux and the phase 2 select one for each half of the
+    // vg mux, and every copy is kept apart from the identical ones of the
+    // other lanes, so that each drives at most 17 mux inputs.
     logic       v_mirror, v_mirror_0, v_mirror_1, v_mirror_3, v_mirror_4;
+    logic       v_half, v_half_low, v_half_high;
     logic       v_one, v_two, v_centre, v_bilinear;
     logic [2:0] v_weight;
 
     assign v_mirror = !v_chroma && v_phase[1:0] == 2'd3;
+    assign v_half   = !v_chroma && (v_phase[1:0] == 2'd2 || h_centre_held);
 
     (* keep *)
     always_ff @(posedge clk) begin
-        v_mirror_0 <= v_mirror;
-        v_mirror_1 <= v_mirror;
-        v_mirror_3 <= v_mirror;
-        v_mirror_4 <= v_mirror;
-        v_one      <= !v_chroma && v_phase[0] && !h_centre_held;
-        v_two      <= !v_chroma && v_phase[1:0] == 2'd2;
-        v_centre   <= h_centre_held;
-        v_bilinear <= v_chroma;
-        v_weight   <= v_phase;
+        v_mirror_0  <= v_mirror;
+        v_mirror_1  <= v_mirror;
+        v_mirror_3  <= v_mirror;
+        v_mirror_4  <= v_mirror;
+        v_half_low  <= v_half;
+        v_half_high <= v_half;
+        v_one       <= !v_chroma && v_phase[0] && !h_centre_held;
+        v_two       <= v_half;
+        v_centre    <= h_centre_held;
+        v_bilinear  <= v_chroma;
+        v_weight    <= v_phase;
     end
 
     // Vertical taps, oldest row first
@@ -128,11 +138,17 @@ module fmc_interp_lane (
 
     // V1 differences and two partial sums
     logic signed [17:0] vd, ve, vg, vh;
+    logic signed [17:0] wide_x2, wide_x3, vg_tap;
     logic signed [23:0] v_near_next, v_far_next;
 
-    assign vd = 18'(vx3) - 18'(vx2);
-    assign ve = v_bilinear ? 18'(vx4) - 18'(vx3) : 18'(vx3) - 18'(vx4);
-    assign vg = (v_two || v_centre ? 18'(vx2) : 18'(vx3)) - 18'(vx1);
+    assign wide_x2 = 18'(vx2);
+    assign wide_x3 = 18'(vx3);
+    assign vg_tap[8:0]  = v_half_low  ? wide_x2[8:0]  : wide_x3[8:0];
+    assign vg_tap[17:9] = v_half_high ? wide_x2[17:9] : wide_x3[17:9];
+
+    assign vd = wide_x3 - wide_x2;
+    assign ve = v_bilinear ? 18'(vx4) - wide_x3 : wide_x3 - 18'(vx4);
+    assign vg = vg_tap - 18'(vx1);
     assign vh = 18'(vx4) - 18'(vx0);
 
     always_comb begin
@@ -141,9 +157,6 @@ module fmc_interp_lane (
         if (v_one) begin
             v_near_next = (24'(vd) <<< 5) + (24'(ve) <<< 3);
             v_far_next  = (24'(vg) <<< 1) + 24'(vh);
-        end else if (v_centre) begin
-            v_near_next = (24'(vd) <<< 5) + (24'(ve) <<< 3);
-            v_far_next  = 24'(vg) <<< 3;
         end else if (v_two) begin
             v_near_next = (24'(vd) <<< 6) + (24'(ve) <<< 4);
             v_far_next  = 24'(vg) <<< 4;
@@ -157,12 +170,11 @@ module fmc_interp_lane (
     logic signed [16:0] v_base;
     logic signed [23:0] v_near, v_far;
 
-    // At the centre H is 16 times the half sample, so halving it is exact
     always_ff @(posedge clk) begin
         if (v_bilinear) begin
             v_base <= vx3;
         end else if (v_centre) begin
-            v_base <= (vx2 >>> 1) + $signed({3'd0, row_nearest, 6'd0});
+            v_base <= vx2 + $signed({3'd0, row_nearest, 6'd0});
         end else begin
             v_base <= vx2;
         end
