@@ -677,7 +677,19 @@ module avs_fmc #(
 
     // Hit latency: the data macro registers the lookup address (E1), and the
     // word reaches the filter input register (E4) three cycles later, so a
-    // hit takes four cycles.
-    hit_latency : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) filt_valid == $past(rd_issue, 3));
+    // hit takes four cycles. The check waits until the core reset has been
+    // high over the whole lookback, since a reset drops lookups in flight.
+    logic [1:0] hit_settled;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            hit_settled <= 2'd0;
+        end else if (hit_settled != 2'd3) begin
+            hit_settled <= hit_settled + 2'd1;
+        end
+    end
+
+    hit_latency : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+        hit_settled == 2'd3 |-> filt_valid == $past(rd_issue, 3));
 
 endmodule

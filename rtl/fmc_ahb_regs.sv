@@ -151,8 +151,9 @@ module fmc_ahb_regs (
 
     assign rd_addr = data_addr;
 
-    // rd_data is held by the core from before it toggles rd_ack, so it is
-    // stable here for the length of the acknowledge synchroniser.
+    // The core loads rd_data at the edge that toggles rd_ack and never resets
+    // it, so it is stable here from the acknowledge on, even across a core
+    // reset.
     logic read_capture;
     logic read_clk;
 

@@ -1,9 +1,10 @@
 // Core side of the register map. Writes are popped from the crossing FIFO in
 // order and applied to the staging set, the interrupt registers or COMMIT. A
 // commit copies the staging set into the stream's committed set, or stays
-// pending and stops the FIFO until the list builder releases that set. A read
-// is served once every earlier write has been applied, or at once while a
-// commit is pending.
+// pending until the list builder releases that set. Only a second COMMIT
+// waits at the head of the FIFO while one is pending, so interrupt writes
+// always get through. A read is served once every earlier write has been
+// applied or that COMMIT waits.
 module fmc_desc_regs (
     input  logic         clk,
     input  logic         rst_n,
@@ -51,12 +52,14 @@ module fmc_desc_regs (
     // Write decode
     logic pending;
     logic pending_stream;
+    logic commit_head;
     logic write_valid;
     logic [9:0] write_index;
     logic [29:0] write_value;
     logic write_ref;
 
-    assign wr_pop = ~wr_empty & ~pending;
+    assign commit_head = (wr_data[43:34] == INDEX_COMMIT);
+    assign wr_pop = ~wr_empty & ~(commit_head & pending);
     assign write_valid = wr_pop;
     assign write_index = wr_data[43:34];
     assign write_value = wr_data[29:0];
@@ -195,7 +198,7 @@ module fmc_desc_regs (
     logic pending_taken;
     logic [1:0] set_copy;
 
-    assign commit_write = write_valid & (write_index == INDEX_COMMIT);
+    assign commit_write = write_valid & commit_head;
     assign commit_stream = write_value[0];
     assign set_free = ~set_full | set_release;
     assign commit_now = commit_write & set_free[commit_stream];
@@ -398,7 +401,7 @@ module fmc_desc_regs (
 
     // SERVE_SETTLE gives the write pointer one more cycle, since a write
     // pointer change and a later request toggle may land in the same cycle.
-    assign read_done = (serve == SERVE_WAIT) & (wr_empty | pending);
+    assign read_done = (serve == SERVE_WAIT) & ~wr_pop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -434,10 +437,11 @@ module fmc_desc_regs (
         .gclk    (read_clk)
     );
 
-    always_ff @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_data <= 32'd0;
-        end else begin
+    // No reset, and loaded only by read_done although the gate is open during
+    // a core reset: the acknowledge may still be on its way to hclk, and the
+    // word must stay as served until the AHB side has captured it.
+    always_ff @(posedge read_clk) begin
+        if (read_done) begin
             rd_data <= read_value;
         end
     end

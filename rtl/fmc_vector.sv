@@ -406,12 +406,24 @@ module fmc_vector (
     assign vec_idle = (stage == 6'd0) & (queue_count == 2'd0);
 
     // Vector latency: the backward job of a pair is queued at most 6 cycles
-    // after the partition is accepted.
+    // after the partition is accepted. The check waits until the reset has
+    // been high over the whole lookback, since a partition that a reset
+    // discarded never gets its job.
+    logic [2:0] settled;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settled <= 3'd0;
+        end else if (settled != 3'd7) begin
+            settled <= settled + 3'd1;
+        end
+    end
+
     /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk) disable iff (!rst_n)
-        $past(accept && part_pair, 6) |-> (write_second || $past(write_second, 1) || $past(write_second, 2)
-                                            || $past(write_second, 3) || $past(write_second, 4)
-                                            || $past(write_second, 5)))
+        settled == 3'd7 && $past(accept && part_pair, 6)
+            |-> (write_second || $past(write_second, 1) || $past(write_second, 2)
+                 || $past(write_second, 3) || $past(write_second, 4) || $past(write_second, 5)))
         else $error("backward job later than 6 cycles after its partition");
     /* verilator lint_on SYNCASYNCNET */
 
