@@ -16,11 +16,16 @@ ASPECT = 1.5
 # The fixed core is 2263.20 x 1512.00 um, whole sites and rows, and the pin
 # margin is added on every side, so the die comes out a little under 1.5:1.
 ASPECT_TOLERANCE = 0.02
-# Logic cells of the frozen netlist. At the mean cell area of the floorplan
-# (20.5 um2), 3% of the count is 0.88 point of starting utilisation on the
-# fixed core, which keeps the 55.90% of the frozen outline inside its band.
-CELL_PLAN = 48963
-CELL_PLAN_TOLERANCE = 0.03
+# Guard, not the size target: logic cells of the netlist that the frozen
+# outline was sized for. At the mean cell area of the floorplan (20.5 um2),
+# 3% of the count is 0.88 point of starting utilisation on the fixed core.
+OUTLINE_CELLS = 48963
+OUTLINE_CELLS_TOLERANCE = 0.03
+# Size target of the requirements, an estimate; "about" is taken as 10%
+SIZE_ESTIMATE = 31000
+SIZE_TOLERANCE = 0.10
+# Misses listed in signoff/pending as targets.NAME are reported as PENDING
+PENDING_PREFIX = "targets."
 HOLD_SHARE_PCT = 8.0
 LOWEST_PIN_LAYER = "Metal2"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -107,10 +112,33 @@ def check_floorplan(path):
 
 def judge_count(name, count):
     figures[name] = str(count)
-    off = count / CELL_PLAN - 1
-    report(name, f"{count} ({100 * off:+.1f}% of plan)",
-           f"{CELL_PLAN} +/- {100 * CELL_PLAN_TOLERANCE:.0f}%",
-           "PASS" if abs(off) <= CELL_PLAN_TOLERANCE else "FAIL")
+    off = count / OUTLINE_CELLS - 1
+    report(name, f"{count} ({100 * off:+.1f}% of outline's)",
+           f"{OUTLINE_CELLS} +/- {100 * OUTLINE_CELLS_TOLERANCE:.0f}% (outline)",
+           "PASS" if abs(off) <= OUTLINE_CELLS_TOLERANCE else "FAIL")
+
+
+def pending_items():
+    path = os.environ.get("TARGETS_PENDING", "signoff/pending")
+    with open(path) as stream:
+        keys = [line.split()[0] for line in stream if line.strip() and not line.startswith("#")]
+    return {key[len(PENDING_PREFIX):] for key in keys if key.startswith(PENDING_PREFIX)}
+
+
+def judge_size(count):
+    name = "size_cells_logic"
+    figures[name] = str(count)
+    off = count / SIZE_ESTIMATE - 1
+    met = abs(off) <= SIZE_TOLERANCE
+    listed = name in pending_items()
+    if met:
+        verdict = "FAIL" if listed else "PASS"
+    else:
+        verdict = "PENDING" if listed else "FAIL"
+    if met and listed:
+        print(f"  {name} is met but still listed in signoff/pending")
+    report(name, f"{count} ({100 * off:+.0f}% of estimate)",
+           f"about {SIZE_ESTIMATE} (estimate, +/- {100 * SIZE_TOLERANCE:.0f}%)", verdict)
 
 
 def check_synthesis(path):
@@ -119,12 +147,13 @@ def check_synthesis(path):
     counts = re.findall(r"^\s*(\d+)\s+\S+\s+cells$", text, re.MULTILINE)
     if "partially selected" not in text or len(counts) != 1:
         raise ValueError(f"{path} has no single cell count of a partial selection")
-    judge_count("cells_logic", int(counts[0]))
+    judge_count("outline_cells_logic", int(counts[0]))
+    judge_size(int(counts[0]))
 
 
 def check_final(path):
     block = load(path)
-    judge_count("cells_placed", len(logic_cells(block)))
+    judge_count("outline_cells_placed", len(logic_cells(block)))
 
     # Die against the specification's goal, as the sign-off limits state it
     limits = os.environ.get("TARGETS_LIMITS", "signoff/avs_fmc.limits.toml")
@@ -263,8 +292,8 @@ def main():
     output = os.environ["TARGETS_OUT"]
     steps = [
         (["utilisation_start_pct", "outline_aspect"], check_floorplan, os.environ["TARGETS_FLOORPLAN_ODB"]),
-        (["cells_logic"], check_synthesis, os.environ["TARGETS_SYNTH_REPORT"]),
-        (["cells_placed", "die_area_um2", "hold_cell_area_pct", "pin_sides", "signal_pin_layers",
+        (["outline_cells_logic", "size_cells_logic"], check_synthesis, os.environ["TARGETS_SYNTH_REPORT"]),
+        (["outline_cells_placed", "die_area_um2", "hold_cell_area_pct", "pin_sides", "signal_pin_layers",
           "supply_pin_layers"], check_final, os.environ["TARGETS_ODB"]),
         (["sram_clock_lead_slow", "sram_clock_lead_fast"], check_clock_lead, os.environ["TARGETS_ODB"]),
     ]
@@ -285,7 +314,8 @@ def main():
             stream.write(f"{key}={value}\n")
 
     failed = results.count("FAIL")
-    print(f"targets: {'FAIL' if failed else 'PASS'} ({failed} failed of {len(results)})")
+    pending = results.count("PENDING")
+    print(f"targets: {'FAIL' if failed else 'PASS'} ({failed} failed of {len(results)}, {pending} pending)")
     sys.exit(1 if failed else 0)
 
 

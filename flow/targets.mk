@@ -18,14 +18,15 @@ targets: $(TARGETS_ODB) $(TARGETS_FLOORPLAN_ODB)
 # has moved from the east edge to the west edge, and whose SRAM clock pins
 # hang on the leaf net that clocks the pred_valid register, so that the
 # macros lose their lead. The copy is timed with the parasitics of the
-# original.
+# original. An empty pending list turns the size miss into a failure.
 TARGETS_FAULT_DIR = $(TARGETS_DIR)/fault
 targets-fault: $(TARGETS_ODB) $(TARGETS_FLOORPLAN_ODB)
 	mkdir -p $(TARGETS_FAULT_DIR)
 	FAULT_IN=$(TARGETS_ODB) FAULT_OUT=$(TARGETS_FAULT_DIR)/final.odb openroad -no_init -exit flow/targets_fault.tcl \
 		>$(TARGETS_FAULT_DIR)/faults.log 2>&1 || { tail -20 $(TARGETS_FAULT_DIR)/faults.log; exit 1; }
-	! TARGETS_ODB=$(TARGETS_FAULT_DIR)/final.odb TARGETS_OUT=$(TARGETS_FAULT_DIR)/targets.txt $(CHECK_TARGETS) \
-		>$(TARGETS_FAULT_DIR)/targets.log 2>&1
+	! TARGETS_ODB=$(TARGETS_FAULT_DIR)/final.odb TARGETS_OUT=$(TARGETS_FAULT_DIR)/targets.txt TARGETS_PENDING=/dev/null \
+		$(CHECK_TARGETS) >$(TARGETS_FAULT_DIR)/targets.log 2>&1
+	grep -E "^size_cells_logic .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
 	grep "pred_valid is off" $(TARGETS_FAULT_DIR)/targets.log
 	grep -E "^pin_sides .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
 	grep -E "^sram_clock_lead_slow +-?[0-9.]+ ns .*FAIL$$" $(TARGETS_FAULT_DIR)/targets.log
