@@ -72,6 +72,9 @@
       "+test=sets",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=pending_writes",
+      "+test=read_reset",
+      "+test=short_reset",
       "+test=stray",
       "+test=order +seed=2",
       "+test=centre"

@@ -307,6 +307,7 @@ module avs_fmc_tb;
     int   mb_word_count [0:MAX_WORDS];
     int   mb_in_picture [0:MAX_WORDS];
     logic mb_second_copy [0:MAX_WORDS];
+    logic mb_field_b [0:MAX_WORDS];
     int   pair_count;
 
     task automatic analyse_commands();
@@ -378,6 +379,7 @@ module avs_fmc_tb;
         int          mb_expected;
         int          mb_received;
         int          errors;
+        int          headers;
 
         pic_field = '0;
         pic_size  = '0;
@@ -438,6 +440,7 @@ module avs_fmc_tb;
 
         // command checks
         errors  = 0;
+        headers = 0;
         waiting = 1'b0;
         mb_stream   = 1'b0;
         mb_expected = 0;
@@ -471,6 +474,8 @@ module avs_fmc_tb;
                     if (int'(word[58:52]) >= width_mb[stream] || int'(word[51:46]) >= height_mb[stream]) begin
                         errors++;
                     end
+                    mb_field_b[headers] = field_b[stream];
+                    headers++;
                     waiting     = 1'b1;
                     mb_stream   = stream;
                     mb_expected = partitions_of(word[60:59]);
@@ -588,6 +593,9 @@ module avs_fmc_tb;
     logic long_stalls = 1'b0;
     int   run_left    = 0;
 
+    // sparse back-pressure, pred_ready 1 in about one cycle in five
+    logic sparse_ready = 1'b0;
+
     // Held heads. Once in each picture pred_ready is held low for 64 cycles,
     // from a delay after a given beat of a given macroblock of the picture.
     // As every picture runs the same way from its start, the read stage then
@@ -651,6 +659,8 @@ module avs_fmc_tb;
                 stall_left <= 63;
                 run_left   <= 40 + int'(next_random() % 128);
             end
+        end else if (sparse_ready) begin
+            pred_ready <= next_random() % 5 == 0;
         end else if (!random_ready) begin
             pred_ready <= 1'b1;
         end else if (stall_left > 0) begin
@@ -861,7 +871,8 @@ module avs_fmc_tb;
             fail($sformatf("command accepted %0d cycles after a picture start, before the cache can be invalidated",
                            cycle - start_cycle));
         end
-        if (!random_ready && !long_stalls && !hold_heads && beat_index < BEATS_PER_MB * headers_before) begin
+        if (!random_ready && !long_stalls && !hold_heads && !sparse_ready
+            && beat_index < BEATS_PER_MB * headers_before) begin
             fail($sformatf("command after a picture start accepted with %0d of the %0d beats before the start sent",
                            beat_index, BEATS_PER_MB * headers_before));
         end
@@ -871,13 +882,30 @@ module avs_fmc_tb;
     logic writer_done   = 1'b1;
     logic core_in_reset = 1'b0;
 
+    // As the interface page asks of software, the next set is written only
+    // once STATUS shows no commit pending.
     task automatic write_registers(input int first);
-        logic response;
-        int   wait_states;
+        logic        response;
+        int          wait_states;
+        logic        after_commit;
+        logic [31:0] status;
         writer_done = 1'b0;
+        after_commit = 1'b0;
         @(posedge hclk);
         for (int i = first; i <= ahb_count; i++) begin
+            if (after_commit) begin
+                status = 32'h4;
+                for (int polls = 0; status[2] && !core_in_reset; polls++) begin
+                    if (polls > 20000) begin
+                        fail("a pending commit was never taken while the next set waited");
+                    end
+                    u_ahb.read_word(REG_STATUS, status, response, wait_states);
+                    status = response ? 32'h4 : status;
+                end
+                after_commit = 1'b0;
+            end
             u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
+            after_commit = ahb_words[i][43:32] == REG_COMMIT;
             if (response) begin
                 if (core_in_reset) begin
                     break;
@@ -963,10 +991,32 @@ module avs_fmc_tb;
     endtask
 
     // figures
+    // Each run of macroblocks of one field type is timed from the last beat
+    // before it to its own last beat.
     task automatic report_workload();
         longint span;
+        longint type_span [2];
+        int     type_count [2];
+        longint run_start;
         span = last_beat_cycle[mb_count - 1] - first_command_cycle;
         $display("FIGURE mb_cycles %0d", (span + mb_count - 1) / mb_count);
+
+        type_span  = '{0, 0};
+        type_count = '{0, 0};
+        run_start  = first_command_cycle;
+        for (int m = 0; m < mb_count; m++) begin
+            type_count[mb_field_b[m]]++;
+            if (m == mb_count - 1 || mb_field_b[m + 1] != mb_field_b[m]) begin
+                type_span[mb_field_b[m]] += last_beat_cycle[m] - run_start;
+                run_start = last_beat_cycle[m];
+            end
+        end
+        if (type_count[0] > 0) begin
+            $display("FIGURE mb_cycles_p %0d", (type_span[0] + type_count[0] - 1) / type_count[0]);
+        end
+        if (type_count[1] > 0) begin
+            $display("FIGURE mb_cycles_b %0d", (type_span[1] + type_count[1] - 1) / type_count[1]);
+        end
     endtask
 
     task automatic report_hit();
@@ -1268,6 +1318,204 @@ module avs_fmc_tb;
         $display("first read after the core reset: %0d ERROR responses before OKAY", tries);
     endtask
 
+    // Short core resets. The edges case runs with sparse back-pressure, and
+    // rst_n is asserted 0 to 7 cycles after a vector word of stream 1 (a B
+    // field) is accepted and held over 1 to 3 edges, every pair of length and
+    // delay once, in a drawn order. The case then runs at full rate and rst_n
+    // is pulsed between two edges. Each reset restarts the case, and each of
+    // the two parts ends with the whole case.
+    localparam int SHORT_RESET_LENGTHS = 3;
+    localparam int SHORT_RESET_DELAYS  = 8;
+    localparam int RESET_PULSES        = 4;
+
+    // The tags are cleared for 256 cycles after a core reset, and the
+    // fabric relies on seeing no read meanwhile.
+    longint quiet_until = 0;
+
+    always @(posedge clk) begin
+        if (cycle < quiet_until && m_axi_arvalid) begin
+            fail($sformatf("arvalid in cycle %0d after the release of rst_n",
+                           cycle + INVALIDATION_CYCLES + 1 - quiet_until));
+        end
+    end
+
+    task automatic assert_core_reset();
+        command_abort = 1'b1;
+        core_in_reset = 1'b1;
+        rst_n         = 1'b0;
+    endtask
+
+    task automatic check_outputs_in_reset();
+        if (cmd_ready || pred_valid || m_axi_arvalid || m_axi_rready) begin
+            fail($sformatf("rst_n asserted but cmd_ready %b pred_valid %b arvalid %b rready %b",
+                           cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready));
+        end
+    endtask
+
+    // rst_n stays low over the given number of edges, or for width ns before
+    // the next edge when that number is 0. At the release the case restarts
+    // with an ID read in the first cycle.
+    task automatic release_core_reset(input int edges, input realtime width);
+        if (edges == 0) begin
+            #(width);
+        end else begin
+            repeat (edges) begin
+                @(posedge clk);
+                check_outputs_in_reset();
+            end
+            #(period_ns / 4.0);
+        end
+        check_outputs_in_reset();
+        rst_n       = 1'b1;
+        quiet_until = cycle + INVALIDATION_CYCLES;
+
+        // the driver of the old run leaves at the next edge
+        fork
+            check_release_access();
+            begin
+                wait (command_done);
+                command_abort = 1'b0;
+                start_beat_check(exp_count);
+                fork
+                    drive_commands(1);
+                join_none
+            end
+        join
+        core_in_reset = 1'b0;
+        @(posedge hclk);
+        fork
+            write_registers(1);
+        join_none
+    endtask
+
+    // Under back-pressure the command input holds the next header until the
+    // vector unit takes the last partition of its macroblock, and the first
+    // vector word after that header is accepted two cycles later. We wait for
+    // such a word of stream 1 after a stream 1 macroblock that ends with a
+    // pair, so that the reset falls a few cycles after the pair is taken.
+    logic header_stream = 1'b0;
+    logic header_pair   = 1'b0;
+    logic pair_before   = 1'b0;
+
+    always @(posedge clk) begin
+        if (cmd_valid && cmd_ready) begin
+            if (cmd_data[63:62] == 2'b01) begin
+                pair_before   <= header_stream && header_pair;
+                header_stream <= cmd_data[61];
+                header_pair   <= 1'b0;
+            end else if (cmd_data[63:62] == 2'b10) begin
+                header_pair <= cmd_data[58];
+            end else begin
+                header_stream <= 1'b0;
+            end
+        end
+    end
+
+    task automatic wait_word_after_pair();
+        do begin
+            @(posedge clk);
+        end while (!(cmd_valid && cmd_ready && cmd_data[63:59] == 5'b10100 && pair_before));
+    endtask
+
+    // The reads of the cache run back to back while beats leave in
+    // consecutive cycles, so a pulse after two beats in a row finds lookups
+    // in flight.
+    task automatic wait_beat_run(input logic stream);
+        logic beat_before;
+        logic beat_now;
+        beat_before = 1'b0;
+        forever begin
+            @(posedge clk);
+            beat_now = pred_valid && pred_ready && pred_stream == stream;
+            if (beat_before && beat_now) begin
+                break;
+            end
+            beat_before = beat_now;
+        end
+    endtask
+
+    task automatic run_short_reset();
+        int draws [SHORT_RESET_LENGTHS * SHORT_RESET_DELAYS];
+        int stream_first;
+
+        load_case("edges");
+        stream_first = -1;
+        for (int i = exp_count - 1; i >= 0; i--) begin
+            if (exp_words[1 + i][66]) begin
+                stream_first = i;
+            end
+        end
+        if (stream_first < 0) begin
+            fail("case edges has no beat of stream 1");
+        end
+
+        // every length and delay once, shuffled
+        foreach (draws[i]) begin
+            draws[i] = i;
+        end
+        for (int i = $size(draws) - 1; i > 0; i--) begin
+            int pick;
+            int kept;
+            pick        = int'(next_random() % 32'(i + 1));
+            kept        = draws[i];
+            draws[i]    = draws[pick];
+            draws[pick] = kept;
+        end
+
+        // resets of 1 to 3 edges after a vector word of stream 1
+        sparse_ready = 1'b1;
+        start_beat_check(exp_count);
+        fork
+            write_registers(1);
+            drive_commands(1);
+        join_none
+        foreach (draws[d]) begin
+            int length;
+            int delay;
+            int window;
+            length = 1 + draws[d] / SHORT_RESET_DELAYS;
+            delay  = draws[d] % SHORT_RESET_DELAYS;
+            window = 300 + int'(next_random() % 1201);
+
+            wait (beat_index > 0);
+            repeat (window) @(posedge clk);
+            wait (writer_done);
+            wait_word_after_pair();
+            repeat (delay) @(posedge clk);
+            #(period_ns / 3.0);
+            $display("short reset %0d: rst_n low over %0d edges from %0d cycles after a vector word of stream 1, beat %0d",
+                     d, length, delay, beat_index);
+            assert_core_reset();
+            release_core_reset(length, 0.0);
+        end
+        wait_case_end();
+
+        // pulses between two edges with both streams busy
+        sparse_ready = 1'b0;
+        start_beat_check(exp_count);
+        fork
+            write_registers(1);
+            drive_commands(1);
+        join_none
+        for (int pulse = 0; pulse < RESET_PULSES; pulse++) begin
+            int      window;
+            realtime width;
+            window = int'(next_random() % 1024);
+            width  = period_ns * real'(1 + next_random() % 4) / 10.0;
+
+            wait (beat_index > stream_first);
+            repeat (window) @(posedge clk);
+            wait (writer_done);
+            wait_beat_run(pulse % 2 == 1);
+            #DRIVE_DELAY;
+            $display("reset pulse %0d: rst_n low for %0.2f ns after two beats of stream %0d, beat %0d",
+                     pulse, width, pulse % 2, beat_index);
+            assert_core_reset();
+            release_core_reset(0, width);
+        end
+        wait_case_end();
+    endtask
+
     // Counter carry. Stray beats with an error response, one a cycle, take
     // STRAY_BEATS and AXI_ERRORS past 65,535, so that both carry into their
     // upper half.
@@ -1307,14 +1555,19 @@ module avs_fmc_tb;
         check_id();
     endtask
 
-    // AHB reset with register writes in the FIFO
+    // AHB reset with register writes in the FIFO. The case is written as the
+    // interface page asks, each set once no commit is pending. Only a COMMIT
+    // written while another is pending stays in the FIFO, so at the first
+    // pending commit the run writes that COMMIT a second time, with up to four
+    // writes of the next set behind it. hresetn must drop them all, or the
+    // stream would get one set too many and a later picture would use it.
     string ahb_reset_case = "order";
 
     task automatic run_ahb_reset();
         logic [31:0] data;
         logic        response;
         int          wait_states;
-        int          pending_commit;
+        int          pending_stream;
         int          held_writes;
         logic [31:0] irq_enable;
         logic        done;
@@ -1330,6 +1583,9 @@ module avs_fmc_tb;
         writer_done = 1'b0;
         @(posedge hclk);
         for (int i = 1; i <= ahb_count; i++) begin
+            if (i > 1 && ahb_words[i - 1][43:32] == REG_COMMIT) begin
+                wait_commit_taken();
+            end
             u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
             if (response) begin
                 fail($sformatf("register write %0d got ERROR", i));
@@ -1346,23 +1602,29 @@ module avs_fmc_tb;
                 continue;
             end
 
-            // writes behind the pending commit, up to the next commit
-            pending_commit = i;
-            held_writes    = 0;
-            while (held_writes < 4 && i < ahb_count && ahb_words[i + 1][43:32] != REG_COMMIT) begin
-                i++;
+            // the same COMMIT again, and the next set's first writes behind it
+            pending_stream = int'(ahb_words[i][0]);
+            u_ahb.write_word(REG_COMMIT, ahb_words[i][31:0], response, wait_states);
+            if (response) begin
+                fail("second COMMIT got ERROR");
+            end
+            held_writes = 0;
+            while (held_writes < 4 && i + held_writes < ahb_count
+                   && ahb_words[i + held_writes + 1][43:32] != REG_COMMIT) begin
                 held_writes++;
-                u_ahb.write_word(ahb_words[i][43:32], ahb_words[i][31:0], response, wait_states);
+                u_ahb.write_word(ahb_words[i + held_writes][43:32], ahb_words[i + held_writes][31:0], response,
+                                 wait_states);
                 if (response) begin
-                    fail($sformatf("register write %0d got ERROR", i));
+                    fail($sformatf("register write %0d got ERROR", i + held_writes));
                 end
             end
             u_ahb.read_word(REG_STATUS, data, response, wait_states);
-            if (held_writes == 0 || response || !data[2] || data[3]) begin
-                continue;
+            if (response || !data[2] || data[3]) begin
+                fail($sformatf("STATUS %h after a second COMMIT, expected a commit pending and the FIFO not empty",
+                               data));
             end
-            $display("hresetn with commit %0d pending and %0d writes in the FIFO (STATUS %h)",
-                     pending_commit, held_writes, data);
+            $display("hresetn with commit %0d pending, a second COMMIT and %0d writes after it in the FIFO (STATUS %h)",
+                     i, held_writes, data);
 
             // hresetn alone, released synchronously, then a write at once
             #DRIVE_DELAY;
@@ -1376,22 +1638,23 @@ module avs_fmc_tb;
             end
             irq_enable = 32'h0000_000A;
 
+            // The FIFO must be empty, since the second COMMIT, had it
+            // survived, would wait at its head.
             u_ahb.read_word(REG_STATUS, data, response, wait_states);
             if (response) begin
                 fail("STATUS read after hresetn got ERROR");
             end
-            if (!data[ahb_words[pending_commit][0]]) begin
-                fail($sformatf("STATUS %h after hresetn: the committed set of stream %0d is lost",
-                               data, ahb_words[pending_commit][0]));
+            if (!data[pending_stream] || !data[3]) begin
+                fail($sformatf("STATUS %h after hresetn, expected the committed set of stream %0d and the FIFO empty",
+                               data, pending_stream));
             end
 
-            // the held writes are lost, so they are written again
-            i    = pending_commit;
+            // the next set is written again in full
             done = 1'b1;
         end
         writer_done = 1'b1;
         if (!done) begin
-            fail($sformatf("case %s never had a pending commit with writes in the FIFO", ahb_reset_case));
+            fail($sformatf("case %s never had a commit pending", ahb_reset_case));
         end
 
         wait_case_end();
@@ -1407,6 +1670,262 @@ module avs_fmc_tb;
         read_register(REG_IRQ_ENABLE, data);
         if (data != irq_enable) begin
             fail($sformatf("IRQ_ENABLE reads %h, expected %h written after hresetn", data, irq_enable));
+        end
+    endtask
+
+    // Writes behind a pending commit. The first three sets of the order case
+    // are written before any command, so the third commit waits for the first
+    // picture start of stream 0. Interrupt writes must then take effect at
+    // once, without wait states. Later sets are written once no commit is
+    // pending, and every picture must come out as the case expects.
+    localparam int TRANSFER_WAIT_LIMIT = 40;
+    localparam int IRQ_CYCLE_LIMIT     = 16;
+    localparam int IRQ_ROUNDS          = 4;
+    localparam int PENDING_POLLS       = 5000;
+
+    // A held transfer fails here at once instead of at the master's hang limit
+    task automatic transfer_unheld(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                                   output logic [31:0] read_data);
+        logic response;
+        int   wait_states;
+        logic finished;
+        finished = 1'b0;
+        @(posedge hclk);
+        fork
+            begin
+                u_ahb.transfer(write, address, write_data, 3'd2, read_data, response, wait_states);
+                finished = 1'b1;
+            end
+            begin
+                for (int waited = 0; !finished && waited < TRANSFER_WAIT_LIMIT; waited++) begin
+                    @(posedge hclk);
+                end
+                if (!finished) begin
+                    fail($sformatf("%s of %h still waits after %0d hclk cycles", write ? "write" : "read", address,
+                                   TRANSFER_WAIT_LIMIT));
+                end
+            end
+        join
+        if (response) begin
+            fail($sformatf("%s of %h got ERROR", write ? "write" : "read", address));
+        end
+        if (write && wait_states != 0) begin
+            fail($sformatf("write of %h to %h answered after %0d wait states, expected none", write_data, address,
+                           wait_states));
+        end
+    endtask
+
+    task automatic write_unheld(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        transfer_unheld(1'b1, address, data, unused);
+    endtask
+
+    task automatic read_unheld(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        logic [31:0] data;
+        transfer_unheld(1'b0, address, 32'h0, data);
+        if ((data & mask) != (expected & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h in bits %h", address, data, expected & mask, mask));
+        end
+    endtask
+
+    task automatic expect_irq(input logic level, input string event_name);
+        int waited;
+        waited = 0;
+        while (ahb_irq !== level && waited < IRQ_CYCLE_LIMIT) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (ahb_irq !== level) begin
+            fail($sformatf("ahb_irq still %b %0d hclk cycles after %s", ahb_irq, IRQ_CYCLE_LIMIT, event_name));
+        end
+    endtask
+
+    // a vector word with no header waiting is dropped as one failed check
+    task automatic drop_command_word();
+        #DRIVE_DELAY;
+        cmd_valid = 1'b1;
+        cmd_data  = 64'h8000_0000_0000_0000;
+        do begin
+            @(posedge clk);
+        end while (!cmd_ready);
+        #DRIVE_DELAY;
+        cmd_valid = 1'b0;
+    endtask
+
+    task automatic wait_commit_taken();
+        logic [31:0] data;
+        data = 32'h4;
+        for (int polls = 0; data[2]; polls++) begin
+            if (polls > PENDING_POLLS) begin
+                fail("a pending commit was never taken");
+            end
+            read_register(REG_STATUS, data);
+        end
+    endtask
+
+    task automatic run_pending_writes();
+        int third_commit;
+        int late_first;
+        int commits_seen;
+        int dropped;
+
+        load_case("order");
+        start_beat_check(exp_count);
+
+        // the third COMMIT, and the reference slot that the third set ends with
+        commits_seen = 0;
+        third_commit = 0;
+        for (int i = 1; i <= ahb_count && third_commit == 0; i++) begin
+            commits_seen += int'(ahb_words[i][43:32] == REG_COMMIT);
+            third_commit = commits_seen == 3 ? i : 0;
+        end
+        late_first = third_commit - 3;
+        if (third_commit == 0 || ahb_words[late_first][43:32] < 12'h080 || ahb_words[late_first][35:32] != 4'h0
+            || ahb_words[late_first + 2][43:32] != ahb_words[late_first][43:32] + 12'h008) begin
+            fail("case order: the third set does not end with the three registers of one reference slot");
+        end
+
+        // cmd_error enabled, then three sets without the last slot, the third pending
+        write_register(REG_IRQ_ENABLE, 32'h1);
+        for (int i = 1; i <= third_commit; i++) begin
+            if (i < late_first || i == third_commit) begin
+                write_register(ahb_words[i][43:32], ahb_words[i][31:0]);
+            end
+        end
+        read_unheld(REG_STATUS, 32'h4, 32'h4);
+
+        // acknowledge and mask with the commit pending
+        drop_command_word();
+        expect_irq(1'b1, "a dropped command word with cmd_error enabled");
+        write_unheld(REG_IRQ_STATUS, 32'h1);
+        expect_irq(1'b0, "writing 1 to IRQ_STATUS.cmd_error behind a pending commit");
+        drop_command_word();
+        expect_irq(1'b1, "a second dropped command word");
+        write_unheld(REG_IRQ_ENABLE, 32'h0);
+        expect_irq(1'b0, "writing 0 to IRQ_ENABLE behind a pending commit");
+        dropped = 2;
+
+        // Three interrupt writes a round, each seen at ahb_irq and read back.
+        // The FIFO holds eight words, so held writes would soon fill it.
+        for (int round = 0; round < IRQ_ROUNDS; round++) begin
+            logic [31:0] enable_off;
+            enable_off = 32'(2 * round + 2);
+
+            write_unheld(REG_IRQ_ENABLE, enable_off | 32'h1);
+            expect_irq(1'b1, "setting IRQ_ENABLE.cmd_error behind a pending commit");
+            read_unheld(REG_IRQ_ENABLE, enable_off | 32'h1, 32'hFFFF_FFFF);
+
+            write_unheld(REG_IRQ_STATUS, 32'h1);
+            expect_irq(1'b0, "writing 1 to IRQ_STATUS.cmd_error behind a pending commit");
+            read_unheld(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+            drop_command_word();
+            dropped++;
+            expect_irq(1'b1, "a dropped command word behind a pending commit");
+            read_unheld(REG_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
+
+            write_unheld(REG_IRQ_ENABLE, enable_off);
+            expect_irq(1'b0, "clearing IRQ_ENABLE.cmd_error behind a pending commit");
+            read_unheld(REG_IRQ_ENABLE, enable_off, 32'hFFFF_FFFF);
+        end
+        earlier_cmd_errors = dropped;
+
+        // still pending, and nothing left in the FIFO
+        read_unheld(REG_STATUS, 32'hC, 32'hC);
+        $display("%0d interrupt writes and %0d reads behind a pending commit, none held",
+                 2 + 3 * IRQ_ROUNDS, 4 * IRQ_ROUNDS + 1);
+
+        // The last slot goes into the staging set while the commit is pending,
+        // which the interface page forbids, so that the commit copies it. The
+        // second picture of stream 0 only comes out right if it does.
+        for (int i = late_first; i < third_commit; i++) begin
+            write_unheld(ahb_words[i][43:32], ahb_words[i][31:0]);
+        end
+        read_unheld(REG_STATUS, 32'hC, 32'hC);
+
+        // the rest with the commands, each set once no commit is pending
+        fork
+            drive_commands(1);
+        join_none
+        writer_done = 1'b0;
+        for (int i = third_commit + 1; i <= ahb_count; i++) begin
+            if (ahb_words[i - 1][43:32] == REG_COMMIT) begin
+                wait_commit_taken();
+            end
+            write_unheld(ahb_words[i][43:32], ahb_words[i][31:0]);
+        end
+        writer_done = 1'b1;
+        wait_case_end();
+    endtask
+
+    // Reads of ID and of IRQ_ENABLE with rst_n falling 40 to 140 ns after the
+    // address phase in steps of 0.5 ns, across the last wait states before
+    // the response. Each must end with ERROR, or with OKAY and the value that
+    // the register held.
+    localparam int READ_RESET_STEPS = 201;
+
+    task automatic run_read_reset();
+        int          okay_count;
+        int          error_count;
+        logic [31:0] status;
+
+        okay_count  = 0;
+        error_count = 0;
+        for (int target = 0; target < 2; target++) begin
+            for (int step = 0; step < READ_RESET_STEPS; step++) begin
+                logic [11:0] address;
+                logic [31:0] expected;
+                logic [31:0] data;
+                logic        response;
+                int          wait_states;
+                realtime     delay;
+
+                address  = target == 0 ? REG_ID : REG_IRQ_ENABLE;
+                expected = target == 0 ? ID_VALUE : 32'h5;
+                delay    = 40.0 + 0.5 * step;
+                if (target == 1) begin
+                    write_register(REG_IRQ_ENABLE, expected);
+                end
+                @(posedge hclk);
+                fork
+                    u_ahb.read_word(address, data, response, wait_states);
+                    begin
+                        wait (ahb_hsel);
+                        @(posedge hclk);
+                        #(delay);
+                        rst_n = 1'b0;
+                    end
+                join
+                if (!response && data != expected) begin
+                    fail($sformatf("read of %h ended OKAY with %h after %0d wait states, rst_n falling %0.1f ns after the address phase",
+                                   address, data, wait_states, delay));
+                end
+                okay_count  += int'(!response);
+                error_count += int'(response);
+
+                // released, then ID until the AHB side serves reads again
+                repeat (3) @(posedge clk);
+                #(period_ns / 4.0);
+                rst_n = 1'b1;
+                response = 1'b1;
+                for (int tries = 0; response; tries++) begin
+                    if (tries > 8) begin
+                        fail("AHB reads still get ERROR eight cycles after rst_n is released");
+                    end
+                    u_ahb.read_word(REG_ID, data, response, wait_states);
+                end
+                if (data != ID_VALUE) begin
+                    fail($sformatf("ID reads %h after the core reset, expected %h", data, ID_VALUE));
+                end
+            end
+        end
+        $display("reads meeting a core reset: %0d ERROR, %0d OKAY with the register's value", error_count, okay_count);
+        if (okay_count == 0 || error_count == 0) begin
+            fail("the sweep did not reach both outcomes");
+        end
+        read_register(REG_STATUS, status);
+        if (status[5:0] != 6'b001000) begin
+            fail($sformatf("STATUS %h after the core resets, expected 8", status));
         end
     endtask
 
@@ -1481,6 +2000,17 @@ module avs_fmc_tb;
             "ahb_reset": begin
                 run_ahb_reset();
                 check_registers(1'b1);
+            end
+            "pending_writes": begin
+                run_pending_writes();
+                check_registers(1'b1);
+            end
+            "read_reset": begin
+                run_read_reset();
+            end
+            "short_reset": begin
+                run_short_reset();
+                check_registers(1'b0);
             end
             "stray": begin
                 stray_enable = 1'b1;

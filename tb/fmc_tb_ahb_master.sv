@@ -22,8 +22,9 @@ module fmc_tb_ahb_master (
     localparam logic [1:0] HTRANS_IDLE   = 2'b00;
     localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
-    // Transfers that wait longer than this are taken as a hang. A write behind a
-    // pending commit can wait for a whole picture, so the bound is generous.
+    // Transfers that wait longer than this are taken as a hang. A COMMIT
+    // written while another is pending, and every write after it, can wait
+    // for a whole picture, so the bound is generous.
     localparam int WAIT_LIMIT = 400000;
 
     initial begin

@@ -996,19 +996,43 @@ module fmc_front_tb;
         write_picture(40, 1'b0, 1'b0, 8'h01, 100, 6, 3);
         write_reference(0, 39, 1, 32'h70000, 32'h78000);
         ahb_write(COMMIT, 32'd0);
-        ahb_write(PIC_SIZE, {2'd0, 6'd5, 1'b0, 7'd7, 4'd0, 12'd200});
-        ahb_expect(STATUS, 32'h0000_0035, "STATUS with C pending");
-        ahb_expect(PIC_SIZE, 32'h0306_0064, "staging read during a pending commit");
+        ahb_expect(STATUS, 32'h0000_003D, "STATUS with C pending");
 
-        // Nine more writes: the last ones wait until the start frees the FIFO
+        // Interrupt writes behind the pending commit go in at once, more of
+        // them than the FIFO holds
+        ahb_expect(IRQ_STATUS, 32'h0000_0009, "IRQ_STATUS with C pending");
+        check(ahb_irq == 1'b1, "ahb_irq low with C pending");
+        ahb_write(IRQ_STATUS, 32'h0000_000F);
+        check(last_waits == 0, "W1C behind a pending commit waited");
+        repeat (12) @(negedge hclk);
+        check(ahb_irq == 1'b0, "ahb_irq still high after W1C behind a pending commit");
+        for (int index = 0; index < 10; index++) begin
+            ahb_write(IRQ_ENABLE, 32'(index));
+            check(last_waits == 0, "IRQ_ENABLE write behind a pending commit waited");
+        end
+        ahb_expect(IRQ_ENABLE, 32'h0000_0009, "last IRQ_ENABLE write behind a pending commit");
+        ahb_expect(IRQ_STATUS, 32'h0000_0000, "IRQ_STATUS after W1C behind a pending commit");
+        ahb_write(IRQ_ENABLE, 32'h0000_000F);
+        ahb_expect(STATUS, 32'h0000_003D, "STATUS after interrupt writes behind a pending commit");
+
+        // A staging write behind the pending commit goes into C
+        ahb_write(PIC_SIZE, {2'd0, 6'd5, 1'b0, 7'd7, 4'd0, 12'd200});
+        ahb_expect(PIC_SIZE, 32'h0507_00C8, "staging write behind a pending commit");
+
+        // A second COMMIT waits in the FIFO, with the writes behind it, until
+        // the start of B has freed the set for C. The FIFO then fills, and
+        // the ninth word waits for the start too.
+        ahb_read(ref_field(7), value);
+        ahb_write(COMMIT, 32'd0);
+        ahb_write(ref_field(7), 32'h0000_0155);
+        ahb_expect(STATUS, 32'h0000_0035, "STATUS with a second COMMIT waiting");
+        ahb_expect(ref_field(7), value, "write behind a waiting COMMIT");
         fork
             begin
-                for (int slot = 2; slot < 8; slot++) begin
-                    ahb_write(ref_luma(slot), 32'(32'h7100 + slot));
+                for (int index = 0; index < 7; index++) begin
+                    ahb_write(IRQ_ENABLE, 32'(index));
                 end
-                ahb_write(ref_chroma(2), 32'h7_2222);
-                ahb_write(ref_chroma(3), 32'h7_3333);
-                ahb_write(ref_chroma(4), 32'h7_4444);
+                check(last_waits > 0, "ninth word behind a waiting COMMIT without wait states");
             end
             begin
                 repeat (200) @(negedge clk);
@@ -1020,9 +1044,10 @@ module fmc_front_tb;
             end
         join
         stream_picture[0] = {12'd100, 7'd6, 6'd3};
-        ahb_expect(PIC_SIZE, 32'h0507_00C8, "held write applied after the start");
-        ahb_expect(ref_chroma(4), 32'h0007_4444, "last held write");
-        ahb_expect(STATUS, 32'h0000_0039, "STATUS with C committed");
+        ahb_expect(ref_field(7), 32'h0000_0155, "write behind the second COMMIT after the start");
+        ahb_expect(IRQ_ENABLE, 32'h0000_0006, "last write to the full FIFO");
+        ahb_write(IRQ_ENABLE, 32'h0000_000F);
+        ahb_expect(STATUS, 32'h0000_003D, "STATUS with C committed and the second commit pending");
 
         // Picture B: no forward list, so an error partition uses backward entry 0
         check(cur_bank[0] == 1'b0, "bank of stream 0 not swapped back");
@@ -1037,7 +1062,7 @@ module fmc_front_tb;
         expected_errors += 1;
         ahb_expect(CMD_ERRORS, error_base + 32'(expected_errors), "CMD_ERRORS before resets");
 
-        // hresetn alone with words in the FIFO, behind a pending commit
+        // hresetn alone with a COMMIT and three words waiting in the FIFO
         $display("test: hresetn alone");
         write_picture(60, 1'b1, 1'b1, 8'h01, 100, 6, 3);
         ahb_write(COMMIT, 32'd0);
@@ -1054,11 +1079,19 @@ module fmc_front_tb;
         ahb_access(1'b1, IRQ_ENABLE, 32'h0000_0005, 3'd2, 1'b1, value, error);
         check(!error, "write in the first cycle after hresetn got ERROR");
         $display("write after hresetn: %0d wait states", last_waits);
-        ahb_expect(STATUS, 32'h0000_0035, "core state kept over hresetn");
+        ahb_expect(STATUS, 32'h0000_003D, "core state kept over hresetn");
         done_before = start_done_count[0];
         send(word_start(1'b0));
         wait_started(0, done_before, ok);
         check(ok, "picture C never started");
+
+        // Picture C with the size written while its commit was pending
+        check(cur_stride[11:0] == 12'd200 && cur_width_mb[6:0] == 7'd7 && cur_height_mb[5:0] == 6'd5,
+              "picture C size");
+        check(cur_type[0] == 1'b0 && cur_parity[0] == 1'b0 && cur_fw_len[3:0] == 4'd1 && cur_bw_len[3:0] == 4'd0,
+              "picture C field and list lengths");
+        check(table_word({cur_bank[0], 4'd0}) == entry_word(32'h70000, 32'h78000, 1, 1, 0),
+              "picture C forward entry 0");
         ahb_expect(IRQ_ENABLE, 32'h0000_0005, "write after hresetn read back");
         ahb_expect(ref_luma(0), 32'h0007_0000, "write lost in hresetn");
         ahb_expect(ref_luma(1), 32'h0005_0101, "write lost in hresetn");
