@@ -311,17 +311,38 @@ Register path
      - one wait state, then ``rd_req`` toggles, and wait states until the
        synchronised ``rd_ack`` matches it. ``rd_data`` is captured into the
        ``hrdata`` register and OKAY follows in the next cycle
-   * - core reset during any of the waits
+   * - core reset (``x_peer_rst``) during the waits, before the acknowledge
+       matches
      - ERROR
 
-The core side pops one word a cycle unless a commit is pending. Each popped
-write goes to the staging set, ``IRQ_ENABLE``, ``IRQ_STATUS`` (write 1 to
-clear) or ``COMMIT``. Only the listed fields are stored, so other bits of the
-staging registers read as 0. A commit copies the staging set into the
-stream's committed set when that set is free or is released in the same
-cycle. Otherwise it is pending and pops stop, so the staging set stays as it
-was when the commit was written, until ``set_release`` frees the set. An
-interrupt event in the same cycle as a write clearing it is kept.
+``rd_data`` is loaded at the edge that toggles ``rd_ack`` and has no reset.
+The acknowledge needs four ``hclk`` edges to cross and ``x_peer_rst`` two or
+three after the core reset, so a core reset just after that edge can still
+let the read end with OKAY. It then returns the word as served, because
+``rd_data`` loads only when a read is served, even though its clock gate is
+open during the reset.
+
+The core side pops one word a cycle, and each popped write goes to the
+staging set, ``IRQ_ENABLE``, ``IRQ_STATUS`` (write 1 to clear) or
+``COMMIT``. Only the listed fields are stored, so other bits of the staging
+registers read as 0. A popped ``COMMIT`` copies the staging set into the
+stream's committed set in the same cycle if that set is free or released in
+the same cycle. Otherwise it sets ``pending`` and the copy is made in the
+cycle in which ``set_release`` frees the set, from the staging set as it is
+then. While ``pending`` is set, only a ``COMMIT`` at the head of the FIFO is
+held (``wr_pop`` is 0). Every other write is popped and applied, staging
+writes too, so software must not write the staging set while ``STATUS`` bit
+2 is 1. The held ``COMMIT`` is popped in the cycle after the release, and
+the writes behind it wait until then.
+
+For example, with set A of stream 0 committed and its start not yet taken,
+``COMMIT`` = 0 for set B sets ``pending``. A write of 1 to ``IRQ_STATUS`` is
+then applied in the next cycles, and so would be a staging write, which B
+would then carry. When the start releases A, B is copied in the same cycle.
+A ``COMMIT`` written before then waits at the head of the FIFO, is popped in
+the cycle after the release and is then pending behind B.
+
+An interrupt event in the same cycle as a write clearing it is kept.
 ``irq_level`` is registered and reaches ``ahb_irq`` through a two-stage
 synchroniser.
 
@@ -355,12 +376,14 @@ sees a whole count, because both halves change at the same edge.
      - 1
      - ``high_q`` is all ones
 
-A read request is served once the FIFO is empty as seen by the core, or at
-once while a commit is pending. The core waits one cycle after it sees the
-request toggle before it looks at the FIFO. Since the request toggles at
-least one ``hclk`` cycle after the last push and both travel through
-synchronisers of the same length, that cycle covers the case where the
-pointer settles one ``clk`` cycle later than the toggle.
+A read request is served in a cycle in which nothing is popped
+(``read_done`` is ``SERVE_WAIT`` and not ``wr_pop``). That is once the FIFO
+is empty as seen by the core, or at once while a ``COMMIT`` waits at its
+head. The core waits one cycle after it sees the request toggle before it
+looks at the FIFO. Since the request toggles at least one ``hclk`` cycle
+after the last push and both travel through synchronisers of the same
+length, that cycle covers the case where the pointer settles one ``clk``
+cycle later than the toggle.
 
 .. list-table:: Committed set layout
    :header-rows: 1
@@ -401,7 +424,13 @@ pointer synchronisers, so values that were sampled before the other half was
 cleared have left the synchronisers before they are used. While its half is
 clear the AHB side adds wait states, and while the core is in reset it
 answers with ERROR. The FIFO entries have no reset, because the core may still
-pop an entry in the two or three cycles before it sees ``hresetn``.
+pop an entry in the two or three cycles before it sees ``hresetn``. For the
+same reason ``rd_data`` has no reset: the acknowledge of a read that the core
+served just before its reset may still reach the AHB side ahead of
+``w_peer_rst``. The read address is the other way round. ``hresetn`` clears
+``data_addr`` while the core may be serving a read from it, but the AHB side
+then abandons that read and starts none until the core half has been cleared,
+so a word served from the cleared address is never captured.
 
 .. list-table:: Crossing signals
    :header-rows: 1
@@ -552,9 +581,9 @@ command is taken in the first cycle in which ``cmd_ready`` is 1.
    * - AHB slave state, FIFO pointers, read handshake
      - cleared (AHB half after ``w_peer_rst``)
      - cleared (core half after ``peer_rst``)
-   * - FIFO entries
-     - kept, unused
-     - kept, unused
+   * - FIFO entries, ``rd_data``
+     - kept
+     - kept
 
 Timing exceptions for the crossing
 ----------------------------------
@@ -581,8 +610,22 @@ Verification
 
 ``tb/unit/fmc_front_tb.sv`` drives all seven modules together with the core
 reset synchroniser, a job sink with random back-pressure, ``pipe_idle`` in
-random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
-``UNIT PASS`` after 736 checks:
+random cycles and ``inv_done`` five cycles after ``inv_req``. Its times are in
+picoseconds. It is built with Verilator:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+       --timescale 1ps/1ps --top-module fmc_front_tb -Mdir build/front/tb -o fmc_front_tb \
+       tb/unit/fmc_front_tb.sv rtl/fmc_reset_sync.sv rtl/fmc_sync.sv rtl/fmc_clock_gate.sv \
+       rtl/fmc_ahb_regs.sv rtl/fmc_async_fifo.sv rtl/fmc_desc_regs.sv rtl/fmc_cmd_in.sv \
+       rtl/fmc_list_build.sv rtl/fmc_div_serial.sv rtl/fmc_vector.sv rtl/fmc_sram_64x64.sv \
+       tb/models/sg13g2_slgcp_1.sv $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+       $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+   build/front/tb/fmc_front_tb
+
+It ends with ``UNIT PASS`` after 799 checks:
 
 .. list-table::
    :header-rows: 1
@@ -612,15 +655,19 @@ random cycles and ``inv_done`` five cycles after ``inv_req``. It ends with
        bench presets the counter registers with ``force`` for these, since
        counting to them would take too long
    * - commit and start
-     - a start waits for its commit, a commit waits behind a full set and
-       holds later writes, reads during a pending commit, a full FIFO with
-       wait states until the start
+     - a start waits for its commit, a commit waits behind a full set while
+       a W1C and ten ``IRQ_ENABLE`` writes are applied without wait states
+       and ``ahb_irq`` falls, reads during a pending commit, a staging write
+       behind the pending commit that reaches its picture (size), a second
+       ``COMMIT`` and the writes after it held until the start, with wait
+       states once the FIFO is full, and the lists and field of the pending
+       set
    * - resets
-     - ``hresetn`` alone with three words in the FIFO, a write in the first
-       cycle after ``hresetn`` read back, a one-cycle ``hresetn`` during a
-       read, ``rst_n`` alone in mid-traffic with ERROR at once and
-       ``cmd_ready`` 0, a write in the first cycle after ``rst_n``, the
-       first command after it
+     - ``hresetn`` alone with a ``COMMIT`` and three words in the FIFO, a
+       write in the first cycle after ``hresetn`` read back, a one-cycle
+       ``hresetn`` during a read, ``rst_n`` alone in mid-traffic with ERROR
+       at once and ``cmd_ready`` 0, a write in the first cycle after
+       ``rst_n``, the first command after it
 
 Mutants of the RTL (rounding constant, vector latency, pending commit, rank
 tie order, substitution mode, missing-partition count, and for the counters

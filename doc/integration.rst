@@ -186,8 +186,10 @@ Resets. Three of them bind the chip.
   no read, so the fabric has 256 ``clk`` cycles to deliver or drop a beat
   that was already on the wire. The cache's message model shows that a beat
   arriving later could be taken for a new read.
-- Software that resets the core must wait for the release before it writes
-  descriptors again, since an access gets ERROR until then.
+- Software that resets the core may access the block again from 2 ``clk``
+  and 5 ``hclk`` cycles after the release of ``rst_n`` (about 67 ns at the
+  rated clocks). An access before then can get ERROR, and a write that gets
+  ERROR is not applied.
 - ``hresetn`` is used directly in the ``hclk`` domain and is timed as an AHB
   input. The block must get the same ``hresetn`` as the AHB interconnect,
   with no extra synchroniser stage on the chip, because it serves a transfer

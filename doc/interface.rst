@@ -482,23 +482,40 @@ Software writes a whole set into the staging registers and then writes
 When a commit arrives and the stream's committed set is free, the staging set
 is copied into it at once. When it is still full (its picture start has not
 yet taken effect), the commit stays pending (``STATUS`` bit 2) until the start
-releases the set, and every register write after the commit waits in the write
-FIFO until then. So software may write the next set as soon as it has written
-``COMMIT``; it just sees wait states once the FIFO is full. A picture start
-that finds no committed set for its stream waits for one. ``commit_taken`` is
-set each time a set is released by its picture start. Commits must come in the
-order of the picture starts that use them, across both streams: a commit held
-behind a pending commit of the other stream can't complete before that
-stream's start.
+releases the set, and the staging set is copied then. Software must therefore
+not write the staging registers or ``COMMIT`` while ``STATUS`` bit 2 is 1. It
+writes the next set once it has read bit 2 as 0. Writes to ``IRQ_ENABLE`` and
+``IRQ_STATUS`` are applied at once whether or not a commit is pending.
+
+For example, with set A of stream 0 committed and its picture start still to
+come, software writes set B and ``COMMIT`` = 0, which is pending. It can
+acknowledge and mask interrupts without wait states, and it writes set C once
+the start has taken A, B has been copied and ``STATUS`` bit 2 reads 0.
+
+If software breaks this rule, a staging write made while a commit is pending
+goes into the set that the pending commit copies. A ``COMMIT`` written while
+another is pending waits in the write FIFO until the pending commit has been
+taken, which can take a whole picture. Every write after it waits too, and
+once the FIFO is full the AHB slave adds wait states.
+
+A picture start that finds no committed set for its stream waits for one.
+``commit_taken`` is set each time a set is released by its picture start.
+Commits must come in the order of the picture starts that use them, across
+both streams, because the next set of either stream can't be written while a
+commit is pending.
 
 Writes and reads
 ~~~~~~~~~~~~~~~~
 
-Register writes reach the core through an eight-entry FIFO in order. A write
-gets its OKAY in the data phase with no wait state unless the FIFO is full. A
-read is answered by the core through a request and acknowledge handshake, with
-wait states. A read waits until every earlier write has been applied, except
-writes held behind a pending commit: a read during a pending commit returns the
+Register writes reach the core through an eight-entry FIFO in order, and the
+core applies one a cycle. A write gets its OKAY in the data phase with no wait
+state unless the FIFO is full. It stays full for more than a few cycles only
+while a ``COMMIT`` waits behind a pending commit. A write to ``IRQ_STATUS`` or
+``IRQ_ENABLE`` reaches ``ahb_irq`` a few ``hclk`` cycles after its OKAY.
+
+A read is answered by the core through a request and acknowledge handshake,
+with wait states. A read waits until every earlier write has been applied,
+except writes held behind a waiting ``COMMIT``. Such a read returns the
 registers as they are, so ``STATUS`` can always be polled.
 
 Resets
@@ -508,9 +525,19 @@ Resets
 AXI master, the prediction output and the committed and staging sets. While it
 is asserted, ``cmd_ready``, ``pred_valid``, ``m_axi_arvalid`` and
 ``m_axi_rready`` are 0, and the AHB slave answers every access at once with an
-ERROR response. After the release, no picture has started, no set is
-committed, and the first command is accepted on the first cycle in which
+ERROR response. The ERROR responses start up to two ``hclk`` cycles after
+``rst_n`` falls, so a write answered OKAY just before then is lost with the
+core state. They last until 2 ``clk`` and 4 ``hclk`` cycles after the release
+(one ``hclk`` cycle more where the synchroniser resolves late), about 56 ns at
+the rated clocks, and the slave then adds wait states for 4 ``hclk`` cycles
+while the crossing recovers. After the release, no picture has started, no set
+is committed, and the first command is accepted on the first cycle in which
 ``cmd_ready`` is 1.
+
+A read that is still in its wait states when ``rst_n`` is asserted ends with
+ERROR, unless the core had already served it. It then ends with OKAY and the
+value that the register held when it was served, since the reset does not
+change the served word. It never ends with OKAY and any other value.
 
 ``hresetn`` alone resets the AHB slave and the whole register crossing: writes
 still in the FIFO are lost, and a read in progress is abandoned. The core
@@ -533,7 +560,9 @@ Where requests meet
    * - requests
      - outcome
    * - two commits, or a commit and register writes
-     - in FIFO order; a commit copies the staging set as written before it
+     - in FIFO order. A commit copies the staging set when the stream's set
+       is free, so a staging write made while it is pending is copied too
+       (see `Descriptor sets`_)
    * - a commit and a picture start of the same stream
      - a start uses the set that was committed before it took effect; a
        commit that finds the set full waits for that start
@@ -541,7 +570,8 @@ Where requests meet
      - commands accepted before the start complete with the old lists; the
        start takes effect only after they have left the lookup
    * - register read and register write to the same address
-     - in bus order, except behind a pending commit (see `Writes and reads`_)
+     - in bus order, except behind a ``COMMIT`` that waits for a pending
+       commit (see `Writes and reads`_)
    * - list table: the vector unit's read and the list builder's write
      - the read goes first; the builder writes only the bank that is not
        current, so the order does not change a result

@@ -86,7 +86,7 @@ or one sample row at a time without waiting for the whole partition.
 macro, clock gate and synchroniser sits behind a wrapper
 (``fmc_sram_512x64``, ``fmc_sram_256x48``, ``fmc_sram_64x64``,
 ``fmc_clock_gate``, ``fmc_sync``, ``fmc_reset_sync``). We keep the design flat
-because its 48,963 logic cells and eight macros fit one run on our machines,
+because its 49,744 logic cells and eight macros fit one run on our machines,
 and a partition boundary would cut the bus from the cache to the interpolator,
 which is the tightest path in the block.
 
@@ -179,10 +179,12 @@ goal of 280 cycles leaves about 3% of margin on that. Note that the same
 arithmetic at 60 fields per second gives 241 cycles, so the block serves two
 streams at 50 fields per second, not at 60.
 
-For the sustained mix (described under `Verification`_) we expect about 230
-cycles per macroblock in B fields and about 130 in P fields, misses included.
-These are estimates from the word counts above and the fill rate below, and
-the workload run of the testbench is what measures them.
+On the sustained mix (described under `Verification`_) the workload run
+of the testbench measures 175 cycles a macroblock in P fields and 328 in B
+fields, misses included, and 251 over the whole mix. The 280-cycle goal
+therefore holds as an average over that mix of P and B fields. A long run
+of B fields takes more than 280 cycles a macroblock, the more so when its
+partitions often use their second references.
 
 Miss registers
 ~~~~~~~~~~~~~~
@@ -291,13 +293,13 @@ out well above the size estimate even at 6 lanes, so the RTL is frozen with
 Logic size
 ~~~~~~~~~~
 
-The requirements estimated the block at about 31,000 cells. That estimate
-was low, and the plan now takes the count of the frozen netlist instead:
-48,963 logic cells, 855,650 um2 at the slow corner, counted without buffers,
-tie cells and macros. Synthesis gives 58,016 cells in all, or 58,008 without
-the eight macros. The other 9,045 are 159 buffers and 8,886 tie cells, one
-for each constant pin (7,302 on the reset pins of flip-flops without a reset
-and 1,552 on macro pins).
+The requirements estimate the block at about 31,000 cells. Synthesis gives
+49,744 logic cells, 877,956 um2 at the slow corner, counted without
+buffers, tie cells and macros, which is 60% over the estimate, so the size
+target is missed (listed in ``signoff/pending``). In all, synthesis gives 59,152
+cells, or 59,144 without the eight macros. The other 9,400 are 159
+buffers and 9,241 tie cells, one for each constant pin (7,650 on the reset
+pins of flip-flops without a reset, 1,552 on macro pins and 39 others).
 
 .. list-table::
    :header-rows: 1
@@ -310,87 +312,87 @@ and 1,552 on macro pins).
      - share
    * - ``u_cmd_in``
      - fmc_cmd_in
-     - 548
+     - 544
      - 324
-     - 17,837
+     - 17,833
      - 1.1%
    * - ``u_ahb_regs``
      - fmc_ahb_regs
-     - 101
-     - 50
-     - 2,943
+     - 104
+     - 51
+     - 3,008
      - 0.2%
    * - ``u_crossing``
      - fmc_async_fifo
-     - 483
+     - 479
      - 396
-     - 20,292
+     - 20,276
      - 1.0%
    * - ``u_desc_regs``
      - fmc_desc_regs
-     - 3,364
+     - 3,319
      - 1,506
-     - 90,807
-     - 6.9%
+     - 90,313
+     - 6.7%
    * - ``u_list_build``
      - fmc_list_build, fmc_div_serial
-     - 2,880
+     - 2,883
      - 307
-     - 39,686
-     - 5.9%
+     - 40,848
+     - 5.8%
    * - ``u_vector``
      - fmc_vector
-     - 3,990
+     - 4,020
      - 481
-     - 58,063
+     - 58,270
      - 8.1%
    * - ``u_fetch_plan``
      - fmc_fetch_plan
-     - 3,110
+     - 3,077
      - 525
-     - 49,561
-     - 6.4%
+     - 49,527
+     - 6.2%
    * - ``u_cache_probe``, ``u_cache_miss``, ``u_cache_read``
      - fmc_cache_probe, fmc_cache_miss, fmc_cache_read
-     - 8,105
+     - 7,922
      - 2,105
-     - 159,538
-     - 16.6%
+     - 157,945
+     - 15.9%
    * - ``u_align``
      - fmc_align
-     - 5,181
+     - 5,178
      - 690
-     - 73,218
-     - 10.6%
+     - 73,174
+     - 10.4%
    * - ``u_interp``
      - fmc_interp, fmc_interp_lane
-     - 16,224
-     - 2,089
-     - 223,937
-     - 33.1%
+     - 17,166
+     - 2,412
+     - 246,247
+     - 34.5%
    * - ``u_avg``
      - fmc_avg
-     - 4,774
+     - 4,751
      - 1,833
-     - 117,939
-     - 9.8%
+     - 117,829
+     - 9.6%
    * - shared
      - cells that feed two or more of the units above
-     - 186
+     - 285
      - 0
-     - 1,480
-     - 0.4%
+     - 2,386
+     - 0.6%
    * - others
      - fmc_reset_sync (u_core_reset), logic that feeds only ports
-     - 17
-     - 5
-     - 348
+     - 16
+     - 4
+     - 299
      - 0.0%
    * - total
      -
-     - 48,963
-     - 10,311
-     - 855,650
+     - 49,744
+     - 10,634
+     - 877,956
      - 100%
 
 The interpolator with its six lanes is a third of the logic and the cache a
@@ -403,10 +405,12 @@ counted as shared, and one that feeds only output ports goes to others with
 the core reset synchroniser. The table is the output of
 ``flow/count_units.py`` on the synthesised netlist (``1_synth.v``).
 
-``make targets`` holds the logic count of the synthesised and of the final
-netlist to 48,963 within 3%. At the mean logic cell area of the floorplan
-(20.5 um2), 3% of the cells is 0.88 point of starting utilisation, so a
-netlist within that range keeps the fixed outline at 56% within 1 point.
+``make targets`` reports the logic count against the estimate, and as a
+guard, not the size target, holds the count of the synthesised and of the
+final netlist to 48,963 within 3%, the count that the fixed outline was
+sized for. At the mean logic cell area of the floorplan (20.5 um2), 3% of
+the cells is 0.88 point of starting utilisation, so a netlist within that
+range keeps the outline at 56% within 1 point.
 
 Memories
 --------
@@ -683,8 +687,8 @@ placement every cell on a net of one macro that lies behind that macro moves
 to the open rows in front of its pin edge, and every net that reaches the
 pins of two macros gets a buffer in front of each of them.
 
-The area follows from the macros and the frozen netlist, as the floorplan
-measures them after the scan swap.
+The area follows from the macros and the netlist at RTL freeze, as the
+floorplan measures them after the scan swap.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +714,9 @@ Utilisation is (cell area of the scan netlist + macro area) / core area, and
 the specification starts it at 56%. The core is then
 1,912,943 / 0.56 = 3.42 mm2, which at 1.5:1 is about 2264 x 1509 um. In whole
 sites (0.48 um) and rows (3.78 um) the outline frozen at RTL freeze has a core
-of 2263.20 x 1512.00 um, which the cells and macros fill to 55.90%. Margins
+of 2263.20 x 1512.00 um, which those cells and macros fill to 55.90%. The
+netlist of the present RTL (49,744 logic cells and 9,241 tie cells, 1,099,425
+um2 after the scan swap) fills it to 56.77%. Margins
 of 11.34 um (three rows) for the pins give a die of 2285.88 x 1534.68 um,
 3,508,094 um2. The core starts on the site grid, so its west margin is
 11.52 um and its east margin 11.16 um. The floorplan takes these figures as
@@ -728,10 +734,11 @@ Each stream has one committed descriptor set with a full flag. A picture start
 waits until its stream's set is full, the lists have been built from it and
 the pipeline has drained. It then invalidates the whole cache (256 cycles),
 makes the new lists current and releases the set. A commit that finds the set
-still full stays pending, and the register writes behind it wait in the
-FIFO. So a picture is always predicted from the set committed for it. The
-exact rules are in *Korat-MC interface* under Picture start and Descriptor
-sets.
+still full stays pending, and it copies the staging set when the start
+releases the set. Register writes behind it are applied at once, so software
+writes the next set only once no commit is pending. A picture is then always
+predicted from the set committed for it. The exact rules are in *Korat-MC
+interface* under Picture start and Descriptor sets.
 
 Command errors
 ~~~~~~~~~~~~~~
@@ -800,7 +807,7 @@ hash given there, so no large data files are needed. The self-checking
 top-level testbench is written from this specification by another author than
 the RTL's, and checks every prediction beat.
 
-The testbench reports two throughput figures.
+The testbench reports these throughput figures.
 
 .. list-table::
    :header-rows: 1
@@ -814,6 +821,11 @@ The testbench reports two throughput figures.
      - the run's cycles from the first command to the last beat, divided by
        its macroblocks and rounded up
      - at most 280
+   * - ``FIGURE mb_cycles_p N``, ``FIGURE mb_cycles_b N``
+     - ``+test=workload``
+     - the same for the macroblocks of P fields and of B fields, each run of
+       one field type timed from the last beat before it to its own last beat
+     - reported
    * - ``FIGURE hit_mb_cycles N``
      - ``+test=hit``
      - the longest interval between the last beats of consecutive
@@ -822,12 +834,16 @@ The testbench reports two throughput figures.
      - at most 230
 
 In the workload the bench memory answers 20 cycles after the address and
-gives one beat a cycle. Two streams are interleaved by macroblock row in
-1920-wide fields. P fields have 16x16 forward partitions (70%), 16x8 or 8x16
-(15%) and 8x8 (15%). B fields have symmetric (40%), forward (15%), backward
-(15%), bidirectional 16x8 or 8x16 (15%) and bidirectional 8x8 (15%)
-macroblocks. Each picture pans by up to 16 pixels, each macroblock adds up
-to 2 pixels, and the fractional phases are random.
+gives one beat a cycle. Each of the two streams gets one P field and then
+one B field, 1920 samples wide, of which a segment of 60 macroblocks in one
+row is sent, and the streams take turns by segment. P fields have 16x16
+forward partitions (70%), 16x8 or 8x16 (15%) and 8x8 (15%), and a partition
+uses forward index 0, 1, 2 or 3 in 60, 25, 10 and 5% of cases. B fields have
+symmetric (40%), forward (15%), backward (15%), bidirectional 16x8 or 8x16
+(15%) and bidirectional 8x8 (15%) macroblocks, and each direction of a
+partition uses index 0 or 1 in 70 and 30% of cases. Each picture pans by up
+to 16 pixels, each macroblock adds up to 2 pixels, and the fractional phases
+are random.
 
 Protocol models
 ~~~~~~~~~~~~~~~

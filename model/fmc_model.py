@@ -158,11 +158,13 @@ def build_picture(registers):
 
 
 class DescriptorRegisters:
-    """Staging set, committed sets and the write FIFO held behind a commit.
+    """Staging set, committed sets and a commit pending behind a full set.
 
     Writes are applied as far as they can go. A commit that finds its
-    stream's committed set full holds every later write until a picture
-    start of that stream releases the set, as the write FIFO does.
+    stream's committed set full stays pending, and the later writes wait
+    until a picture start of that stream releases the set, as software must
+    let them: it writes the next set only once STATUS shows no commit
+    pending.
     """
 
     def __init__(self, writes):

@@ -619,9 +619,9 @@ def errors():
 def order():
     case = Case("order", "Three pictures of stream 0 with different bases, "
                 "distances and slot orders, interleaved with two pictures of "
-                "stream 1. Every set is committed at the start of the "
-                "register writes, so a picture that used another set would "
-                "change the output.")
+                "stream 1. Each set is written and committed as soon as no "
+                "commit is pending, ahead of the picture that uses it, so a "
+                "picture that used another set would change the output.")
     rng = random.Random(6)
     s0_sets = [
         (100, [Reference(0, *field_planes(0), 99),

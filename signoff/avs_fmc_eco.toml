@@ -173,13 +173,13 @@ reason = "the synchronised core reset is caught on hclk by a two-stage chain tha
 scheme = "qualified"
 from = ["u_ahb_regs.data_addr"]
 to = ["u_desc_regs.rd_data"]
-reason = "the read address is held while the read request toggle crosses, and the core side loads rd_data only after its synchroniser"
+reason = "the read address is held while the read request toggle crosses, and the core side loads rd_data only after its synchroniser. An AHB reset that clears it also abandons the read, and no other read starts before the core half is cleared, so a word loaded from the cleared address is never captured"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_desc_regs.rd_data"]
 to = ["u_ahb_regs.ahb_hrdata"]
-reason = "read data is held while the acknowledge toggle crosses back, and the AHB side loads hrdata only after its synchroniser"
+reason = "rd_data has no reset and loads only at the edge that toggles the acknowledge, so it holds the served word, also across a core reset, while the toggle crosses back, and the AHB side loads hrdata only after its synchroniser"
 
 [[crossing]]
 scheme = "qualified"
