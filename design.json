@@ -72,12 +72,8 @@
       "+test=sets",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=pending_writes",
-      "+test=read_reset",
-      "+test=short_reset",
       "+test=stray",
-      "+test=order +seed=2",
-      "+test=centre"
+      "+test=order +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

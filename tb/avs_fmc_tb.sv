@@ -8,9 +8,10 @@ module avs_fmc_tb;
     localparam int STRAY_BEATS  = 400;
 
     // A picture start invalidates the cache one set a cycle before it takes
-    // effect, and the counters carry into their upper half after 65,535.
+    // effect. The counters carry into their upper half after 65,535, and
+    // the upper half's own increment is first used at the second carry.
     localparam int INVALIDATION_CYCLES = 256;
-    localparam int CARRY_EVENTS        = 66000;
+    localparam int CARRY_EVENTS        = 132000;
 
     localparam logic [11:0] REG_ID          = 12'h000;
     localparam logic [11:0] REG_STATUS      = 12'h004;
@@ -959,6 +960,15 @@ module avs_fmc_tb;
     // the earlier ones, so their starts and failed checks are carried on.
     int earlier_starts [2] = '{0, 0};
     int earlier_cmd_errors = 0;
+
+    // Both resets again between the parts of a run that must each start
+    // from a reset block, with the record of earlier cases cleared
+    task automatic fresh_start();
+        case_name          = "";
+        earlier_starts     = '{0, 0};
+        earlier_cmd_errors = 0;
+        initial_reset();
+    endtask
 
     task automatic run_case(input string name);
         if (case_name != "") begin
@@ -1975,6 +1985,9 @@ module avs_fmc_tb;
                 run_case("hit");
                 report_hit();
                 check_registers(1'b1);
+                fresh_start();
+                run_case("centre");
+                check_registers(1'b1);
             end
             "stress", "edges", "alias", "order", "centre": begin
                 run_case(test_name);
@@ -1996,9 +2009,17 @@ module avs_fmc_tb;
                 run_core_reset();
                 check_registers(1'b0);
                 check_scan_reset();
+                fresh_start();
+                run_read_reset();
+                fresh_start();
+                run_short_reset();
+                check_registers(1'b0);
             end
             "ahb_reset": begin
                 run_ahb_reset();
+                check_registers(1'b1);
+                fresh_start();
+                run_pending_writes();
                 check_registers(1'b1);
             end
             "pending_writes": begin
