@@ -421,6 +421,46 @@ router's own count of violations.
      - 0 (router) on both; sign-off DRC and LVS pass on both
      - frozen: SIGNOFF PASS (29), release SIGNOFF PASS (30); ECO: SIGNOFF OPEN (29, open: frozen logic, tool, the same 15,562 changes), release SIGNOFF FAIL (30 pass, frozen logic); databases identical to rel-4 to rel-10, views of both blocks identical to rel-10's but for the SPEF *DATE lines, runs/signoff.csv unchanged by --record; 2 h 14 min; load peak 20.7 for about three minutes with the ECO build beside the frozen sign-off run
      - *Release 1.1 rebuilt once more on the same machine, views compared (rel-11)*
+   * - centre-1
+     - RTL of 59d7fbc (worktree)
+     - placement, clock tree with repair, global route
+     - +0.363 (placement); +0.138 (clock tree); -0.752 (global route)
+     - 0.0; 0.0; -21.7
+     - -0.286 fast (placement); +0.036 fast, +0.197 slow (clock tree); -0.078 fast, -0.214 slow (global route)
+     - 0
+     - not run
+     - 65,944, 1,165,356 (placement); hold cells 1.49% at the clock tree
+     - *The AVS centre positions and the vertical filter's timing*
+   * - centre-2
+     - RTL of 59d7fbc with the select copies (worktree, 4 threads)
+     - placement
+     - +0.433
+     - 0.0
+     - -0.286
+     - not run
+     - not run
+     - 66,110, 1,167,673
+     - *The AVS centre positions and the vertical filter's timing*
+   * - centre-3
+     - lanes of 16dd3e2, register path of release 1.1 (worktree, 4 threads)
+     - placement
+     - +0.666
+     - 0.0
+     - -0.284
+     - not run
+     - not run
+     - 66,102, 1,165,754
+     - *The AVS centre positions and the vertical filter's timing*
+   * - rel-12
+     - 7056e5c (clean clone, empty build folder)
+     - make signoff, stopped in the clock-tree stage
+     - +0.234 (placement)
+     - 0.0
+     - -0.284
+     - not run
+     - not run
+     - 65,986, 1,166,590
+     - *The AVS centre positions and the vertical filter's timing*; stopped because its commit lacked the bench that the new RTL needs
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
