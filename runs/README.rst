@@ -461,6 +461,16 @@ router's own count of violations.
      - not run
      - 65,986, 1,166,590
      - *The AVS centre positions and the vertical filter's timing*; stopped because its commit lacked the bench that the new RTL needs
+   * - rel-13
+     - dc8fd38 (clean clone, empty build folder)
+     - make signoff, stopped in the clock-tree stage
+     - +0.234 (placement)
+     - 0.0
+     - -0.284
+     - not run
+     - not run
+     - 65,986, 1,166,590
+     - stopped because its bench had 16 runs, which sign-off's design check rejects (at most 12); the 12-run bench changes ``design.json``, a synthesis input
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
