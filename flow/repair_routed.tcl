@@ -37,9 +37,12 @@ if {$::env(REPAIR_SPEF_DIR) ne ""} {
     exec openroad -no_init -exit -threads $::env(NUM_THREADS) $extraction >@ stdout 2>@ stderr
 
     # Sign-off widens the nominal rules to its slow and fast corners by 1.12
-    # and 0.88 of the capacitance. The same scale goes into the SPEF's unit,
-    # so that hold is repaired against the capacitance sign-off uses.
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    # and 0.88 of the capacitance. The scale goes into the SPEF's unit, so
+    # that hold is repaired against the capacitance sign-off uses. At slow
+    # the repair takes 5% more (1.176), a margin for the incremental routes
+    # and diodes that come after its checks: at 1.12 a macro output read
+    # 63.9 fF here and 65.28 fF in sign-off after them (limit 64, rel-14).
+    foreach {corner scale} {slow 1.176 fast 0.88} {
         exec sed "1,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $results/6_repair_nominal.spef \
             > $results/6_repair_$corner.spef
         if {[catch {exec grep -q -m1 "^\\*C_UNIT $scale PF\$" $results/6_repair_$corner.spef}]} {
