@@ -471,6 +471,16 @@ router's own count of violations.
      - not run
      - 65,986, 1,166,590
      - stopped because its bench had 16 runs, which sign-off's design check rejects (at most 12); the 12-run bench changes ``design.json``, a synthesis input
+   * - rel-14
+     - fdb2f58 (clean clone, empty build folder)
+     - make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1, stopped after the frozen block's sign-off and targets
+     - +0.234 (placement); +0.184 (clock tree); -0.693 (global route); -0.539 routed, +0.007 after repair; +0.191 (sign-off)
+     - 0.0; 0.0; -21.0; -10.9 routed; 0.0
+     - +0.035 fast (clock tree); -0.008 fast (global route); +0.032 fast, +0.172 slow (sign-off)
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     - 71,530 placed, 1,358,002; hold cells 1.80%; frozen SIGNOFF FAIL (28 pass, failed: electrical, A_DOUT[51] of the averager store 65.28 fF at slow, limit 64); targets pass with the size miss pending
+     - *The new layout of the mended RTL (rel-14)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe
