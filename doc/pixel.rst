@@ -451,17 +451,21 @@ before the run.
      - 16x16 sweep (256 jobs), cycles
      - model vectors (87 jobs, 1584 beats)
    * - 6
-     - 1007, 26988, 91095, pass
-     - 25535
-     - equal to the bench's expectations, pass
+     - 992, 26988, 89457, pass (present RTL)
+     - 25453
+     - not run on the present RTL
    * - 8
-     - 1007, 26988, 82880, pass
+     - 1007, 26988, 82880, pass (before the centre positions)
      - 25534
-     - equal, pass
+     - equal, pass (before the centre positions)
    * - 12
-     - 1007, 26988, 82880, pass
+     - 1007, 26988, 82880, pass (before the centre positions)
      - 25534
-     - equal, pass
+     - equal, pass (before the centre positions)
+
+The bench's own expectations follow the centre formula of the interface
+page; with the earlier separable formula they fail on the present RTL at
+the first job with both luma phases odd.
 
 The sweep gives about 100 cycles for a single-reference 16x16 macroblock
 with every line present, so a bidirectional one takes about 200. Each check

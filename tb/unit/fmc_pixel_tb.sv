@@ -80,6 +80,21 @@ module fmc_pixel_tb;
         fy = job.mvy & 3;
         big_x = job.x0 + x + floor_shift(job.mvx, 2);
         big_y = job.y0 + y + floor_shift(job.mvy, 2);
+
+        // both phases odd: mean of the nearest integer and the centre half sample
+        if (fx[0] && fy[0]) begin
+            int half [4] = '{-1, 5, 5, -1};
+            int nearest;
+            sum = 0;
+            for (int j = 0; j < 4; j++) begin
+                for (int k = 0; k < 4; k++) begin
+                    sum += half[j] * half[k] * luma_sample(job, big_x - 1 + k, big_y - 1 + j);
+                end
+            end
+            nearest = luma_sample(job, big_x + fx[1], big_y + fy[1]);
+            return clamp(floor_shift(64 * nearest + sum + 64, 7), 0, 255);
+        end
+
         sum = 0;
         for (int j = 0; j < 5; j++) begin
             h = 0;
