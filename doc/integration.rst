@@ -114,12 +114,11 @@ The port budgets of the specification (3.4 ns on ``cmd_*`` and ``pred_*``,
 4.6 ns on ``m_axi_*``, 5.0 ns on ``ahb_*``) count from the mean clock
 arrival at the block's registers. The models' arcs from ``clk`` and ``hclk``
 include the block's register clock tree, so the chip balances its clock to
-the clock pin as the model states it. The models of runs rel-2 and rel-4 give the
-shortest and longest clock-tree paths from each pin (``min_clock_tree_path``
-and ``max_clock_tree_path``): on the frozen block 0.748 to 3.331 ns at slow
-and 0.394 to 1.509 ns at fast from ``clk``, 0.720 to 0.875 ns and 0.315 to
-0.392 ns from ``hclk``; on the ECO block 0.792 to 3.427, 0.417 to 1.548,
-0.725 to 0.885 and 0.316 to 0.395 ns.
+the clock pin as the model states it. The models give the shortest and
+longest clock-tree paths from each pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). On the frozen block of run rel-15 they are 0.732
+to 2.874 ns at slow and 0.382 to 1.349 ns at fast from ``clk``, and 0.767
+to 0.948 ns and 0.330 to 0.437 ns from ``hclk``.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -127,9 +126,8 @@ SRAM clock lead
 The eight SRAM macros hang on a clock branch of their own, which starts at a
 buffer beside the ``clk`` pin and is shallower than the register tree. The
 branch is built to 1.75 ns at slow ahead of the registers' mean arrival and
-trimmed on the routed wires: the final databases of release 1.1 have
-1.588 ns at slow and 0.732 ns at fast (frozen block), and 1.592 and
-0.733 ns (ECO block). This gives the macros' large input hold times room
+trimmed on the routed wires: the frozen block's final database of run
+rel-15 has 1.594 ns at slow and 0.742 ns at fast. This gives the macros' large input hold times room
 without delay cells (*Korat-MC specification*, SRAM clock lead).
 ``make targets`` holds the final database to 1.55 to 2.05 ns at slow and
 0.60 to 1.10 ns at fast, and ``make targets-eco`` holds the ECO block to the

@@ -481,6 +481,16 @@ router's own count of violations.
      - 0 (router); sign-off DRC and LVS pass
      - 71,530 placed, 1,358,002; hold cells 1.80%; frozen SIGNOFF FAIL (28 pass, failed: electrical, A_DOUT[51] of the averager store 65.28 fF at slow, limit 64); targets pass with the size miss pending
      - *The new layout of the mended RTL (rel-14)*
+   * - rel-15
+     - d6e6596 (clean clone, build folder copied from rel-14)
+     - make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 from the routed repair on (stages up to the route unchanged)
+     - -0.724 routed, +0.006 after repair (slow at 1.176 of nominal); +0.280 final (nominal); +0.309 (sign-off)
+     - 0.0
+     - +0.032 fast, +0.172 slow (sign-off)
+     - 0
+     - 0 (router); sign-off DRC and LVS pass
+     - 71,535 placed, 1,358,138; hold cells 1.80%; frozen SIGNOFF PASS (29); targets pass with the size miss pending; scan 8 of 8
+     - *The mended RTL signed off after the repair's capacitance margin (rel-15)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

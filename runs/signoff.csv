@@ -1,19 +1,21 @@
 name,figure,value
 avs_fmc,bench_hit_mb_cycles,229
 avs_fmc,bench_mb_cycles,251
-avs_fmc,cell_area_um2,1.31931e+06
+avs_fmc,bench_mb_cycles_b,328
+avs_fmc,bench_mb_cycles_p,175
+avs_fmc,cell_area_um2,1.35814e+06
 avs_fmc,core_area_um2,3.42196e+06
 avs_fmc,die_area_um2,3.50809e+06
-avs_fmc,excepted_endpoints,2208
+avs_fmc,excepted_endpoints,2252
 avs_fmc,exceptions,16
-avs_fmc,hold_slack_ns,0.059069
+avs_fmc,hold_slack_ns,0.031759
 avs_fmc,max_delays_ns,12
 avs_fmc,period_ns,8.47
-avs_fmc,power_mw,75.0215
-avs_fmc,setup_slack_ns,0.260012
-avs_fmc,synth_cells,58008
-avs_fmc,timed_endpoints,46159
-avs_fmc,wire_length_um,3.99236e+06
+avs_fmc,power_mw,77.3973
+avs_fmc,setup_slack_ns,0.309319
+avs_fmc,synth_cells,59144
+avs_fmc,timed_endpoints,47419
+avs_fmc,wire_length_um,4.08888e+06
 avs_fmc_eco,bench_hit_mb_cycles,229
 avs_fmc_eco,bench_mb_cycles,251
 avs_fmc_eco,cell_area_um2,1.32491e+06

@@ -13,7 +13,7 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 The picture is the final database of the ECO block of run rel-4 (release
 1.1, f92bccf), written by `make picture` on it. The frozen block of the
-mended RTL, from run rel-14 (fdb2f58), is `runs/layout_frozen.png`, written
+mended RTL, from run rel-15 (d6e6596), is `runs/layout_frozen.png`, written
 by `flow/picture.py` on its final database in the same way. The eight SRAMs are dark grey: the four data ways in
 the corners, the two tags back to back at the west centre, the list table
 under them and the averager store upright against the east edge. Flip-flops
@@ -36,29 +36,29 @@ core reset. Both blocks are therefore
 laid out again: the frozen block from the changed RTL through the whole flow,
 inside the frozen outline and the locked limits, and the kit-update ECO on its
 final database. Run rel-14 was one `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_RELEASE=1` in a clean clone of fdb2f58 with an empty build folder.
+SIGNOFF_RELEASE=1` in a clean clone of fdb2f58 with an empty build folder,
+and run rel-15 the same in a clean clone of d6e6596, on a copy of rel-14's
+build folder, so that the flow built the frozen block again from the routed
+repair on.
 
-- **Frozen block of the mended RTL (installed kit): not signed off yet.**
-  In run rel-14 (fdb2f58) `signoff run signoff/avs_fmc.toml --record` gave
-  **SIGNOFF FAIL** on one item of 29: electrical, the averager store's
-  output `A_DOUT[51]` at 65.28 fF at slow against its limit of 64 fF. Every
-  other check passed, timing, DRC, LVS, routing, antenna and the bench
-  among them, and so did `make targets` (12 items, the size miss pending),
-  the scan flush (8 of 8 chains) and the four-state check. The routed
-  repair judged that net just under the limit and then routed it again
-  (record *The new layout of the mended RTL (rel-14)*). It now judges slow
-  at 1.176 of the nominal capacitance, 5% over sign-off (d6e6596), and run
-  rel-15 builds the block again from the repair stage with that change; its
-  results are not in this commit.
+- **Frozen block of the mended RTL (installed kit): signed off.** In run
+  rel-15 (d6e6596), `signoff run signoff/avs_fmc.toml --record` gave
+  **SIGNOFF PASS** (29 checks). The project's own checks pass on it: `make
+  targets` 12 items with the size miss pending, the scan flush 8 of 8
+  chains and the four-state check. Run rel-14 (fdb2f58) had failed one item,
+  an averager store output at 65.28 fF against 64 fF at slow, which the
+  routed repair had judged just under the limit before routing it again;
+  the repair now judges slow at 1.176 of the nominal capacitance, and rel-15
+  built the block again from that stage (records *The new layout of the
+  mended RTL (rel-14)* and *The mended RTL signed off after the repair's
+  capacitance margin (rel-15)*). Its release run with `--release` is not in
+  this commit.
 
-- **ECO block of the mended RTL (updated kit): not built yet.** Run rel-14
-  was stopped before the ECO block's build had ended, so no sign-off run of
-  the kit update on the new frozen database exists yet.
+- **ECO block of the mended RTL (updated kit): not signed off.** Its build
+  and sign-off in run rel-15 are not in this commit.
 
-Release 1.1 (53c3f5f) is the last release whose frozen block is signed off,
-and its ECO block stayed open on the tool's row below. Its RTL has the four
-defects that 7056e5c mends, so it is superseded as soon as the new layout is
-signed off.
+Release 1.1 (53c3f5f) has the RTL with the four defects; its frozen block
+was signed off and its ECO block stayed open on the tool's row below.
 
 The ECO block's `[frozen]` logic item reads the frozen block's final
 database with the updated Liberty, which has no model of the five banned
@@ -84,9 +84,9 @@ extraction (the kit's nominal rules, capacitance x1.12 at slow and x0.88 at
 fast) with 5% OCV. Bench figures come from the Verilator bench with the
 plan's memory model (20 cycles to the first beat), not from silicon.
 
-| target | required | frozen block, mended RTL (rel-14, fdb2f58) | state |
+| target | required | frozen block, mended RTL (rel-15, d6e6596) | state |
 |---|---|---|---|
-| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.191 slow, +1.576 typ, +2.300 fast; shift: +1.304, +4.122, +5.659 ns | met |
+| core clock, setup | 8.47 ns, WNS >= 0 | func: +0.309 slow, +1.592 typ, +2.307 fast; shift: +1.304, +4.122, +5.659 ns | met |
 | hold | >= 0 at every corner | func: +0.172 slow, +0.088 typ, +0.032 fast; shift: the same | met |
 | AHB clock, scan shift | 10 ns, 40 ns | timed in both modes (sign-off `slack` 36 of 36) | met |
 | uncertainty, port budgets | 3% setup, 50 ps hold; 3.4, 4.6, 5.0 ns | as specified (sign-off `sdc` 21 of 21, `constrained` 19 of 19) | met |
@@ -98,25 +98,25 @@ plan's memory model (20 cycles to the first beat), not from silicon.
 | layers | Metal1 to TopMetal1 | nothing above TopMetal1 | met |
 | routing, DRC, LVS | clean | router 0; sign-off routing 6 of 6, DRC 3 of 3 (the kit's extra rules left out), LVS 12 of 12 | met |
 | antennas | none | 0 nets (sign-off `antenna`) | met |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | 1 pin over at slow: `u_avg.u_store.u_macro/A_DOUT[51]` 65.28 of 64 fF; slew and fanout 0 over | open |
-| clock slew | 150 ps at typical | 100.2 ps worst | met |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 pins over at every corner (worst capacitance 61.71 of 64 fF, `A_DOUT[50]` of the averager store; worst slew 0.553 of 0.595 ns on a tag SRAM input) | met |
+| clock slew | 150 ps at typical | 99.3 ps worst | met |
 | hold cells | under 8% of cell area (plan: 3% frozen, 6% ECO) | 1.80% (1,498 cells) | met |
-| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.594 ns slow, 0.741 ns fast | met |
+| SRAM clock lead | 1.55 to 2.05 ns slow, 0.60 to 1.10 ns fast | 1.594 ns slow, 0.742 ns fast | met |
 | static IR drop | 3% a rail | VSS 0.071%, VDD 0.048% at the assumed 450 feed points a net | met |
 | power | reported | 77.4 mW at typical on the workload | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | met |
-| kit update | banned cells 0, >= 90% of instances kept | not built for the mended RTL yet | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (28 pass, failed: electrical) | open |
+| kit update | banned cells 0, >= 90% of instances kept | ECO block's figures not in this commit | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`) | met (frozen block) |
 
 The mutant check of sign-off catches 28 of 30 drawn mutants and 16 of 20 in
-control logic (rel-14). The six survivors, four that change no output and
+control logic (rel-15). The six survivors, four that change no output and
 two that need a counter to saturate at 2^32 - 1, are explained in
 `tb/README.rst`. The hit figure has one cycle of margin.
 
 ## What is open
 
-- The frozen block of the mended RTL is not signed off (one capacitance
-  pin, see *Sign-off state*), and its ECO block is not built yet.
+- The ECO block of the mended RTL is not signed off (see *Sign-off
+  state*).
 - The ECO block's `[frozen]` logic item, a fault of the tool, stands in
   `signoff/pending` with a reason that starts with `tool:`.
 - Size: the requirements estimate about 31,000 cells, and the netlist has
