@@ -46,3 +46,17 @@ start by a command meant for rel-14's script, which matched both; its
 layout make went on to the views, and the same ``make signoff`` started
 again in the same clone found every stage up to date and ran the sign-off
 steps.
+
+The ECO block was built on this frozen database by the script's background
+make (5,845 banned instances swapped, 451 cells new, final +0.337 ns
+nominal). Its sign-off was run in the same clone with its own output folder
+and without ``--record``, beside the script's steps, so that it ended in
+the session. It failed electrical on two SRAM pins at slow, a data way's
+``A_ADDR[8]`` at 0.601 ns of slew (limit 0.595) and a tag's ``A_DOUT[37]``
+at 64.42 fF (limit 64), and kept the ``[frozen]`` logic item open on its
+``tool:`` row (16,107 changes); every other check passed, slack 36 of 36
+among them. The ECO's repair judges its electrical limits on its own
+extraction at 1.12, the margin that the frozen repair now has is not in it,
+and no ECO run with such a margin was made. The ECO's own check passed 5 of
+5: 0 banned instances, 65,692 of 65,698 unbanned frozen instances kept, hold
+cells 1.30%, lead 1.604 ns at slow and 0.745 ns at fast.

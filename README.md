@@ -11,12 +11,13 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 ![ECO block on the updated kit: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the ECO block of run rel-4 (release
-1.1, f92bccf), written by `make picture` on it. The frozen block of the
-mended RTL, from run rel-15 (d6e6596), is `runs/layout_frozen.png`, written
-by `flow/picture.py` on its final database in the same way. The eight SRAMs are dark grey: the four data ways in
-the corners, the two tags back to back at the west centre, the list table
-under them and the averager store upright against the east edge. Flip-flops
+The picture is the final database of the ECO block of run rel-15
+(d6e6596), written by `flow/picture.py` as `make picture` does. The frozen
+block of the same run is `runs/layout_frozen.png`, written in the same way,
+and the two look alike, since the ECO moves only swapped and new cells.
+The eight SRAMs are dark grey: the four data ways in the corners, the two
+tags back to back at the west centre, the list table under them and the
+averager store upright against the east edge. Flip-flops
 are coloured by unit: cache orange, interpolator teal, shifter light green,
 fetch planner yellow, averager blue-violet, vector unit pink, list builder
 brown, command input blue, descriptor registers purple, AHB side red-brown.
@@ -54,8 +55,23 @@ repair on.
   capacitance margin (rel-15)*). Its release run with `--release` is not in
   this commit.
 
-- **ECO block of the mended RTL (updated kit): not signed off.** Its build
-  and sign-off in run rel-15 are not in this commit.
+- **ECO block of the mended RTL (updated kit): not signed off.** Run
+  rel-15 built the kit update on the new frozen database. `signoff run
+  signoff/avs_fmc_eco.toml`, run in the rel-15 clone beside the script's
+  own steps (without `--record`), gave **SIGNOFF FAIL**: electrical failed
+  on two pins at slow, a data SRAM's `A_ADDR[8]` at 0.601 ns of slew
+  (limit 0.595) and a tag SRAM's `A_DOUT[37]` at 64.42 fF (limit 64), and
+  the `[frozen]` logic item stayed open on its `tool:` row (16,107
+  changes). Every other check passed, slack (36 of 36), DRC, LVS, routing
+  and equivalence among them. The ECO's own check, run with the command of
+  `make targets-eco`, passes: 0 banned instances, 65,692 of 65,698
+  unbanned frozen instances kept (99.99%), hold cells 1.30%, lead 1.604 ns
+  at slow and 0.745 ns at fast. The ECO repair judges its electrical limits
+  on its extraction at 1.12 without the margin that the frozen block's
+  repair now has; the same margin in `flow/eco/repair.tcl` and another ECO
+  run are the next step, not made here. The script's own ECO steps (views,
+  sign-off with `--record`, release) had not ended when this commit was
+  made.
 
 Release 1.1 (53c3f5f) has the RTL with the four defects; its frozen block
 was signed off and its ECO block stayed open on the tool's row below.
@@ -105,8 +121,8 @@ plan's memory model (20 cycles to the first beat), not from silicon.
 | static IR drop | 3% a rail | VSS 0.071%, VDD 0.048% at the assumed 450 feed points a net | met |
 | power | reported | 77.4 mW at typical on the workload | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | met |
-| kit update | banned cells 0, >= 90% of instances kept | ECO block's figures not in this commit | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`) | met (frozen block) |
+| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; 2 pins over their slew or capacitance limit at slow | kit update met, electrical open |
+| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`); ECO: SIGNOFF FAIL on electrical, `[frozen]` logic open on the tool's row | frozen met, ECO open |
 
 The mutant check of sign-off catches 28 of 30 drawn mutants and 16 of 20 in
 control logic (rel-15). The six survivors, four that change no output and
@@ -115,8 +131,10 @@ two that need a counter to saturate at 2^32 - 1, are explained in
 
 ## What is open
 
-- The ECO block of the mended RTL is not signed off (see *Sign-off
-  state*).
+- The ECO block of the mended RTL is not signed off: two SRAM pins over
+  their slew and capacitance limits at slow, and the tool's row (see
+  *Sign-off state*). The frozen block's release run and the ECO block's
+  views were not finished when the last commit was made.
 - The ECO block's `[frozen]` logic item, a fault of the tool, stands in
   `signoff/pending` with a reason that starts with `tool:`.
 - Size: the requirements estimate about 31,000 cells, and the netlist has
