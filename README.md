@@ -62,8 +62,9 @@ repair on.
   on two pins at slow, a data SRAM's `A_ADDR[8]` at 0.601 ns of slew
   (limit 0.595) and a tag SRAM's `A_DOUT[37]` at 64.42 fF (limit 64), and
   the `[frozen]` logic item stayed open on its `tool:` row (16,107
-  changes). Every other check passed, slack (36 of 36), DRC, LVS, routing
-  and equivalence among them. The ECO's own check, run with the command of
+  changes). The other checks that had ended when this was written passed,
+  slack (36 of 36) and equivalence among them; routing, DRC, LVS, IR and
+  the RTL checks were still running. The ECO's own check, run with the command of
   `make targets-eco`, passes: 0 banned instances, 65,692 of 65,698
   unbanned frozen instances kept (99.99%), hold cells 1.30%, lead 1.604 ns
   at slow and 0.745 ns at fast. The ECO repair judges its electrical limits
