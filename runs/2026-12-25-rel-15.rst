@@ -54,9 +54,14 @@ and without ``--record``, beside the script's steps, so that it ended in
 the session. It failed electrical on two SRAM pins at slow, a data way's
 ``A_ADDR[8]`` at 0.601 ns of slew (limit 0.595) and a tag's ``A_DOUT[37]``
 at 64.42 fF (limit 64), and kept the ``[frozen]`` logic item open on its
-``tool:`` row (16,107 changes); the other checks that had ended when this
-was written passed, slack 36 of 36 among them, while routing, DRC, LVS, IR
-and the RTL checks were still running. The ECO's repair judges its electrical limits on its own
+``tool:`` row (16,107 changes). Routing failed on three TopMetal1 spacing
+violations between ``u_cache_probe.dec_wdata[0][56]`` and ``[60]`` at
+x = 272.05 um, which the ECO's incremental route left. Slack (36 of 36),
+equivalence, IR and the RTL checks passed; DRC and LVS had not ended when
+this was written.
+
+The frozen block's release run (``--release`` on the same database, with
+the record of the first run) gave SIGNOFF PASS, 30 checks. The ECO's repair judges its electrical limits on its own
 extraction at 1.12, the margin that the frozen repair now has is not in it,
 and no ECO run with such a margin was made. The ECO's own check passed 5 of
 5: 0 banned instances, 65,692 of 65,698 unbanned frozen instances kept, hold

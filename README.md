@@ -52,25 +52,27 @@ repair on.
   the repair now judges slow at 1.176 of the nominal capacitance, and rel-15
   built the block again from that stage (records *The new layout of the
   mended RTL (rel-14)* and *The mended RTL signed off after the repair's
-  capacitance margin (rel-15)*). Its release run with `--release` is not in
-  this commit.
+  capacitance margin (rel-15)*). Its release run (`--release`, on the same
+  database, comparing with the record) gave **SIGNOFF PASS** (30 checks).
 
 - **ECO block of the mended RTL (updated kit): not signed off.** Run
   rel-15 built the kit update on the new frozen database. `signoff run
   signoff/avs_fmc_eco.toml`, run in the rel-15 clone beside the script's
   own steps (without `--record`), gave **SIGNOFF FAIL**: electrical failed
   on two pins at slow, a data SRAM's `A_ADDR[8]` at 0.601 ns of slew
-  (limit 0.595) and a tag SRAM's `A_DOUT[37]` at 64.42 fF (limit 64), and
-  the `[frozen]` logic item stayed open on its `tool:` row (16,107
-  changes). The other checks that had ended when this was written passed,
-  slack (36 of 36) and equivalence among them; routing, DRC, LVS, IR and
-  the RTL checks were still running. The ECO's own check, run with the command of
+  (limit 0.595) and a tag SRAM's `A_DOUT[37]` at 64.42 fF (limit 64);
+  routing failed on three TopMetal1 spacing violations between two nets of
+  the probe's write data (`dec_wdata[0][56]` and `[60]`) that the ECO's
+  incremental route left; and the `[frozen]` logic item stayed open on its
+  `tool:` row (16,107 changes). Slack (36 of 36), equivalence, IR and the
+  RTL checks passed; DRC and LVS had not ended when this was written. The ECO's own check, run with the command of
   `make targets-eco`, passes: 0 banned instances, 65,692 of 65,698
   unbanned frozen instances kept (99.99%), hold cells 1.30%, lead 1.604 ns
   at slow and 0.745 ns at fast. The ECO repair judges its electrical limits
   on its extraction at 1.12 without the margin that the frozen block's
-  repair now has; the same margin in `flow/eco/repair.tcl` and another ECO
-  run are the next step, not made here. The script's own ECO steps (views,
+  repair now has, and its incremental route ends without a check of its own
+  against sign-off's rules on TopMetal1; the margin, that check and another
+  ECO run are the next step, not made here. The script's own ECO steps (views,
   sign-off with `--record`, release) had not ended when this commit was
   made.
 
@@ -122,8 +124,8 @@ plan's memory model (20 cycles to the first beat), not from silicon.
 | static IR drop | 3% a rail | VSS 0.071%, VDD 0.048% at the assumed 450 feed points a net | met |
 | power | reported | 77.4 mW at typical on the workload | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | met |
-| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; 2 pins over their slew or capacitance limit at slow | kit update met, electrical open |
-| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`); ECO: SIGNOFF FAIL on electrical, `[frozen]` logic open on the tool's row | frozen met, ECO open |
+| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; 2 pins over their slew or capacitance limit at slow; 3 TopMetal1 spacing violations | kit update met, electrical and routing open |
+| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`), release run SIGNOFF PASS, 30 checks; ECO: SIGNOFF FAIL on electrical and routing, `[frozen]` logic open on the tool's row | frozen met and released, ECO open |
 
 The mutant check of sign-off catches 28 of 30 drawn mutants and 16 of 20 in
 control logic (rel-15). The six survivors, four that change no output and
@@ -133,9 +135,10 @@ two that need a counter to saturate at 2^32 - 1, are explained in
 ## What is open
 
 - The ECO block of the mended RTL is not signed off: two SRAM pins over
-  their slew and capacitance limits at slow, and the tool's row (see
-  *Sign-off state*). The frozen block's release run and the ECO block's
-  views were not finished when the last commit was made.
+  their slew and capacitance limits at slow, three TopMetal1 spacing
+  violations of its incremental route, and the tool's row (see *Sign-off
+  state*). Its views and its sign-off run with `--record` had not ended
+  when the last commit was made.
 - The ECO block's `[frozen]` logic item, a fault of the tool, stands in
   `signoff/pending` with a reason that starts with `tool:`.
 - Size: the requirements estimate about 31,000 cells, and the netlist has
