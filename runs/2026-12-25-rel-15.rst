@@ -57,8 +57,11 @@ at 64.42 fF (limit 64), and kept the ``[frozen]`` logic item open on its
 ``tool:`` row (16,107 changes). Routing failed on three TopMetal1 spacing
 violations between ``u_cache_probe.dec_wdata[0][56]`` and ``[60]`` at
 x = 272.05 um, which the ECO's incremental route left. Slack (36 of 36),
-equivalence, IR and the RTL checks passed; DRC and LVS had not ended when
-this was written.
+equivalence, IR, LVS and the RTL checks passed. DRC failed on the same
+three places (rule TM1.b, 1.64 um TopMetal1 space), and the record check
+compared with the ECO rows of ``runs/signoff.csv``, which are still release
+1.1's since this run did not write the record: SIGNOFF FAIL, 26 passed;
+failed: routing, drc, electrical, record; open: frozen.
 
 The frozen block's release run (``--release`` on the same database, with
 the record of the first run) gave SIGNOFF PASS, 30 checks. The ECO's repair judges its electrical limits on its own

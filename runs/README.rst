@@ -489,7 +489,7 @@ router's own count of violations.
      - +0.032 fast, +0.172 slow (sign-off)
      - 0
      - 0 (router); sign-off DRC and LVS pass
-     - 71,535 placed, 1,358,138; hold cells 1.80%; frozen SIGNOFF PASS (29); targets pass with the size miss pending; scan 8 of 8; frozen release run SIGNOFF PASS (30); ECO (signoff run without --record beside the script): SIGNOFF FAIL on electrical (A_ADDR[8] slew 0.601 of 0.595 ns, A_DOUT[37] 64.42 of 64 fF at slow) and routing (3 TopMetal1 spacing), frozen logic open (tool, 16,107 changes), slack 36 of 36; ECO check 5 of 5 (0 banned, 99.99% kept, hold cells 1.30%)
+     - 71,535 placed, 1,358,138; hold cells 1.80%; frozen SIGNOFF PASS (29); targets pass with the size miss pending; scan 8 of 8; frozen release run SIGNOFF PASS (30); ECO (signoff run without --record beside the script): SIGNOFF FAIL (26 pass) on electrical (A_ADDR[8] slew 0.601 of 0.595 ns, A_DOUT[37] 64.42 of 64 fF at slow), routing and DRC (3 TopMetal1 spacing, TM1.b) and record (release 1.1's ECO rows), frozen logic open (tool, 16,107 changes), slack 36 of 36; ECO check 5 of 5 (0 banned, 99.99% kept, hold cells 1.30%)
      - *The mended RTL signed off after the repair's capacitance margin (rel-15)*
 
 The bench and check runs that decided something have records of their own:

@@ -64,8 +64,12 @@ repair on.
   routing failed on three TopMetal1 spacing violations between two nets of
   the probe's write data (`dec_wdata[0][56]` and `[60]`) that the ECO's
   incremental route left; and the `[frozen]` logic item stayed open on its
-  `tool:` row (16,107 changes). Slack (36 of 36), equivalence, IR and the
-  RTL checks passed; DRC and LVS had not ended when this was written. The ECO's own check, run with the command of
+  `tool:` row (16,107 changes). DRC failed on the same three places (rule
+  TM1.b), and the record check on figures that still are release 1.1's in
+  `runs/signoff.csv`, since this run did not write the record. The verdict
+  line: SIGNOFF FAIL, 26 passed; failed: routing, drc, electrical, record;
+  open: frozen. Slack (36 of 36), LVS, equivalence, IR and the RTL checks
+  passed. The ECO's own check, run with the command of
   `make targets-eco`, passes: 0 banned instances, 65,692 of 65,698
   unbanned frozen instances kept (99.99%), hold cells 1.30%, lead 1.604 ns
   at slow and 0.745 ns at fast. The ECO repair judges its electrical limits
@@ -124,8 +128,8 @@ plan's memory model (20 cycles to the first beat), not from silicon.
 | static IR drop | 3% a rail | VSS 0.071%, VDD 0.048% at the assumed 450 feed points a net | met |
 | power | reported | 77.4 mW at typical on the workload | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | met |
-| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; 2 pins over their slew or capacitance limit at slow; 3 TopMetal1 spacing violations | kit update met, electrical and routing open |
-| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`), release run SIGNOFF PASS, 30 checks; ECO: SIGNOFF FAIL on electrical and routing, `[frozen]` logic open on the tool's row | frozen met and released, ECO open |
+| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; LVS pass; 2 pins over their slew or capacitance limit at slow; 3 TopMetal1 spacing violations (routing, DRC TM1.b) | kit update met, electrical, routing and DRC open |
+| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`), release run SIGNOFF PASS, 30 checks; ECO: SIGNOFF FAIL (26 pass; electrical, routing, DRC, record), `[frozen]` logic open on the tool's row | frozen met and released, ECO open |
 
 The mutant check of sign-off catches 28 of 30 drawn mutants and 16 of 20 in
 control logic (rel-15). The six survivors, four that change no output and
