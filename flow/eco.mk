@@ -22,15 +22,21 @@ ECO_HOLD_BUFFER_PERCENT ?= 10
 ECO_REPAIR_DESIGN ?= 1
 ECO_ROUTE_ITERATIONS ?= 64
 ECO_ANTENNA_ROUNDS ?= 3
+ECO_SPACING_ROUNDS ?= 3
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_SPACING_ROUNDS=$(ECO_SPACING_ROUNDS)
 
 # The updated kit's extraction rules are nominal, like the kit's. The slow
 # and fast parasitics are the nominal ones with every capacitance scaled
 # through the SPEF's capacitance unit, by the spread that sign-off gives a
-# rules file of that name.
-ECO_CAPACITANCE_slow = 1.12
+# rules file of that name (1.12 and 0.88). At slow the repair takes 5% more
+# (1.176), a margin for the incremental route that comes after its checks,
+# as in the frozen block's repair: at 1.12 the ECO of run rel-15 left an
+# SRAM output at 64.42 fF (limit 64) and an SRAM address at 0.601 ns of
+# slew (limit 0.595) in sign-off.
+ECO_CAPACITANCE_slow = 1.176
 ECO_CAPACITANCE_fast = 0.88
 
 .PHONY: eco eco-kit eco-kit-check eco-kit-check-fault eco-swap eco-extract eco-repair eco-final eco-gds eco-clean
@@ -125,7 +131,7 @@ endef
 $(eval $(call eco_stamp,frozen,$(ECO_FROZEN_DB) $(ECO_FROZEN_SYNTH),))
 $(eval $(call eco_stamp,swap,flow/eco/swap.py,))
 $(eval $(call eco_stamp,extract,$(FLOW_COMMON) flow/eco/extract.tcl,$(ECO_CAPACITANCE_slow) $(ECO_CAPACITANCE_fast)))
-$(eval $(call eco_stamp,repair,$(FLOW_COMMON) flow/eco/repair.tcl flow/antenna_margin.tcl,$(ECO_SETTINGS) $(ANTENNA_PIN_MARGIN) $(NUM_THREADS)))
+$(eval $(call eco_stamp,repair,$(FLOW_COMMON) flow/eco/repair.tcl flow/eco/metal_spacing.tcl flow/antenna_margin.tcl,$(ECO_SETTINGS) $(ANTENNA_PIN_MARGIN) $(NUM_THREADS)))
 $(eval $(call eco_stamp,final,$(FLOW_COMMON) flow/final.tcl,))
 $(eval $(call eco_stamp,gds,flow/gds.py,))
 

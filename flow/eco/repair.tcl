@@ -306,6 +306,54 @@ source flow/antenna_margin.tcl
 lassign [::antenna_margin::repair $::env(ANTENNA_PIN_MARGIN) $::env(MACRO_HALO) $::env(ECO_ANTENNA_ROUNDS) $reports \
     route $antenna_rounds $fill_cells record] margin_rounds margin_diodes margin_left margin_worst
 record [format "eco antenna margin: %d diodes in %d rounds, %d pins left within the margin" $margin_diodes $margin_rounds $margin_left]
+
+# TopMetal1 spacing, read from the routed shapes (flow/eco/metal_spacing.tcl),
+# since the router's own count missed it once. Both nets of each pair too
+# close lose their wires and are routed again, with the antenna rounds after
+# each route; a violation left after ECO_SPACING_ROUNDS rounds stops the stage.
+source flow/eco/metal_spacing.tcl
+set spacing_round 0
+while 1 {
+    lassign [metal_spacing::violations TopMetal1] spacing_boxes spacing_found
+    set spacing_stream [open $reports/6_eco_metal_spacing.txt w]
+    foreach pair $spacing_found {
+        puts $spacing_stream [join $pair "\t"]
+    }
+    close $spacing_stream
+    record [format "eco metal spacing: %d TopMetal1 pairs closer than the rule among %d boxes after %d rounds" \
+        [llength $spacing_found] $spacing_boxes $spacing_round]
+    if {![llength $spacing_found]} break
+    if {$spacing_round >= $::env(ECO_SPACING_ROUNDS)} {
+        close $summary
+        write_db $results/6_repair_spacing_failed.odb
+        puts "\[ERROR FLOW-ECO\] [llength $spacing_found] TopMetal1 spacing violations left after $spacing_round rounds\
+            ($reports/6_eco_metal_spacing.txt)"
+        exit 1
+    }
+    incr spacing_round
+    set ripped [dict create]
+    foreach pair $spacing_found {
+        foreach name [lrange $pair 0 1] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "repair: net $name of a TopMetal1 spacing violation is not in the database"
+            }
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set ripped [$net getName] $net
+            }
+        }
+    }
+    if {![dict size $ripped]} {
+        error "repair: TopMetal1 spacing violations between special nets only"
+    }
+    dict for {name net} $ripped {
+        odb::dbWire_destroy [$net getWire]
+    }
+    record "eco metal spacing: round $spacing_round, [dict size $ripped] nets routed again"
+    route
+    eval $antenna_rounds
+}
+
 set antenna_violations [check_antennas -report_file $reports/6_eco_antennas.txt]
 
 set drc_count 0
