@@ -89,14 +89,15 @@ The ECO starts from the frozen block's final database, ``ECO_FROZEN_DB``
    * - ``eco-extract``
      - ``flow/eco/extract.tcl``
      - ``6_eco_slow.spef``, ``6_eco_fast.spef``
-     - the frozen wires extracted with the updated rules, with the slow
-       and fast spread of sign-off
+     - the frozen wires extracted with the updated rules, with the fast
+       spread of sign-off (x0.88) and at slow 5% over its spread (x1.176
+       for x1.12)
    * - ``eco-repair``
      - ``flow/eco/repair.tcl``
      - ``6_repair.odb``
      - electrical, setup and hold repair on the updated Liberty and those
        parasitics, legalisation, incremental routing, fill, detailed
-       routing and antenna rounds
+       routing, antenna rounds and the TopMetal1 spacing check
    * - ``eco-final``
      - ``flow/final.tcl``
      - ``6_final.odb``, DEF, netlist, SPEF
@@ -133,6 +134,24 @@ the frozen flow's reading of each gate pin with its own metal
 any pin that the rerouted wires bring within the margin of the limit, with
 every other cell locked.
 
+The repair judges slew and capacitance at slow on the frozen wires at 1.176
+times their nominal capacitance, 5% above sign-off's spread, as the frozen
+block's routed repair does: the rerouted wires come after its checks, and
+at x1.12 the ECO of the mended RTL left an SRAM output at 64.42 fF (limit
+64) and an SRAM address at 0.601 ns of slew (limit 0.595) in sign-off (run
+rel-15). After the last route ``flow/eco/metal_spacing.tcl`` reads every
+TopMetal1 box of the database (routed segments, via pads and the grid's
+wires) and finds pairs of different nets closer than the layer's spacing,
+1.64 um, at any run length or corner to corner. The same run's route left
+a rerouted wire 1.46 um from another net's, which sign-off's routing check
+and the kit's TM1.b found while the detailed router counted no violation:
+the platform's TopMetal1 tracks lie 2.28 um apart, less than width and
+spacing (3.28 um). On that database the check finds the six box pairs of
+those two nets. Both nets of each pair lose their wires and are routed
+again, with the antenna rounds after, for at most ``ECO_SPACING_ROUNDS``
+rounds; a pair left after them stops the stage, and the pairs of the last
+check are in ``reports/6_eco_metal_spacing.txt``.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,8 +173,8 @@ every other cell locked.
    * - ``ECO_REPAIR_DESIGN``
      - 1
      - slew and capacitance repair before timing repair
-   * - ``ECO_ROUTE_ITERATIONS``, ``ECO_ANTENNA_ROUNDS``
-     - 64, 3
+   * - ``ECO_ROUTE_ITERATIONS``, ``ECO_ANTENNA_ROUNDS``, ``ECO_SPACING_ROUNDS``
+     - 64, 3, 3
      - detailed routing
 
 Some steps are not what one would expect:
