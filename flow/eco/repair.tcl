@@ -308,9 +308,14 @@ lassign [::antenna_margin::repair $::env(ANTENNA_PIN_MARGIN) $::env(MACRO_HALO) 
 record [format "eco antenna margin: %d diodes in %d rounds, %d pins left within the margin" $margin_diodes $margin_rounds $margin_left]
 
 # TopMetal1 spacing, read from the routed shapes (flow/eco/metal_spacing.tcl),
-# since the router's own count missed it once. Both nets of each pair too
-# close lose their wires and are routed again, with the antenna rounds after
-# each route; a violation left after ECO_SPACING_ROUNDS rounds stops the stage.
+# since the router's own count missed it once. One net of each pair too
+# close loses its wire and is routed again beside the other, which stays as
+# it is, with the antenna rounds after each route: the right-hand net of the
+# pair in odd rounds, the left-hand one in even rounds. With both nets of the
+# pair taken out, the router laid them 1.46 um apart again (run rel-16); with
+# the right-hand one alone taken out it routed it clear (a trial on run
+# rel-15's ECO database). A violation left after ECO_SPACING_ROUNDS rounds
+# stops the stage.
 source flow/eco/metal_spacing.tcl
 set spacing_round 0
 while 1 {
@@ -333,18 +338,18 @@ while 1 {
     incr spacing_round
     set ripped [dict create]
     foreach pair $spacing_found {
-        foreach name [lrange $pair 0 1] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "repair: net $name of a TopMetal1 spacing violation is not in the database"
-            }
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set ripped [$net getName] $net
-            }
+        # metal_spacing::violations gives the box further left first
+        set name [lindex $pair [expr {$spacing_round % 2}]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "repair: net $name of a TopMetal1 spacing violation is not in the database"
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set ripped [$net getName] $net
         }
     }
     if {![dict size $ripped]} {
-        error "repair: TopMetal1 spacing violations between special nets only"
+        error "repair: TopMetal1 spacing violations in round $spacing_round on special nets only"
     }
     dict for {name net} $ripped {
         odb::dbWire_destroy [$net getWire]
