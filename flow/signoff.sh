@@ -17,6 +17,12 @@ read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
 release=${SIGNOFF_RELEASE:-0}
 release_out=${SIGNOFF_RELEASE_OUT:-build/signoff/avs_fmc_release}
 eco_release_out=${SIGNOFF_ECO_RELEASE_OUT:-build/signoff/avs_fmc_eco_release}
+# SIGNOFF_LEVELS=eco: the ECO block's steps alone, on the frozen block that
+# the build folder holds (its stages are not run again)
+levels=${SIGNOFF_LEVELS:-frozen eco}
+case " $levels " in *" frozen "*) frozen=1 ;; *) frozen=0 ;; esac
+case " $levels " in *" eco "*) eco=1 ;; *) eco=0 ;; esac
+[ "$frozen" = 1 ] || [ "$eco" = 1 ] || { echo "SIGNOFF_LEVELS names neither frozen nor eco: $levels"; exit 1; }
 passed=0
 failed=0
 failures=()
@@ -52,14 +58,19 @@ signoff_full() {
 # its final database meanwhile, in the background. The layout stages follow
 # one another, so -j runs only the views' OpenROAD sessions side by side (the
 # timing models' boundary sessions take about ten minutes each).
+if [ "$frozen" = 1 ]; then
 step layout make -j3 gds views
+fi
 # -o keeps the background make off the frozen stages and their stamps.
 # The ECO block's views come from a second make after the first has ended:
 # views-eco runs make again on the ECO results, and that make, started side
 # by side with one that builds them, built the ECO stages a second time at
 # the same time (two repair sessions on the same files, run rel-7).
-make -j3 -o build/avs_fmc/6_final.odb eco >build/eco_build.log 2>&1 &
-eco_build=$!
+if [ "$eco" = 1 ]; then
+    make -j3 -o build/avs_fmc/6_final.odb eco >build/eco_build.log 2>&1 &
+    eco_build=$!
+fi
+if [ "$frozen" = 1 ]; then
 step signoff signoff_full signoff/avs_fmc.toml "$out" build/signoff_run.log
 # The frozen block's release run goes on meanwhile, in the background, beside
 # the project's own checks and the end of the ECO build (eight threads)
@@ -82,6 +93,7 @@ release_done() {
 # 15 cores in run rel-9), and before the ECO's record run, which writes the
 # same record file
 [ "$release" = 1 ] && step release release_done
+fi
 
 # ECO block on the updated kit: wait for its stages, then build its views
 eco_built() {
@@ -94,11 +106,13 @@ eco_built() {
     tail -20 build/eco_build.log
     return $status
 }
+if [ "$eco" = 1 ]; then
 step eco eco_built
 step signoff-eco signoff_full signoff/avs_fmc_eco.toml "$eco_out" build/signoff_eco_run.log
 step scanflush-eco make scanflush SCAN_NETLIST=build/avs_fmc_eco/6_final.v SCAN_DIR=build/scan_eco
 step targets-eco make targets-eco
 [ "$release" = 1 ] && step release-eco signoff_full signoff/avs_fmc_eco.toml "$eco_release_out" build/signoff_eco_release.log --release
+fi
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
