@@ -147,10 +147,16 @@ a rerouted wire 1.46 um from another net's, which sign-off's routing check
 and the kit's TM1.b found while the detailed router counted no violation:
 the platform's TopMetal1 tracks lie 2.28 um apart, less than width and
 spacing (3.28 um). On that database the check finds the six box pairs of
-those two nets. Both nets of each pair lose their wires and are routed
-again, with the antenna rounds after, for at most ``ECO_SPACING_ROUNDS``
-rounds; a pair left after them stops the stage, and the pairs of the last
-check are in ``reports/6_eco_metal_spacing.txt``.
+those two nets. One net of each pair loses its wire and is routed again
+beside the other, which stays: the right-hand net in odd rounds, the
+left-hand one in even rounds, with the antenna rounds after each route, for
+at most ``ECO_SPACING_ROUNDS`` rounds. A pair left after them stops the
+stage, and the pairs of the last check are in
+``reports/6_eco_metal_spacing.txt``. Taking both nets out at once did not
+serve: the router laid the same two nets 1.46 um apart again (run rel-16,
+first try). In run rel-16 the same pair came back after the ECO route,
+stayed after the right-hand net was routed again, and was gone once the
+left-hand net was.
 
 .. list-table::
    :header-rows: 1
