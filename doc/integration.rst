@@ -513,17 +513,20 @@ of the block alone, one chip input on the die edge routed into one of the
 block's pins by OpenROAD's routers, and ``check_antennas``
 (``flow/chip_antenna.tcl``; run chip-antenna-1, record *A chip-level
 antenna check with the abstract*). OpenROAD reads the pins' gate and
-diffusion areas: 700 um of Metal3 into ``cmd_valid`` violate at a ratio of
-444.6, 60 um do not (37.7), and 700 um of Metal4 into ``scan_mode``, whose
-net inside has a diode, pass (343.9 against an allowed 40,308). It does not
-read ``ANTENNAPARTIALMETALAREA``: every ratio it gives is the chip's wire
-alone. So a chip that checks with OpenROAD should count the block's own
-metal itself. Summed over its layers, that metal reaches 303 times the gate
-area on ``ahb_hwdata[8]`` of the frozen block, and seven inputs of the
-frozen block are over 200 on it alone (none of the ECO block: there the
-delay cell at ``ahb_hwdata[8]``, for one, became a drive-2 buffer with twice
-the gate area); the kit's deck passes these nets as laid out,
-since it counts each layer's metal only once it is joined to the gate.
+diffusion areas. On the frozen block of the mended RTL (run rel-15), 700 um
+of Metal3 into ``cmd_valid`` (0.109 um2 of gate) violate at a ratio of
+1,280.8 and 60 um do not (108.6); on its ECO block (run rel-16), whose
+``cmd_valid`` has twice the gate behind it, the ratios are 656.0 and 55.6.
+700 um of Metal4 into ``scan_mode``, whose net inside has a diode, pass on
+both (343.9). It does not read ``ANTENNAPARTIALMETALAREA``: every ratio it
+gives is the chip's wire alone. So a chip that checks with OpenROAD should
+count the block's own metal itself. On release 1.1's frozen block that
+metal, summed over its layers, reached 303 times the gate area on
+``ahb_hwdata[8]``, and seven inputs were over 200 on it alone (none of the
+ECO block, where the delay cells became drive-2 buffers with twice the gate
+area); that sum was not taken again on the mended RTL's blocks. The kit's
+deck passes these nets as laid out, since it counts each layer's metal
+only once it is joined to the gate.
 We advise a diode beside each of the block's inputs on the chip side,
 which makes every such wire safe. ``make views-chip-antenna-fault`` shows
 the first case failing on a copy of the abstract whose ``cmd_valid`` has
@@ -534,9 +537,10 @@ block) puts the abstract into a chip: the block 100.8 um from each edge of
 the chip's die, on the block's tracks, a chip port facing each of the 380
 signal pins on the pin's layer, and all 380 nets routed by OpenROAD's
 global and detailed routers (``flow/chip_route.tcl``; run chip-route-1,
-record *A chip with the abstract inside*). On both blocks of release 1.1
-the router ends with 0 violations, every net is routed, and no chip pin is
-off its track. The supply pins and a chip power grid are left out.
+record *A chip with the abstract inside*). On both blocks of release 1.1,
+and on both blocks of the mended RTL (the frozen block of run rel-15 and
+the ECO block of run rel-16), the router ends with 0 violations, every net
+is routed, and no chip pin is off its track. The supply pins and a chip power grid are left out.
 ``make views-chip-route-fault`` shows the check failing on a copy of the
 abstract whose ``cmd_valid`` pin stands on ``cmd_ready``'s place.
 
@@ -623,7 +627,10 @@ modes and all three corners (run views-flat-2, record *Timing models with
 their boundary figures*): the inputs and output hold agree to the
 picosecond, and output setup is 5 to 19 ps pessimistic in the models, by
 as much as the model writer's tables, read at 10 fF and the pin's
-capacitance, lie above the longest path. The first comparison, on the views of release 1.0 written by
+capacitance, lie above the longest path. On the views of the mended RTL's
+blocks (the frozen block of run rel-15, the ECO block of run rel-16) it
+passes again at both modes and all three corners, with the same picture:
+inputs and output hold within 1 ps, output setup 5 to 18 ps pessimistic. The first comparison, on the views of release 1.0 written by
 ``write_timing_model`` alone, failed at every mode and corner (record
 *Timing models against the flat block*): inputs up to 0.261 ns and the hold
 of ``ahb_hreadyout`` up to 1.679 ns optimistic.
@@ -640,7 +647,9 @@ left input hold up to 86 ps and output setup up to 73 ps optimistic at
 slow (timed by hand on the frozen block, ``func``, run views-slew-2; record
 *Timing models over the input and clock slews*). On the views with both
 tables it passes on both blocks, both modes and all three corners: within
-6 ps on the optimistic side, within 17 ps on the pessimistic side.
+6 ps on the optimistic side, within 17 ps on the pessimistic side, on
+release 1.1's views and on the mended RTL's (runs rel-15 and rel-16)
+alike.
 
 ``make views-flat-chip-heavy`` (``make views-flat-chip-heavy-eco``) takes
 a second such point with both slews larger at once, so that the clock and
@@ -652,7 +661,9 @@ ports. On the views of release 1.1's databases as rebuilt by run rel-7
 it passes on both blocks, both modes and all three corners: within 11 ps
 on the optimistic side (input setup at slow) and 14 ps on the pessimistic
 side (output setup at slow; run views-heavy-1, record *A second chip
-point for the timing models*).
+point for the timing models*). On the views of the mended RTL's blocks
+(runs rel-15 and rel-16) it passes as well, within 11 ps optimistic and
+14 ps pessimistic on the frozen block and 9 and 14 ps on the ECO block.
 
 So the models, read as above, time the block's boundary within 20 ps of
 the flat block at these three sets of boundary conditions: slews of 0 with
@@ -680,33 +691,37 @@ What was run and what was not
 
 The views and the sign-off figures of both blocks are in the README's table
 of targets and in the run records in ``runs/``, and this page repeats none
-of them. In short, as of release 1.1 (run rel-4), whose blocks differ from
-those of release 1.0 by 24 antenna diodes in the frozen block: the frozen block is signed off (its
-sign-off and release runs pass); the ECO block passes every check of its
-sign-off but one, the ``[frozen]`` logic comparison with the frozen block,
-which the sign-off tool cannot make on the updated kit, so the ECO block is
-handed off as not signed off. The project's own checks (every banned cell
-gone, every other frozen cell kept, and the netlist equivalence that sign-off
+of them. In short, for the mended RTL (frozen block of run rel-15, ECO
+block of run rel-16): the frozen block is signed off (its sign-off and
+release runs pass); the ECO block passes every check of its sign-off but
+one, the ``[frozen]`` logic comparison with the frozen block, which the
+sign-off tool cannot make on the updated kit, so the ECO block is handed
+off as not signed off. The project's own checks (every banned cell gone,
+every other frozen cell kept, and the netlist equivalence that sign-off
 proves) stand in for that comparison. Sign-off leaves the kit's extra DRC
 rules out (``extra_rules = false`` in both sign-off configurations); ``make
-drc-full`` ran them on both GDS files of release 1.0 (record *The kit's full
-decks on rel-2*) and of release 1.1 as rebuilt by run rel-5 (record
-*Release 1.1 rebuilt on a replaced machine (rel-5)*): they found no marker
-in either block's own layout, only 7,694 inside the kit's SRAM macros,
-which are the kit's own layout. The
-kit's antenna deck passes both blocks of release 1.1, and so does a stricter
-reading that counts a driver's diffusion only from the layer that joins it.
-Under that reading six nets of each block of release 1.0 exceeded the ratio
-of 200 (216.9 the highest), inside the block and away from its pins;
-release 1.1 puts a diode beside each gate pin that comes within 5% of the
-limit once the pin's own metal is counted (record *Diodes for the metal of
-a gate's own pin*). The timing models were compared with the flat
+drc-full`` ran them on both GDS files of release 1.0 (record *The kit's
+full decks on rel-2*) and of release 1.1 as rebuilt by run rel-5 (record
+*Release 1.1 rebuilt on a replaced machine (rel-5)*), which showed no
+marker in either block's own layout, only 7,694 inside the kit's SRAM
+macros, which are the kit's own layout. The full DRC was not run on
+the mended RTL's blocks when this was written. The kit's antenna
+deck and a stricter reading that counts a driver's diffusion only from the
+layer that joins it pass both blocks of release 1.1 and the frozen block
+of the mended RTL, and the kit's deck passes its ECO block (runs rel-15 and
+rel-16); the stricter reading of that ECO block had not ended when this was
+written.
+Under that reading six nets of each block of release 1.0 exceeded the
+ratio of 200 (216.9 the highest), inside the block and away from its pins;
+since release 1.1 a diode stands beside each gate pin that comes within 5%
+of the limit once the pin's own metal is counted (record *Diodes for the
+metal of a gate's own pin*). The timing models were compared with the flat
 block at its boundary, at slews of 0 with 10 fF loads, at the
 specification's driver through 50 fF with 50 fF loads and a clock slew of
 0.15 ns, and at ``sg13g2_buf_2`` through 200 fF with 150 fF loads and a
-clock slew of 0.25 ns, and agree with it within 20 ps at all three (*How
-far the timing models go*); the views with tables over the data and clock slews were
-built after release 1.1, on its databases, and leave its layouts alone. The IR drop is static
+clock slew of 0.25 ns, and agree with it within 20 ps at all three on the
+views of both blocks of the mended RTL (*How far the timing models go*).
+The IR drop is static
 only, current density is not judged, and the feed points rest on our assumed
 strap offsets. The abstract was tried in a chip-level antenna check of one
 net at a time (``make views-chip-antenna``), and in a chip whose router

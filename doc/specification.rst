@@ -525,27 +525,27 @@ extra wire capacitance slows the register tree more than the short branch.
 ``make sram-window`` (``make sram-window-eco`` for the ECO block) measures the
 same four slacks on the final database, with the hand-off views' slow and
 fast parasitics, around the lead that ``make targets`` measured, and fails if
-any of them is negative. On the signed-off databases:
+any of them is negative. On the databases of the mended RTL:
 
 =============================  ===============  ===============  ===============  ===============
 Worst slack (ns)               frozen, slow     frozen, fast     ECO, slow        ECO, fast
 =============================  ===============  ===============  ===============  ===============
-Read path, setup               1.878            5.996            1.886            5.987
-Read path, hold                2.881            0.814            2.881            0.813
-Macro input, setup             0.500            5.201            0.235            5.129
-Macro input, hold              0.287            0.151            0.298            0.155
-Lead                           1.588            0.732            1.592            0.733
-Window left for the lead       1.301 to 2.088   0.581 to 1.546   1.294 to 1.827   0.578 to 1.546
+Read path, setup               1.663            5.887            1.644            5.882
+Read path, hold                3.063            0.899            3.062            0.898
+Macro input, setup             0.488            5.179            0.229            5.107
+Macro input, hold              0.486            0.234            0.505            0.241
+Lead                           1.594            0.742            1.604            0.745
+Window left for the lead       1.108 to 2.082   0.508 to 1.641   1.099 to 1.833   0.504 to 1.643
 =============================  ===============  ===============  ===============  ===============
 
-These are from run rel-4 (release 1.1), measured on 2026-12-23; release 1.0
-(runs fp1-r3 and eco-2) gave them within 21 ps. The bound above the lead at
-slow is the macro input setup, at the address of data way 2 (``A_ADDR[6]``)
-at both levels; the ECO's extra wire capacitance takes 0.27 ns of it. The
-bound below is the input hold at the list table's write data
-(``A_DIN[39]``) at both corners. The read paths end at the cache read
-registers (setup) and the averager's forwarding registers
-(hold).
+These are from the mended RTL's blocks, the frozen block of run rel-15 and
+the ECO block of run rel-16, measured on 2026-12-25; release 1.1 (run
+rel-4) gave a window of 1.301 to 2.088 ns at slow on its frozen block. The
+bound above the lead at slow is the macro input setup, at the enable of
+data way 0 (``A_MEN``) at both levels; the ECO's extra wire capacitance
+takes 0.26 ns of it. The bound below is the input hold at the list table's
+write data (``A_DIN[37]``) at both corners. The read paths end at the cache
+read registers (setup) and the averager's forwarding registers (hold).
 
 The views' clock-to-output of ``pred_*`` and ``m_axi_*`` counts from the
 registers, so the lead does not appear in them. It does appear in chip-level

@@ -491,6 +491,16 @@ router's own count of violations.
      - 0 (router); sign-off DRC and LVS pass
      - 71,535 placed, 1,358,138; hold cells 1.80%; frozen SIGNOFF PASS (29); targets pass with the size miss pending; scan 8 of 8; frozen release run SIGNOFF PASS (30); ECO (signoff run without --record beside the script): SIGNOFF FAIL (26 pass) on electrical (A_ADDR[8] slew 0.601 of 0.595 ns, A_DOUT[37] 64.42 of 64 fF at slow), routing and DRC (3 TopMetal1 spacing, TM1.b) and record (release 1.1's ECO rows), frozen logic open (tool, 16,107 changes), slack 36 of 36; ECO check 5 of 5 (0 banned, 99.99% kept, hold cells 1.30%)
      - *The mended RTL signed off after the repair's capacitance margin (rel-15)*
+   * - rel-16
+     - a0e5bb7, then 7ad3e28 and cd58e8d (clean clone, build folder copied from rel-15)
+     - make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 (frozen block up to date; ECO repair stopped in its second spacing round), then make signoff SIGNOFF_LEVELS=eco with the same arguments: ECO from its repair on, views, sign-off, release run
+     - ECO: -0.411 after swap, +0.070 after repair (slow at 1.176 of nominal); +0.331 final (nominal); +0.116 (sign-off)
+     - 0.0
+     - ECO: +0.013 fast final; +0.018 fast, +0.163 slow (sign-off)
+     - 0
+     - 0 (router); TopMetal1 spacing: 3 pairs after the route, 0 after two rounds; sign-off routing, DRC and LVS pass
+     - ECO: 71,991 placed, 1,359,436; hold cells 1.30%; 5,845 swapped, 11 resized, 456 new; SIGNOFF OPEN (29 pass, frozen logic open on the tool's row, 16,107 changes); targets-eco 5 of 5 (99.98% kept); scan 8 of 8; frozen block: SIGNOFF PASS (29) and release run SIGNOFF PASS (30) again on rel-15's database
+     - *The ECO block of the mended RTL rebuilt with a capacitance margin and a TopMetal1 spacing check (rel-16)*
 
 The bench and check runs that decided something have records of their own:
 *Hit throughput of the first integration*, *Random power-up state* and *Probe

@@ -11,10 +11,11 @@ IHP SG13G2 at 118 MHz with eight SRAM macros.
 
 ![ECO block on the updated kit: macros dark grey, standard cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the ECO block of run rel-15
-(d6e6596), written by `flow/picture.py` as `make picture` does. The frozen
-block of the same run is `runs/layout_frozen.png`, written in the same way,
-and the two look alike, since the ECO moves only swapped and new cells.
+The picture is the final database of the ECO block of run rel-16
+(cd58e8d), written by `flow/picture.py` as `make picture` does. The frozen
+block of run rel-15 (d6e6596), the database that rel-16 started from, is
+`runs/layout_frozen.png`, written in the same way, and the two look alike,
+since the ECO moves only swapped and new cells.
 The eight SRAMs are dark grey: the four data ways in the corners, the two
 tags back to back at the west centre, the list table under them and the
 averager store upright against the east edge. Flip-flops
@@ -33,52 +34,48 @@ page and the hand-off in the integration notes.
 The RTL of 7056e5c mends four defects of release 1.1's RTL: the AVS luma
 positions with both phases odd, interrupt writes behind a pending commit,
 read data across a core reset and the latency assertions across a short
-core reset. Both blocks are therefore
-laid out again: the frozen block from the changed RTL through the whole flow,
-inside the frozen outline and the locked limits, and the kit-update ECO on its
-final database. Run rel-14 was one `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_RELEASE=1` in a clean clone of fdb2f58 with an empty build folder,
-and run rel-15 the same in a clean clone of d6e6596, on a copy of rel-14's
-build folder, so that the flow built the frozen block again from the routed
-repair on.
+core reset. Both blocks were therefore laid out again: the frozen block
+from the changed RTL through the whole flow, inside the frozen outline and
+the locked limits, and the kit-update ECO on its final database. Run
+rel-14 was one `make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` in a
+clean clone of fdb2f58 with an empty build folder; run rel-15 the same in a
+clean clone of d6e6596 on a copy of rel-14's build folder, so that the
+flow built the frozen block again from the routed repair on; and run
+rel-16 the same in a clean clone of a0e5bb7 (then 7ad3e28 and cd58e8d,
+which change only the ECO's repair and the script) on a copy of rel-15's
+build folder, so that only the ECO block was built again.
 
 - **Frozen block of the mended RTL (installed kit): signed off.** In run
   rel-15 (d6e6596), `signoff run signoff/avs_fmc.toml --record` gave
-  **SIGNOFF PASS** (29 checks). The project's own checks pass on it: `make
-  targets` 12 items with the size miss pending, the scan flush 8 of 8
-  chains and the four-state check. Run rel-14 (fdb2f58) had failed one item,
-  an averager store output at 65.28 fF against 64 fF at slow, which the
-  routed repair had judged just under the limit before routing it again;
-  the repair now judges slow at 1.176 of the nominal capacitance, and rel-15
-  built the block again from that stage (records *The new layout of the
-  mended RTL (rel-14)* and *The mended RTL signed off after the repair's
-  capacitance margin (rel-15)*). Its release run (`--release`, on the same
-  database, comparing with the record) gave **SIGNOFF PASS** (30 checks).
+  **SIGNOFF PASS** (29 checks), and its release run (`--release`, on the
+  same database, comparing with the record) **SIGNOFF PASS** (30 checks).
+  Run rel-16 ran both again on the same database, which its flow found up
+  to date, with the same verdicts and figures. The project's own checks
+  pass on it: `make targets` 12 items with the size miss pending, the scan
+  flush 8 of 8 chains and the four-state check. Run rel-14 (fdb2f58) had
+  failed one item, an averager store output at 65.28 fF against 64 fF at
+  slow; the routed repair now judges slow at 1.176 of the nominal
+  capacitance (records *The new layout of the mended RTL (rel-14)* and *The
+  mended RTL signed off after the repair's capacitance margin (rel-15)*).
 
-- **ECO block of the mended RTL (updated kit): not signed off.** Run
-  rel-15 built the kit update on the new frozen database. `signoff run
-  signoff/avs_fmc_eco.toml`, run in the rel-15 clone beside the script's
-  own steps (without `--record`), gave **SIGNOFF FAIL**: electrical failed
-  on two pins at slow, a data SRAM's `A_ADDR[8]` at 0.601 ns of slew
-  (limit 0.595) and a tag SRAM's `A_DOUT[37]` at 64.42 fF (limit 64);
-  routing failed on three TopMetal1 spacing violations between two nets of
-  the probe's write data (`dec_wdata[0][56]` and `[60]`) that the ECO's
-  incremental route left; and the `[frozen]` logic item stayed open on its
-  `tool:` row (16,107 changes). DRC failed on the same three places (rule
-  TM1.b), and the record check on figures that still are release 1.1's in
-  `runs/signoff.csv`, since this run did not write the record. The verdict
-  line: SIGNOFF FAIL, 26 passed; failed: routing, drc, electrical, record;
-  open: frozen. Slack (36 of 36), LVS, equivalence, IR and the RTL checks
-  passed. The ECO's own check, run with the command of
-  `make targets-eco`, passes: 0 banned instances, 65,692 of 65,698
-  unbanned frozen instances kept (99.99%), hold cells 1.30%, lead 1.604 ns
-  at slow and 0.745 ns at fast. The ECO repair judges its electrical limits
-  on its extraction at 1.12 without the margin that the frozen block's
-  repair now has, and its incremental route ends without a check of its own
-  against sign-off's rules on TopMetal1; the margin, that check and another
-  ECO run are the next step, not made here. The script's own ECO steps (views,
-  sign-off with `--record`, release) had not ended when this commit was
-  made.
+- **ECO block of the mended RTL (updated kit): every check passes but the
+  tool's row.** In run rel-16 (`make signoff SIGNOFF_LEVELS=eco
+  SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` at cd58e8d), `signoff run
+  signoff/avs_fmc_eco.toml --record` gave **SIGNOFF OPEN** (not signed
+  off): 29 passed, open: `frozen`, on its `tool:` row alone (16,107
+  changes, the same as in rel-15). Electrical, routing and DRC, which had
+  failed in rel-15's ECO, pass: the ECO repair now judges slow at 1.176 of
+  the nominal capacitance (9 buffers at pins over their limits, 4 before),
+  and `flow/eco/metal_spacing.tcl` checks TopMetal1 spacing after the route
+  and routes one net of a pair again until none is left (two rounds in
+  rel-16). Its release run (`--release`, comparing with the record: 19 of
+  19) gave SIGNOFF FAIL, 30 passed; failed: `frozen`, the same tool row,
+  which a release run does not leave open. The ECO's own check (`make
+  targets-eco`) passes 5 of 5: 0 banned instances, 65,687 of 65,698
+  unbanned frozen instances kept (99.98%), hold cells 1.30%, lead 1.604 ns
+  at slow and 0.745 ns at fast; the ECO scan flush passes 8 of 8 chains
+  (record *The ECO block of the mended RTL rebuilt with a capacitance
+  margin and a TopMetal1 spacing check (rel-16)*).
 
 Release 1.1 (53c3f5f) has the RTL with the four defects; its frozen block
 was signed off and its ECO block stayed open on the tool's row below.
@@ -86,9 +83,10 @@ was signed off and its ECO block stayed open on the tool's row below.
 The ECO block's `[frozen]` logic item reads the frozen block's final
 database with the updated Liberty, which has no model of the five banned
 cells, so every start instance of a banned cell and the nets on it read as
-removed (15,562 changes on release 1.1). It stands in `signoff/pending` as a
-`tool:` row and is tried again in every sign-off run of the ECO block;
-`make targets-eco` and sign-off `equiv` (the ECO netlist against the frozen
+removed (15,562 changes on release 1.1, 16,107 on the mended RTL). It
+stands in `signoff/pending` as a `tool:` row and is tried again in every
+sign-off run of the ECO block (last in rel-16, signoff 1.6d); `make
+targets-eco` and sign-off `equiv` (the ECO netlist against the frozen
 netlist with the same swaps) stand in for it. Giving sign-off the banned
 cells' Liberty back would let a banned instance pass, so that was not
 done.
@@ -96,7 +94,8 @@ done.
 Every layout change that releases 1.0 and 1.1 needed is a stage of the
 scripted flow (the upright averager store, the macro keep-outs, the macro
 pin-edge rule, the routed repair, the leaf-ordered scan chains, the SRAM
-clock lead and the margin diodes), so the new layout ran them all. No ECO
+clock lead and the margin diodes), and so are the ECO's capacitance margin
+and TopMetal1 spacing rounds, so the new layout ran them all. No ECO
 script or metal patch stands outside the flow.
 
 ## Targets and measured results
@@ -107,7 +106,7 @@ extraction (the kit's nominal rules, capacitance x1.12 at slow and x0.88 at
 fast) with 5% OCV. Bench figures come from the Verilator bench with the
 plan's memory model (20 cycles to the first beat), not from silicon.
 
-| target | required | frozen block, mended RTL (rel-15, d6e6596) | state |
+| target | required | frozen block, mended RTL (rel-15, d6e6596; the same in rel-16) | state |
 |---|---|---|---|
 | core clock, setup | 8.47 ns, WNS >= 0 | func: +0.309 slow, +1.592 typ, +2.307 fast; shift: +1.304, +4.122, +5.659 ns | met |
 | hold | >= 0 at every corner | func: +0.172 slow, +0.088 typ, +0.032 fast; shift: the same | met |
@@ -128,8 +127,8 @@ plan's memory model (20 cycles to the first beat), not from silicon.
 | static IR drop | 3% a rail | VSS 0.071%, VDD 0.048% at the assumed 450 feed points a net | met |
 | power | reported | 77.4 mW at typical on the workload | reported |
 | scan | 8 chains flushed | 8 of 8 chains pass on the final netlist | met |
-| kit update (ECO block, rel-15) | banned cells 0, >= 90% of instances kept | 0 banned; 65,692 of 65,698 kept (99.99%); 5,845 swapped, 451 new; hold cells 1.30%; lead 1.604 / 0.745 ns; slack 36 of 36; LVS pass; 2 pins over their slew or capacitance limit at slow; 3 TopMetal1 spacing violations (routing, DRC TM1.b) | kit update met, electrical, routing and DRC open |
-| sign-off | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks (`--record`), release run SIGNOFF PASS, 30 checks; ECO: SIGNOFF FAIL (26 pass; electrical, routing, DRC, record), `[frozen]` logic open on the tool's row | frozen met and released, ECO open |
+| kit update (ECO block, rel-16, cd58e8d) | banned cells 0, >= 90% of instances kept | 0 banned; 65,687 of 65,698 kept (99.98%); 5,845 swapped, 11 resized, 456 new; hold cells 1.30% (1,941); lead 1.604 / 0.745 ns; func setup +0.116 slow, +1.750 typ, +2.292 fast and hold +0.163, +0.069, +0.018 ns (shift setup +0.850, +3.860, +5.501); 0 pins over their slew or capacitance limit (worst 55.13 of 64 fF, 0.564 of 0.595 ns); clock slew 108.9 ps; routing 6 of 6, DRC 3 of 3, LVS 12 of 12; IR 0.072%; 79.0 mW | met |
+| sign-off | SIGNOFF PASS | frozen (rel-15, again in rel-16): SIGNOFF PASS, 29 checks (`--record`), release run SIGNOFF PASS, 30 checks; ECO (rel-16): SIGNOFF OPEN, 29 passed, `[frozen]` logic open on the tool's row alone; ECO release run: SIGNOFF FAIL, 30 passed, failed `frozen` (the same row; a release run leaves nothing open) | frozen met and released; ECO open on the tool's row |
 
 The mutant check of sign-off catches 28 of 30 drawn mutants and 16 of 20 in
 control logic (rel-15). The six survivors, four that change no output and
@@ -138,13 +137,9 @@ two that need a counter to saturate at 2^32 - 1, are explained in
 
 ## What is open
 
-- The ECO block of the mended RTL is not signed off: two SRAM pins over
-  their slew and capacitance limits at slow, three TopMetal1 spacing
-  violations of its incremental route, and the tool's row (see *Sign-off
-  state*). Its views and its sign-off run with `--record` had not ended
-  when the last commit was made.
-- The ECO block's `[frozen]` logic item, a fault of the tool, stands in
-  `signoff/pending` with a reason that starts with `tool:`.
+- The ECO block of the mended RTL is not signed off: its `[frozen]` logic
+  item, a fault of the tool, stands in `signoff/pending` with a reason that
+  starts with `tool:`, and every other check passes (run rel-16).
 - Size: the requirements estimate about 31,000 cells, and the netlist has
   49,744 logic cells at `LANES` 6 (+60%), listed in `signoff/pending` as
   `targets.size_cells_logic`. The extra cells cost about 0.7 mm2 of die: at
@@ -183,15 +178,24 @@ two that need a counter to saturate at 2^32 - 1, are explained in
     hand-off notes advise a diode beside each of the block's inputs on the
     chip side.
   - The timing models were compared with the flat block at three sets of
-    boundary conditions on release 1.1's views only (integration notes,
-    *How far the timing models go*); no chip-level run has read them.
-- Not run on the mended RTL's layout: the kit's full DRC with its extra
-  rules and both antenna decks (`make drc-full`, `make antenna-kit`, `make
-  antenna-strict`), the comparisons of the timing models with the flat
-  block (`make views-flat`, `views-flat-chip`, `views-flat-chip-heavy`),
-  the SRAM window (`make sram-window`) and the chip-level checks of the
-  abstract (`make views-chip-route`, `views-chip-antenna`). Their results
-  in the integration notes and the specification are those of release 1.1.
+    boundary conditions only (integration notes, *How far the timing
+    models go*); no chip-level run has read them.
+  - The ECO's TopMetal1 spacing check (`flow/eco/metal_spacing.tcl`) reads
+    one layer and one rule, the LEF's plain spacing; the detailed router
+    missed that rule there once, and nothing shows whether it misses
+    others. Sign-off's routing and DRC checks are the judges.
+- Run on the mended RTL's layout outside `make signoff` (record *The ECO
+  block of the mended RTL rebuilt with a capacitance margin and a TopMetal1
+  spacing check (rel-16)*): the comparisons of the timing models with the
+  flat block (`make views-flat`, `views-flat-chip`, `views-flat-chip-heavy`
+  and their `-eco` forms), the chip-level checks of the abstract (`make
+  views-chip-route`, `views-chip-antenna`) and the SRAM window (`make
+  sram-window`, `sram-window-eco`) pass on both blocks. The kit's antenna
+  deck (`make antenna-kit`) gives 0 markers on both blocks, and its strict
+  reading (`make antenna-strict`) 0 on the frozen block; on the ECO block
+  that reading had not ended when this was written. The kit's full DRC
+  with its extra rules (`make drc-full`) had not ended on the frozen block
+  when this was written, and was not run on the ECO block.
 - Not run at all: IR drop beyond the static check, any chip-level timing
   with the views, and a chip with the abstract beside other blocks, pads or
   a chip power grid.
@@ -215,8 +219,10 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 project's sign-off. The Debian package `rumur` runs the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It passed
-9 of 9 at fdb2f58, run locally from a fresh clone with an empty build
-folder and an empty HOME (1,365 s beside a layout run, on 2026-12-25). CI
+9 of 9 at cd58e8d, run locally from a fresh clone with an empty build
+folder and an empty HOME (1,271 s beside an ECO layout run, on
+2026-12-25); later commits change only documents, records and the
+wording of a reason in `signoff/pending`. CI
 does not build the views or the ECO block.
 
 | command | what it does |
@@ -232,7 +238,7 @@ does not build the views or the ECO block.
 | `make route repair final gds` | detailed routing, repair on the routed database, final database, GDS |
 | `make views` | hand-off views: LEF, netlists, SPEF, Liberty models of both modes at three corners (each with a `_min` view for hold), SDC of both modes |
 | `make eco views-eco` | the kit update by ECO on the frozen final database, into `build/avs_fmc_eco/`, and its views |
-| `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs) |
+| `make signoff` | both levels: the frozen block to GDS and its views, `signoff run signoff/avs_fmc.toml`, the scan flush, the four-state check and `make targets`; the ECO block (built meanwhile), `signoff run signoff/avs_fmc_eco.toml`, its scan flush and `make targets-eco`. `SIGNOFF_ARGS=--record` goes to both sign-off runs, and `SIGNOFF_RELEASE=1` adds a `--release` run on each level's database after it (the command takes the two only in separate runs); `SIGNOFF_LEVELS=eco` runs the ECO block's steps alone, on the frozen block that the build folder holds |
 | `make views-check` | the corner order of the frozen block's timing models and the antenna figures of its abstract (also run by `make views` and `make views-eco`) |
 | `make views-antenna-fault` | the abstract's antenna check on a copy without the gate area of `cmd_valid`, which must fail |
 | `make views-check-fault`, `make views-boundary-fault` | the views check on a fast model with the slow arcs and on a fast `_min` view with the slow arcs, and the model's boundary figures with one missing and one shortest path made longer than the longest, with one figure too few for the input slews, and a raw model whose `hresetn` timing groups do not stand together, which must all fail |
