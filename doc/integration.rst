@@ -707,10 +707,8 @@ marker in either block's own layout, only 7,694 inside the kit's SRAM
 macros, which are the kit's own layout. The full DRC was not run on
 the mended RTL's blocks when this was written. The kit's antenna
 deck and a stricter reading that counts a driver's diffusion only from the
-layer that joins it pass both blocks of release 1.1 and the frozen block
-of the mended RTL, and the kit's deck passes its ECO block (runs rel-15 and
-rel-16); the stricter reading of that ECO block had not ended when this was
-written.
+layer that joins it pass both blocks of release 1.1 and both blocks of
+the mended RTL (runs rel-15 and rel-16).
 Under that reading six nets of each block of release 1.0 exceeded the
 ratio of 200 (216.9 the highest), inside the block and away from its pins;
 since release 1.1 a diode stands beside each gate pin that comes within 5%

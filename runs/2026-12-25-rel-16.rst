@@ -102,9 +102,8 @@ folder) and on the ECO block of this run:
   0 nets unrouted. ``make views-chip-antenna`` (both blocks): the four
   cases give the expected results.
 - ``make antenna-kit`` and ``antenna-strict`` on the frozen GDS: 0 markers
-  in the block's own layout. On the ECO GDS ``antenna-kit``
-  gave 0 markers as well; ``antenna-strict`` had not ended when this record
-  was written.
+  in the block's own layout. On the ECO GDS (``DECKS_LEVEL=eco``)
+  both gave 0 markers as well (``antenna-strict`` ended at 21:46 UTC).
 - ``make drc-full`` (three processes) on the frozen GDS had not ended when
   this record was written (37 of its 39 rule sets done); it was not run on
   the ECO GDS.

@@ -191,9 +191,8 @@ two that need a counter to saturate at 2^32 - 1, are explained in
   and their `-eco` forms), the chip-level checks of the abstract (`make
   views-chip-route`, `views-chip-antenna`) and the SRAM window (`make
   sram-window`, `sram-window-eco`) pass on both blocks. The kit's antenna
-  deck (`make antenna-kit`) gives 0 markers on both blocks, and its strict
-  reading (`make antenna-strict`) 0 on the frozen block; on the ECO block
-  that reading had not ended when this was written. The kit's full DRC
+  deck (`make antenna-kit`) and its strict reading (`make antenna-strict`)
+  give 0 markers on both blocks. The kit's full DRC
   with its extra rules (`make drc-full`) had not ended on the frozen block
   when this was written, and was not run on the ECO block.
 - Not run at all: IR drop beyond the static check, any chip-level timing
