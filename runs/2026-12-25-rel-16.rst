@@ -40,9 +40,10 @@ folder, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``.
    is the same). Meanwhile the ECO's repair stage took both nets of each
    pair out in its first spacing round, and the router laid the same two
    nets 1.46 um apart again (three pairs after the round). The stage was
-   stopped in its second round, and the script after the frozen release run,
-   before its ECO sign-off could start on rel-15's ECO database, which was
-   still in the folder.
+   stopped in its second round. The script then went on to its ECO
+   sign-off, which would have judged rel-15's ECO database, still in the
+   folder; it was stopped within a minute of that start, before any check
+   had ended.
 3. The rounds were changed to take one net of a pair at a time, the
    right-hand one in odd rounds and the left-hand one in even rounds
    (7ad3e28), and ``make signoff`` got ``SIGNOFF_LEVELS=eco``, which runs
